@@ -1,0 +1,440 @@
+Crosstalk canceller specification
+=================================
+
+The canceller removes inter-track crosstalk from the 32 tracks of a tape-drive
+read channel. Each cycle it takes 32 equalized samples and tentative decisions
+from the equalizer array (north), subtracts an estimate of the crosstalk of
+each track's two neighbors, and sends 32 cleaned samples to the sequence
+detectors (south). The detectors' decisions come back and are correlated with
+the remaining error, and once per 4,096-symbol block the coefficients are
+stepped. The clock is 155 MHz (6.45 ns) in IHP SG13G2.
+
+The 32 tracks are split into four groups of eight. Each group is one hardened
+partition, ``itc_group``, placed four times in ``itc_top`` as ``u_group0`` to
+``u_group3``. The top holds the timebase, the four update lanes with their
+context store, the edge-track exchange, the register port, the MBIST
+controller and the test clock and reset muxes.
+
+Every unit advances on valid symbols. A gap in ``eq_valid`` stalls the whole
+datapath, and no symbol is lost.
+
+Notation
+--------
+
+We number tracks ``t = 0 .. 31`` from west to east. Track ``t`` lies in group
+``g = t / 8`` as local track ``k = t mod 8``. Pair ``p`` is the pair of tracks
+``p`` and ``p + 1`` (``p = 0 .. 30``).
+
+Symbols are numbered ``n = 0, 1, 2 ...`` in the order of the valid cycles of
+``eq_valid`` since the end of the core reset. The symbol index is
+``i(n) = n mod 4096``, the block is ``B(n) = n / 4096``, the frame is
+``(n mod 4096) / 256`` and the slot is ``n mod 256``.
+
+For symbol ``n`` of track ``t``:
+
+* ``x[t][n]`` is the 10-bit two's complement sample on ``eq_sample``.
+* ``u[t][n]`` is the tentative decision on ``eq_decision``, and
+  ``a[t][n] = 2 u[t][n] - 1`` is its sign (+1 or -1).
+* ``y[t][n]`` is the cleaned sample on ``det_sample``.
+* ``v[t][n]`` is the detector's decision for ``y[t][n]`` on ``det_decision``.
+
+``sat_w(z)`` clamps ``z`` to the range of a ``w``-bit two's complement number.
+``>>>`` is an arithmetic right shift (rounding toward minus infinity).
+
+Sizing parameter
+----------------
+
+``TAPS`` is the number of taps per neighbor, between 4 and 14. It is a
+localparam of the package ``itc_pkg``, so that no instance overrides a
+parameter. The plan starts at 12 and is set after the first synthesis to the
+value whose group cell count comes nearest 28,000 (see Sizing below).
+``W = 8 TAPS`` is the number of accumulator words per bank.
+
+Function
+--------
+
+Alignment and delay
+~~~~~~~~~~~~~~~~~~~
+
+The cleaned sample ``y[t][n]`` leaves the canceller when input symbol
+``n + 128`` is taken. The sample path therefore delays by exactly 128 valid
+symbols, and symbol ``n`` of the canceller is symbol ``n`` of the input.
+
+The neighbors' tentative decisions are read at a programmed skew ``s[p]``
+per pair, a signed value from -80 to +80 symbols. With ``h = TAPS / 2``:
+
+* right-neighbor lag ``j`` of track ``t``: ``R[t][j][n] = a[t+1][n + s[t] + h - j]``
+* left-neighbor lag ``j`` of track ``t``: ``L[t][j][n] = a[t-1][n - s[t-1] + h - 1 - j]``
+
+for ``j = 0 .. TAPS-1``. Right lag ``j`` of track ``t`` and left lag
+``TAPS-1-j`` of track ``t+1`` see the same symbol distance with opposite
+sign, so they form a reciprocal pair. The newest decision read is
+``n + 80 + h`` (at skew +80), which has been on the input for
+``128 - 80 - h`` symbols when symbol ``n`` is cancelled: 41 symbols at 14
+taps.
+
+Windows
+~~~~~~~
+
+Each track has a left and a right window. A window is *filled* for symbol
+``n`` when at least 128 canceller symbols have passed since its start, and
+it starts at the end of the core reset and again at each block boundary at
+which the skew of its pair takes a new value. So, with ``n0`` the first
+symbol of that block (or 0), the window is filled for ``n >= n0 + 128``. A
+window that is not filled contributes nothing to the canceller and nothing
+to the correlator. The right window of track 31 and the left window of
+track 0 have no neighbor; their coefficients are held at zero.
+
+A window whose decision word was not fetched in time sets the sticky status
+bit ``WINDOW_MISS`` of its group. With the schedule below this never
+happens, and the testbench checks that it stays clear.
+
+Canceller
+~~~~~~~~~
+
+With the active coefficients ``cR[t][j]`` and ``cL[t][j]`` (12-bit two's
+complement) and the window flags ``fR`` and ``fL`` (1 when filled)::
+
+    X[t][n] = sum over j of ( fR * cR[t][j] * R[t][j][n] + fL * cL[t][j] * L[t][j][n] )
+    y[t][n] = sat10( x[t][n] - ((X[t][n] + 32) >>> 6) )
+
+The coefficients therefore carry six fractional bits in units of the sample
+LSB (one step of ``cR`` is 1/64 of a sample LSB, and the largest coefficient
+is just under 32 LSB).
+
+Error and correlator
+~~~~~~~~~~~~~~~~~~~~
+
+The decision sign for the error is ``d[t][n] = 2 v[t][n] - 1`` when
+``ERROR_SOURCE`` is 0 (detector decisions), and ``a[t][n]`` when it is 1
+(own tentative decision, for adaptation before the detectors lock). With the
+three target taps ``T0``, ``T1``, ``T2`` (10-bit two's complement)::
+
+    e[t][n] = sat8( y[t][n] - (T0 d[t][n] + T1 d[t][n-1] + T2 d[t][n-2]) )
+
+``d[t][n-1]`` and ``d[t][n-2]`` are those of the previous two canceller
+symbols. Before the first symbol after reset they read as -1. A symbol whose
+``det_decision_valid`` is low, with ``ERROR_SOURCE`` 0, is not accumulated,
+enters the decision history as -1, and sets the sticky status bit
+``DECISION_MISSING`` of its group.
+
+For every accumulated symbol and every filled window the correlator adds the
+error, signed by the window's decision, into a partial sum::
+
+    PR[t][j] += R[t][j][n] * e[t][n]      (when the right window is filled)
+    PL[t][j] += L[t][j][n] * e[t][n]      (when the left window is filled)
+
+Partial sums are 17 bits wide. They never overflow, because each one is
+emptied at least once every 256 symbols.
+
+Accumulators and rotation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each group holds its accumulators in one single-port 256x48 macro. Word
+``w = k TAPS + j`` (``k = 0 .. 7``, ``j = 0 .. TAPS-1``) holds two 24-bit
+two's complement accumulators:
+
+* bits 23:0, ``lo``: right lag ``j`` of local track ``k``;
+* bits 47:24, ``hi``: left lag ``TAPS-1-j`` of local track ``k+1``, where
+  local track 8 means the group's own track 0.
+
+For ``k < 7`` the two halves are a reciprocal pair. For ``k = 7`` the
+partner of ``lo`` is the ``hi`` half of word ``(7, j)`` in the group to the
+east, and the partner of ``hi`` is the ``lo`` half of word ``(7, j)`` in the
+group to the west. The macro address is ``{bank, w}`` with ``bank = B mod 2``
+in bit 7.
+
+The rotation is a fixed schedule of macro operations over the 256 slots of a
+frame. It is the same in every frame and in every group. With
+``P = ceil(16 / (16 - TAPS))``:
+
+1. Slot ``s`` is a periodic free slot when ``s mod P = P - 1``.
+2. The other slots are numbered ``u = 0, 1, 2 ...`` in order. Slot ``u`` is
+   an operation slot when ``u < 2 W``, and a free slot otherwise.
+3. Operation slot ``u`` with ``q = u mod 4`` and ``m = u / 4`` reads word
+   ``2m`` (q = 0), reads word ``2m+1`` (q = 1), writes word ``2m`` (q = 2)
+   or writes word ``2m+1`` (q = 3).
+
+At 12 taps ``P = 4``, the rotation takes 192 slots and slots 3, 7, 11 ...
+are free. At 14 taps ``P = 8``, it takes 224 slots and slots 7, 15, 23 ... are
+free.
+
+The operation of slot ``n mod 256`` belongs to symbol ``n``. Its effect on
+the two accumulators of a word, defined at symbol level:
+
+* The read of word ``w`` at symbol ``n`` takes the partial sums of that word,
+  including the contribution of symbol ``n``, into a holding register, and
+  clears them. The contribution of symbol ``n + 1`` goes into the cleared
+  sums.
+* The write of word ``w`` at a later symbol of the same frame stores
+  ``sat24(base + held)`` for each half, where ``base`` is the word read at
+  the read operation, or 0 in frame 0. The first visit of each word in a
+  block thus clears the bank left from two blocks before, and the random
+  contents after power-up.
+
+Each accumulator of block ``B`` therefore covers exactly 4,096 symbols, from
+the symbol after its slot in frame 15 of block ``B-1`` to its slot in frame
+15 of block ``B``.
+
+Readout
+~~~~~~~
+
+During block ``B+1`` the closed bank ``B mod 2`` is read out to the top,
+word ``w = 0, 1 ... W-1`` in order. A free slot carries a readout read when
+words remain and the previous free slot of the block did not carry one. So
+the readout uses at most one free slot in two, and words reach a lane at
+least ``2P`` symbols apart. At 12 taps it takes 32 words a frame and ends in
+frame 2. At 14 taps it takes 16 a frame and ends in frame 6, about 1,800
+symbols into the block.
+
+Each word goes to the top on ``upd_acc_*`` with its pair ``k``, its lag
+``j`` and both halves.
+
+Coefficients
+~~~~~~~~~~~~
+
+Each group holds an active and a shadow set of ``2 x 8 x TAPS`` coefficients.
+The update port ``upd_coef_*`` writes one shadow word at a time: pair ``k``,
+lag ``j``, a 24-bit word laid out as the accumulator word (``lo`` in bits
+11:0, ``hi`` in bits 23:12) and two half enables. At symbol 3,072 of every
+block the whole shadow becomes active: symbols with ``i(n) >= 3072`` of block
+``B`` use the shadow as it stood after the last update of block ``B``. After
+reset both sets are zero.
+
+Update engine
+~~~~~~~~~~~~~
+
+Lane ``g`` sits above group ``g`` and takes its readout words. The lanes run
+in lockstep, since every group reads out the same word in the same cycle.
+Each lane has a single-port 256x32 context memory addressed
+``{direction, k, j}`` (``j`` in bits 3:0, ``k`` in bits 6:4, direction in
+bit 7). Context word ``(dir, k, j)`` of lane ``g`` holds the reciprocal
+pair that lane ``g`` computes: bits 11:0 ``cR``, right lag ``j`` of track
+``8g+k``, and bits 23:12 ``cL``, left lag ``TAPS-1-j`` of track ``8g+k+1``.
+Bits 31:24 are written as zero.
+
+At the start of each canceller block the lanes choose one of three actions
+for that block's readout:
+
+* **reload** after a core reset, and when the active direction differs from
+  the last one loaded: the lane reads the context pair of the new direction
+  and writes it to the shadows unchanged. The readout words are discarded.
+* **skip** in the block after a reload: the readout words are discarded,
+  because their bank was accumulated partly with the old set. Stepping
+  resumes with the first bank accumulated entirely with the loaded set.
+* **step** otherwise, when ``ADAPT`` is 1 (with ``ADAPT`` 0 nothing is
+  written).
+
+A step of pair ``(k, j)`` in lane ``g`` takes ``gR``, the ``lo`` half of its
+own word, and ``gL``, the ``hi`` half of the same word for ``k < 7`` or the
+``hi`` half of word ``(7, j)`` of lane ``g+1`` for ``k = 7``. With the
+register fields ``COUPLE`` (0 to 7) and ``STEP`` (0 to 31)::
+
+    if COUPLE = 0:  hR = gR ;  hL = gL
+    else:           hR = gR + ((gL - gR) >>> COUPLE) ;  hL = gL + ((gR - gL) >>> COUPLE)
+    cR' = sat12( cR + (hR >>> STEP) )
+    cL' = sat12( cL + (hL >>> STEP) )
+
+The lane writes ``{cL', cR'}`` back to its context word and to the shadows.
+For ``k < 7`` both halves go to group ``g`` word ``(k, j)``. For ``k = 7``
+the ``lo`` half goes to group ``g`` and the ``hi`` half to group ``g+1``; the
+top merges lane ``g``'s ``lo`` and lane ``g-1``'s ``hi`` into one write of
+word ``(7, j)`` with both half enables. The pair of lane 3 at ``k = 7``
+(tracks 31 and 32) and the ``hi`` half of group 0's word ``(7, j)`` (track 0
+left) are written as zero, in steps and reloads alike.
+
+Update latency
+~~~~~~~~~~~~~~
+
+The coefficients stepped from the bank of block ``B`` are in use from symbol
+3,072 of block ``B+1``, 3,073 symbols after block ``B`` ends, within the
+4,096 that the requirements allow, and after the last readout word at 14
+taps.
+
+Configuration timing
+~~~~~~~~~~~~~~~~~~~~
+
+The register fields ``SKEW``, ``TARGET``, ``ERROR_SOURCE``, ``STEP``,
+``COUPLE``, ``ADAPT`` and ``DIRECTION`` are written into staging registers.
+The staged values become active when the input reaches the next block
+boundary (symbol index 0), and the canceller, correlator and lanes use them
+from canceller block ``B+1``, where ``B`` is the block that the input was in
+when the write was performed. A write performed within a few cycles of an
+input block boundary may fall on either side of it.
+
+MBIST
+~~~~~
+
+A write of 1 to ``MBIST_CTRL.START`` runs March C- on all 24 macros at once,
+through their BIST ports. The controller:
+
+1. forces the internal symbol valid, ``det_sample_valid`` and every
+   functional ``MEN`` low, and raises ``bist_mode`` to the groups;
+2. waits two cycles, raises every ``BIST_EN``, and waits one more cycle;
+3. runs the six March C- elements (``up w0``; ``up r0 w1``; ``up r1 w0``;
+   ``down r0 w1``; ``down r1 w0``; ``up r0``), one operation a cycle, all
+   bits of a word equal to the element's data bit. Two-port macros write
+   through port A and read through port B. Single-port macros use port A;
+4. compares each read, two cycles later, in the functional read-data flops
+   against the expected word, and sets the macro's sticky fail bit on a
+   mismatch;
+5. waits for the last compare, waits one cycle, drops every ``BIST_EN``,
+   waits two cycles and raises ``MBIST_STATUS.DONE``.
+
+The test takes ``10 x 256`` operations plus about 10 cycles of sequencing,
+about 2,570 cycles against the limit of 8,000. It overwrites every macro, so
+a core reset and a rewrite of the context store are required before traffic
+resumes.
+
+Macro numbering for the fail bits: bit ``5g + m`` for group ``g``, with
+``m`` = 0, 1, 2 for sample delay 0 to 2, 3 for the decision history and 4
+for the accumulators; bits 20 to 23 for the context memories of lanes 0 to 3.
+
+Implementation
+--------------
+
+Pipeline of the group
+~~~~~~~~~~~~~~~~~~~~~
+
+Edge ``E`` is the clock edge at which the port flops capture a symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - E
+     - ``eq_sample`` and ``eq_decision`` captured in the north port flops, every cycle
+   * - E+1
+     - ``sym_valid`` and ``sym_index`` registered in the group; sample delay
+       write at the pointer plus the previous symbol's valid; read of the word
+       written 128 valid symbols earlier
+   * - E+2
+     - read data registered (all 32 bits of each macro)
+   * - E+3
+     - canceller stage 1: window selection of the coefficients and the first
+       levels of the carry-save tree, registered
+   * - E+4
+     - canceller stage 2: the rest of the carry-save tree, registered
+   * - E+5
+     - carry-propagate add, rounding, subtraction and saturation into the south
+       output flop (``det_sample`` launched)
+   * - E+7
+     - detector decision captured in the group's port flop (the detector
+       registers the sample at E+6 and returns its decision within the next
+       cycle)
+   * - E+8
+     - decision delayed one cycle to meet ``det_decision_valid`` from the top;
+       error formed and added into the partial sums
+   * - E+9 on
+     - rotation operations and readout
+
+Here ``E`` is the capture edge of input symbol ``n + 128``, the symbol whose
+arrival pushes symbol ``n`` out of the delay. Under continuous valid the
+cleaned sample of symbol ``n`` is on ``det_sample`` after the clock edge
+``E+5`` of symbol ``n+128``, which is 128 + 6 = 134 cycles after symbol
+``n`` was on ``eq_sample`` (it is driven in the cycle before its capture edge).
+The limit is 136.
+
+Sample delay
+~~~~~~~~~~~~
+
+Three two-port 256x32 macros hold the 88 bits of each symbol. The word is
+``{eq_decision[7:0], eq_sample[79:0]}``: bits 31:0 in macro 0, 63:32 in macro 1
+and 87:64 in macro 2 bits 23:0, with macro 2 bits 31:24 written as zero.
+Port A writes every cycle. Port B reads the word 128 valid symbols older in
+the same cycle. A write and a read of one address in one cycle never occur.
+
+Decision history
+~~~~~~~~~~~~~~~~
+
+One two-port 256x32 macro holds 32-symbol packed words of ten tracks: the
+group's eight and the two edge tracks of the neighbor groups (index 8 for
+the west edge track ``8g-1``, 9 for the east edge track ``8g+8``). Track
+``r``'s words are at addresses ``{r[3:0], q[3:0]}``, 16 words (512 symbols)
+per track, more than the 232 symbols that the oldest window bit needs. The
+packing phase of track ``r`` is staggered by ``3r`` symbols, so at most one
+word completes per cycle.
+
+Sixteen windows (left and right of each local track) of ``32 + TAPS + 8``
+bits shift on each canceller symbol. Each window has a 32-bit staging
+register, loaded from port B at any time between the word's write and the
+cycle in which the window needs it. One port B read fills every staging
+register that wants the word. Reads are issued earliest deadline first, and
+never in the cycle in which the word is written. The last 8 bits of each
+window serve the correlator, which selects its bits by the number of window
+shifts since the canceller used them. The schedule is checked by a cycle
+model (``model/history_schedule_model.sv``) at 14 taps and skews -80, 0, +16 and
++80 on neighboring pairs.
+
+Correlator alignment
+~~~~~~~~~~~~~~~~~~~~
+
+The canceller uses the window bits of symbol ``n`` at E+3. The decision for
+symbol ``n`` is used at E+8. Between the two the windows shift once for each
+canceller symbol that follows, and that count (0 to 5) travels with symbol
+``n``. The correlator reads lag ``j`` of symbol ``n`` at window position
+``j + count``, so a gap in the valid never slips the lag.
+
+::
+
+    edge     E+3      E+4      E+5      E+6      E+7      E+8
+    sym n    select   tree     launch   det reg  det cap  error, correlate
+    window   bits[j]  shift?   shift?   shift?   shift?   bits[j + count]
+
+Top level
+~~~~~~~~~
+
+* **Timebase.** ``eq_valid`` is registered at the north center. The symbol
+  counter gives ``sym_valid`` and ``sym_index`` to the groups and lanes, each
+  registered at its destination, and ``det_sample_valid``, which is
+  ``eq_valid`` delayed to the cycle of the groups' ``det_sample`` launch and
+  held low until 128 symbols have entered after reset.
+* **South valids.** ``det_sample_valid`` and ``det_decision_valid`` have
+  their flops next to their pins. The decision valid is distributed to the
+  groups one cycle later.
+* **Edge-track exchange.** One retiming flop per direction in the band above
+  each channel. The outer edges of ``u_group0`` and ``u_group3`` are tied to
+  zero.
+* **Register port and reset.** See the interface notes.
+* **Test.** ``test_mode`` selects ``scan_clk`` into the core and register
+  clock roots through clock-mux wrappers, and lets ``rst_n`` and
+  ``reg_rst_n`` drive the domain resets directly through reset-mux wrappers,
+  so that a synchronizer flop in a chain never resets the logic during
+  shift.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+   * - sample delay
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 3 per group
+   * - decision history
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 1 per group
+   * - accumulators
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 1 per group
+   * - coefficient contexts
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 4 in the top
+
+Each macro stands behind a wrapper with ``A_DLY`` and ``B_DLY`` tied to 1 and
+its BIST clock on the functional clock net.
+
+Scan and clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Every flop is a scan flop, stitched by placement after a first global
+placement: seven chains in each group, within 2% of each other and identical
+in every instance, and four chains in the top, none longer than a group
+chain. Top scan chain ``7g + c`` is chain ``c`` of ``u_group<g>``, and chains
+28 to 31 are the top's. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper,
+with the test enable on ``scan_en``. The coefficient sets, partial sums and
+windows are gated by their enables.
