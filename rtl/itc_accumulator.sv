@@ -30,4 +30,278 @@ module itc_accumulator
   output logic [47:0]               acc_read_data
 );
 
+  typedef logic signed [ACC_BITS-1:0] acc_t;
+  typedef logic signed [PARTIAL_BITS-1:0] partial_t;
+
+  // SCHEDULE
+  // Every slot of a frame is decoded from a constant table: periodic free
+  // slots first, then reads and writes of word pairs, then free slots.
+  function automatic logic [9:0] slot_entry(input int slot);
+    int op;
+    if (slot % SLOT_PERIOD == SLOT_PERIOD - 1) begin
+      return 10'b1_0_0_0000000;
+    end
+    op = slot - slot / SLOT_PERIOD;
+    if (op >= 2 * WORDS) begin
+      return 10'b1_0_0_0000000;
+    end
+    return {1'b0, 1'b1, 1'(op % 4 >= 2), 7'(2 * (op / 4) + op % 2)};
+  endfunction
+
+  logic [9:0] schedule [256];
+
+  for (genvar s = 0; s < 256; s++) begin : g_slot
+    assign schedule[s] = slot_entry(s);
+  end
+
+  logic       slot_free;
+  logic       slot_op;
+  logic       slot_write;
+  logic [6:0] slot_word;
+  logic       first_frame;
+  logic       block_end;
+
+  assign {slot_free, slot_op, slot_write, slot_word} = schedule[corr_index[7:0]];
+  assign first_frame = corr_index[11:8] == 4'd0;
+  assign block_end = corr_index == 12'hfff;
+
+  // BLOCK PARITY
+  logic bank_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_q <= 1'b0;
+    end else if (corr_valid && block_end) begin
+      bank_q <= ~bank_q;
+    end
+  end
+
+  // READOUT ORDER
+  logic       out_last_q;
+  logic       out_done_q;
+  logic [6:0] out_word_q;
+  logic [2:0] out_pair_q;
+  logic [3:0] out_lag_q;
+  logic       out_read;
+
+  assign out_read = slot_free & ~out_last_q & ~out_done_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_last_q <= 1'b0;
+      out_done_q <= 1'b0;
+      out_word_q <= '0;
+      out_pair_q <= '0;
+      out_lag_q  <= '0;
+    end else if (corr_valid && block_end) begin
+      out_last_q <= 1'b0;
+      out_done_q <= 1'b0;
+      out_word_q <= '0;
+      out_pair_q <= '0;
+      out_lag_q  <= '0;
+    end else if (corr_valid && slot_free) begin
+      out_last_q <= out_read;
+      if (out_read) begin
+        out_word_q <= 7'(out_word_q + 7'd1);
+        out_done_q <= out_word_q == 7'(WORDS - 1);
+        if (out_lag_q == 4'(TAPS - 1)) begin
+          out_lag_q  <= '0;
+          out_pair_q <= 3'(out_pair_q + 3'd1);
+        end else begin
+          out_lag_q <= 4'(out_lag_q + 4'd1);
+        end
+      end
+    end
+  end
+
+  // OPERATION REGISTERS
+  // The macro operation of a symbol is issued in the cycle after the symbol
+  // reaches the correlator, together with the take of its partial sums.
+  logic       macro_enable_q;
+  logic       macro_write_q;
+  logic [7:0] macro_addr_q;
+  logic       write_odd_q;
+  logic       write_clear_q;
+  logic       rotation_read_b;
+  logic       out_read_b;
+  logic [2:0] out_pair_b;
+  logic [3:0] out_lag_b;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_valid      <= 1'b0;
+      take_word       <= '0;
+      macro_enable_q  <= 1'b0;
+      macro_write_q   <= 1'b0;
+      macro_addr_q    <= '0;
+      write_odd_q     <= 1'b0;
+      write_clear_q   <= 1'b0;
+      rotation_read_b <= 1'b0;
+      out_read_b      <= 1'b0;
+      out_pair_b      <= '0;
+      out_lag_b       <= '0;
+    end else begin
+      take_valid      <= corr_valid & slot_op & ~slot_write;
+      take_word       <= slot_word;
+      macro_enable_q  <= corr_valid & ((slot_op & (slot_write | ~first_frame)) | out_read);
+      macro_write_q   <= slot_op & slot_write;
+      macro_addr_q    <= out_read ? {~bank_q, out_word_q} : {bank_q, slot_word};
+      write_odd_q     <= slot_word[0];
+      write_clear_q   <= first_frame;
+      rotation_read_b <= corr_valid & slot_op & ~slot_write & ~first_frame;
+      out_read_b      <= corr_valid & out_read;
+      out_pair_b      <= out_pair_q;
+      out_lag_b       <= out_lag_q;
+    end
+  end
+
+  // HELD SUMS
+  logic              take_c;
+  logic              take_odd_c;
+  logic [2*PARTIAL_BITS-1:0] held_q [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_c     <= 1'b0;
+      take_odd_c <= 1'b0;
+    end else begin
+      take_c     <= take_valid;
+      take_odd_c <= take_word[0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_q <= '{default: '0};
+    end else if (take_c) begin
+      held_q[take_odd_c] <= take_sum;
+    end
+  end
+
+  // READ PIPELINE
+  logic       read_issued;
+  logic       read_c;
+  logic       rotation_read_c;
+  logic       rotation_odd_c;
+  logic       out_read_c;
+  logic [2:0] out_pair_c;
+  logic [3:0] out_lag_c;
+  logic       rotation_read_d;
+  logic       rotation_odd_d;
+  logic       out_read_d;
+  logic [2:0] out_pair_d;
+  logic [3:0] out_lag_d;
+  logic       macro_enable;
+  logic [47:0] macro_read_data;
+
+  assign macro_enable = macro_enable_q & ~bist_mode_q;
+  assign read_issued = (macro_enable & ~macro_write_q) | bist_read_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_c          <= 1'b0;
+      rotation_read_c <= 1'b0;
+      rotation_odd_c  <= 1'b0;
+      out_read_c      <= 1'b0;
+      out_pair_c      <= '0;
+      out_lag_c       <= '0;
+      rotation_read_d <= 1'b0;
+      rotation_odd_d  <= 1'b0;
+      out_read_d      <= 1'b0;
+      out_pair_d      <= '0;
+      out_lag_d       <= '0;
+    end else begin
+      read_c          <= read_issued;
+      rotation_read_c <= rotation_read_b & ~bist_mode_q;
+      rotation_odd_c  <= macro_addr_q[0];
+      out_read_c      <= out_read_b & ~bist_mode_q;
+      out_pair_c      <= out_pair_b;
+      out_lag_c       <= out_lag_b;
+      rotation_read_d <= rotation_read_c;
+      rotation_odd_d  <= rotation_odd_c;
+      out_read_d      <= out_read_c;
+      out_pair_d      <= out_pair_c;
+      out_lag_d       <= out_lag_c;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_read_data <= '0;
+    end else if (read_c) begin
+      acc_read_data <= macro_read_data;
+    end
+  end
+
+  // BASE WORDS
+  // A word is written back two or more cycles after its read. The read data
+  // flops still hold it at two, later it comes from the base register.
+  logic [47:0] base_q [2];
+  logic [47:0] base;
+  logic [2*PARTIAL_BITS-1:0] held;
+  logic [47:0] write_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_q <= '{default: '0};
+    end else if (rotation_read_d) begin
+      base_q[rotation_odd_d] <= acc_read_data;
+    end
+  end
+
+  always_comb begin
+    if (write_clear_q) begin
+      base = '0;
+    end else if (rotation_read_d && rotation_odd_d == write_odd_q) begin
+      base = acc_read_data;
+    end else begin
+      base = base_q[write_odd_q];
+    end
+  end
+
+  function automatic acc_t add_saturate(input acc_t base_half, input partial_t held_half);
+    logic signed [ACC_BITS:0] total;
+    total = (ACC_BITS + 1)'(base_half) + (ACC_BITS + 1)'(held_half);
+    if (total[ACC_BITS] != total[ACC_BITS-1]) begin
+      return total[ACC_BITS] ? {1'b1, {(ACC_BITS - 1){1'b0}}} : {1'b0, {(ACC_BITS - 1){1'b1}}};
+    end
+    return total[ACC_BITS-1:0];
+  endfunction
+
+  assign held = held_q[write_odd_q];
+  assign write_data[ACC_BITS-1:0] = add_saturate(base[ACC_BITS-1:0], held[PARTIAL_BITS-1:0]);
+  assign write_data[2*ACC_BITS-1:ACC_BITS] = add_saturate(base[2*ACC_BITS-1:ACC_BITS], held[2*PARTIAL_BITS-1:PARTIAL_BITS]);
+
+  // MACRO
+  itc_sram_1p_256x48 u_macro (
+    .clk         (clk),
+    .enable      (macro_enable),
+    .write       (macro_write_q),
+    .addr        (macro_addr_q),
+    .write_data  (write_data),
+    .read_data   (macro_read_data),
+    .bist_enable (bist_enable_q),
+    .bist_write  (bist_write_q),
+    .bist_read   (bist_read_q),
+    .bist_addr   (bist_addr_q),
+    .bist_data   ({48{bist_data_q}})
+  );
+
+  // READOUT PORT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upd_acc_valid <= 1'b0;
+      upd_acc_pair  <= '0;
+      upd_acc_lag   <= '0;
+      upd_acc_data  <= '0;
+    end else begin
+      upd_acc_valid <= out_read_d;
+      if (out_read_d) begin
+        upd_acc_pair <= out_pair_d;
+        upd_acc_lag  <= out_lag_d;
+        upd_acc_data <= acc_read_data;
+      end
+    end
+  end
+
 endmodule

@@ -21,4 +21,62 @@ module itc_bist_collar (
   output logic [4:0]  bist_fail
 );
 
+  logic       clear_q;
+  logic [1:0] read_pipe;
+  logic [1:0] data_pipe;
+  logic [4:0] mismatch;
+
+  // COMMAND REGISTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_mode_q   <= 1'b0;
+      bist_enable_q <= 1'b0;
+      bist_write_q  <= 1'b0;
+      bist_read_q   <= 1'b0;
+      bist_addr_q   <= '0;
+      bist_data_q   <= 1'b0;
+      clear_q       <= 1'b0;
+    end else begin
+      bist_mode_q   <= bist_mode;
+      bist_enable_q <= bist_enable;
+      bist_write_q  <= bist_write;
+      bist_read_q   <= bist_read;
+      bist_addr_q   <= bist_addr;
+      bist_data_q   <= bist_data;
+      clear_q       <= bist_clear;
+    end
+  end
+
+  // EXPECTED WORD
+  // The macro captures the read at the next edge and the read-data flops one edge later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pipe <= '0;
+      data_pipe <= '0;
+    end else begin
+      read_pipe <= {read_pipe[0], bist_read_q};
+      data_pipe <= {data_pipe[0], bist_data_q};
+    end
+  end
+
+  // COMPARE
+  always_comb begin
+    for (int m = 0; m < 3; m++) begin
+      mismatch[m] = delay_read_data[32*m +: 32] != {32{data_pipe[1]}};
+    end
+    mismatch[3] = history_read_data != {32{data_pipe[1]}};
+    mismatch[4] = acc_read_data != {48{data_pipe[1]}};
+  end
+
+  // STICKY FAIL BITS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_fail <= '0;
+    end else if (clear_q) begin
+      bist_fail <= '0;
+    end else if (read_pipe[1]) begin
+      bist_fail <= bist_fail | mismatch;
+    end
+  end
+
 endmodule
