@@ -1,0 +1,64 @@
+# CLOCKS
+create_clock -name clk -period 6.45 [get_ports clk]
+create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
+create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+
+# MODE
+# The clock and reset muxes pass the functional clocks and the synchronized
+# resets, so scan_clk reaches no register in this mode.
+set_case_analysis 0 [get_ports test_mode]
+# Shift is timed in its own mode.
+set_case_analysis 0 [get_ports scan_en]
+# Traffic: the MBIST controller is idle and every functional macro enable is free.
+set_case_analysis 0 [get_pins {u_mbist.mbist_active*/Q}]
+
+source [file join [file dirname [info script]] itc_top_common.sdc]
+
+# CLK: NORTH
+set core [at_mean_arrival clk]
+set core_period 6.45
+set north [get_ports {eq_sample[*] eq_decision[*] eq_valid}]
+set_input_delay {*}$core -max [expr {0.45 * $core_period}] $north
+set_input_delay {*}$core -min 0.0 $north
+
+# CLK: SOUTH
+set south_in [get_ports {det_decision[*] det_decision_valid}]
+set_input_delay {*}$core -max [expr {0.65 * $core_period}] $south_in
+set_input_delay {*}$core -min 0.0 $south_in
+set south_out [get_ports {det_sample[*] det_sample_valid}]
+set_output_delay {*}$core -max [expr {0.65 * $core_period}] $south_out
+set_output_delay {*}$core -min 0.0 $south_out
+
+# REG_CLK: REGISTER PORT
+set register [at_mean_arrival reg_clk]
+set register_period 20.0
+set request [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$register -max [expr {0.50 * $register_period}] $request
+set_input_delay {*}$register -min 0.0 $request
+set response [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$register -max [expr {0.50 * $register_period}] $response
+set_output_delay {*}$register -min 0.0 $response
+
+# SCAN_CLK: TEST PORTS
+set scan [at_mean_arrival scan_clk]
+set scan_period 40.0
+set test_in [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$scan -max [expr {0.40 * $scan_period}] $test_in
+set_input_delay {*}$scan -min 0.0 $test_in
+set_output_delay {*}$scan -max [expr {0.40 * $scan_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$scan -min 0.0 [get_ports {scan_out[*]}]
+
+# CROSSINGS
+# The register port hands requests and done flags between clk and reg_clk
+# through synchronizers. Bound each crossing to one core period, measured
+# without clock latency, and drop its hold check, which has no meaning
+# between asynchronous clocks.
+set_max_delay 6.45 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay 6.45 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# The resets assert asynchronously and are released through synchronizers
+# in each domain. Bound them like the crossings, without a hold check.
+set_max_delay 6.45 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
