@@ -1,0 +1,16 @@
+# CLOCKS
+create_clock -name clk -period 6.45 [get_ports clk]
+set_clock_uncertainty -setup 0.2 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# MODE
+# MBIST is off in functional mode, so the macros' BIST pins stay idle.
+set_case_analysis 0 [get_ports bist_mode]
+
+# Shift is off in functional mode. The flow sets flow_scan_free to leave scan_en free,
+# so that its repair also sees the shift paths between chained flops.
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+source constraints/itc_group_common.sdc
