@@ -1,0 +1,88 @@
+# Synthesis by gatesyn and layout by laypnr, per level and stage. Included by the Makefile.
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+SIGNOFF ?= signoff
+
+BUILD ?= build
+THREADS ?= 8
+PNR_SEED ?= 1
+export BUILD THREADS PNR_SEED
+
+RTL_FILES = rtl/itc_pkg.sv $(filter-out rtl/itc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_LIB = $(sort $(wildcard flow/lib/*.tcl))
+LAYOUT_STAGES = floorplan pdn place clock route finish
+
+# A stage is redone when the hash of its inputs changes, not their dates. The hash file is
+# rewritten only then, so that make sees a new date exactly when the content moved.
+define write_hash
+	@mkdir -p $(dir $@)
+	@{ echo "threads=$(THREADS) seed=$(PNR_SEED) $(HASH_EXTRA)"; \
+	   sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# level_rules LEVEL: synthesis and the layout stages of one level
+define level_rules
+$(BUILD)/$(1)/synth.hash: tools/synth.tcl $(RTL_FILES) $(wildcard constraints/$(1)_*.sdc) $(SYNTH_INPUTS_$(1)) FORCE
+	$$(write_hash)
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	SYNTH_EXTRA_LEF="$(SYNTH_LEF_$(1))" SYNTH_EXTRA_LIBERTY="$(SYNTH_LIBERTY_$(1))" \
+	$(GATESYN) tools/synth.tcl $(1) $$@.tmp constraints/$(1)_func.sdc $(BUILD)/$(1)/reports $(RTL_FILES) \
+	  > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/synth.log; exit 1; }
+	@mv -f $$@.tmp $$@
+	@grep -E "cells|area|slack" $(BUILD)/$(1)/reports/synth_results.txt || true
+
+$(BUILD)/$(1)/floorplan.hash: flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOW_LIB) $(wildcard constraints/$(1)_*.sdc) $(BUILD)/$(1)/synth.v FORCE
+	$$(write_hash)
+$(BUILD)/$(1)/pdn.hash: flow/$(1)/setup.tcl flow/$(1)/pdn.tcl $(FLOW_LIB) $(BUILD)/$(1)/floorplan.odb FORCE
+	$$(write_hash)
+$(BUILD)/$(1)/place.hash: flow/$(1)/setup.tcl flow/$(1)/place.tcl $(FLOW_LIB) $(wildcard constraints/$(1)_*.sdc) $(BUILD)/$(1)/pdn.odb FORCE
+	$$(write_hash)
+$(BUILD)/$(1)/clock.hash: flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(FLOW_LIB) $(wildcard constraints/$(1)_*.sdc) $(BUILD)/$(1)/place.odb FORCE
+	$$(write_hash)
+$(BUILD)/$(1)/route.hash: flow/$(1)/setup.tcl flow/$(1)/route.tcl $(FLOW_LIB) $(wildcard constraints/$(1)_*.sdc) $(BUILD)/$(1)/clock.odb FORCE
+	$$(write_hash)
+$(BUILD)/$(1)/finish.hash: flow/$(1)/setup.tcl flow/$(1)/finish.tcl $(FLOW_LIB) $(wildcard constraints/$(1)_*.sdc) $(BUILD)/$(1)/route.odb FORCE
+	$$(write_hash)
+
+$(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(1)/$(stage).odb): $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.hash
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	LEVEL=$(1) STAGE=$$* $(LAYPNR) -exit flow/$(1)/$$*.tcl > $(BUILD)/$(1)/logs/$$*.log 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)/logs/$$*.log; exit 1; }
+	@test -s $$@
+
+synth-$(1): $(BUILD)/$(1)/synth.v
+floorplan-$(1): $(BUILD)/$(1)/pdn.odb
+place-$(1): $(BUILD)/$(1)/place.odb
+cts-$(1): $(BUILD)/$(1)/clock.odb
+route-$(1): $(BUILD)/$(1)/route.odb
+final-$(1): $(BUILD)/$(1)/finish.odb
+
+check-floorplan-$(1): $(BUILD)/$(1)/place.odb
+	LEVEL=$(1) $(LAYPNR) -exit scripts/check_floorplan.tcl > $(BUILD)/$(1)/logs/check_floorplan.log 2>&1; \
+	  status=$$$$?; cat $(BUILD)/$(1)/logs/check_floorplan.log | grep -E "^(PASS|FAIL|check)"; exit $$$$status
+
+early-$(1): $(BUILD)/$(1)/place.odb
+	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/place.def --out $(BUILD)/signoff_early_$(1)
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) check-floorplan-$(1) early-$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Our own floorplan check on a deliberately bad layout must fail.
+check-floorplan-test:
+	@mkdir -p $(BUILD)/tests
+	@if LEVEL=itc_group CHECK_DEF=tests/cases/check_floorplan_bad.def $(LAYPNR) -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/tests/check_floorplan_bad.log 2>&1; then \
+	  echo "check_floorplan passed a bad layout"; exit 1; \
+	else grep -E "^FAIL" $(BUILD)/tests/check_floorplan_bad.log; echo "check_floorplan rejects the bad case"; fi
+
+signoff-%:
+	$(SIGNOFF) run signoff/$*.toml
+
+FORCE:
+.PHONY: FORCE check-floorplan-test
