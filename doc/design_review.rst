@@ -1,0 +1,223 @@
+Design review
+=============
+
+The plan of the crosstalk canceller was reviewed before design work started.
+The review worked concrete cases through the plan step by step and held them
+against the requirements: area and pin counts against the floorplan, timing
+budgets across the partition boundary and the corners, the clock and power
+plans, and the design's own hazards. A finding was kept only when a failing
+case could be shown for it.
+
+Findings R1 to R12 came from the review of the plan and are fixed in the
+specification. Findings C1 to C4 were found afterwards by reading the
+specification against the same requirements. C1 to C3 are fixed in the
+specification, and C4 is still open.
+
+Each finding has a cover, a testbench run (named by its plusarg, for example
+``+test=skews``) or a flow run. A cover stays *planned* until it has run, and
+then becomes *passing* or *failing*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 30 20 6
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+     - status
+   * - R1
+     - A history window of 32 + ``TAPS`` + 6 bits could take its next word in
+       exactly one cycle. With skew +16 on pairs (2, 3) and (3, 4), the right
+       window of track 2 and the left window of track 4 need different words
+       of track 3 in the same cycle, and port B serves only one.
+     - high
+     - Each window has a 32-bit staging register, loaded at any time between
+       the word's write and its use. One port B read fills every window that
+       wants the word, and reads go earliest deadline first, never in the
+       cycle of the word's write.
+     - read-schedule cycle model (``model/history_schedule_model.sv``) at 14
+       taps and skews -80, 0, +16 and +80 on neighboring pairs, then
+       ``skews``, which checks the cleaned samples against the model and
+       ``WINDOW_MISS`` clear
+     - planned
+   * - R2
+     - Decisions return a fixed number of cycles after launch, but the
+       windows shift on valid symbols. At continuous valid the correlator
+       read the window one position short, so lag ``j`` collected lag
+       ``j+1``. With ``eq_valid`` alternating 1 and 0 the slip changed from
+       symbol to symbol.
+     - high
+     - Every symbol in flight carries the number of window shifts (0 to 5)
+       since the canceller used its bits. The correlator reads lag ``j`` at
+       window position ``j`` plus that count.
+     - ``crosstalk``: crosstalk on a single lag converges on that tap,
+       bit-exact against the model, at continuous and at 50% random valid
+     - planned
+   * - R3
+     - ``sym_valid`` reaches the group one cycle after its data. With symbols
+       0 to 4 valid, 5 invalid and 6 and 7 valid, symbol 7 overwrote symbol 6,
+       and the invalid symbol 5 left the delay 128 symbols later marked
+       valid.
+     - high
+     - The sample delay's write address is the pointer plus the registered
+       valid of the previous symbol, so an invalid symbol is overwritten by
+       the next one.
+     - ``gaps``: single-cycle and random gaps, with the delay of exactly 128
+       symbols and a latency of at most 136 cycles
+     - planned
+   * - R4
+     - The rotation read, added and wrote back, and nothing cleared a closed
+       bank. Block ``b+2`` was added on top of block ``b``, and the first
+       update after power-up stepped with the macro's random contents.
+     - high
+     - The first visit of each word in a block stores the held partial sums
+       on a base of zero.
+     - ``resets``: a core reset in mid-block, with the first update after it
+       checked against the model
+     - planned
+   * - R5
+     - Port A of the two-port macros only writes, so a March read through it
+       was never captured. The macros forbid an access in the cycle before
+       and after a change of ``BIST_EN``, while the sample delay writes every
+       cycle. After the test the lanes would step March data into the groups.
+     - high
+     - March C- writes through port A and reads through port B. The start
+       and exit sequences hold the valids and every functional ``MEN`` low
+       and wait two cycles around ``BIST_EN``. A core reset and a rewrite of
+       the context store are required after the test.
+     - ``mbist``: all 24 macros pass within 8,000 cycles (about 2,570
+       expected). ``mbist_fault``: a fault in one macro model sets that
+       macro's fail bit alone.
+     - planned
+   * - R6
+     - A ``reg_rst_n`` pulse while the core waited for a context-store slot
+       cleared the address and data that the core read directly from the
+       ``reg_clk`` side, so a torn access was performed. A read in the first
+       cycle after the reset was acknowledged with the old access's data.
+     - high
+     - The core captures address, data and direction when the synchronized
+       request rises. The synchronized ``reg_rst_n`` abandons an access not
+       yet performed and clears done, and a new request waits until done has
+       been seen low.
+     - ``resets``: ``reg_rst_n`` alone in mid-access, then an access in the
+       first cycle after its release
+     - planned
+   * - R7
+     - Every flop is a scan flop, the reset synchronizers included. A 0
+       shifted into a synchronizer's second flop reset the core and all four
+       groups during shift.
+     - high
+     - With ``test_mode`` at 1, reset-mux wrappers let ``rst_n`` and
+       ``reg_rst_n`` drive the domain resets directly. The shift mode holds
+       this by case analysis.
+     - scan shift simulation through all 32 chains with a random pattern
+     - planned
+   * - R8
+     - Word (7, ``j``) of a group takes one half from its own lane and the
+       other from the lane to the west, in the same lockstep cycle, through
+       one ``upd_coef`` port. One half was lost, and the pairs of tracks 7/8,
+       15/16 and 23/24 stopped adapting. Direction reloads lost the same
+       halves.
+     - medium
+     - The top merges lane ``g``'s ``lo`` half and lane ``g-1``'s ``hi``
+       half into one write of word (7, ``j``) with both half enables, for
+       steps and reloads alike.
+     - ``crosstalk`` across tracks 7 and 8, converging in both directions,
+       and ``direction``
+     - planned
+   * - R9
+     - Each readout word costs its lane a read and a write of the single-port
+       context memory. At 12 taps the free slots delivered 64 words on
+       consecutive cycles, which need 128 memory cycles, and the readout had
+       no back-pressure.
+     - medium
+     - Periodic free slots every ``P`` slots, and the readout takes at most
+       one free slot in two. At 12 and 14 taps the words then reach a lane 8
+       and 16 symbols apart, and the readout ends in frame 2 and frame 6 of
+       the block.
+     - ``workload``: update latency of 3,073 symbols against 4,095.
+       ``context_access``: register accesses to the context store during an
+       update.
+     - planned
+   * - R10
+     - Every skew may change at a block boundary, and the windows need about
+       32 reads to refill. For about 32 symbols per track the canceller used
+       decisions up to 160 symbols off.
+     - medium
+     - A window restarts when its pair's skew changes, and contributes
+       nothing to the canceller or the correlator until 128 canceller symbols
+       have passed.
+     - ``skew_change``: every skew changed from -80 to +80 in mid-traffic,
+       checked against the model
+     - planned
+   * - R11
+     - The first group outline (1,125 x 1,810 um, 2.04 mm2) held 1.32 mm2 of
+       cells and macros, 65%. The 62% target was met only because the top
+       band was sparse.
+     - medium
+     - The 62% target is the flat utilization over the die's core. The
+       groups run at about 64% and the band near 60%, and all three figures
+       are reported.
+     - floorplan check (``scripts/check_floorplan.tcl``) in CI
+     - planned
+   * - R12
+     - With 5.5 ns of logic per canceller stage, the scan flop's 0.43 ns
+       clock to output and 0.30 ns setup, 5% OCV and 0.2 ns uncertainty came
+       to 6.71 ns against the 6.45 ns period.
+     - medium
+     - At most 5.0 ns of logic per stage (6.18 ns in all). The carry-save
+       tree takes two stages, and the carry-propagate add, rounding,
+       subtraction and saturation take a third, into the south output flop.
+     - placed timing at the slow corner within 5% of the period (0.32 ns),
+       then sign-off slack
+     - planned
+   * - C1
+     - After a direction change the reloaded set was stepped with errors
+       accumulated with the old set. The loaded set becomes active at symbol
+       3,072, so three quarters of the next block's accumulation belonged to
+       the old set. A coefficient correct at 100, with the old value -100
+       and a loop gain of 0.5, was stepped to 175.
+     - medium
+     - The block after a reload is skipped, and its readout is discarded.
+       Stepping resumes with the first bank accumulated entirely with the
+       loaded set.
+     - ``direction``: the coefficients of the first step after a change,
+       against the model
+     - planned
+   * - C2
+     - A register write to a context word between a lane's read and its
+       write-back of that word was lost, because the register port used any
+       cycle that the lanes left free.
+     - high
+     - A lane's read and write-back of a context word are atomic against the
+       register port. A ``CTX_DATA`` access waits for a cycle in which the
+       addressed lane has no word in flight.
+     - ``context_access``: register writes to the word that a lane is
+       stepping, at every offset from its read
+     - planned
+   * - C3
+     - A core reset during the acknowledge phase withdrew ``reg_ack`` while
+       ``reg_req`` was still high, and the access was performed again after
+       the reset. A single write of ``MBIST_CTRL.START`` started MBIST twice.
+     - high
+     - The acknowledged state is kept in the ``reg_clk`` domain. ``reg_ack``
+       holds until ``reg_req`` falls, the request to the core is withdrawn
+       when ``reg_ack`` rises, and a core reset only keeps ``reg_ack`` from
+       rising.
+     - ``resets``: a core reset in each phase of a handshake, with every
+       access performed once
+     - planned
+   * - C4
+     - A core reset during a lane's context write clears the address and
+       enable flops of the context macro asynchronously part-way through the
+       cycle, which can corrupt a context word. The context sets are expected
+       to survive a plain core reset.
+     - high
+     - Open. The proposed fix sequences the reset assertion: the context
+       macros' enables drop synchronously, and the core reset is asserted two
+       cycles later.
+     - ``resets``: a core reset during a lane's context write, followed by a
+       read of every context word (run still to be written)
+     - planned
