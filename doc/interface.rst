@@ -330,6 +330,8 @@ Requests that meet
 
 * A staged field written twice before a block boundary: the last write
   counts.
+* A staged write after a core reset and before the first symbol: it
+  applies from canceller block 0.
 * A staged write performed within a few cycles of an input block boundary:
   it takes effect in either the next canceller block or the one after; the
   order is free.
@@ -358,7 +360,9 @@ Resets
   stays low during reset, and the request to the core is withdrawn. Its
   synchronized copy in the core abandons an access that has not yet been
   performed and clears done. After the reset the port takes a new request
-  only once done has been seen low, so the first access after reset never
-  returns the data of the abandoned one.
+  only once done has been seen low, and only on a rising edge of
+  ``reg_req`` seen after the reset, so a request held high across the reset
+  is not performed again, and the first access after reset never returns
+  the data of the abandoned one.
 * ``test_mode`` makes ``rst_n`` and ``reg_rst_n`` drive the domain resets
   directly, bypassing the synchronizers.

@@ -181,9 +181,11 @@ Readout
 
 During block ``B+1`` the closed bank ``B mod 2`` is read out to the top,
 word ``w = 0, 1 ... W-1`` in order. A free slot carries a readout read when
-words remain and the previous free slot of the block did not carry one. So
-the readout uses at most one free slot in two, and words reach a lane at
-least ``2P`` symbols apart. At 12 taps it takes 32 words a frame and ends in
+words remain and no readout read of this block took place in the ``2P - 1``
+slots before it. Words therefore reach a lane at least ``2P`` symbols (and
+cycles) apart at every tap count, also where the free slots at the end of a
+frame are consecutive (9, 10, 11 and 13 taps). At 12 and 14 taps, where the
+free slots lie exactly ``P`` apart, this is every second free slot. At 12 taps it takes 32 words a frame and ends in
 frame 2. At 14 taps it takes 16 a frame and ends in frame 6, about 1,800
 symbols into the block.
 
@@ -397,6 +399,13 @@ Top level
   each channel. The outer edges of ``u_group0`` and ``u_group3`` are tied to
   zero.
 * **Register port and reset.** See the interface notes.
+* **Context memory inputs.** The flops that drive the context memories'
+  address, data, enable and write pins have no reset. A core reset asserted
+  while a lane writes a context word therefore cannot change these pins part
+  way through a cycle. The lane logic in reset drives their D inputs idle,
+  so the enables fall at the next clock edge, and a write in progress at
+  most repeats itself with the same address and data. The context sets thus
+  survive a plain core reset.
 * **Test.** ``test_mode`` selects ``scan_clk`` into the core and register
   clock roots through clock-mux wrappers, and lets ``rst_n`` and
   ``reg_rst_n`` drive the domain resets directly through reset-mux wrappers,
