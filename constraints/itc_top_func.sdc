@@ -7,10 +7,13 @@ create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 # The clock and reset muxes pass the functional clocks and the synchronized
 # resets, so scan_clk reaches no register in this mode.
 set_case_analysis 0 [get_ports test_mode]
-# Shift is timed in its own mode.
-set_case_analysis 0 [get_ports scan_en]
+# Shift is timed in its own mode. The flow sets flow_scan_free to leave scan_en
+# free, so that its repair also sees the paths between chained flops.
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 # Traffic: the MBIST controller is idle and every functional macro enable is free.
-set_case_analysis 0 [get_pins {u_mbist.mbist_active*/Q}]
+set_case_analysis 0 [get_pins {u_mbist_controller.mbist_active*/Q}]
 
 source [file join [file dirname [info script]] itc_top_common.sdc]
 

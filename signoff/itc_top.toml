@@ -11,3 +11,10 @@ sdc = ["constraints/itc_top_mbist.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/itc_top_shift.sdc"]
+
+# The scan ports keep their budgets on scan_clk in the functional modes too.
+[[timing.clock]]
+name = "scan_clk"
+modes = ["func", "mbist"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.2]
