@@ -375,6 +375,7 @@ module itc_lane
   logic        lane_read;
   logic        lane_write;
   logic        access_issue;
+  logic        access_issued;
   logic        memory_enable;
   logic        memory_write;
   logic [7:0]  memory_address;
@@ -402,9 +403,11 @@ module itc_lane
     end
   end
 
+  // Done follows the access by two edges, when its read data stand in the read-data flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_pending <= 1'b0;
+      access_issued <= 1'b0;
       context_done <= 1'b0;
       read_issued <= 1'b0;
     end else begin
@@ -413,7 +416,8 @@ module itc_lane
       end else if (access_issue || mbist_active) begin
         access_pending <= 1'b0;
       end
-      context_done <= access_issue | (access_pending & mbist_active);
+      access_issued <= access_issue | (access_pending & mbist_active);
+      context_done <= access_issued;
       read_issued <= memory_enable & ~memory_write;
     end
   end
