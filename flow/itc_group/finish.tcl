@@ -1,0 +1,16 @@
+source flow/itc_group/setup.tcl
+set ::clock_tree_built 1
+read_stage route
+set_propagated_clock [all_clocks]
+
+# EXTRACTION
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+report_stage finish
+
+# CHECKS
+check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage finish
+write_verilog $build_dir/finish.v

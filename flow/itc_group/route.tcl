@@ -1,0 +1,35 @@
+source flow/itc_group/setup.tcl
+set ::clock_tree_built 1
+read_stage clock
+set_propagated_clock [all_clocks]
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $report_dir/route.congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.03
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# ANTENNAS
+repair_antennas -ratio_margin 30 -iterations 5
+
+# FILL
+# Filler only: the kit's decap cells break rule M1.b beside some cells.
+filler_placement $fill_cells
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/route.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+  -droute_end_iter 64
+check_antennas -report_file $report_dir/route.antenna.rpt
+
+report_stage route
+save_stage route

@@ -1,0 +1,60 @@
+# LIBRARIES AND CORNERS
+proc load_libraries {macros} {
+  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  foreach macro $macros {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+  }
+
+  define_corners slow fast
+  read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  foreach macro $macros {
+    read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+  }
+}
+
+# Wire values of the kit's own flow platform, fitted to its extraction
+proc set_wire_values {} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# STAGES
+proc stage_path {stage suffix} {
+  return $::build_dir/$stage.$suffix
+}
+
+proc read_constraints {} {
+  set ::flow_scan_free 1
+  read_sdc $::flow_sdc
+}
+
+# A stage starts from the database of the one before it, with the flow's constraints.
+proc read_stage {stage} {
+  read_db [stage_path $stage odb]
+  read_constraints
+  set_wire_values
+}
+
+# The DEF goes beside the database, for sign-off and the other level.
+proc save_stage {stage} {
+  write_db [stage_path $stage odb]
+  write_def [stage_path $stage def]
+}
+
+proc report_stage {stage} {
+  set path $::report_dir/$stage
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} > $path.setup.rpt
+  report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $path.hold.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $path.electrical.rpt
+  set summary [open $path.summary w]
+  foreach corner {slow fast} {
+    puts $summary "$corner setup_wns [format %.3f [worst_slack -max -corner $corner]] setup_tns [format %.3f [total_negative_slack -max -corner $corner]]"
+    puts $summary "$corner hold_wns [format %.3f [worst_slack -min -corner $corner]] hold_tns [format %.3f [total_negative_slack -min -corner $corner]]"
+  }
+  puts $summary "utilization [format %.3f [rsz::utilization]]"
+  close $summary
+  report_design_area
+}
