@@ -362,9 +362,7 @@ package itc_model_pkg;
         shadow_left[track + 1][TAPS - 1 - j] = left;
     endfunction
 
-    function void run_lanes(int block);
-      int bank;
-      bank = (block + 1) % 2;
+    function void run_lanes();
       for (int lane = 0; lane < GROUPS; lane++) begin
         for (int k = 0; k < 8; k++) begin
           for (int j = 0; j < TAPS; j++) begin
@@ -379,28 +377,10 @@ package itc_model_pkg;
             if (block_action == LANE_RELOAD) begin
               write_pair(lane, k, j, right, left);
             end else if (block_action == LANE_STEP) begin
-              longint grad_right;
-              longint grad_left;
-              longint h_right;
-              longint h_left;
-              int w;
-              w = k * TAPS + j;
-              grad_right = acc_low[lane][bank][w];
-              if (k < 7)
-                grad_left = acc_high[lane][bank][w];
-              else if (lane < GROUPS - 1)
-                grad_left = acc_high[lane + 1][bank][w];
-              else
-                grad_left = 0;
-              if (active.couple == 0) begin
-                h_right = grad_right;
-                h_left = grad_left;
-              end else begin
-                h_right = grad_right + ((grad_left - grad_right) >>> active.couple);
-                h_left = grad_left + ((grad_right - grad_left) >>> active.couple);
-              end
-              right = int'(saturate(right + (h_right >>> active.step), 12));
-              left = int'(saturate(left + (h_left >>> active.step), 12));
+              bit [31:0] stepped;
+              stepped = step_preview(lane, address, word);
+              right = signed_field(stepped, 0, 12);
+              left = signed_field(stepped, 12, 12);
               if (lane == GROUPS - 1 && k == 7) begin
                 right = 0;
                 left = 0;
@@ -421,6 +401,43 @@ package itc_model_pkg;
         address = context_late.pop_front();
         context_store[address[9:8]][address[7:0]] = context_late_data.pop_front();
       end
+    endfunction
+
+    // Context word that a step of this block makes from a given word
+    function bit [31:0] step_preview(int lane, int address, bit [31:0] word);
+      int bank;
+      int k;
+      int j;
+      int w;
+      longint grad_right;
+      longint grad_left;
+      longint h_right;
+      longint h_left;
+      int right;
+      int left;
+      bank = (out_count / BLOCK_SYMBOLS + 1) % 2;
+      k = (address >> 4) & 7;
+      j = address & 15;
+      w = k * TAPS + j;
+      if (block_action != LANE_STEP)
+        return {8'h0, word[23:0]};
+      grad_right = acc_low[lane][bank][w];
+      if (k < 7)
+        grad_left = acc_high[lane][bank][w];
+      else if (lane < GROUPS - 1)
+        grad_left = acc_high[lane + 1][bank][w];
+      else
+        grad_left = 0;
+      if (active.couple == 0) begin
+        h_right = grad_right;
+        h_left = grad_left;
+      end else begin
+        h_right = grad_right + ((grad_left - grad_right) >>> active.couple);
+        h_left = grad_left + ((grad_right - grad_left) >>> active.couple);
+      end
+      right = int'(saturate(signed_field(word, 0, 12) + (h_right >>> active.step), 12));
+      left = int'(saturate(signed_field(word, 12, 12) + (h_left >>> active.step), 12));
+      return {8'h0, 12'(left), 12'(right)};
     endfunction
 
     function int cancel_track(int t, int n);
@@ -445,7 +462,7 @@ package itc_model_pkg;
         block_start(n / BLOCK_SYMBOLS);
       swap_visible = 0;
       if (index == SWAP_INDEX) begin
-        run_lanes(n / BLOCK_SYMBOLS);
+        run_lanes();
         for (int t = 0; t < TRACKS; t++)
           swap_old_y[t] = cancel_track(t, n);
         active_right = shadow_right;

@@ -1,0 +1,940 @@
+`timescale 1ns/1ps
+module itc_tb;
+  import itc_pkg::*;
+  import itc_model_pkg::*;
+  import itc_stimulus_pkg::*;
+
+  localparam int MAX_SYMBOLS = 8 * BLOCK_SYMBOLS;
+  localparam int DRIVE_CYCLES = 200000;
+
+  // PORTS
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic [319:0] eq_sample = '0;
+  logic [31:0]  eq_decision = '0;
+  logic         eq_valid = 1'b0;
+  logic [319:0] det_sample;
+  logic         det_sample_valid;
+  logic [31:0]  det_decision = '0;
+  logic         det_decision_valid = 1'b0;
+  logic         reg_clk = 1'b0;
+  logic         reg_rst_n = 1'b0;
+  logic         reg_req = 1'b0;
+  logic         reg_write = 1'b0;
+  logic [9:0]   reg_addr = '0;
+  logic [31:0]  reg_wdata = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_clk = 1'b0;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [31:0]  scan_in = '0;
+  logic [31:0]  scan_out;
+
+  itc_top dut (.*);
+
+  // RUN SETTINGS
+  string test;
+  int seed;
+  real period_ns;
+  int errors;
+  int shown;
+
+  // CLOCKS
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 6.45;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #3.7;
+    forever begin
+      #10.0;
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  task automatic fail(string message);
+    errors++;
+    if (shown < 20)
+      $display("ERROR at %0t: %s", $time, message);
+    shown++;
+  endtask
+
+  // MODEL AND STIMULUS
+  itc_model model;
+  itc_stimulus stimulus;
+
+  typedef struct {
+    int n;
+    bit [319:0] cleaned;
+    bit [31:0] detected;
+    bit detected_valid;
+    bit swap_visible;
+  } expected_t;
+
+  expected_t expected[$];
+  int drive_cycle[MAX_SYMBOLS];
+  int stimulus_base;
+  int cycle;
+
+  // TRAFFIC CONTROL
+  bit traffic;                                 // symbols may be driven
+  int gap_mode;                                // 0 continuous, 1 random half, 2 single-cycle gaps
+  bit drop_decisions;                          // some symbols get no det_decision_valid
+  bit stray_decisions;                         // det_decision_valid in cycles with no symbol
+  int output_delay;                            // input drive of symbol n+128 to det_sample of n, cycles
+  int latency_worst;
+  int outputs_seen;
+  int swaps_seen;
+  longint residual[32];                        // per-track error power of det_sample
+  int residual_count;
+  bit residual_on;
+
+  bit mbist_stop;                              // MBIST started during traffic
+  bit mbist_running;
+
+  // DETECTOR
+  bit [31:0] decision_next;
+  bit decision_valid_next;
+
+  function automatic bit decision_present(int n);
+    return !(drop_decisions && (n % 61 == 7));
+  endfunction
+
+  function automatic bit valid_now();
+    case (gap_mode)
+      1: return $urandom_range(1) == 1;
+      2: return cycle % 9 != 4;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  task automatic drive_symbol();
+    bit [319:0] samples;
+    bit [31:0] decisions;
+    bit [319:0] cleaned;
+    expected_t entry;
+    if (traffic && mbist_stop) begin
+      eq_sample <= {10{$urandom()}};
+      eq_decision <= $urandom();
+      eq_valid <= 1'b1;
+    end else if (traffic && valid_now()) begin
+      int m;
+      m = model.in_count;
+      stimulus.symbol(stimulus_base + m, samples, decisions);
+      eq_sample <= samples;
+      eq_decision <= decisions;
+      eq_valid <= 1'b1;
+      drive_cycle[m] = cycle;
+      if (model.push_input(samples, decisions)) begin
+        entry.n = model.out_count;
+        model.cancel(cleaned);
+        entry.cleaned = cleaned;
+        entry.detected = stimulus.bits[stimulus_base + entry.n];
+        entry.detected_valid = decision_present(entry.n);
+        entry.swap_visible = model.swap_visible;
+        model.correlate(entry.detected, entry.detected_valid);
+        expected.push_back(entry);
+      end
+    end else begin
+      eq_sample <= {10{$urandom()}};
+      eq_decision <= $urandom();
+      eq_valid <= 1'b0;
+    end
+  endtask
+
+  // Compares det_sample of the previous edge; sets up the detector's answer
+  task automatic check_output();
+    decision_valid_next = 1'b0;
+    decision_next = $urandom();
+    if (det_sample_valid !== 1'b0 && det_sample_valid !== 1'b1 && rst_n) begin
+      fail("det_sample_valid unknown");
+      return;
+    end
+    if (mbist_stop) begin
+      expected.delete();
+      if (mbist_running && det_sample_valid !== 1'b0)
+        fail("det_sample_valid during or after MBIST");
+      return;
+    end
+    if (det_sample_valid === 1'b1) begin
+      expected_t entry;
+      int delay;
+      if (expected.size() == 0) begin
+        fail("det_sample_valid with no symbol expected");
+        return;
+      end
+      entry = expected.pop_front();
+      delay = cycle - 1 - drive_cycle[entry.n + DELAY_SYMBOLS];
+      if (output_delay < 0) begin
+        output_delay = delay;
+        $display("NOTE det_sample follows the input of symbol n+128 by %0d cycles", delay);
+      end else if (delay != output_delay) begin
+        fail($sformatf("symbol %0d: det_sample %0d cycles after its pushing input, expected %0d",
+                       entry.n, delay, output_delay));
+      end
+      if (gap_mode == 0 && cycle - 1 - drive_cycle[entry.n] > latency_worst)
+        latency_worst = cycle - 1 - drive_cycle[entry.n];
+      if (det_sample !== entry.cleaned) begin
+        for (int t = 0; t < 32; t++)
+          if (det_sample[10*t +: 10] !== entry.cleaned[10*t +: 10]) begin
+            fail($sformatf("symbol %0d (block %0d index %0d) track %0d: det_sample %0d, model %0d",
+                           entry.n, entry.n / BLOCK_SYMBOLS, entry.n % BLOCK_SYMBOLS, t,
+                           $signed(det_sample[10*t +: 10]), $signed(entry.cleaned[10*t +: 10])));
+            break;
+          end
+      end else if (entry.swap_visible) begin
+        swaps_seen++;
+      end
+      if (residual_on) begin
+        for (int t = 0; t < 32; t++) begin
+          int error;
+          error = $signed(entry.cleaned[10*t +: 10]) - stimulus.target[0] * stimulus.level(t, stimulus_base + entry.n)
+                  - stimulus.target[1] * stimulus.level(t, stimulus_base + entry.n - 1)
+                  - stimulus.target[2] * stimulus.level(t, stimulus_base + entry.n - 2);
+          residual[t] += error * error;
+        end
+        residual_count++;
+      end
+      outputs_seen++;
+      decision_next = entry.detected;
+      decision_valid_next = entry.detected_valid;
+    end else if (expected.size() > 0 && output_delay >= 0
+                 && cycle - 1 - drive_cycle[expected[0].n + DELAY_SYMBOLS] > output_delay) begin
+      fail($sformatf("symbol %0d: no det_sample_valid", expected[0].n));
+      void'(expected.pop_front());
+    end
+    if (stray_decisions && det_sample_valid !== 1'b1)
+      decision_valid_next = $urandom_range(1);
+  endtask
+
+  initial begin
+    cycle = 0;
+    forever begin
+      @(posedge clk);
+      cycle++;
+      check_output();
+      #(period_ns * 0.1);
+      det_decision <= decision_next;
+      det_decision_valid <= decision_valid_next;
+      if (rst_n)
+        drive_symbol();
+      else begin
+        eq_valid <= $urandom_range(1);
+        eq_sample <= {10{$urandom()}};
+      end
+    end
+  end
+
+  // REGISTER PORT
+  task automatic reg_access(bit write, int addr, bit [31:0] data, output bit [31:0] rdata);
+    int wait_cycles;
+    wait_cycles = 0;
+    while (reg_ack !== 1'b0) begin
+      @(posedge reg_clk);
+      wait_cycles++;
+      if (wait_cycles > 4000) begin
+        $display("BENCH FAIL reg_ack stuck high");
+        $finish;
+      end
+    end
+    #1;
+    reg_addr = 10'(addr);
+    reg_write = write;
+    reg_wdata = write ? data : $urandom();
+    @(posedge reg_clk);
+    #1;
+    reg_req = 1'b1;
+    wait_cycles = 0;
+    do begin
+      @(posedge reg_clk);
+      wait_cycles++;
+      if (wait_cycles > 4000) begin
+        $display("BENCH FAIL register access to 0x%03x not acknowledged", addr);
+        $finish;
+      end
+    end while (reg_ack !== 1'b1);
+    rdata = reg_rdata;
+    #1;
+    reg_req = 1'b0;
+    reg_addr = $urandom();
+    reg_wdata = $urandom();
+  endtask
+
+  task automatic reg_read_check(int addr, string name);
+    bit [31:0] value;
+    reg_access(0, addr, 0, value);
+    if (value !== model.reg_read(addr))
+      fail($sformatf("read of %s (0x%03x): 0x%08x, model 0x%08x", name, addr, value, model.reg_read(addr)));
+  endtask
+
+  function automatic int input_index();
+    return model.in_count % BLOCK_SYMBOLS;
+  endfunction
+
+  // Staged write; the bench keeps it away from input block boundaries
+  task automatic config_write(int addr, bit [31:0] data);
+    bit [31:0] unused;
+    int earlier;
+    int later;
+    if (traffic)
+      while (input_index() < 200 || input_index() > 3700)
+        @(posedge clk);
+    earlier = itc_model::staged_block(model.in_count);
+    reg_access(1, addr, data, unused);
+    later = itc_model::staged_block(model.in_count);
+    if (earlier != later)
+      fail($sformatf("staged write to 0x%03x crossed a block boundary", addr));
+    model.reg_write(addr, data, later);
+  endtask
+
+  task automatic plain_write(int addr, bit [31:0] data);
+    bit [31:0] unused;
+    reg_access(1, addr, data, unused);
+    model.reg_write(addr, data, 0);
+  endtask
+
+  // Context word of lane at {direction, k, j}; late when the lanes already read it this block
+  task automatic context_write(int lane, int address, bit [23:0] data, bit late);
+    bit [31:0] unused;
+    plain_write(ADDR_CTX_ADDR, {22'h0, 2'(lane), 8'(address)});
+    reg_access(1, ADDR_CTX_DATA, {8'h0, data}, unused);
+    model.ctx_write({8'h0, data}, late);
+  endtask
+
+  task automatic context_check(int lane, int address);
+    plain_write(ADDR_CTX_ADDR, {22'h0, 2'(lane), 8'(address)});
+    reg_read_check(ADDR_CTX_DATA, $sformatf("context %0d/%02x", lane, address));
+  endtask
+
+  function automatic int canceller_block();
+    return model.out_count / BLOCK_SYMBOLS;
+  endfunction
+
+  task automatic wait_symbols(int count);
+    int target;
+    target = model.in_count + count;
+    while (model.in_count < target)
+      @(posedge clk);
+  endtask
+
+  // Waits until the input reaches symbol index of a block
+  task automatic wait_input(int symbol);
+    while (model.in_count < symbol)
+      @(posedge clk);
+  endtask
+
+  // RESETS
+  task automatic core_reset_begin();
+    traffic = 0;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    expected.delete();
+    stimulus_base += model.in_count + 1000;
+    model.reset();
+  endtask
+
+  task automatic core_reset_end();
+    repeat (2) @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    repeat (10) @(posedge clk);
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (5) @(posedge reg_clk);
+    #2;
+    reg_rst_n = 1'b1;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    repeat (10) @(posedge clk);
+  endtask
+
+  // MBIST
+  int mbist_cycles;
+
+  task automatic run_mbist(bit [23:0] expected_fails, bit during_traffic);
+    bit [31:0] value;
+    int polls;
+    int start_cycle;
+    start_cycle = cycle;
+    plain_write(ADDR_MBIST_CTRL, 32'h1);
+    reg_access(0, ADDR_MBIST_CTRL, 0, value);
+    if (value[1] !== 1'b1 || value[0] !== 1'b0)
+      fail($sformatf("MBIST_CTRL while running: 0x%08x", value));
+    mbist_running = 1;
+
+    // Requests that meet the test
+    plain_write(ADDR_MBIST_CTRL, 32'h1);
+    plain_write(ADDR_CTX_ADDR, 32'h005);
+    reg_access(1, ADDR_CTX_DATA, 32'h00abcdef, value);
+    reg_access(0, ADDR_CTX_DATA, 0, value);
+    if (value !== 32'h0)
+      fail($sformatf("CTX_DATA read during MBIST: 0x%08x", value));
+
+    polls = 0;
+    do begin
+      repeat (8) @(posedge reg_clk);
+      reg_access(0, ADDR_MBIST_CTRL, 0, value);
+      polls++;
+      if (polls > 400) begin
+        $display("BENCH FAIL MBIST never done");
+        $finish;
+      end
+    end while (value[2] !== 1'b1);
+    if (value[1] !== 1'b0)
+      fail($sformatf("MBIST_CTRL after the test: 0x%08x", value));
+    reg_access(0, ADDR_MBIST_CYCLES, 0, value);
+    mbist_cycles = value;
+    if (value == 0 || value > cycle - start_cycle)
+      fail($sformatf("MBIST_CYCLES %0d against %0d cycles seen", value, cycle - start_cycle));
+    reg_access(0, ADDR_MBIST_STATUS, 0, value);
+    if (value !== {1'b1, 7'h0, expected_fails})
+      fail($sformatf("MBIST_STATUS 0x%08x, expected 0x%08x", value, {1'b1, 7'h0, expected_fails}));
+    else
+      $display("NOTE MBIST_STATUS 0x%08x", value);
+    if (during_traffic && outputs_seen == 0)
+      fail("no output before MBIST");
+  endtask
+
+  // March C- ends with every word at zero, so a test leaves the context store clear
+  task automatic clear_contexts();
+    run_mbist(24'h0, 0);
+    core_reset_begin();
+    core_reset_end();
+    foreach (model.context_store[g, a])
+      model.context_store[g][a] = 32'h0;
+  endtask
+
+  task automatic write_settings(int error_source, int adapt, int step, int couple, int direction);
+    config_write(ADDR_TARGET, {2'b0, 10'(stimulus.target[2]), 10'(stimulus.target[1]), 10'(stimulus.target[0])});
+    config_write(ADDR_STEP, {21'h0, 3'(couple), 3'h0, 5'(step)});
+    config_write(ADDR_CTRL, {29'h0, 1'(adapt), 1'(error_source), 1'(direction)});
+  endtask
+
+  task automatic write_skews(int pattern[$]);
+    for (int p = 0; p < 31; p++)
+      config_write(ADDR_SKEW + p, 32'(pattern[p % pattern.size()]));
+  endtask
+
+  // One context word per pair, so that every window has a coefficient
+  task automatic seed_contexts(int direction);
+    for (int lane = 0; lane < 4; lane++)
+      for (int k = 0; k < 8; k++) begin
+        int j;
+        j = (5 * (8 * lane + k) + direction) % TAPS;
+        context_write(lane, {direction[0], 3'(k), 4'(j)}, {12'($urandom_range(900) - 450), 12'($urandom_range(900) - 450)}, 0);
+      end
+  endtask
+
+  task automatic residual_report(string label, int tracks[$], output longint power);
+    power = 0;
+    foreach (tracks[i])
+      power += residual[tracks[i]];
+    if (residual_count > 0)
+      power = power / residual_count;
+    $display("NOTE %s: error power %0d over %0d symbols", label, power, residual_count);
+    foreach (residual[t])
+      residual[t] = 0;
+    residual_count = 0;
+  endtask
+
+  task automatic final_status_check();
+    bit [31:0] value;
+    reg_access(0, ADDR_STATUS, 0, value);
+    if (value[3:0] !== 4'h0)
+      fail($sformatf("WINDOW_MISS set: STATUS 0x%08x", value));
+    if (value[7:4] !== model.decision_missing)
+      fail($sformatf("DECISION_MISSING 0x%0x, model 0x%0x", value[7:4], model.decision_missing));
+  endtask
+
+  task automatic finish_run();
+    repeat (200) @(posedge clk);
+    if (expected.size() > 0 && traffic == 0)
+      fail($sformatf("%0d symbols never left", expected.size()));
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  endtask
+
+  // WATCHDOG
+  initial begin
+    int limit;
+    if (!$value$plusargs("watchdog=%d", limit))
+      limit = DRIVE_CYCLES;
+    forever begin
+      @(posedge clk);
+      if (cycle > limit) begin
+        $display("BENCH FAIL watchdog after %0d cycles", cycle);
+        $finish;
+      end
+    end
+  end
+
+  // RUNS
+
+  // Crosstalk from both neighbors at two lags around the window center
+  task automatic realistic_crosstalk(int skews[$]);
+    for (int t = 0; t < 32; t++) begin
+      if (t < 31) begin
+        stimulus.add_right_lag(t, skews[t % skews.size()], HALF_TAPS - 1, 4 + t % 5);
+        stimulus.add_right_lag(t, skews[t % skews.size()], HALF_TAPS + 2, -2 - t % 3);
+      end
+      if (t > 0) begin
+        stimulus.add_left_lag(t, skews[(t - 1) % skews.size()], HALF_TAPS, 3 + t % 4);
+        stimulus.add_left_lag(t, skews[(t - 1) % skews.size()], 1, 2);
+      end
+    end
+  endtask
+
+  task automatic workload_run();
+    int skews[$] = '{0, 16, -16, 8, -24, 32, 0, -8, 40};
+    int first_cycle;
+    int first_outputs;
+    realistic_crosstalk(skews);
+    clear_contexts();
+    write_settings(0, 1, 8, 3, 0);
+    write_skews(skews);
+    $display("FIGURE traffic_start_ns %0d", int'($realtime));
+    traffic = 1;
+    wait_input(1000);
+    first_cycle = cycle;
+    first_outputs = outputs_seen;
+    wait_input(4 * BLOCK_SYMBOLS + DELAY_SYMBOLS + SWAP_INDEX + 200);
+    $display("FIGURE symbols_per_cycle %0d", 32 * (outputs_seen - first_outputs) / (cycle - first_cycle));
+    $display("FIGURE traffic_end_ns %0d", int'($realtime));
+    traffic = 0;
+    repeat (200) @(posedge clk);
+    $display("FIGURE latency_cycles %0d", latency_worst);
+    if (swaps_seen == 0)
+      fail("no coefficient update was seen on det_sample");
+    else
+      $display("FIGURE update_symbols %0d", SWAP_INDEX + 1);
+    $display("NOTE %0d updates seen at symbol index %0d, %0d steps", swaps_seen, SWAP_INDEX, model.steps_done);
+    final_status_check();
+  endtask
+
+  task automatic mbist_run();
+    bit [23:0] fails;
+    int fault_bit;
+    fails = 0;
+    if ($value$plusargs("mbist_fault_bit=%d", fault_bit))
+      fails[fault_bit] = 1'b1;
+    write_settings(1, 0, 0, 0, 0);
+    traffic = 1;
+    wait_input(700);
+    mbist_stop = 1;
+    run_mbist(fails, 1);
+    $display("FIGURE mbist_cycles %0d", mbist_cycles);
+    repeat (300) @(posedge clk);
+    if (fails != 0)
+      return;
+
+    // Traffic after a core reset
+    core_reset_begin();
+    core_reset_end();
+    mbist_stop = 0;
+    foreach (model.context_store[g, a])
+      model.context_store[g][a] = 32'h0;
+    write_settings(1, 0, 0, 0, 0);
+    traffic = 1;
+    wait_input(600);
+    traffic = 0;
+  endtask
+
+  task automatic gaps_run();
+    int skews[$] = '{0, 0, 16, 16, 0, -16};
+    longint power_before;
+    longint power_after;
+    stimulus.add_right_lag(12, skews[12 % 6], 2, 8);
+    stimulus.add_left_lag(13, skews[12 % 6], TAPS - 1 - 2, 8);
+    stimulus.add_right_lag(23, skews[23 % 6], HALF_TAPS, -6);
+    stimulus.add_left_lag(24, skews[23 % 6], HALF_TAPS - 1, -6);
+    clear_contexts();
+    write_settings(0, 1, 6, 0, 0);
+    write_skews(skews);
+    gap_mode = 1;
+    stray_decisions = 1;
+    traffic = 1;
+    wait_input(BLOCK_SYMBOLS + 300);
+    drop_decisions = 1;
+    residual_on = 1;
+    wait_input(BLOCK_SYMBOLS + 1500);
+    drop_decisions = 0;
+    wait_input(2 * BLOCK_SYMBOLS + 400);
+    residual_report("tracks 12, 13, 23, 24 before the first update", '{12, 13, 23, 24}, power_before);
+    final_status_check();
+    plain_write(ADDR_STATUS, 32'h8000_0000);
+    final_status_check();
+    gap_mode = 2;
+    wait_input(4 * BLOCK_SYMBOLS + DELAY_SYMBOLS + SWAP_INDEX);
+    residual_report("", '{12}, power_after);
+    wait_input(4 * BLOCK_SYMBOLS + DELAY_SYMBOLS + SWAP_INDEX + 500);
+    residual_report("tracks 12, 13, 23, 24 after three updates", '{12, 13, 23, 24}, power_after);
+    if (power_after * 4 > power_before)
+      fail("error power did not fall");
+    if (model.coefficient_right(12, 2) < 400 || model.coefficient_left(13, TAPS - 3) < 400)
+      fail($sformatf("lag 2 of tracks 12/13 did not converge: %0d %0d", model.coefficient_right(12, 2),
+                     model.coefficient_left(13, TAPS - 3)));
+    traffic = 0;
+    repeat (200) @(posedge clk);
+    final_status_check();
+  endtask
+
+  task automatic skew_run();
+    int pattern[$] = '{-80, 0, 16, 16, 80, 80, 0, 0, -80, -80, 16, 0, -80, 80};
+    int low[$] = '{-80};
+    int high[$] = '{80};
+    realistic_crosstalk(pattern);
+    clear_contexts();
+    seed_contexts(0);
+    write_settings(1, 1, 4, 0, 0);
+    write_skews(pattern);
+    traffic = 1;
+    wait_input(500);
+    write_skews(low);
+    wait_input(BLOCK_SYMBOLS + 500);
+    write_skews(high);
+    wait_input(2 * BLOCK_SYMBOLS + DELAY_SYMBOLS + SWAP_INDEX + 300);
+    traffic = 0;
+    repeat (200) @(posedge clk);
+    final_status_check();
+    reg_read_check(ADDR_SKEW + 5, "SKEW[5]");
+  endtask
+
+  task automatic converge_run();
+    longint power_before;
+    longint power_after;
+    stimulus.add_right_lag(7, 0, 3, 8);
+    stimulus.add_left_lag(8, 0, TAPS - 1 - 3, 8);
+    stimulus.add_right_lag(15, 0, TAPS - 3, -6);
+    stimulus.add_left_lag(16, 0, 2, -6);
+    clear_contexts();
+    seed_contexts(1);
+    write_settings(0, 1, 6, 2, 0);
+    traffic = 1;
+    wait_input(BLOCK_SYMBOLS + DELAY_SYMBOLS);
+    residual_on = 1;
+    wait_input(2 * BLOCK_SYMBOLS);
+    residual_report("tracks 7, 8, 15, 16 before the first update", '{7, 8, 15, 16}, power_before);
+
+    // Direction change after two updates
+    wait_input(3 * BLOCK_SYMBOLS + 300);
+    config_write(ADDR_CTRL, 32'h5);
+    wait_input(3 * BLOCK_SYMBOLS + DELAY_SYMBOLS + SWAP_INDEX + 10);
+    residual_report("", '{7}, power_after);
+    wait_input(4 * BLOCK_SYMBOLS);
+    residual_report("tracks 7, 8, 15, 16 after two updates", '{7, 8, 15, 16}, power_after);
+    if (power_after * 4 > power_before)
+      fail("error power did not fall");
+    if (model.coefficient_right(7, 3) < 400 || model.coefficient_left(8, TAPS - 4) < 400
+        || model.coefficient_right(15, TAPS - 3) > -300 || model.coefficient_left(16, 2) > -300)
+      fail($sformatf("boundary taps did not converge: %0d %0d %0d %0d", model.coefficient_right(7, 3),
+                     model.coefficient_left(8, TAPS - 4), model.coefficient_right(15, TAPS - 3),
+                     model.coefficient_left(16, 2)));
+    context_check(0, {1'b0, 3'd7, 4'd3});
+    context_check(1, {1'b0, 3'd7, 4'(TAPS - 3)});
+
+    // Reload of direction 1, the skip block, then stepping again
+    wait_input(5 * BLOCK_SYMBOLS + DELAY_SYMBOLS + SWAP_INDEX + 300);
+    traffic = 0;
+    repeat (200) @(posedge clk);
+    context_check(0, {1'b0, 3'd7, 4'd3});
+    context_check(0, {1'b1, 3'd7, 4'd3});
+    final_status_check();
+  endtask
+
+  task automatic context_run();
+    int skews[$] = '{8, -8, 24, 0, -40};
+    int raced_lane[$];
+    int raced_address[$];
+    bit [31:0] raced_data[$];
+    int step_block;
+    realistic_crosstalk(skews);
+    for (int lane = 0; lane < 4; lane++)
+      for (int k = 0; k < 8; k++)
+        for (int j = 0; j < TAPS; j++)
+          context_write(lane, {1'b0, 3'(k), 4'(j)}, {12'($urandom_range(600) - 300), 12'($urandom_range(600) - 300)}, 0);
+    write_settings(0, 1, 5, 1, 0);
+    write_skews(skews);
+    traffic = 1;
+
+    // Context writes against the lanes' accesses of the step block
+    step_block = 2;
+    wait_input(step_block * BLOCK_SYMBOLS + DELAY_SYMBOLS - 60);
+    for (int attempt = 0; attempt < 14; attempt++) begin
+      int word;
+      int lane;
+      int position;
+      bit [31:0] unused;
+      bit [31:0] data;
+      position = model.in_count - step_block * BLOCK_SYMBOLS - DELAY_SYMBOLS + 45;
+      word = 0;
+      while (word < WORDS - 1 && readout_index(word) < position)
+        word++;
+      lane = attempt % 4;
+      if (lane == 3 && word / TAPS == 7)
+        lane = 2;
+      data = {8'h0, 12'($urandom_range(400) - 200), 12'($urandom_range(400) - 200)};
+      plain_write(ADDR_CTX_ADDR, {22'h0, 2'(lane), 1'b0, 3'(word / TAPS), 4'(word % TAPS)});
+      reg_access(1, ADDR_CTX_DATA, data, unused);
+      raced_lane.push_back(lane);
+      raced_address.push_back({1'b0, 3'(word / TAPS), 4'(word % TAPS)});
+      raced_data.push_back(data);
+    end
+
+    // Order of each write against its lane, from the word it left
+    wait_input(step_block * BLOCK_SYMBOLS + DELAY_SYMBOLS + readout_index(WORDS - 1) + 100);
+    foreach (raced_lane[i]) begin
+      bit [31:0] value;
+      bit [31:0] stepped;
+      plain_write(ADDR_CTX_ADDR, {22'h0, 2'(raced_lane[i]), 8'(raced_address[i])});
+      reg_access(0, ADDR_CTX_DATA, 0, value);
+      stepped = model.step_preview(raced_lane[i], raced_address[i], raced_data[i]);
+      if (value === stepped) begin
+        model.ctx_write(raced_data[i], 0);
+      end else if (value === raced_data[i]) begin
+        model.ctx_write(raced_data[i], 1);
+      end else begin
+        fail($sformatf("context %0d/%02x written during its update: 0x%08x, neither 0x%08x nor stepped 0x%08x",
+                       raced_lane[i], raced_address[i], value, raced_data[i], stepped));
+        model.ctx_write(raced_data[i], 1);
+      end
+    end
+    if (model.lanes_done)
+      fail("the order of the context writes was found too late");
+
+    // Contexts after the step
+    wait_input(step_block * BLOCK_SYMBOLS + DELAY_SYMBOLS + SWAP_INDEX + 300);
+    traffic = 0;
+    repeat (200) @(posedge clk);
+    for (int i = 0; i < 16; i++) begin
+      int lane;
+      int k;
+      lane = i % 4;
+      k = (3 * i) % 8;
+      if (lane == 3 && k == 7)
+        k = 6;
+      context_check(lane, {1'b0, 3'(k), 4'((5 * i) % TAPS)});
+    end
+    foreach (raced_lane[i])
+      context_check(raced_lane[i], raced_address[i]);
+    final_status_check();
+  endtask
+
+  // A register-port reset in mid-access, then an access in the first cycle after it
+  task automatic port_reset_case(int index);
+    bit [31:0] value;
+    bit [31:0] earlier;
+    bit [31:0] data;
+    int addr;
+    int kind;
+    int lane;
+    kind = index % 3;
+    lane = index % 4;
+    data = {8'h0, $urandom_range(24'hffffff)};
+    plain_write(ADDR_CTX_ADDR, {22'h0, 2'(lane), 1'b1, 3'(index % 8), 4'(index % TAPS)});
+    if (kind == 0) begin
+      addr = ADDR_CTX_DATA;
+    end else if (kind == 1) begin
+      addr = ADDR_CTX_DATA;
+      reg_access(0, ADDR_CTX_DATA, 0, earlier);
+    end else begin
+      addr = ADDR_STEP;
+      data = {21'h0, 3'(index), 3'h0, 5'(3 + index)};
+      earlier = model.reg_read(ADDR_STEP);
+      while (input_index() < 200 || input_index() > 3600)
+        @(posedge clk);
+    end
+
+    // Request, then the reset after a few cycles
+    @(posedge reg_clk);
+    #1;
+    reg_addr = 10'(addr);
+    reg_write = kind != 0;
+    reg_wdata = data;
+    @(posedge reg_clk);
+    #1;
+    reg_req = 1'b1;
+    repeat (index % 4) @(posedge reg_clk);
+    #7;
+    reg_rst_n = 1'b0;
+    #3;
+    reg_req = 1'b0;
+    repeat (3) begin
+      @(posedge reg_clk);
+      #1;
+      if (reg_ack !== 1'b0)
+        fail("reg_ack high during the register-port reset");
+    end
+    #4;
+    reg_rst_n = 1'b1;
+
+    // First cycle after the reset
+    @(posedge reg_clk);
+    #1;
+    reg_addr = ADDR_TARGET;
+    reg_write = 1'b0;
+    reg_req = 1'b1;
+    do
+      @(posedge reg_clk);
+    while (reg_ack !== 1'b1);
+    value = reg_rdata;
+    #1;
+    reg_req = 1'b0;
+    if (value !== model.reg_read(ADDR_TARGET))
+      fail($sformatf("first read after the register-port reset: 0x%08x, TARGET 0x%08x", value,
+                     model.reg_read(ADDR_TARGET)));
+
+    // The abandoned write was performed whole or not at all
+    if (kind == 1) begin
+      reg_access(0, ADDR_CTX_DATA, 0, value);
+      if (value === {8'h0, data[23:0]})
+        model.ctx_write(data, 0);
+      else if (value !== earlier)
+        fail($sformatf("context write torn by the register-port reset: 0x%08x", value));
+    end else if (kind == 2) begin
+      reg_access(0, ADDR_STEP, 0, value);
+      if (value === data)
+        model.reg_write(ADDR_STEP, data, itc_model::staged_block(model.in_count));
+      else if (value !== earlier)
+        fail($sformatf("STEP after the register-port reset: 0x%08x", value));
+    end
+  endtask
+
+  task automatic reset_run();
+    int skews[$] = '{16, 0, -16, 40};
+    bit [31:0] value;
+    realistic_crosstalk(skews);
+    clear_contexts();
+    seed_contexts(0);
+    seed_contexts(1);
+    write_settings(0, 1, 5, 0, 0);
+    write_skews(skews);
+    traffic = 1;
+    wait_input(300);
+    for (int i = 0; i < 6; i++)
+      port_reset_case(i);
+
+    // Core reset while a write is acknowledged
+    wait_input(BLOCK_SYMBOLS + 1900);
+    @(posedge reg_clk);
+    #1;
+    reg_addr = ADDR_CTRL;
+    reg_write = 1'b1;
+    reg_wdata = 32'h3;
+    @(posedge reg_clk);
+    #1;
+    reg_req = 1'b1;
+    do
+      @(posedge reg_clk);
+    while (reg_ack !== 1'b1);
+    core_reset_begin();
+    repeat (6) begin
+      @(posedge reg_clk);
+      if (reg_ack !== 1'b1)
+        fail("reg_ack fell during the core reset");
+    end
+    #1;
+    reg_req = 1'b0;
+    do
+      @(posedge reg_clk);
+    while (reg_ack !== 1'b0);
+
+    // A request that waits for the end of the core reset
+    #1;
+    reg_addr = ADDR_SKEW + 3;
+    reg_wdata = 32'h10;
+    @(posedge reg_clk);
+    #1;
+    reg_req = 1'b1;
+    repeat (4) begin
+      @(posedge reg_clk);
+      if (reg_ack !== 1'b0)
+        fail("register access performed during the core reset");
+    end
+    #1;
+    rst_n = 1'b1;
+    do
+      @(posedge reg_clk);
+    while (reg_ack !== 1'b1);
+    #1;
+    reg_req = 1'b0;
+    model.reg_write(ADDR_SKEW + 3, 32'h10, 0);
+    reg_read_check(ADDR_CTRL, "CTRL after the core reset");
+    reg_read_check(ADDR_SKEW + 3, "SKEW[3] written across the core reset");
+    reg_read_check(ADDR_STEP, "STEP after the core reset");
+
+    // Traffic again, up to the first update after the reset
+    write_settings(0, 1, 5, 0, 0);
+    write_skews(skews);
+    traffic = 1;
+    wait_input(2 * BLOCK_SYMBOLS + DELAY_SYMBOLS + SWAP_INDEX + 300);
+    traffic = 0;
+    repeat (200) @(posedge clk);
+    reg_read_check(ADDR_ID, "ID");
+    reg_read_check(ADDR_TARGET, "TARGET");
+    reg_read_check(ADDR_CTX_ADDR, "CTX_ADDR");
+    reg_read_check(ADDR_MBIST_CTRL, "MBIST_CTRL");
+    reg_read_check(12'h00c, "an unmapped address");
+    plain_write(12'h00c, 32'hffffffff);
+    reg_read_check(12'h00c, "an unmapped address after a write");
+    context_check(1, {1'b0, 3'd2, 4'd0});
+    final_status_check();
+  endtask
+
+  task automatic run_test();
+    case (test)
+      "workload": workload_run();
+      "mbist": mbist_run();
+      "gaps": gaps_run();
+      "skew": skew_run();
+      "converge": converge_run();
+      "context": context_run();
+      "reset": reset_run();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+  endtask
+
+  initial begin
+    errors = 0;
+    shown = 0;
+    traffic = 0;
+    gap_mode = 0;
+    drop_decisions = 0;
+    stray_decisions = 0;
+    output_delay = -1;
+    latency_worst = 0;
+    outputs_seen = 0;
+    swaps_seen = 0;
+    residual_on = 0;
+    residual_count = 0;
+    mbist_stop = 0;
+    mbist_running = 0;
+    stimulus_base = 0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    model = new();
+    stimulus = new(3 * MAX_SYMBOLS, seed);
+    foreach (residual[t])
+      residual[t] = 0;
+    power_up();
+    run_test();
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,80 @@
+// Behavioural single-port 256x32 SRAM with its BIST multiplexer and an optional stuck bit.
+module RM_IHPSG13_1P_256x32_c2_bm_bist (
+  input             A_CLK,
+  input             A_MEN,
+  input             A_WEN,
+  input             A_REN,
+  input      [7:0]  A_ADDR,
+  input      [31:0] A_DIN,
+  input             A_DLY,
+  output reg [31:0] A_DOUT,
+  input      [31:0] A_BM,
+  input             A_BIST_CLK,
+  input             A_BIST_EN,
+  input             A_BIST_MEN,
+  input             A_BIST_WEN,
+  input             A_BIST_REN,
+  input      [7:0]  A_BIST_ADDR,
+  input      [31:0] A_BIST_DIN,
+  input      [31:0] A_BIST_BM
+);
+
+  localparam int FAULT_ADDRESS = 'h5a;
+  localparam int FAULT_BIT = 5;
+
+  reg [31:0] memory [0:255];
+  reg [31:0] stuck;
+
+  // Stuck bit where the plusarg mbist_fault names part of this instance path
+  function automatic bit fault_selected(string path);
+    string name;
+    if (!$value$plusargs("mbist_fault=%s", name))
+      return 0;
+    if (name.len() == 0 || name.len() > path.len())
+      return 0;
+    for (int start = 0; start + name.len() <= path.len(); start++)
+      if (path.substr(start, start + name.len() - 1) == name)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic [31:0] merged(input [7:0] address, input [31:0] data, input [31:0] mask);
+    merged = (memory[address] & ~mask) | (data & mask);
+    if (address == 8'(FAULT_ADDRESS))
+      merged = merged | stuck;
+  endfunction
+
+  // POWER-UP CONTENTS
+  initial begin
+    stuck = '0;
+    if (fault_selected($sformatf("%m"))) begin
+      stuck[FAULT_BIT] = 1'b1;
+      $display("SRAM %m: bit %0d of word %0d stuck at 1", FAULT_BIT, FAULT_ADDRESS);
+    end
+    for (int word = 0; word < 256; word++)
+      for (int column = 0; column < 32; column += 32)
+        memory[word][column +: 32] = $urandom();
+    memory[FAULT_ADDRESS] = memory[FAULT_ADDRESS] | stuck;
+  end
+
+  // PORT A
+  wire          a_clk = A_BIST_EN ? A_BIST_CLK : A_CLK;
+  wire          a_men = A_BIST_EN ? A_BIST_MEN : A_MEN;
+  wire          a_wen = A_BIST_EN ? A_BIST_WEN : A_WEN;
+  wire          a_ren = A_BIST_EN ? A_BIST_REN : A_REN;
+  wire [7:0]    a_addr = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  wire [31:0]   a_din = A_BIST_EN ? A_BIST_DIN : A_DIN;
+  wire [31:0]   a_bm = A_BIST_EN ? A_BIST_BM : A_BM;
+  wire          a_unused_dly = A_DLY;
+
+  always @(posedge a_clk) begin
+    if (a_men && a_wen) begin
+      memory[a_addr] <= merged(a_addr, a_din, a_bm);
+      if (a_ren)
+        A_DOUT <= merged(a_addr, a_din, a_bm);
+    end else if (a_men && a_ren) begin
+      A_DOUT <= memory[a_addr];
+    end
+  end
+
+endmodule

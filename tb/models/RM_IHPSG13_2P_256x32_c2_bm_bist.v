@@ -1,0 +1,117 @@
+// Behavioural two-port 256x32 SRAM with its BIST multiplexer and an optional stuck bit.
+module RM_IHPSG13_2P_256x32_c2_bm_bist (
+  input             A_CLK,
+  input             A_MEN,
+  input             A_WEN,
+  input             A_REN,
+  input      [7:0]  A_ADDR,
+  input      [31:0] A_DIN,
+  input             A_DLY,
+  output reg [31:0] A_DOUT,
+  input      [31:0] A_BM,
+  input             A_BIST_CLK,
+  input             A_BIST_EN,
+  input             A_BIST_MEN,
+  input             A_BIST_WEN,
+  input             A_BIST_REN,
+  input      [7:0]  A_BIST_ADDR,
+  input      [31:0] A_BIST_DIN,
+  input      [31:0] A_BIST_BM,
+  input             B_CLK,
+  input             B_MEN,
+  input             B_WEN,
+  input             B_REN,
+  input      [7:0]  B_ADDR,
+  input      [31:0] B_DIN,
+  input             B_DLY,
+  output reg [31:0] B_DOUT,
+  input      [31:0] B_BM,
+  input             B_BIST_CLK,
+  input             B_BIST_EN,
+  input             B_BIST_MEN,
+  input             B_BIST_WEN,
+  input             B_BIST_REN,
+  input      [7:0]  B_BIST_ADDR,
+  input      [31:0] B_BIST_DIN,
+  input      [31:0] B_BIST_BM
+);
+
+  localparam int FAULT_ADDRESS = 'h5a;
+  localparam int FAULT_BIT = 5;
+
+  reg [31:0] memory [0:255];
+  reg [31:0] stuck;
+
+  // Stuck bit where the plusarg mbist_fault names part of this instance path
+  function automatic bit fault_selected(string path);
+    string name;
+    if (!$value$plusargs("mbist_fault=%s", name))
+      return 0;
+    if (name.len() == 0 || name.len() > path.len())
+      return 0;
+    for (int start = 0; start + name.len() <= path.len(); start++)
+      if (path.substr(start, start + name.len() - 1) == name)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic [31:0] merged(input [7:0] address, input [31:0] data, input [31:0] mask);
+    merged = (memory[address] & ~mask) | (data & mask);
+    if (address == 8'(FAULT_ADDRESS))
+      merged = merged | stuck;
+  endfunction
+
+  // POWER-UP CONTENTS
+  initial begin
+    stuck = '0;
+    if (fault_selected($sformatf("%m"))) begin
+      stuck[FAULT_BIT] = 1'b1;
+      $display("SRAM %m: bit %0d of word %0d stuck at 1", FAULT_BIT, FAULT_ADDRESS);
+    end
+    for (int word = 0; word < 256; word++)
+      for (int column = 0; column < 32; column += 32)
+        memory[word][column +: 32] = $urandom();
+    memory[FAULT_ADDRESS] = memory[FAULT_ADDRESS] | stuck;
+  end
+
+  // PORT A
+  wire          a_clk = A_BIST_EN ? A_BIST_CLK : A_CLK;
+  wire          a_men = A_BIST_EN ? A_BIST_MEN : A_MEN;
+  wire          a_wen = A_BIST_EN ? A_BIST_WEN : A_WEN;
+  wire          a_ren = A_BIST_EN ? A_BIST_REN : A_REN;
+  wire [7:0]    a_addr = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  wire [31:0]   a_din = A_BIST_EN ? A_BIST_DIN : A_DIN;
+  wire [31:0]   a_bm = A_BIST_EN ? A_BIST_BM : A_BM;
+  wire          a_unused_dly = A_DLY;
+
+  always @(posedge a_clk) begin
+    if (a_men && a_wen) begin
+      memory[a_addr] <= merged(a_addr, a_din, a_bm);
+      if (a_ren)
+        A_DOUT <= merged(a_addr, a_din, a_bm);
+    end else if (a_men && a_ren) begin
+      A_DOUT <= memory[a_addr];
+    end
+  end
+
+  // PORT B
+  wire          b_clk = B_BIST_EN ? B_BIST_CLK : B_CLK;
+  wire          b_men = B_BIST_EN ? B_BIST_MEN : B_MEN;
+  wire          b_wen = B_BIST_EN ? B_BIST_WEN : B_WEN;
+  wire          b_ren = B_BIST_EN ? B_BIST_REN : B_REN;
+  wire [7:0]    b_addr = B_BIST_EN ? B_BIST_ADDR : B_ADDR;
+  wire [31:0]   b_din = B_BIST_EN ? B_BIST_DIN : B_DIN;
+  wire [31:0]   b_bm = B_BIST_EN ? B_BIST_BM : B_BM;
+  wire          b_unused_dly = B_DLY;
+
+  always @(posedge b_clk) begin
+    if (b_men && b_wen) begin
+      memory[b_addr] <= merged(b_addr, b_din, b_bm);
+      if (b_ren)
+        B_DOUT <= merged(b_addr, b_din, b_bm);
+    end else if (b_men && b_ren) begin
+      B_DOUT <= memory[b_addr];
+    end
+  end
+
+endmodule
