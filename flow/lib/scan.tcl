@@ -81,16 +81,26 @@ proc stitch_scan_chains {scan_master chain_count buffer_master} {
   return $lengths
 }
 
-# The RTL ties each scan output low. That driver goes, with a tie or buffer left without loads,
-# and a buffer from the last flop of the chain drives the port.
+# The RTL ties the scan outputs low, and synthesis may join them on one net. Each port moves
+# to a net of its own, the old driver goes if nothing else reads it, and a buffer from the
+# last flop of the chain drives the port.
 proc connect_scan_output {block last_net port buffer_master chain} {
-  set port_net [[$block findBTerm $port] getNet]
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      $iterm disconnect
-      remove_unloaded [$iterm getInst]
+  set bterm [$block findBTerm $port]
+  set old_net [$bterm getNet]
+  $bterm disconnect
+  if {[llength [$old_net getBTerms]] == 0} {
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        remove_unloaded [$iterm getInst]
+      }
+    }
+    if {[llength [$old_net getITerms]] == 0} {
+      odb::dbNet_destroy $old_net
     }
   }
+  set port_net [odb::dbNet_create $block "scan_out_chain$chain"]
+  $bterm connect $port_net
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] "scan_out_buffer$chain"]
   [$buffer findITerm A] connect $last_net
   [$buffer findITerm X] connect $port_net

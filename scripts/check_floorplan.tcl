@@ -1,0 +1,242 @@
+# Floorplan and scan targets of a placed level, read from its DEF.
+set level $::env(LEVEL)
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build/$level/place.def"}]
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_*_256x*_bm_bist.lef] {
+  read_lef $lef
+}
+foreach lef [glob -nocomplain $build/*/$level.lef] {
+  read_lef $lef
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set failures 0
+
+proc result {name ok detail} {
+  puts [format "%s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+  if {!$ok} { incr ::failures }
+}
+
+
+# TARGETS
+# Utilization of cells and macros over the core, the scan chains, the pin layers and sides.
+switch $level {
+  itc_group {
+    set utilization_range {0.40 0.72}
+    set chain_count 7
+    set south_patterns {{^det_(sample|decision)[[]}}
+    set west_patterns {}
+    set pin_layers {Metal2 Metal4}
+    set orientations {
+      {*delay*0* R0}
+      {*delay*1* MX}
+      {*delay*2* R0}
+      {*history* MX}
+      {*accumulator* R0}
+    }
+  }
+  itc_top {
+    set utilization_range {0.40 0.72}
+    set chain_count 4
+    set south_patterns {^det_}
+    set west_patterns {^reg_ ^scan_ ^test_mode$}
+    set pin_layers {Metal2 Metal3 Metal4 Metal5}
+    set orientations {}
+  }
+  default {
+    error "check_floorplan: no targets for $level"
+  }
+}
+set macro_halo 5.0
+set chain_tolerance 0.02
+set top_signal_layer Metal5
+
+# UTILIZATION
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / $micron / $micron}]
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / $micron / $micron}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set flat [expr {($cell_area + $macro_area) / $core_area}]
+set logic [expr {$cell_area / ($core_area - $macro_area)}]
+lassign $utilization_range low high
+result utilization [expr {$flat >= $low && $flat <= $high}] \
+  [format "flat %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), logic area alone %.1f%% of the free core" \
+    [expr {100 * $flat}] $cell_area $macro_area $core_area [expr {100 * $logic}]]
+
+# MACROS
+foreach entry $orientations {
+  lassign $entry pattern orientation
+  set found [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] $pattern]
+  if {[llength $found] != 1} {
+    result "orientation $pattern" 0 "[llength $found] macros match"
+    continue
+  }
+  set inst [$block findInst [lindex $found 0]]
+  set actual [$inst getOrient]
+  result "orientation $pattern" [expr {$actual eq $orientation}] "$actual, expected $orientation"
+}
+
+set halo [expr {round($macro_halo * $micron)}]
+set intruders 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set other [$inst getBBox]
+    if {[$other xMax] > $x0 && [$other xMin] < $x1 && [$other yMax] > $y0 && [$other yMin] < $y1} {
+      incr intruders
+    }
+  }
+}
+result "macro keep-out" [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro"
+
+set macro_overlaps 0
+foreach first $macros {
+  foreach second $macros {
+    if {$first eq $second} continue
+    set a [$first getBBox]
+    set b [$second getBBox]
+    if {[$a xMax] > [$b xMin] && [$a xMin] < [$b xMax] && [$a yMax] > [$b yMin] && [$a yMin] < [$b yMax]} {
+      incr macro_overlaps
+    }
+  }
+}
+result "macro overlap" [expr {$macro_overlaps == 0}] "$macro_overlaps overlapping pairs"
+
+# PINS
+set die [$block getDieArea]
+set wrong_side {}
+set wrong_layer {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    lappend wrong_side "$name:unplaced"
+    continue
+  }
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  set layer [[$box getTechLayer] getName]
+  if {$layer ni $pin_layers} { lappend wrong_layer "$name:$layer" }
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set side [expr {$y >= [$die yMax] - 1000 ? "north" : $y <= [$die yMin] + 1000 ? "south" :
+                  $x <= [$die xMin] + 1000 ? "west" : "east"}]
+  set expected north
+  foreach pattern $south_patterns { if {[regexp $pattern $name]} { set expected south } }
+  foreach pattern $west_patterns { if {[regexp $pattern $name]} { set expected west } }
+  if {$side ne $expected} { lappend wrong_side "$name:$side" }
+}
+result "pin sides" [expr {[llength $wrong_side] == 0}] "[llength $wrong_side] misplaced [lrange $wrong_side 0 5]"
+result "pin layers" [expr {[llength $wrong_layer] == 0}] "[llength $wrong_layer] off $pin_layers [lrange $wrong_layer 0 5]"
+
+# ROUTING LAYERS
+set top_level [[[$block getTech] findLayer $top_signal_layer] getRoutingLevel]
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [odb::getWireShapes $wire] {
+    if {[$shape isVia]} continue
+    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_wires }
+  }
+}
+result "routing layers" [expr {$high_wires == 0}] "$high_wires signal wire shapes above $top_signal_layer"
+
+# SCAN CHAINS
+# Each chain is traced from its scan_in port through the SCD pins to its scan_out port.
+set plain_flops 0
+set scan_flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_dfrbp* $master]} { incr plain_flops }
+  if {[string match sg13g2_sdf* $master]} { incr scan_flops }
+}
+result "scan flops" [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops plain flops"
+
+# The next scan flop or scan_out port behind a net, through the buffers, inverters and delay cells that
+# repair put in. A functional path never reaches an SCD pin through buffers alone.
+proc scan_successor {start} {
+  set queue [list $start]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} { return [list flop [$iterm getInst]] }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { return [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      }
+    }
+  }
+  return {}
+}
+
+set lengths {}
+set ends_ok 1
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set length 0
+  set end ""
+  if {$port ne "NULL" && [$port getNet] ne "NULL"} {
+    set net [$port getNet]
+    while {1} {
+      lassign [scan_successor $net] kind item
+      if {$kind ne "flop"} {
+        set end $item
+        break
+      }
+      incr length
+      set net [[$item findITerm Q] getNet]
+      if {$net eq "NULL" || $length > 100000} break
+    }
+  }
+  if {$end ne "scan_out\[$chain\]"} {
+    set ends_ok 0
+    puts "chain $chain ends at \"$end\""
+  }
+  lappend lengths $length
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+set spread [expr {$longest > 0 ? double($longest - $shortest) / $longest : 1.0}]
+result "scan chain count" [expr {[llength $lengths] == $chain_count && $ends_ok}] "$chain_count chains from scan_in to scan_out: [expr {$ends_ok ? "all reach their port" : "some end early"}]"
+result "scan chain lengths" [expr {$spread <= $chain_tolerance && $shortest > 0}] \
+  [format "lengths %s, spread %.2f%%" $lengths [expr {100 * $spread}]]
+result "scan chain cover" [expr {[tcl::mathop::+ {*}$lengths] == $scan_flops}] "[tcl::mathop::+ {*}$lengths] of $scan_flops scan flops on a chain"
+
+if {$failures} {
+  puts "check_floorplan: $failures targets missed on $def_file"
+  exit 1
+}
+puts "check_floorplan: all targets met on $def_file"
