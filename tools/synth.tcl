@@ -16,8 +16,8 @@ foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist R
   read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 # Views of hardened blocks, for a level that holds them
-foreach lef [split [string trim $::env(SYNTH_EXTRA_LEF)]] { read_lef $lef }
-foreach liberty [split [string trim $::env(SYNTH_EXTRA_LIBERTY)]] { read_liberty $liberty }
+foreach lef [split [string trim [expr {[info exists ::env(SYNTH_EXTRA_LEF)] ? $::env(SYNTH_EXTRA_LEF) : ""}]]] { read_lef $lef }
+foreach liberty [split [string trim [expr {[info exists ::env(SYNTH_EXTRA_LIBERTY)] ? $::env(SYNTH_EXTRA_LIBERTY) : ""}]]] { read_liberty $liberty }
 
 # Every register maps to sg13g2_dfrbp_1, which the layout swaps for sg13g2_sdfrbp_1 after the
 # floorplan. Clock gates come only from the RTL's wrapper.
