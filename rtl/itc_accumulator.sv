@@ -82,9 +82,13 @@ module itc_accumulator
   logic [6:0] out_word_q;
   logic [2:0] out_pair_q;
   logic [3:0] out_lag_q;
+  logic [3:0] out_wait_q;
   logic       out_read;
 
-  assign out_read = slot_free & ~out_last_q & ~out_done_q;
+  // Where the rotation leaves a run of free slots at the end of a frame
+  // (TAPS 9 to 11 and 13), every second free slot would come two symbols
+  // apart. The wait count keeps the readout words 2P symbols apart there too.
+  assign out_read = slot_free & ~out_last_q & ~out_done_q & (out_wait_q == '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,14 +97,23 @@ module itc_accumulator
       out_word_q <= '0;
       out_pair_q <= '0;
       out_lag_q  <= '0;
+      out_wait_q <= '0;
     end else if (corr_valid && block_end) begin
+      out_wait_q <= '0;
       out_last_q <= 1'b0;
       out_done_q <= 1'b0;
       out_word_q <= '0;
       out_pair_q <= '0;
       out_lag_q  <= '0;
-    end else if (corr_valid && slot_free) begin
-      out_last_q <= out_read;
+    end else if (corr_valid) begin
+      if (out_read) begin
+        out_wait_q <= 4'(2 * SLOT_PERIOD - 1);
+      end else if (out_wait_q != '0) begin
+        out_wait_q <= 4'(out_wait_q - 4'd1);
+      end
+      if (slot_free) begin
+        out_last_q <= out_read;
+      end
       if (out_read) begin
         out_word_q <= 7'(out_word_q + 7'd1);
         out_done_q <= out_word_q == 7'(WORDS - 1);
