@@ -1,4 +1,5 @@
 include = "signoff/itc_top.limits.toml"
+design = "designs/itc_top.json"
 
 [[mode]]
 name = "func"
@@ -18,3 +19,22 @@ name = "scan_clk"
 modes = ["func", "mbist"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.2]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+
+# POWER
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"

@@ -1,0 +1,81 @@
+{
+  "top": "itc_group",
+  "files": [
+    "rtl/itc_pkg.sv",
+    "rtl/itc_accumulator.sv",
+    "rtl/itc_bist_collar.sv",
+    "rtl/itc_canceller_track.sv",
+    "rtl/itc_clock_gate.sv",
+    "rtl/itc_coefficients.sv",
+    "rtl/itc_correlator.sv",
+    "rtl/itc_group.sv",
+    "rtl/itc_group_input.sv",
+    "rtl/itc_sample_delay.sv",
+    "rtl/itc_sram_1p_256x48.sv",
+    "rtl/itc_sram_2p_256x32.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 6.45,
+      "target_ns": 6.45
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "itc_tb",
+    "files": [
+      "rtl/itc_clock_mux.sv",
+      "rtl/itc_edge_exchange.sv",
+      "rtl/itc_lane.sv",
+      "rtl/itc_mbist_controller.sv",
+      "rtl/itc_register_file.sv",
+      "rtl/itc_register_port.sv",
+      "rtl/itc_reset_mux.sv",
+      "rtl/itc_reset_sync.sv",
+      "rtl/itc_sram_1p_256x32.sv",
+      "rtl/itc_sync.sv",
+      "rtl/itc_timebase.sv",
+      "rtl/itc_top.sv",
+      "model/itc_model.sv",
+      "tb/itc_stimulus.sv",
+      "tb/itc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_group0",
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=mbist +mbist_fault=u_group2.u_accumulator +mbist_fault_bit=14",
+      "+test=gaps +seed=3",
+      "+test=skew +seed=4",
+      "+test=converge +seed=5",
+      "+test=context +seed=6",
+      "+test=reset +seed=7"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/itc_model.sv",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x48_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": null,
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
