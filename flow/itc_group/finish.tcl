@@ -4,7 +4,7 @@ read_stage route
 set_propagated_clock [all_clocks]
 
 # EXTRACTION
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 report_stage finish
 
 # CHECKS

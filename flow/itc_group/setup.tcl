@@ -11,7 +11,9 @@ foreach script [lsort [glob flow/lib/*.tcl]] {
 }
 
 set macro_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
-load_libraries $macro_masters
+# A timing view is written in a session of its one corner; every other stage times slow and fast.
+set corners [expr {[info exists ::env(CORNER)] ? [list $::env(CORNER)] : {slow fast}}]
+load_libraries $macro_masters $corners
 
 # LAYERS
 set signal_layers Metal1-Metal5

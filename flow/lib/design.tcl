@@ -1,5 +1,5 @@
 # LIBRARIES AND CORNERS
-proc load_libraries {macros} {
+proc load_libraries {macros corners} {
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
   read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -7,12 +7,14 @@ proc load_libraries {macros} {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
   }
 
-  define_corners slow fast
-  read_liberty -corner slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty -corner fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-  foreach macro $macros {
-    read_liberty -corner slow $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-    read_liberty -corner fast $kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+  set cell_suffix {slow 1p08V_125C typ 1p20V_25C fast 1p32V_m40C}
+  set macro_suffix {slow 1p08V_125C typ 1p20V_25C fast 1p32V_m55C}
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_${corner}_[dict get $cell_suffix $corner].lib
+    foreach macro $macros {
+      read_liberty -corner $corner $kit/sg13g2_sram/lib/${macro}_${corner}_[dict get $macro_suffix $corner].lib
+    }
   }
 }
 
@@ -50,7 +52,7 @@ proc report_stage {stage} {
   report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $path.hold.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $path.electrical.rpt
   set summary [open $path.summary w]
-  foreach corner {slow fast} {
+  foreach corner $::corners {
     puts $summary "$corner setup_wns [format %.3f [worst_slack -max -corner $corner]] setup_tns [format %.3f [total_negative_slack -max -corner $corner]]"
     puts $summary "$corner hold_wns [format %.3f [worst_slack -min -corner $corner]] hold_tns [format %.3f [total_negative_slack -min -corner $corner]]"
   }
