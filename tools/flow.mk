@@ -54,6 +54,15 @@ $(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(1)/$(stage).odb): $(BUILD)/$(1)/%.od
 	  || { tail -40 $(BUILD)/$(1)/logs/$$*.log; exit 1; }
 	@test -s $$@
 
+# Abstract and timing views, one laypnr session a corner, from VIEW_STAGE (finish by default)
+VIEW_STAGE ?= finish
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$$(VIEW_STAGE).odb flow/$(1)/views.tcl
+	@mkdir -p $(BUILD)/$(1)/logs
+	LEVEL=$(1) CORNER=$$* VIEW_STAGE=$(VIEW_STAGE) $(LAYPNR) -exit flow/$(1)/views.tcl > $(BUILD)/$(1)/logs/views_$$*.log 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)/logs/views_$$*.log; exit 1; }
+
+views-$(1): $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typ.lib $(BUILD)/$(1)/$(1)_fast.lib
+
 synth-$(1): $(BUILD)/$(1)/synth.v
 floorplan-$(1): $(BUILD)/$(1)/pdn.odb
 place-$(1): $(BUILD)/$(1)/place.odb
@@ -68,7 +77,7 @@ check-floorplan-$(1): $(BUILD)/$(1)/place.odb
 early-$(1): $(BUILD)/$(1)/place.odb
 	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/place.def --out $(BUILD)/signoff_early_$(1)
 
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) check-floorplan-$(1) early-$(1)
+.PHONY: views-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) check-floorplan-$(1) early-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
