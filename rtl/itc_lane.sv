@@ -27,8 +27,7 @@ module itc_lane
   output logic [23:0] upd_coef_data,
 
   // NEIGHBOR LANES
-  output logic [23:0] readout_high,       // accumulator hi of the word in stage 0
-  input  logic [23:0] east_readout_high,
+  input  logic [23:0] east_readout_high,  // hi half of the east group's readout word
   input  logic        east_neighbor,      // low for the easternmost lane
   output logic [11:0] result_high,        // stepped cL, for the east group's word (7, j)
   input  logic [11:0] west_result_high,
@@ -125,18 +124,18 @@ module itc_lane
   end
 
   // STAGE 0: WORD TAKEN
+  // The partner of a pair-7 accumulator lies in the east group, which reads out the same word now.
   logic        take_readout;
   logic        stage0_load;
   logic        stage0_valid;
   logic [2:0]  stage0_pair;
   logic [3:0]  stage0_lag;
-  logic [23:0] stage0_low;
-  logic [23:0] stage0_high;
+  logic [23:0] stage0_right;
+  logic [23:0] stage0_left;
   logic        stage0_clk;
 
   assign take_readout = upd_acc_valid & block_step;
   assign stage0_load = (take_readout | reload_issue) & ~mbist_active;
-  assign readout_high = stage0_high;
 
   itc_clock_gate u_stage0_gate (
     .clk         (clk),
@@ -145,40 +144,30 @@ module itc_lane
     .gated_clk   (stage0_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage0_valid <= 1'b0;
-    end else begin
-      stage0_valid <= stage0_load;
-    end
-  end
-
   always_ff @(posedge stage0_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage0_pair <= '0;
       stage0_lag <= '0;
-      stage0_low <= '0;
-      stage0_high <= '0;
+      stage0_right <= '0;
+      stage0_left <= '0;
     end else begin
       stage0_pair <= take_readout ? upd_acc_pair : reload_pair;
       stage0_lag <= take_readout ? upd_acc_lag : reload_lag;
-      stage0_low <= upd_acc_data[23:0];
-      stage0_high <= upd_acc_data[47:24];
+      stage0_right <= upd_acc_data[23:0];
+      stage0_left <= (upd_acc_pair == EDGE_PAIR) ? east_readout_high : upd_acc_data[47:24];
     end
   end
 
-  // STAGE 1: CONTEXT READ, GRADIENT DIFFERENCES
+  // STAGE 1: GRADIENT DIFFERENCES
+  // One adder per stage from here on, since a 24-bit carry chain takes most of a cycle at the slow corner.
   logic               stage1_valid;
   logic [2:0]         stage1_pair;
   logic [3:0]         stage1_lag;
-  logic signed [23:0] gradient_right;
-  logic signed [23:0] gradient_left;
-  logic signed [24:0] toward_left;       // gL - gR
-  logic signed [24:0] toward_right;      // gR - gL
-  logic signed [23:0] partner_left;
+  logic signed [23:0] stage1_right;
+  logic signed [23:0] stage1_left;
+  logic signed [24:0] toward_left;      // gL - gR
+  logic signed [24:0] toward_right;     // gR - gL
   logic               stage1_clk;
-
-  assign partner_left = (stage0_pair == EDGE_PAIR) ? east_readout_high : stage0_high;
 
   itc_clock_gate u_stage1_gate (
     .clk         (clk),
@@ -187,45 +176,33 @@ module itc_lane
     .gated_clk   (stage1_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1_valid <= 1'b0;
-    end else begin
-      stage1_valid <= stage0_valid;
-    end
-  end
-
   always_ff @(posedge stage1_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_pair <= '0;
       stage1_lag <= '0;
-      gradient_right <= '0;
-      gradient_left <= '0;
+      stage1_right <= '0;
+      stage1_left <= '0;
       toward_left <= '0;
       toward_right <= '0;
     end else begin
       stage1_pair <= stage0_pair;
       stage1_lag <= stage0_lag;
-      gradient_right <= stage0_low;
-      gradient_left <= partner_left;
-      toward_left <= {partner_left[23], partner_left} - {stage0_low[23], stage0_low};
-      toward_right <= {stage0_low[23], stage0_low} - {partner_left[23], partner_left};
+      stage1_right <= stage0_right;
+      stage1_left <= stage0_left;
+      toward_left <= {stage0_left[23], stage0_left} - {stage0_right[23], stage0_right};
+      toward_right <= {stage0_right[23], stage0_right} - {stage0_left[23], stage0_left};
     end
   end
 
-  // STAGE 2: COUPLING, CONTEXT DATA REGISTERED
+  // STAGE 2: COUPLING SHIFT
   logic               stage2_valid;
   logic [2:0]         stage2_pair;
   logic [3:0]         stage2_lag;
-  logic signed [23:0] coupled_right;
-  logic signed [23:0] coupled_left;
-  logic signed [23:0] pulled_right;
-  logic signed [23:0] pulled_left;
+  logic signed [23:0] stage2_right;
+  logic signed [23:0] stage2_left;
+  logic signed [23:0] pull_right;
+  logic signed [23:0] pull_left;
   logic               stage2_clk;
-
-  // The coupled value lies between the two gradients, so 24 bits hold it.
-  assign pulled_right = gradient_right + 24'(toward_left >>> couple);
-  assign pulled_left = gradient_left + 24'(toward_right >>> couple);
 
   itc_clock_gate u_stage2_gate (
     .clk         (clk),
@@ -234,67 +211,32 @@ module itc_lane
     .gated_clk   (stage2_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage2_valid <= 1'b0;
-    end else begin
-      stage2_valid <= stage1_valid;
-    end
-  end
-
+  // The pull is at most half the difference, so 24 bits hold it.
   always_ff @(posedge stage2_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_pair <= '0;
       stage2_lag <= '0;
-      coupled_right <= '0;
-      coupled_left <= '0;
+      stage2_right <= '0;
+      stage2_left <= '0;
+      pull_right <= '0;
+      pull_left <= '0;
     end else begin
       stage2_pair <= stage1_pair;
       stage2_lag <= stage1_lag;
-      coupled_right <= (couple == 3'd0) ? gradient_right : pulled_right;
-      coupled_left <= (couple == 3'd0) ? gradient_left : pulled_left;
+      stage2_right <= stage1_right;
+      stage2_left <= stage1_left;
+      pull_right <= (couple == 3'd0) ? 24'd0 : 24'(toward_left >>> couple);
+      pull_left <= (couple == 3'd0) ? 24'd0 : 24'(toward_right >>> couple);
     end
   end
 
-  // STAGE 3: STEP AND SATURATION
+  // STAGE 3: COUPLED GRADIENTS, CONTEXT READ
   logic               stage3_valid;
   logic [2:0]         stage3_pair;
   logic [3:0]         stage3_lag;
-  logic [23:0]        stage3_result;
-  logic [31:0]        context_data;     // functional read-data flops of the memory
-  logic signed [11:0] old_right;
-  logic signed [11:0] old_left;
-  logic signed [23:0] increment_right;
-  logic signed [23:0] increment_left;
-  logic signed [24:0] sum_right;
-  logic signed [24:0] sum_left;
-  logic [11:0]        stepped_right;
-  logic [11:0]        stepped_left;
-  logic               zero_pair;
+  logic signed [23:0] coupled_right;
+  logic signed [23:0] coupled_left;
   logic               stage3_clk;
-
-  assign old_right = context_data[11:0];
-  assign old_left = context_data[23:12];
-  assign increment_right = coupled_right >>> step;
-  assign increment_left = coupled_left >>> step;
-  assign sum_right = 25'(old_right) + 25'(increment_right);
-  assign sum_left = 25'(old_left) + 25'(increment_left);
-
-  always_comb begin
-    if (sum_right[24:11] != {14{sum_right[24]}}) begin
-      stepped_right = {sum_right[24], {11{~sum_right[24]}}};
-    end else begin
-      stepped_right = sum_right[11:0];
-    end
-    if (sum_left[24:11] != {14{sum_left[24]}}) begin
-      stepped_left = {sum_left[24], {11{~sum_left[24]}}};
-    end else begin
-      stepped_left = sum_left[11:0];
-    end
-  end
-
-  // Tracks 31 and 32 have no pair, so the easternmost lane writes zero at pair 7.
-  assign zero_pair = (stage2_pair == EDGE_PAIR) && !east_neighbor;
 
   itc_clock_gate u_stage3_gate (
     .clk         (clk),
@@ -303,33 +245,146 @@ module itc_lane
     .gated_clk   (stage3_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage3_valid <= 1'b0;
-    end else begin
-      stage3_valid <= stage2_valid;
-    end
-  end
-
   always_ff @(posedge stage3_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage3_pair <= '0;
       stage3_lag <= '0;
-      stage3_result <= '0;
+      coupled_right <= '0;
+      coupled_left <= '0;
     end else begin
       stage3_pair <= stage2_pair;
       stage3_lag <= stage2_lag;
+      coupled_right <= stage2_right + pull_right;
+      coupled_left <= stage2_left + pull_left;
+    end
+  end
+
+  // STAGE 4: STEP SHIFT, CONTEXT DATA REGISTERED
+  // An increment beyond 14 bits saturates the 12-bit sum anyway, so it is clamped there.
+  logic               stage4_valid;
+  logic [2:0]         stage4_pair;
+  logic [3:0]         stage4_lag;
+  logic signed [13:0] increment_right;
+  logic signed [13:0] increment_left;
+  logic signed [23:0] shifted_right;
+  logic signed [23:0] shifted_left;
+  logic signed [13:0] limited_right;
+  logic signed [13:0] limited_left;
+  logic               stage4_clk;
+
+  assign shifted_right = coupled_right >>> step;
+  assign shifted_left = coupled_left >>> step;
+
+  always_comb begin
+    if (shifted_right[23:13] != {11{shifted_right[23]}}) begin
+      limited_right = {shifted_right[23], {13{~shifted_right[23]}}};
+    end else begin
+      limited_right = shifted_right[13:0];
+    end
+    if (shifted_left[23:13] != {11{shifted_left[23]}}) begin
+      limited_left = {shifted_left[23], {13{~shifted_left[23]}}};
+    end else begin
+      limited_left = shifted_left[13:0];
+    end
+  end
+
+  itc_clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (stage3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage4_pair <= '0;
+      stage4_lag <= '0;
+      increment_right <= '0;
+      increment_left <= '0;
+    end else begin
+      stage4_pair <= stage3_pair;
+      stage4_lag <= stage3_lag;
+      increment_right <= limited_right;
+      increment_left <= limited_left;
+    end
+  end
+
+  // STAGE 5: STEP AND SATURATION
+  logic               stage5_valid;
+  logic [2:0]         stage5_pair;
+  logic [3:0]         stage5_lag;
+  logic [23:0]        stage5_result;
+  logic [31:0]        context_data;     // functional read-data flops of the memory
+  logic signed [14:0] sum_right;
+  logic signed [14:0] sum_left;
+  logic [11:0]        stepped_right;
+  logic [11:0]        stepped_left;
+  logic               zero_pair;
+  logic               stage5_clk;
+
+  assign sum_right = 15'($signed(context_data[11:0])) + 15'(increment_right);
+  assign sum_left = 15'($signed(context_data[23:12])) + 15'(increment_left);
+
+  always_comb begin
+    if (sum_right[14:11] != {4{sum_right[14]}}) begin
+      stepped_right = {sum_right[14], {11{~sum_right[14]}}};
+    end else begin
+      stepped_right = sum_right[11:0];
+    end
+    if (sum_left[14:11] != {4{sum_left[14]}}) begin
+      stepped_left = {sum_left[14], {11{~sum_left[14]}}};
+    end else begin
+      stepped_left = sum_left[11:0];
+    end
+  end
+
+  // Tracks 31 and 32 have no pair, so the easternmost lane writes zero at pair 7.
+  assign zero_pair = (stage4_pair == EDGE_PAIR) && !east_neighbor;
+
+  itc_clock_gate u_stage5_gate (
+    .clk         (clk),
+    .enable      (stage4_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage5_clk)
+  );
+
+  always_ff @(posedge stage5_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage5_pair <= '0;
+      stage5_lag <= '0;
+      stage5_result <= '0;
+    end else begin
+      stage5_pair <= stage4_pair;
+      stage5_lag <= stage4_lag;
       if (zero_pair) begin
-        stage3_result <= '0;
+        stage5_result <= '0;
       end else if (block_reload) begin
-        stage3_result <= context_data[23:0];
+        stage5_result <= context_data[23:0];
       end else begin
-        stage3_result <= {stepped_left, stepped_right};
+        stage5_result <= {stepped_left, stepped_right};
       end
     end
   end
 
-  assign result_high = stage3_result[23:12];
+  assign result_high = stage5_result[23:12];
+
+  // STAGE VALIDS
+  logic [5:0] stage_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[4:0], stage0_load};
+    end
+  end
+
+  assign stage0_valid = stage_valid[0];
+  assign stage1_valid = stage_valid[1];
+  assign stage2_valid = stage_valid[2];
+  assign stage3_valid = stage_valid[3];
+  assign stage4_valid = stage_valid[4];
+  assign stage5_valid = stage_valid[5];
 
   // SHADOW WRITE
   // Word (7, j) takes its hi half from the west lane, so both halves go in one write.
@@ -339,7 +394,7 @@ module itc_lane
 
   itc_clock_gate u_upd_coef_gate (
     .clk         (clk),
-    .enable      (stage3_valid),
+    .enable      (stage5_valid),
     .test_enable (scan_en),
     .gated_clk   (upd_coef_clk)
   );
@@ -348,7 +403,7 @@ module itc_lane
     if (!rst_n) begin
       upd_coef_valid <= 1'b0;
     end else begin
-      upd_coef_valid <= stage3_valid;
+      upd_coef_valid <= stage5_valid;
     end
   end
 
@@ -358,12 +413,12 @@ module itc_lane
       upd_coef_lag <= '0;
       upd_coef_data <= '0;
     end else begin
-      upd_coef_pair <= stage3_pair;
-      upd_coef_lag <= stage3_lag;
-      if (stage3_pair == EDGE_PAIR) begin
-        upd_coef_data <= {west_result_high, stage3_result[11:0]};
+      upd_coef_pair <= stage5_pair;
+      upd_coef_lag <= stage5_lag;
+      if (stage5_pair == EDGE_PAIR) begin
+        upd_coef_data <= {west_result_high, stage5_result[11:0]};
       end else begin
-        upd_coef_data <= stage3_result;
+        upd_coef_data <= stage5_result;
       end
     end
   end
@@ -383,23 +438,21 @@ module itc_lane
   logic [31:0] memory_read_data;
   logic        read_issued;
 
-  assign lane_busy = stage0_valid | stage1_valid | stage2_valid | stage3_valid;
-  assign lane_read = stage0_valid;
-  assign lane_write = stage3_valid & block_step;
+  assign lane_busy = stage2_valid | stage3_valid | stage4_valid | stage5_valid;
+  assign lane_read = stage2_valid;
+  assign lane_write = stage5_valid & block_step;
   assign access_issue = access_pending & ~lane_busy & ~mbist_active;
   assign memory_enable = (lane_read | lane_write | access_issue) & ~mbist_active;
   assign memory_write = lane_write | (access_issue & context_write);
+  assign memory_write_data = lane_write ? {8'd0, stage5_result} : {8'd0, context_write_data};
 
   always_comb begin
     if (lane_write) begin
-      memory_address = {loaded_direction, stage3_pair, stage3_lag};
-      memory_write_data = {8'd0, stage3_result};
+      memory_address = {loaded_direction, stage5_pair, stage5_lag};
     end else if (lane_read) begin
-      memory_address = {loaded_direction, stage0_pair, stage0_lag};
-      memory_write_data = {8'd0, context_write_data};
+      memory_address = {loaded_direction, stage2_pair, stage2_lag};
     end else begin
       memory_address = context_address;
-      memory_write_data = {8'd0, context_write_data};
     end
   end
 

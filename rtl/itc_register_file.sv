@@ -199,10 +199,8 @@ module itc_register_file
   logic                register_write;
   logic [7:0]          clamped_skew;
   logic                staging_clk;
-  logic [4:0]          skew_offset;
 
   assign register_write = perform && access_write;
-  assign skew_offset = 5'(access_address - ADDRESS_SKEW);
 
   always_comb begin
     if ($signed(access_data[7:0]) > SKEW_LIMIT) begin
@@ -311,8 +309,10 @@ module itc_register_file
       ADDRESS_MBIST_CYCLES: register_value = {20'd0, mbist_cycles};
       ADDRESS_CTX_ADDR: register_value = {22'd0, context_select};
       default: begin
-        if (access_address >= ADDRESS_SKEW && access_address < ADDRESS_SKEW + 10'(PAIRS)) begin
-          register_value = {24'd0, staged_skew[skew_offset]};
+        for (int p = 0; p < PAIRS; p++) begin
+          if (access_address == ADDRESS_SKEW + 10'(p)) begin
+            register_value = {24'd0, staged_skew[p]};
+          end
         end
       end
     endcase

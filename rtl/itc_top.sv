@@ -242,7 +242,6 @@ module itc_top
   logic [3:0]  upd_coef_lag [4];
   logic [1:0]  upd_coef_enable [4];
   logic [23:0] upd_coef_data [4];
-  logic [23:0] readout_high [4];
   logic [11:0] result_high [4];
 
   itc_lane u_lane0 (
@@ -265,8 +264,7 @@ module itc_top
     .upd_coef_lag       (upd_coef_lag[0]),
     .upd_coef_enable    (upd_coef_enable[0]),
     .upd_coef_data      (upd_coef_data[0]),
-    .readout_high       (readout_high[0]),
-    .east_readout_high  (readout_high[1]),
+    .east_readout_high  (upd_acc_data[1][47:24]),
     .east_neighbor      (1'b1),
     .result_high        (result_high[0]),
     .west_result_high   (12'd0),
@@ -305,8 +303,7 @@ module itc_top
     .upd_coef_lag       (upd_coef_lag[1]),
     .upd_coef_enable    (upd_coef_enable[1]),
     .upd_coef_data      (upd_coef_data[1]),
-    .readout_high       (readout_high[1]),
-    .east_readout_high  (readout_high[2]),
+    .east_readout_high  (upd_acc_data[2][47:24]),
     .east_neighbor      (1'b1),
     .result_high        (result_high[1]),
     .west_result_high   (result_high[0]),
@@ -345,8 +342,7 @@ module itc_top
     .upd_coef_lag       (upd_coef_lag[2]),
     .upd_coef_enable    (upd_coef_enable[2]),
     .upd_coef_data      (upd_coef_data[2]),
-    .readout_high       (readout_high[2]),
-    .east_readout_high  (readout_high[3]),
+    .east_readout_high  (upd_acc_data[3][47:24]),
     .east_neighbor      (1'b1),
     .result_high        (result_high[2]),
     .west_result_high   (result_high[1]),
@@ -385,7 +381,6 @@ module itc_top
     .upd_coef_lag       (upd_coef_lag[3]),
     .upd_coef_enable    (upd_coef_enable[3]),
     .upd_coef_data      (upd_coef_data[3]),
-    .readout_high       (readout_high[3]),
     .east_readout_high  (24'd0),
     .east_neighbor      (1'b0),
     .result_high        (result_high[3]),
