@@ -276,11 +276,11 @@ module itc_correlator
 
   // WORD VIEW
   // Word (k, j) pairs right lag j of track k with left lag TAPS-1-j of track k+1.
-  partial_t   word_low_sum [8*TAPS];
-  partial_t   word_high_sum [8*TAPS];
-  logic       word_low_bit [8*TAPS];
-  logic       word_high_bit [8*TAPS];
-  logic [2:0] word_track [8*TAPS];
+  partial_t   word_low_sum [128];
+  partial_t   word_high_sum [128];
+  logic       word_low_bit [128];
+  logic       word_high_bit [128];
+  logic [2:0] word_track [128];
 
   for (genvar k = 0; k < 8; k++) begin : g_word_track
     for (genvar j = 0; j < TAPS; j++) begin : g_word_lag
@@ -293,6 +293,15 @@ module itc_correlator
       assign word_high_bit[WORD] = left_b[PARTNER];
       assign word_track[WORD] = 3'(k);
     end
+  end
+
+  // Words past the bank are never taken. Tie them off to keep the selects defined.
+  for (genvar w = 8 * TAPS; w < 128; w++) begin : g_unused_word
+    assign word_low_sum[w] = '0;
+    assign word_high_sum[w] = '0;
+    assign word_low_bit[w] = 1'b0;
+    assign word_high_bit[w] = 1'b0;
+    assign word_track[w] = '0;
   end
 
   // TAKE REGISTERS
