@@ -2,6 +2,7 @@
 module itc_register_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [9:0]  reg_addr,
@@ -82,22 +83,44 @@ module itc_register_port (
 
   // HOLDING FLOPS
   // The core copies these once it sees the synchronized request, so they change only between accesses.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic take_request;
+  logic take_response;
+  logic hold_clk;
+  logic response_clk;
+
+  assign take_request = (state == IDLE) && request_in;
+  assign take_response = (state == REQUEST) && !idle_sync;
+
+  itc_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (take_request),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_write <= 1'b0;
       hold_address <= '0;
       hold_write_data <= '0;
-    end else if (state == IDLE && request_in) begin
+    end else begin
       hold_write <= reg_write;
       hold_address <= reg_addr;
       hold_write_data <= reg_wdata;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  itc_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (take_response),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_rdata <= '0;
-    end else if (state == REQUEST && !idle_sync) begin
+    end else begin
       reg_rdata <= core_read_data;
     end
   end

@@ -113,6 +113,7 @@ module itc_top
   itc_register_port u_register_port (
     .clk             (register_clk),
     .rst_n           (register_rst_n),
+    .scan_en         (scan_en),
     .reg_req         (reg_req),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
