@@ -563,7 +563,7 @@ module itc_tb;
     stimulus.add_right_lag(23, skews[23 % 6], HALF_TAPS, -6);
     stimulus.add_left_lag(24, skews[23 % 6], HALF_TAPS - 1, -6);
     clear_contexts();
-    write_settings(0, 1, 6, 0, 0);
+    write_settings(0, 1, 7, 0, 0);
     write_skews(skews);
     gap_mode = 1;
     stray_decisions = 1;
@@ -623,7 +623,7 @@ module itc_tb;
     stimulus.add_left_lag(16, 0, 2, -6);
     clear_contexts();
     seed_contexts(1);
-    write_settings(0, 1, 6, 2, 0);
+    write_settings(0, 1, 7, 2, 0);
     traffic = 1;
     wait_input(BLOCK_SYMBOLS + DELAY_SYMBOLS);
     residual_on = 1;
@@ -663,10 +663,11 @@ module itc_tb;
     bit [31:0] raced_data[$];
     int step_block;
     realistic_crosstalk(skews);
-    for (int lane = 0; lane < 4; lane++)
-      for (int k = 0; k < 8; k++)
-        for (int j = 0; j < TAPS; j++)
-          context_write(lane, {1'b0, 3'(k), 4'(j)}, {12'($urandom_range(600) - 300), 12'($urandom_range(600) - 300)}, 0);
+    clear_contexts();
+    seed_contexts(0);
+    for (int k = 0; k < 8; k++)
+      for (int j = 0; j < TAPS; j++)
+        context_write(1, {1'b0, 3'(k), 4'(j)}, {12'($urandom_range(600) - 300), 12'($urandom_range(600) - 300)}, 0);
     write_settings(0, 1, 5, 1, 0);
     write_skews(skews);
     traffic = 1;
