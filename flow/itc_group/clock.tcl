@@ -8,9 +8,9 @@ set_wire_rc -clock -layer Metal4
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8 sinks.
 # The SRAM clock pins come out of the same tree, as their read paths are the longest.
-clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-  -sink_clustering_size 8 -sink_clustering_max_diameter 60 -distance_between_buffers 150 \
-  -max_skew 0.15
+# A bound on skew keeps the builder from spending it on timing, and a distance between buffers
+# made the tree three times deeper here (3.6 ns against 1.1 ns of latency).
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
 repair_clock_nets
 detailed_placement
 
