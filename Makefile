@@ -1,5 +1,10 @@
 LEVELS = itc_group itc_top
 
+# The top reads the group as a hardened block, through its abstract and slow timing view.
+SYNTH_INPUTS_itc_top = $(BUILD)/itc_group/itc_group.lef $(BUILD)/itc_group/itc_group_slow.lib
+SYNTH_LEF_itc_top = $(BUILD)/itc_group/itc_group.lef
+SYNTH_LIBERTY_itc_top = $(BUILD)/itc_group/itc_group_slow.lib
+
 all: final-itc_group final-itc_top
 
 include tools/flow.mk
@@ -11,6 +16,9 @@ check-floorplan: check-floorplan-itc_group check-floorplan-test
 ci:
 	$(MAKE) final-itc_group
 	$(MAKE) check-floorplan early-itc_group
+	$(MAKE) views-itc_group
+	$(MAKE) final-itc_top
+	$(MAKE) early-itc_top
 
 signoff:
 	$(MAKE) final-itc_group final-itc_top
