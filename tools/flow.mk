@@ -61,6 +61,8 @@ $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$$(VIEW_STAGE).odb flow/$(1)/views.tcl
 	LEVEL=$(1) CORNER=$$* VIEW_STAGE=$(VIEW_STAGE) $(LAYPNR) -exit flow/$(1)/views.tcl > $(BUILD)/$(1)/logs/views_$$*.log 2>&1 \
 	  || { tail -40 $(BUILD)/$(1)/logs/views_$$*.log; exit 1; }
 
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_slow.lib
+
 views-$(1): $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typ.lib $(BUILD)/$(1)/$(1)_fast.lib
 
 synth-$(1): $(BUILD)/$(1)/synth.v
