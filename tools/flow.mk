@@ -34,6 +34,9 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	  > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/synth.log; exit 1; }
 	@mv -f $$@.tmp $$@
 	@grep -E "cells|area|slack" $(BUILD)/$(1)/reports/synth_results.txt || true
+	@awk '$$$$1 ~ /^sg13g2_/ { total++; if ($$$$1 !~ /^sg13g2_(buf|dlygate|tie)/) logic++ } \
+	  END { printf "cells %d, logic cells without buffers and ties %d\n", total, logic }' $$@ \
+	  | tee $(BUILD)/$(1)/reports/synth_count.txt
 
 $(BUILD)/$(1)/floorplan.hash: flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOW_LIB) $(wildcard constraints/$(1)_*.sdc) $(BUILD)/$(1)/synth.v FORCE
 	$$(write_hash)
