@@ -10,6 +10,8 @@ PNR_SEED ?= 1
 export BUILD THREADS PNR_SEED
 
 RTL_FILES = rtl/itc_pkg.sv $(filter-out rtl/itc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# A level's RTL is the file list of its design description, else every RTL file.
+level_rtl = $(or $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))" 2>/dev/null),$(RTL_FILES))
 FLOW_LIB = $(sort $(wildcard flow/lib/*.tcl))
 LAYOUT_STAGES = floorplan pdn place clock route finish
 
@@ -24,13 +26,13 @@ endef
 
 # level_rules LEVEL: synthesis and the layout stages of one level
 define level_rules
-$(BUILD)/$(1)/synth.hash: tools/synth.tcl $(RTL_FILES) $(wildcard constraints/$(1)_*.sdc) $(SYNTH_INPUTS_$(1)) FORCE
+$(BUILD)/$(1)/synth.hash: tools/synth.tcl $(call level_rtl,$(1)) $(wildcard constraints/$(1)_*.sdc) $(SYNTH_INPUTS_$(1)) FORCE
 	$$(write_hash)
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	SYNTH_EXTRA_LEF="$(SYNTH_LEF_$(1))" SYNTH_EXTRA_LIBERTY="$(SYNTH_LIBERTY_$(1))" \
-	$(GATESYN) tools/synth.tcl $(1) $$@.tmp constraints/$(1)_func.sdc $(BUILD)/$(1)/reports $(RTL_FILES) \
+	SYNTH_EXTRA_LEF="$(SYNTH_LEF_$(1))" SYNTH_EXTRA_LIBERTY="$(SYNTH_LIBERTY_$(1))" SYNTH_BLACKBOX="$(SYNTH_BLACKBOX_$(1))" \
+	$(GATESYN) tools/synth.tcl $(1) $$@.tmp constraints/$(1)_func.sdc $(BUILD)/$(1)/reports $(call level_rtl,$(1)) \
 	  > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/synth.log; exit 1; }
 	@mv -f $$@.tmp $$@
 	@grep -E "cells|area|slack" $(BUILD)/$(1)/reports/synth_results.txt || true

@@ -31,7 +31,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top $top {*}$rtl_files
+# A hardened block is read as a black box, and its Liberty view stands for it.
+set blackboxes {}
+if {[info exists ::env(SYNTH_BLACKBOX)]} {
+  foreach module [split [string trim $::env(SYNTH_BLACKBOX)]] {
+    lappend blackboxes -blackbox $module
+  }
+}
+read_rtl -top $top {*}$blackboxes {*}$rtl_files
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
