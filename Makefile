@@ -4,6 +4,7 @@ LEVELS = itc_group itc_top
 SYNTH_INPUTS_itc_top = $(BUILD)/itc_group/itc_group.lef $(BUILD)/itc_group/itc_group_slow.lib
 SYNTH_LEF_itc_top = $(BUILD)/itc_group/itc_group.lef
 SYNTH_LIBERTY_itc_top = $(BUILD)/itc_group/itc_group_slow.lib
+SYNTH_BLACKBOX_itc_top = itc_group
 
 all: final-itc_group final-itc_top
 
