@@ -1,0 +1,121 @@
+source flow/itc_top/setup.tcl
+read_stage pdn
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# PORT BUFFERS
+# The north and south buses are buffered at their pins. test_mode is held by case analysis,
+# which buffer_ports passes over, so it gets its buffer by hand.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+insert_buffer -net test_mode -buffer_cell $port_buffer -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+# FIRST PLACEMENT
+global_placement -density 0.62 -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+# The top's four chains follow one snake over the band, column by column from west to east,
+# and are cut into equal parts. The register port's flops come first, at the west end, and a
+# lockup latch on the register clock hands chain 28 over to the core clock tree.
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set source [$driver getInst]
+    if {[string match {u_*_clock_mux*} [$source getName]]} {
+      return [$source getName]
+    }
+    set gated [$source findITerm CLK]
+    if {$gated eq "NULL"} break
+    set net [$gated getNet]
+  }
+  error "place: no clock mux drives [$inst getName]"
+}
+
+set column_width [expr {20 * [$block getDbUnitsPerMicron]}]
+set register_flops {}
+set core_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $scan_flop_master} continue
+  lassign [$inst getLocation] x y
+  set column [expr {$x / $column_width}]
+  set key [expr {$column % 2 ? $y : -$y}]
+  set item [list $inst $column $key]
+  if {[string match u_register_clock_mux* [clock_root $inst]]} {
+    lappend register_flops $item
+  } else {
+    lappend core_flops $item
+  }
+}
+proc snake {items} {
+  set items [lsort -integer -index 2 $items]
+  lmap item [lsort -integer -index 1 $items] {lindex $item 0}
+}
+set order [concat [snake $register_flops] [snake $core_flops]]
+set last_register_flop [lindex [snake $register_flops] end]
+
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tie_high 0]] scan_lockup_tie]
+set tie_net [odb::dbNet_create $block scan_lockup_tie_high]
+[$tie findITerm [lindex $tie_high 1]] connect $tie_net
+
+set total [llength $order]
+set start 0
+set lengths {}
+foreach chain $scan_chains {
+  set end [expr {($chain - [lindex $scan_chains 0] + 1) * $total / [llength $scan_chains]}]
+  set members [lrange $order $start [expr {$end - 1}]]
+  set start $end
+
+  # A chain never ends on the first stage of a synchronizer.
+  if {[string match *first_stage* [[lindex $members end] getName]]} {
+    set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
+  }
+
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set previous [$port getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in_$chain"]
+    $port connect $previous
+  }
+  foreach inst $members {
+    [$inst findITerm SCD] connect $previous
+    set previous [[$inst findITerm Q] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]_q"]
+      [$inst findITerm Q] connect $previous
+    }
+    if {$inst eq $last_register_flop} {
+      set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] scan_lockup$chain]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm GATE_N] connect [[$inst findITerm CLK] getNet]
+      [$latch findITerm RESET_B] connect $tie_net
+      set previous [odb::dbNet_create $block "scan_lockup${chain}_q"]
+      [$latch findITerm Q] connect $previous
+    }
+  }
+  connect_scan_output $block $previous "scan_out\[$chain\]" $port_buffer $chain
+  lappend lengths [llength $members]
+}
+puts "scan: chains $scan_chains, lengths $lengths"
+set report [open $report_dir/scan.txt w]
+puts $report "chains $scan_chains"
+puts $report "lengths $lengths"
+close $report
+
+# PLACEMENT
+global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1 -incremental
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
+repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
+detailed_placement
+improve_placement
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage place
+puts [format "place: slow corner setup WNS %.3f ns, TNS %.3f ns" [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+save_stage place

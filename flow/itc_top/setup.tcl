@@ -1,0 +1,45 @@
+# SESSION
+set level itc_top
+set build_dir $::env(BUILD)/$level
+set report_dir $build_dir/reports
+file mkdir $report_dir
+set flow_sdc constraints/itc_top_func.sdc
+set_thread_count $::env(THREADS)
+
+foreach script [lsort [glob flow/lib/*.tcl]] {
+  source $script
+}
+
+set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist}
+set corners [expr {[info exists ::env(CORNER)] ? [list $::env(CORNER)] : {slow fast}}]
+load_libraries $macro_masters $corners
+
+# GROUP PARTITION
+# Abstract and timing views from the group's own flow. Without timing views the groups
+# stay black boxes, and the paths into and out of them are not timed.
+set group_master itc_group
+set group_views $::env(BUILD)/itc_group
+read_lef $group_views/$group_master.lef
+foreach corner $corners {
+  set view $group_views/${group_master}_$corner.lib
+  if {[file exists $view]} {
+    read_liberty -corner $corner $view
+  } else {
+    puts "setup: no $corner timing view of $group_master"
+  }
+}
+
+# LAYERS
+set signal_layers Metal1-Metal5
+set clock_layers Metal3-Metal5
+
+# CELLS
+set flop_master sg13g2_dfrbp_1
+set scan_flop_master sg13g2_sdfrbp_1
+set lockup_master sg13g2_dllrq_1
+set scan_chains {28 29 30 31}
+set port_buffer sg13g2_buf_4
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_*lpflow*}
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
