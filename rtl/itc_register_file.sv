@@ -88,8 +88,9 @@ module itc_register_file
 
   // ACCESS SEQUENCE
   // A register clock reset abandons an access that is not yet performed. A context access that a
-  // lane has already taken completes, but is not acknowledged.
+  // lane has already taken completes, but is never acknowledged, even if the reset is over by then.
   state_t      state;
+  logic        abandoned;
   logic        access_write;
   logic [9:0]  access_address;
   logic [31:0] access_data;
@@ -142,6 +143,7 @@ module itc_register_file
     if (!rst_n) begin
       state <= IDLE;
       core_idle <= 1'b1;
+      abandoned <= 1'b0;
       context_start <= '0;
       read_data <= '0;
     end else begin
@@ -169,12 +171,20 @@ module itc_register_file
         end
 
         CONTEXT: begin
+          if (!alive_sync) begin
+            abandoned <= 1'b1;
+          end
           if (context_done[context_lane]) begin
             if (!access_write) begin
               read_data <= mbist_active ? 32'd0 : {8'd0, lane_value};
             end
-            core_idle <= ~alive_sync;
-            state <= alive_sync ? DONE : IDLE;
+            abandoned <= 1'b0;
+            if (abandoned || !alive_sync) begin
+              state <= IDLE;
+            end else begin
+              core_idle <= 1'b0;
+              state <= DONE;
+            end
           end
         end
 
