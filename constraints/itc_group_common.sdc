@@ -17,7 +17,7 @@ set outside [at_mean_arrival $group_clock]
 
 # PORT GROUPS
 set equalizer_inputs [get_ports {eq_sample[*] eq_decision[*]}]
-set band_inputs [get_ports {rst_n sym_valid sym_index[*] cfg_* upd_coef_* upd_status_clear
+set band_inputs [get_ports {sym_valid sym_index[*] cfg_* upd_coef_* upd_status_clear
   edge_west_in edge_east_in bist_mode bist_enable bist_clear bist_write bist_read bist_addr[*] bist_data
   det_decision_valid}]
 set band_outputs [get_ports {upd_acc_* upd_status[*] edge_west_out edge_east_out bist_fail[*]}]
@@ -51,6 +51,11 @@ set_input_delay {*}$outside -max [expr {$input_share(band) * $group_period}] $ba
 set_input_delay {*}$outside -min 0.0 $band_inputs
 set_output_delay {*}$outside -max [expr {$output_share(band) * $group_period}] $band_outputs
 set_output_delay {*}$outside -min 0.0 $band_outputs
+
+# Core reset from the top's synchronizer flop in the band. Its tree reaches every flop of the
+# group and took about 3 ns after placement, so the group takes three quarters of the cycle.
+set_input_delay {*}$outside -max [expr {0.25 * $group_period}] [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # Sequence detectors, through the south pins of the top
 set_input_delay {*}$outside -max [expr {$input_share(detector) * $group_period}] $detector_inputs
