@@ -22,7 +22,7 @@ module itc_timebase
   logic [LAUNCH_STAGES-1:0] launch_valid;
 
   // NORTH CENTER
-  // Traffic stops for good once MBIST has started, until the next core reset.
+  // MBIST stops the traffic until the next core reset.
   assign input_valid = eq_valid & ~mbist_active;
   assign next_index = sym_index + {11'd0, sym_valid};
   assign block_activate = input_valid & (next_index == 12'd0);
