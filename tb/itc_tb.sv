@@ -662,6 +662,10 @@ module itc_tb;
     int raced_address[$];
     bit [31:0] raced_data[$];
     int step_block;
+    int raced_early;
+    int raced_late;
+    raced_early = 0;
+    raced_late = 0;
     realistic_crosstalk(skews);
     clear_contexts();
     seed_contexts(0);
@@ -706,8 +710,10 @@ module itc_tb;
       stepped = model.step_preview(raced_lane[i], raced_address[i], raced_data[i]);
       if (value === stepped) begin
         model.ctx_write(raced_data[i], 0);
+        raced_early++;
       end else if (value === raced_data[i]) begin
         model.ctx_write(raced_data[i], 1);
+        raced_late++;
       end else begin
         fail($sformatf("context %0d/%02x written during its update: 0x%08x, neither 0x%08x nor stepped 0x%08x",
                        raced_lane[i], raced_address[i], value, raced_data[i], stepped));
@@ -716,6 +722,8 @@ module itc_tb;
     end
     if (model.lanes_done)
       fail("the order of the context writes was found too late");
+    $display("NOTE context writes during the update: %0d before the lane's read, %0d after its write-back",
+             raced_early, raced_late);
 
     // Contexts after the step
     wait_input(step_block * BLOCK_SYMBOLS + DELAY_SYMBOLS + SWAP_INDEX + 300);
