@@ -23,7 +23,7 @@ bench: $(VERILATOR_BENCH)
 	  start=$$(date +%s.%N); \
 	  $(VERILATOR_BENCH) $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
 	  end=$$(date +%s.%N); \
-	  printf '%-60s %6.1f s  %s\n' "$$run" $$(echo "$$end - $$start" | bc) "$$(tail -n 1 $(BENCH_DIR)/$$run.log)"; \
+	  printf '%-60s %6.1f s  %s\n' "$$run" $$(echo "$$end - $$start" | bc) "$$(grep -E "^BENCH" $(BENCH_DIR)/$$run.log | tail -n 1)"; \
 	done
 
 bench-poppy:
