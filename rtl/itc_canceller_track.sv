@@ -1,0 +1,186 @@
+// Crosstalk estimate and subtraction for one track, over two carry-save stages.
+module itc_canceller_track
+  import itc_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic [SAMPLE_BITS-1:0]      sample,        // delayed sample x, read-data flops
+  input  logic [TAPS-1:0]             right_bits,    // lag j at bit j, 1 means +1
+  input  logic [TAPS-1:0]             left_bits,
+  input  logic                        right_fill,
+  input  logic                        left_fill,
+  input  logic [TAPS*COEF_BITS-1:0]   coef_right,
+  input  logic [TAPS*COEF_BITS-1:0]   coef_left,
+  output logic [SAMPLE_BITS-1:0]      det_sample
+);
+
+  // TREE SHAPE
+  // Each negative term enters as its one's complement, and its missing +1 goes into the
+  // free bit 0 of one carry vector. The extra vector holds the first of these bits, so the
+  // 2 TAPS corrections fit exactly into the 2 TAPS - 1 adders plus that vector.
+  localparam int TERMS = 2 * TAPS + 1;
+  localparam int WIDTH = 18;
+
+  function automatic int level_size(input int level);
+    int size = TERMS;
+    for (int l = 0; l < level; l++) size = 2 * (size / 3) + size % 3;
+    return size;
+  endfunction
+
+  function automatic int level_count();
+    int size = TERMS;
+    int levels = 0;
+    while (size > 2) begin
+      size = 2 * (size / 3) + size % 3;
+      levels++;
+    end
+    return levels;
+  endfunction
+
+  function automatic int adders_before(input int level);
+    int total = 0;
+    for (int l = 0; l < level; l++) total += level_size(l) / 3;
+    return total;
+  endfunction
+
+  localparam int LEVELS = level_count();
+  localparam int SPLIT = LEVELS / 2;                 // levels in stage 1
+  localparam int SPLIT_SIZE = level_size(SPLIT);
+  localparam int FIRST_ADDERS = adders_before(SPLIT);
+  localparam int LATE = 2 * TAPS - 1 - FIRST_ADDERS; // corrections used in stage 2
+
+  // TERMS
+  logic [WIDTH-1:0]  terms [TERMS];
+  logic [2*TAPS-1:0] negative;
+
+  for (genvar j = 0; j < TAPS; j++) begin : g_term
+    logic [COEF_BITS-1:0] right_term;
+    logic [COEF_BITS-1:0] left_term;
+    assign right_term = {COEF_BITS{right_fill}} & (coef_right[j*COEF_BITS +: COEF_BITS] ^ {COEF_BITS{~right_bits[j]}});
+    assign left_term = {COEF_BITS{left_fill}} & (coef_left[j*COEF_BITS +: COEF_BITS] ^ {COEF_BITS{~left_bits[j]}});
+    assign terms[j] = {{(WIDTH-COEF_BITS){right_term[COEF_BITS-1]}}, right_term};
+    assign terms[TAPS+j] = {{(WIDTH-COEF_BITS){left_term[COEF_BITS-1]}}, left_term};
+    assign negative[j] = right_fill & ~right_bits[j];
+    assign negative[TAPS+j] = left_fill & ~left_bits[j];
+  end
+  assign terms[2*TAPS] = {{(WIDTH-1){1'b0}}, negative[0]};
+
+  // CARRY-SAVE LEVELS
+  // Level SPLIT takes its inputs from the stage-1 registers.
+  logic [WIDTH-1:0] split_d [SPLIT_SIZE];
+  logic [WIDTH-1:0] split_q [SPLIT_SIZE];
+  logic [LATE-1:0]  late_q;
+  logic [WIDTH-1:0] tree_sum;
+  logic [WIDTH-1:0] tree_carry;
+
+  for (genvar l = 0; l < LEVELS; l++) begin : g_level
+    localparam int SIZE = level_size(l);
+    localparam int ADDERS = SIZE / 3;
+    localparam int BASE = adders_before(l);
+    logic [WIDTH-1:0] inputs [SIZE];
+    logic [WIDTH-1:0] result [level_size(l+1)];
+
+    for (genvar i = 0; i < SIZE; i++) begin : g_input
+      if (l == 0) begin : g_terms
+        assign inputs[i] = terms[i];
+      end else if (l == SPLIT) begin : g_registered
+        assign inputs[i] = split_q[i];
+      end else begin : g_previous
+        assign inputs[i] = g_level[l-1].result[i];
+      end
+    end
+
+    for (genvar a = 0; a < ADDERS; a++) begin : g_adder
+      localparam int INDEX = BASE + a + 1;
+      logic [WIDTH-1:0] x;
+      logic [WIDTH-1:0] y;
+      logic [WIDTH-1:0] z;
+      logic [WIDTH-2:0] majority;
+      logic             correction;
+      assign x = inputs[3*a];
+      assign y = inputs[3*a+1];
+      assign z = inputs[3*a+2];
+      assign majority = (x[WIDTH-2:0] & y[WIDTH-2:0]) | (x[WIDTH-2:0] & z[WIDTH-2:0]) | (y[WIDTH-2:0] & z[WIDTH-2:0]);
+      if (INDEX <= FIRST_ADDERS) begin : g_early
+        assign correction = negative[INDEX];
+      end else begin : g_late
+        assign correction = late_q[INDEX-FIRST_ADDERS-1];
+      end
+      assign result[2*a] = x ^ y ^ z;
+      assign result[2*a+1] = {majority, correction};
+    end
+
+    for (genvar p = 0; p < SIZE % 3; p++) begin : g_pass
+      assign result[2*ADDERS+p] = inputs[3*ADDERS+p];
+    end
+
+    if (l + 1 == SPLIT) begin : g_split
+      for (genvar i = 0; i < SPLIT_SIZE; i++) begin : g_bit
+        assign split_d[i] = result[i];
+      end
+    end
+
+    if (l + 1 == LEVELS) begin : g_last
+      assign tree_sum = result[0];
+      assign tree_carry = result[1];
+    end
+  end
+
+  // STAGE 1 AND 2 REGISTERS
+  logic [SAMPLE_BITS-1:0] sample_1;
+  logic [SAMPLE_BITS-1:0] sample_2;
+  logic [WIDTH-1:0]       sum_q;
+  logic [WIDTH-1:0]       carry_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < SPLIT_SIZE; i++) split_q[i] <= '0;
+      late_q <= '0;
+      sample_1 <= '0;
+      sample_2 <= '0;
+      sum_q <= '0;
+      carry_q <= '0;
+    end else begin
+      for (int i = 0; i < SPLIT_SIZE; i++) split_q[i] <= split_d[i];
+      late_q <= negative[2*TAPS-1 -: LATE];
+      sample_1 <= sample;
+      sample_2 <= sample_1;
+      sum_q <= tree_sum;
+      carry_q <= tree_carry;
+    end
+  end
+
+  // OUTPUT STAGE
+  // x - ((X + 32) >>> 6) equals (64 x + 31 - X) >>> 6, and -X = ~sum + ~carry + 2,
+  // so the constant 33 joins the sample in the last carry-save level.
+  logic [WIDTH-1:0]       shifted;
+  logic [WIDTH-1:0]       last_sum;
+  logic [WIDTH-2:0]       last_majority;
+  logic signed [11:0]     difference;
+  logic [SAMPLE_BITS-1:0] saturated;
+
+  assign shifted = {{(WIDTH-SAMPLE_BITS-6){sample_2[SAMPLE_BITS-1]}}, sample_2, 6'd33};
+  assign last_sum = shifted ^ ~sum_q ^ ~carry_q;
+  assign last_majority = (shifted[WIDTH-2:0] & ~sum_q[WIDTH-2:0]) | (shifted[WIDTH-2:0] & ~carry_q[WIDTH-2:0])
+                       | (~sum_q[WIDTH-2:0] & ~carry_q[WIDTH-2:0]);
+  assign difference = 12'((last_sum + {last_majority, 1'b0}) >> 6);
+
+  always_comb begin
+    if (difference > 12'sd511) begin
+      saturated = 10'h1ff;
+    end else if (difference < -12'sd512) begin
+      saturated = 10'h200;
+    end else begin
+      saturated = difference[SAMPLE_BITS-1:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      det_sample <= '0;
+    end else begin
+      det_sample <= saturated;
+    end
+  end
+
+endmodule
