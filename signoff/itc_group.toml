@@ -9,3 +9,28 @@ model = "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 model = "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
+
+# LAYOUT
+[files]
+synth = "build/itc_group/synth.v"
+def = "build/itc_group/finish.def"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/itc_group_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/itc_group_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/itc_group_shift.sdc"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement"
