@@ -4,10 +4,11 @@ set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build/$level/place.def"}]
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-foreach lef [glob $kit/sg13g2_sram/lef/RM_IHPSG13_*_256x*_bm_bist.lef] {
-  read_lef $lef
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+read_lef $platform/sg13g2_tech.lef
+read_lef $platform/sg13g2_stdcell.lef
+foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
+  read_lef [expr {[file exists $platform/$macro.lef] ? "$platform/$macro.lef" : "$kit/sg13g2_sram/lef/$macro.lef"}]
 }
 foreach lef [glob -nocomplain $build/*/$level.lef] {
   read_lef $lef

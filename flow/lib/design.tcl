@@ -1,10 +1,18 @@
 # LIBRARIES AND CORNERS
+# LEF views come from the kit's flow platform where it has them, as sign-off reads them: the
+# kit's own technology LEF has via rules that the platform's lacks, so a grid made with it
+# would not read back there.
 proc load_libraries {macros corners} {
   set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+  set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+  read_lef $platform/sg13g2_tech.lef
+  read_lef $platform/sg13g2_stdcell.lef
   foreach macro $macros {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
+    if {[file exists $platform/$macro.lef]} {
+      read_lef $platform/$macro.lef
+    } else {
+      read_lef $kit/sg13g2_sram/lef/$macro.lef
+    }
   }
 
   set cell_suffix {slow 1p08V_125C typ 1p20V_25C fast 1p32V_m40C}
