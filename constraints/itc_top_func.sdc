@@ -1,14 +1,13 @@
 # CLOCKS
 create_clock -name clk -period 6.45 [get_ports clk]
 create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
-create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
 
 # MODE
 # The clock and reset muxes pass the functional clocks and the synchronized
-# resets, so scan_clk reaches no register in this mode.
+# resets. scan_clk reaches no register, so it is left undefined here.
 set_case_analysis 0 [get_ports test_mode]
-# Shift is timed in its own mode. The flow sets flow_scan_free to leave scan_en
-# free, so that its repair also sees the paths between chained flops.
+# Shift is timed in its own mode. The flow sets flow_scan_free to leave scan_en free, so
+# that its repair also sees the paths between chained flops.
 if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -42,14 +41,21 @@ set response [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$register -max [expr {0.50 * $register_period}] $response
 set_output_delay {*}$register -min 0.0 $response
 
-# SCAN_CLK: TEST PORTS
-set scan [at_mean_arrival scan_clk]
-set scan_period 40.0
+# CLK: TEST PORTS
+# The scan ports are static or idle here, and keep the tester's 40% against the core clock.
+# Timing scan_out against an idle scan_clk would make a false crossing from every chain end.
 set test_in [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$scan -max [expr {0.40 * $scan_period}] $test_in
-set_input_delay {*}$scan -min 0.0 $test_in
-set_output_delay {*}$scan -max [expr {0.40 * $scan_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$scan -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay {*}$core -max [expr {0.40 * $core_period}] $test_in
+set_input_delay {*}$core -min 0.0 $test_in
+set_output_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+
+# SHIFT
+# In the flow scan_en is free. It changes only in shift, where its setup is timed against
+# scan_clk with the whole shift period, so here it keeps only its hold checks.
+if {[info exists ::flow_scan_free] && $::flow_scan_free} {
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # CROSSINGS
 # The register port hands requests and done flags between clk and reg_clk

@@ -13,13 +13,6 @@ sdc = ["constraints/itc_top_mbist.sdc"]
 name = "shift"
 sdc = ["constraints/itc_top_shift.sdc"]
 
-# The scan ports keep their budgets on scan_clk in the functional modes too.
-[[timing.clock]]
-name = "scan_clk"
-modes = ["func", "mbist"]
-period_ns = 40.0
-uncertainty_ns = [0.05, 0.2]
-
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

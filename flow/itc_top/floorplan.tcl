@@ -77,7 +77,8 @@ make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks Metal3 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks Metal4 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
-make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 align_tracks
 
 # GROUPS
@@ -134,10 +135,12 @@ foreach {left right} $edges {
 }
 
 # REGIONS
-# The register port, the reset synchronizers and the clock and reset muxes are held at the
-# west end of the band, next to the west pins. The lanes, the timebase, the register file
-# and the MBIST controller need no region: their own wires draw them over their groups and
-# to the middle of the band.
+# The register port with its clock mux and reset synchronizer is held at the west end of the
+# band, next to the west pins. The core clock mux and reset synchronizer are held in the
+# middle, under the clk and rst_n pins: from the west end the core tree spanned the whole
+# die, with 3.8 to 5.0 ns of latency and 1.2 ns of skew. The lanes, the timebase, the
+# register file and the MBIST controller need no region, since their own wires draw them over
+# their groups and to the middle of the band.
 proc add_region {name box patterns} {
   set region [odb::dbRegion_create [ord::get_db_block] $name]
   $region setRegionType INCLUSIVE
@@ -157,7 +160,12 @@ proc add_region {name box patterns} {
 
 set west_width 240.0
 add_region west [list 0 $band_bottom $west_width $die_height] \
-  {u_register_port.* u_core_clock_mux.* u_register_clock_mux.* u_core_reset_* u_register_reset_*}
+  {u_register_port.* u_register_clock_mux.* u_register_reset_*}
+
+set middle [expr {$side_margin + 2 * $group_width + 1.5 * $channel}]
+set root_width 120.0
+add_region root [list [expr {$middle - $root_width / 2}] $band_bottom [expr {$middle + $root_width / 2}] $die_height] \
+  {u_core_clock_mux.* u_core_reset_*}
 
 # PINS
 # Every sample and decision pin of the top lies straight above or below its pin on the
@@ -192,7 +200,6 @@ for {set track 0} {$track < 32} {incr track} {
 
 # The clock, the core reset and the valids sit in the middle channel, next to the timebase
 # and, in the south strip, to the two valid flops.
-set middle [expr {$side_margin + 2 * $group_width + 1.5 * $channel}]
 set index -1
 foreach port {rst_n clk eq_valid} {
   set layer [expr {$index ? "Metal2" : "Metal4"}]

@@ -14,8 +14,9 @@ global_placement -density 0.62 -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
 # The top's four chains follow one snake over the band, column by column from west to east,
-# and are cut into equal parts. The register port's flops come first, at the west end, and a
-# lockup latch on the register clock hands chain 28 over to the core clock tree.
+# with the register port's flops at the west end, and are cut into equal parts. Each part is
+# walked from east to west, so that every chain ends near the west pins. A lockup latch on
+# the launching flop's clock sits wherever a chain passes from one clock tree to the other.
 proc clock_root {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {$net ne "NULL"} {
@@ -35,13 +36,15 @@ proc clock_root {inst} {
 set column_width [expr {20 * [$block getDbUnitsPerMicron]}]
 set register_flops {}
 set core_flops {}
+set roots {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $scan_flop_master} continue
   lassign [$inst getLocation] x y
   set column [expr {$x / $column_width}]
   set key [expr {$column % 2 ? $y : -$y}]
   set item [list $inst $column $key]
-  if {[string match u_register_clock_mux* [clock_root $inst]]} {
+  dict set roots $inst [clock_root $inst]
+  if {[string match u_register_clock_mux* [dict get $roots $inst]]} {
     lappend register_flops $item
   } else {
     lappend core_flops $item
@@ -52,7 +55,6 @@ proc snake {items} {
   lmap item [lsort -integer -index 1 $items] {lindex $item 0}
 }
 set order [concat [snake $register_flops] [snake $core_flops]]
-set last_register_flop [lindex [snake $register_flops] end]
 
 set tie [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tie_high 0]] scan_lockup_tie]
 set tie_net [odb::dbNet_create $block scan_lockup_tie_high]
@@ -63,7 +65,7 @@ set start 0
 set lengths {}
 foreach chain $scan_chains {
   set end [expr {($chain - [lindex $scan_chains 0] + 1) * $total / [llength $scan_chains]}]
-  set members [lrange $order $start [expr {$end - 1}]]
+  set members [lreverse [lrange $order $start [expr {$end - 1}]]]
   set start $end
 
   # A chain never ends on the first stage of a synchronizer.
@@ -77,20 +79,22 @@ foreach chain $scan_chains {
     set previous [odb::dbNet_create $block "scan_in_$chain"]
     $port connect $previous
   }
-  foreach inst $members {
+  set latches 0
+  foreach inst $members next [lrange $members 1 end] {
     [$inst findITerm SCD] connect $previous
     set previous [[$inst findITerm Q] getNet]
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block "scan_chain${chain}_[$inst getName]_q"]
       [$inst findITerm Q] connect $previous
     }
-    if {$inst eq $last_register_flop} {
-      set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] scan_lockup$chain]
+    if {$next ne "" && [dict get $roots $inst] ne [dict get $roots $next]} {
+      set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] scan_lockup${chain}_$latches]
       [$latch findITerm D] connect $previous
       [$latch findITerm GATE_N] connect [[$inst findITerm CLK] getNet]
       [$latch findITerm RESET_B] connect $tie_net
-      set previous [odb::dbNet_create $block "scan_lockup${chain}_q"]
+      set previous [odb::dbNet_create $block "scan_lockup${chain}_${latches}_q"]
       [$latch findITerm Q] connect $previous
+      incr latches
     }
   }
   connect_scan_output $block $previous "scan_out\[$chain\]" $port_buffer $chain

@@ -1,0 +1,68 @@
+source flow/itc_top/setup.tcl
+set ::clock_tree_built 1
+read_stage finish
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# PARASITICS
+# Sign-off's own extraction where it exists, else the router's.
+set signoff_parasitics $::env(BUILD)/signoff/itc_top/parasitics
+foreach corner $corners {
+  set spef $signoff_parasitics/$corner.spef
+  if {[file exists $spef]} {
+    read_spef -corner $corner $spef
+  } else {
+    puts "eco: no sign-off parasitics for $corner, extracting"
+    extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  }
+}
+
+# REPAIR
+# Cells that stand keep their places: only new and resized cells move in legalization.
+set block [ord::get_db_block]
+set standing {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend standing $inst
+  }
+}
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation]}]]
+  }
+  return $pins
+}
+set before [net_pins $block]
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.02 -skip_pin_swap
+repair_timing -hold -hold_margin 0.03
+foreach inst $standing { $inst setPlacementStatus LOCKED }
+detailed_placement
+foreach inst $standing { $inst setPlacementStatus PLACED }
+
+# Wires of every net whose pins changed or moved are routed anew.
+set after [net_pins $block]
+set touched 0
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr touched
+  }
+}
+puts "eco: $touched nets routed anew"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
+filler_placement $fill_cells
+global_connect
+
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+report_stage eco
+save_stage eco

@@ -1,0 +1,77 @@
+source flow/itc_top/setup.tcl
+set ::clock_tree_built 1
+read_stage clock
+set_propagated_clock [all_clocks]
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# GROUP ANTENNAS
+# The groups' abstract carries no antenna figures, so a long net into a group input, or from
+# a group output into a gate, can break the rule in the GDS while the router's check passes.
+# A diode goes next to each group input pin, on the top's side, and next to each gate that
+# a group output drives.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  global block diode_master diodes
+  set diode [odb::dbInst_create $block $diode_master group_antenna$diodes]
+  [$diode findITerm A] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  incr diodes
+}
+
+foreach group [$block getInsts] {
+  if {[[$group getMaster] getName] ne $group_master} continue
+  set outline [$group getBBox]
+  foreach iterm [$group getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      set y [expr {[$box yMin] > ([$outline yMin] + [$outline yMax]) / 2 ? [$outline yMax] + 2 * $micron : [$outline yMin] - 6 * $micron}]
+      add_diode $net [$box xMin] $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+        lassign [[$load getInst] getLocation] x y
+        add_diode $net $x $y
+      }
+    }
+  }
+}
+puts "route: $diodes antenna diodes at the groups' pins"
+global_connect
+detailed_placement
+check_placement
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $report_dir/route.congestion.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.03 -skip_pin_swap
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# ANTENNAS
+repair_antennas -ratio_margin 30 -iterations 5
+
+# FILL
+# Filler only: the kit's decap cells break rule M1.b beside some cells.
+filler_placement $fill_cells
+global_connect
+
+# DETAILED ROUTE
+detailed_route -output_drc $report_dir/route.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+  -droute_end_iter 64
+check_antennas -report_file $report_dir/route.antenna.rpt
+
+report_stage route
+save_stage route
