@@ -3,12 +3,12 @@ create_clock -name clk -period 6.45 [get_ports clk]
 create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
 
 # MODE
-# The clock and reset muxes pass the functional clocks and the synchronized
-# resets. scan_clk reaches no register, so it is left undefined here.
+# Functional clocks and synchronized resets through the muxes; scan_clk reaches no register here.
 set_case_analysis 0 [get_ports test_mode]
 # Shift is timed in its own mode. The flow sets flow_scan_free to leave scan_en free, so
 # that its repair also sees the paths between chained flops.
 if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+  # Scan flops take their functional data in this mode.
   set_case_analysis 0 [get_ports scan_en]
 }
 # March test: the MBIST controller holds the functional macro enables low and drives the BIST ports.
@@ -51,23 +51,24 @@ set_output_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports {scan_out
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # SHIFT
-# In the flow scan_en is free. It changes only in shift, where its setup is timed against
-# scan_clk with the whole shift period, so here it keeps only its hold checks.
 if {[info exists ::flow_scan_free] && $::flow_scan_free} {
+  # In the flow scan_en is free. It changes only in shift, where its setup is timed against
+  # scan_clk with the whole shift period, so here it keeps only its hold checks.
   set_false_path -setup -from [get_ports scan_en]
 }
 
 # CROSSINGS
-# The register port hands requests and done flags between clk and reg_clk
-# through synchronizers. Bound each crossing to one core period, measured
-# without clock latency, and drop its hold check, which has no meaning
-# between asynchronous clocks.
-set_max_delay 6.45 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# Register port requests cross from reg_clk through a synchronizer, bounded to one core period.
 set_max_delay 6.45 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# Done flags and read data return from clk through a synchronizer, bounded to one core period.
+set_max_delay 6.45 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# No hold check between asynchronous clocks: the synchronizers take any arrival.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+# No hold check between asynchronous clocks, in the other direction alike.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
-# The resets assert asynchronously and are released through synchronizers
-# in each domain. Bound them like the crossings, without a hold check.
+# RESETS
+# Both resets assert asynchronously and are released through synchronizers, bounded alike.
 set_max_delay 6.45 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# Asynchronous reset inputs have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
