@@ -4,12 +4,16 @@
     "rtl/itc_pkg.sv",
     "rtl/itc_accumulator.sv",
     "rtl/itc_bist_collar.sv",
+    "rtl/itc_canceller.sv",
     "rtl/itc_canceller_track.sv",
     "rtl/itc_clock_gate.sv",
     "rtl/itc_coefficients.sv",
     "rtl/itc_correlator.sv",
     "rtl/itc_group.sv",
     "rtl/itc_group_input.sv",
+    "rtl/itc_history.sv",
+    "rtl/itc_history_pack.sv",
+    "rtl/itc_history_windows.sv",
     "rtl/itc_sample_delay.sv",
     "rtl/itc_sram_1p_256x48.sv",
     "rtl/itc_sram_2p_256x32.sv"

@@ -4,6 +4,7 @@
     "rtl/itc_pkg.sv",
     "rtl/itc_accumulator.sv",
     "rtl/itc_bist_collar.sv",
+    "rtl/itc_canceller.sv",
     "rtl/itc_canceller_track.sv",
     "rtl/itc_clock_gate.sv",
     "rtl/itc_clock_mux.sv",
@@ -12,6 +13,9 @@
     "rtl/itc_edge_exchange.sv",
     "rtl/itc_group.sv",
     "rtl/itc_group_input.sv",
+    "rtl/itc_history.sv",
+    "rtl/itc_history_pack.sv",
+    "rtl/itc_history_windows.sv",
     "rtl/itc_lane.sv",
     "rtl/itc_mbist_controller.sv",
     "rtl/itc_register_file.sv",

@@ -34,3 +34,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+# The bench stands the group in the top, whose context store uses this macro
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
