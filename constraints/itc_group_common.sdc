@@ -3,8 +3,7 @@ set group_clock [lindex [all_clocks] 0]
 set group_period [get_property $group_clock period]
 
 set_load 0.02 [all_outputs]
-# The clock port gets no driving cell: the block's timing views would count it into every arc.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [delete_from_list [all_inputs] [get_ports clk]]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_max_fanout 8 [current_design]
 
 set_timing_derate -early 0.95 -cell_delay
