@@ -4,6 +4,9 @@ set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "fi
 read_stage $view_stage
 set_propagated_clock [all_clocks]
 
+# The clock port's driving cell would count into every arc of the view, so it is ideal here.
+set_drive 0 [get_ports clk]
+
 # ABSTRACT
 if {$::env(CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
