@@ -39,3 +39,54 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+
+# PORT BUDGETS
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+against = "mean"
+
+[[timing.port]]
+name = "eq_*"
+modes = ["func", "mbist"]
+input_pct = [0, 45]
+against = "mean"
+
+[[timing.port]]
+name = "det_decision[*"
+modes = ["func", "mbist"]
+input_pct = [0, 65]
+against = "mean"
+
+[[timing.port]]
+name = "det_sample*"
+modes = ["func", "mbist"]
+output_pct = [0, 65]
+against = "mean"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "mbist"]
+input_pct = [0, 25]
+against = "mean"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+against = "mean"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
