@@ -1,6 +1,10 @@
 include = "signoff/itc_top.limits.toml"
 design = "designs/itc_top.json"
 
+[files]
+synth = "build/itc_top/synth.v"
+def = "build/itc_top/finish.def"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/itc_top_func.sdc"]
@@ -12,6 +16,12 @@ sdc = ["constraints/itc_top_mbist.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/itc_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's four chains are stitched by placement, and the groups' chains pass through to the same ports"
 
 # MACROS
 [[macro]]

@@ -47,7 +47,10 @@ set die_width [expr {2 * $side_margin + 4 * $group_width + 3 * $channel}]
 # The band's height follows the top's own cells: the synthesized area, the scan flops that
 # replace every flop, and a fifth more for the clock tree and repair, at 60% in the band
 # beside the four context memories and their halos. It never drops below a memory, its halos
-# and ten rows of lane logic under the memory's pins.
+# and ten rows of lane logic under the memory's pins. The groups are closed to the signal
+# layers, so the band also carries every route along the die. A trial with a band of 170 um
+# overflowed there, with 1,091 nets across the middle of the die against 678 tracks, so the
+# band is at least 280 um high.
 set memory_halo 5.0
 set cell_area 0.0
 set flop_count 0
@@ -62,9 +65,10 @@ foreach inst [$block getInsts] {
 set scan_growth [expr {$flop_count * ([um [[$db findMaster $scan_flop_master] getWidth]] - [um [[$db findMaster $flop_master] getWidth]]) * $row_height}]
 set band_cells [expr {1.2 * ($cell_area + $scan_growth)}]
 set band_utilization 0.60
+set band_routing 280.0
 set memory_footprint [expr {4 * ($memory_width + 2 * $memory_halo) * ($memory_height + 2 * $memory_halo)}]
 set band [expr {($band_cells / $band_utilization + $memory_footprint) / $die_width}]
-set band [expr {max($band, $memory_height + 2 * $memory_halo + 10 * $row_height)}]
+set band [expr {max($band, $memory_height + 2 * $memory_halo + 10 * $row_height, $band_routing)}]
 set band [expr {ceil($band / $row_height) * $row_height}]
 set die_height [expr {ceil(($strip + $group_height + $band) / $row_height) * $row_height}]
 set band_bottom [expr {$strip + $group_height}]

@@ -5,8 +5,10 @@ set_propagated_clock [all_clocks]
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# Metal3 and Metal5 carry the band's long horizontal routes, so Metal3 is kept lighter than
+# in the group.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # GROUP ANTENNAS
