@@ -5,9 +5,20 @@ set block [ord::get_db_block]
 
 # PORT BUFFERS
 # The north and south buses are buffered at their pins. test_mode is held by case analysis,
-# which buffer_ports passes over, so it gets its buffer by hand.
+# and ports that reach only group pins have no load that buffer_ports counts, so these get
+# their buffers by hand.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-insert_buffer -net test_mode -buffer_cell $port_buffer -buffer_name test_mode_buffer -net_name test_mode_buffered
+set index 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "INPUT" || [$port getName] in $clock_ports || $net eq "NULL"} continue
+  set loads [$net getITerms]
+  if {![llength $loads]} continue
+  if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq [[ord::get_db] findMaster $port_buffer]} continue
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer$index -net_name port_buffered$index
+  incr index
+}
+puts "place: $index input ports buffered by hand"
 
 # FIRST PLACEMENT
 global_placement -density 0.62 -pad_left 1 -pad_right 1

@@ -39,6 +39,7 @@ set scan_flop_master sg13g2_sdfrbp_1
 set lockup_master sg13g2_dllrq_1
 set scan_chains {28 29 30 31}
 set port_buffer sg13g2_buf_4
+set clock_ports {clk reg_clk scan_clk}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_*lpflow*}
