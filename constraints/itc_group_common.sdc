@@ -31,12 +31,14 @@ if {[get_name $group_clock] eq "scan_clk"} {
   set input_share(equalizer) 0.40
   set input_share(band) 0.40
   set input_share(detector) 0.40
+  set input_share(reset) 0.40
   set output_share(band) 0.40
   set output_share(detector) 0.40
 } else {
   set input_share(equalizer) 0.45
   set input_share(band) 0.50
   set input_share(detector) 0.65
+  set input_share(reset) 0.25
   set output_share(band) 0.50
   set output_share(detector) 0.65
 }
@@ -53,7 +55,7 @@ set_output_delay {*}$outside -min 0.0 $band_outputs
 
 # Core reset from the top's synchronizer flop in the band. Its tree reaches every flop of the
 # group and took about 3 ns after placement, so the group takes three quarters of the cycle.
-set_input_delay {*}$outside -max [expr {0.25 * $group_period}] [get_ports rst_n]
+set_input_delay {*}$outside -max [expr {$input_share(reset) * $group_period}] [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 
 # Sequence detectors, through the south pins of the top
