@@ -59,6 +59,8 @@ module itc_correlator
   // The target and source are taken with the last symbol of a block, so that the
   // history term prepared for the next symbol already uses the new taps.
   logic        started_q;
+  logic [29:0] target_port_q;                 // band input, registered on entry
+  logic        source_port_q;
   logic [29:0] target_q;
   logic        source_q;
   logic        load_config;
@@ -66,16 +68,20 @@ module itc_correlator
   logic        source_next;
 
   assign load_config = !started_q || (corr_valid && corr_index == 12'hfff);
-  assign target_next = load_config ? cfg_target : target_q;
-  assign source_next = load_config ? cfg_error_source : source_q;
+  assign target_next = load_config ? target_port_q : target_q;
+  assign source_next = load_config ? source_port_q : source_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started_q <= 1'b0;
+      target_port_q <= '0;
+      source_port_q <= 1'b0;
       target_q  <= '0;
       source_q  <= 1'b0;
     end else begin
       started_q <= started_q | corr_valid;
+      target_port_q <= cfg_target;
+      source_port_q <= cfg_error_source;
       target_q  <= target_next;
       source_q  <= source_next;
     end
