@@ -74,12 +74,12 @@
     "plusargs": [
       "+test=workload",
       "+test=mbist",
-      "+test=mbist +mbist_fault=u_group2.u_accumulator +mbist_fault_bit=14",
+      "+test=mbist_fault +mbist_fault=u_group2.u_accumulator +mbist_fault_bit=14",
       "+test=gaps +seed=3",
-      "+test=skew +seed=4",
-      "+test=converge +seed=5",
-      "+test=context +seed=6",
-      "+test=reset +seed=7"
+      "+test=skew_change +seed=4",
+      "+test=crosstalk +seed=5",
+      "+test=context_access +seed=6",
+      "+test=resets +seed=7"
     ]
   },
   "spec": "doc/plan.rst",

@@ -908,11 +908,12 @@ module itc_tb;
     case (test)
       "workload": workload_run();
       "mbist": mbist_run();
+      "mbist_fault": mbist_run();
       "gaps": gaps_run();
-      "skew": skew_run();
-      "converge": converge_run();
-      "context": context_run();
-      "reset": reset_run();
+      "skew_change": skew_run();
+      "crosstalk": converge_run();
+      "context_access": context_run();
+      "resets": reset_run();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
