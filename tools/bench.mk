@@ -5,8 +5,8 @@ BENCH_PERIOD ?= 6.45
 BENCH_RTL = rtl/itc_pkg.sv $(filter-out rtl/itc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS = $(filter-out tb/models/kit_cells.v,$(sort $(wildcard tb/models/*.v))) tb/models/kit_cells.v
 BENCH_FILES = model/itc_model.sv tb/itc_stimulus.sv tb/itc_tb.sv
-BENCH_RUNS = test=workload test=mbist test=mbist,mbist_fault=u_group2.u_accumulator,mbist_fault_bit=14 \
-             test=gaps,seed=3 test=skew,seed=4 test=converge,seed=5 test=context,seed=6 test=reset,seed=7
+BENCH_RUNS = test=workload test=mbist test=mbist_fault,mbist_fault=u_group2.u_accumulator,mbist_fault_bit=14 \
+             test=gaps,seed=3 test=skew_change,seed=4 test=crosstalk,seed=5 test=context_access,seed=6 test=resets,seed=7
 VERILATOR_BENCH = $(BENCH_DIR)/verilator/Vitc_tb
 
 .PHONY: bench bench-build bench-poppy model-check
