@@ -73,6 +73,12 @@ global_connect
 # DETAILED ROUTE
 detailed_route -output_drc $report_dir/route.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
   -droute_end_iter 64
+
+# ROUTED REPAIR
+# Extracted wires came out 0.39 ns slower than the global routes' estimate on the long band
+# routes, so timing is repaired once more on the extracted design.
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+repair_routed_timing -setup_margin 0.05 -hold_margin 0.03 -extract_args [list -ext_model_file $extraction_rules]
 check_antennas -report_file $report_dir/route.antenna.rpt
 
 report_stage route
