@@ -686,12 +686,16 @@ module itc_tb;
       bit [31:0] unused;
       bit [31:0] data;
       position = model.in_count - step_block * BLOCK_SYMBOLS - DELAY_SYMBOLS + 45;
+      if (readout_index(WORDS - 1) < position)
+        break;
       word = 0;
-      while (word < WORDS - 1 && readout_index(word) < position)
+      while (readout_index(word) < position)
         word++;
       lane = attempt % 4;
       if (lane == 3 && word / TAPS == 7)
         lane = 2;
+      if (raced_address.size() > 0 && raced_address[$] == {1'b0, 3'(word / TAPS), 4'(word % TAPS)})
+        continue;
       data = {8'h0, 12'($urandom_range(400) - 200), 12'($urandom_range(400) - 200)};
       plain_write(ADDR_CTX_ADDR, {22'h0, 2'(lane), 1'b0, 3'(word / TAPS), 4'(word % TAPS)});
       reg_access(1, ADDR_CTX_DATA, data, unused);
