@@ -6,15 +6,15 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PARASITICS
-# Sign-off's own extraction where it exists, else the router's.
+# Sign-off's own extraction where it exists for every corner, else the router's.
 set signoff_parasitics $::env(BUILD)/signoff/itc_top/parasitics
-foreach corner $corners {
-  set spef $signoff_parasitics/$corner.spef
-  if {[file exists $spef]} {
+set spefs [lmap corner $corners {file join $signoff_parasitics $corner.spef}]
+if {[llength [lsearch -all -inline -not [lmap spef $spefs {file exists $spef}] 1]]} {
+  puts "eco: no sign-off parasitics, extracting"
+  extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+} else {
+  foreach corner $corners spef $spefs {
     read_spef -corner $corner $spef
-  } else {
-    puts "eco: no sign-off parasitics for $corner, extracting"
-    extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
   }
 }
 
@@ -24,7 +24,7 @@ set block [ord::get_db_block]
 set standing {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend standing $inst
+    dict set standing [$inst getName] [[$inst getMaster] getName]
   }
 }
 proc net_pins {block} {
@@ -41,9 +41,17 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap
 repair_timing -hold -hold_margin 0.03
-foreach inst $standing { $inst setPlacementStatus LOCKED }
+# By name, since repair may have removed or resized some of these cells.
+set unchanged {}
+dict for {name master} $standing {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+    lappend unchanged $inst
+  }
+}
+foreach inst $unchanged { $inst setPlacementStatus LOCKED }
 detailed_placement
-foreach inst $standing { $inst setPlacementStatus PLACED }
+foreach inst $unchanged { $inst setPlacementStatus PLACED }
 
 # Wires of every net whose pins changed or moved are routed anew.
 set after [net_pins $block]
