@@ -15,10 +15,10 @@ module itc_canceller_track
 );
 
   // TREE SHAPE
-  // Each negative term enters as its one's complement, and its missing +1 goes into the
-  // free bit 0 of one carry vector. The extra vector holds the first of these bits, so the
-  // 2 TAPS corrections fit exactly into the 2 TAPS - 1 adders plus that vector.
-  localparam int TERMS = 2 * TAPS + 1;
+  // The tree sums 64 x + 31 - X directly, so that (X + 32) >>> 6 and the subtraction
+  // come out as bits 17:6 of its sum. A term is subtracted as its one's complement, and
+  // its missing +1 goes into bit 0 of an extra vector or into the free bit 0 of a carry.
+  localparam int TERMS = 2 * TAPS + 2;
   localparam int WIDTH = 18;
 
   function automatic int level_size(input int level);
@@ -48,6 +48,7 @@ module itc_canceller_track
   localparam int SPLIT_SIZE = level_size(SPLIT);
   localparam int FIRST_ADDERS = adders_before(SPLIT);
   localparam int LATE = 2 * TAPS - 1 - FIRST_ADDERS; // corrections used in stage 2
+  localparam int CORRECTIONS = 2 * TAPS;
 
   // TERMS
   logic [WIDTH-1:0]  terms [TERMS];
@@ -56,14 +57,15 @@ module itc_canceller_track
   for (genvar j = 0; j < TAPS; j++) begin : g_term
     logic [COEF_BITS-1:0] right_term;
     logic [COEF_BITS-1:0] left_term;
-    assign right_term = {COEF_BITS{right_fill}} & (coef_right[j*COEF_BITS +: COEF_BITS] ^ {COEF_BITS{~right_bits[j]}});
-    assign left_term = {COEF_BITS{left_fill}} & (coef_left[j*COEF_BITS +: COEF_BITS] ^ {COEF_BITS{~left_bits[j]}});
+    assign right_term = {COEF_BITS{right_fill}} & (coef_right[j*COEF_BITS +: COEF_BITS] ^ {COEF_BITS{right_bits[j]}});
+    assign left_term = {COEF_BITS{left_fill}} & (coef_left[j*COEF_BITS +: COEF_BITS] ^ {COEF_BITS{left_bits[j]}});
     assign terms[j] = {{(WIDTH-COEF_BITS){right_term[COEF_BITS-1]}}, right_term};
     assign terms[TAPS+j] = {{(WIDTH-COEF_BITS){left_term[COEF_BITS-1]}}, left_term};
-    assign negative[j] = right_fill & ~right_bits[j];
-    assign negative[TAPS+j] = left_fill & ~left_bits[j];
+    assign negative[j] = right_fill & right_bits[j];
+    assign negative[TAPS+j] = left_fill & left_bits[j];
   end
   assign terms[2*TAPS] = {{(WIDTH-1){1'b0}}, negative[0]};
+  assign terms[2*TAPS+1] = {{(WIDTH-SAMPLE_BITS-6){sample[SAMPLE_BITS-1]}}, sample, 6'd31};
 
   // CARRY-SAVE LEVELS
   // Level SPLIT takes its inputs from the stage-1 registers.
@@ -101,7 +103,9 @@ module itc_canceller_track
       assign y = inputs[3*a+1];
       assign z = inputs[3*a+2];
       assign majority = (x[WIDTH-2:0] & y[WIDTH-2:0]) | (x[WIDTH-2:0] & z[WIDTH-2:0]) | (y[WIDTH-2:0] & z[WIDTH-2:0]);
-      if (INDEX <= FIRST_ADDERS) begin : g_early
+      if (INDEX >= CORRECTIONS) begin : g_spare
+        assign correction = 1'b0;
+      end else if (INDEX <= FIRST_ADDERS) begin : g_early
         assign correction = negative[INDEX];
       end else begin : g_late
         assign correction = late_q[INDEX-FIRST_ADDERS-1];
@@ -127,8 +131,6 @@ module itc_canceller_track
   end
 
   // STAGE 1 AND 2 REGISTERS
-  logic [SAMPLE_BITS-1:0] sample_1;
-  logic [SAMPLE_BITS-1:0] sample_2;
   logic [WIDTH-1:0]       sum_q;
   logic [WIDTH-1:0]       carry_q;
 
@@ -136,34 +138,21 @@ module itc_canceller_track
     if (!rst_n) begin
       for (int i = 0; i < SPLIT_SIZE; i++) split_q[i] <= '0;
       late_q <= '0;
-      sample_1 <= '0;
-      sample_2 <= '0;
       sum_q <= '0;
       carry_q <= '0;
     end else begin
       for (int i = 0; i < SPLIT_SIZE; i++) split_q[i] <= split_d[i];
       late_q <= negative[2*TAPS-1 -: LATE];
-      sample_1 <= sample;
-      sample_2 <= sample_1;
       sum_q <= tree_sum;
       carry_q <= tree_carry;
     end
   end
 
   // OUTPUT STAGE
-  // x - ((X + 32) >>> 6) equals (64 x + 31 - X) >>> 6, and -X = ~sum + ~carry + 2,
-  // so the constant 33 joins the sample in the last carry-save level.
-  logic [WIDTH-1:0]       shifted;
-  logic [WIDTH-1:0]       last_sum;
-  logic [WIDTH-2:0]       last_majority;
   logic signed [11:0]     difference;
   logic [SAMPLE_BITS-1:0] saturated;
 
-  assign shifted = {{(WIDTH-SAMPLE_BITS-6){sample_2[SAMPLE_BITS-1]}}, sample_2, 6'd33};
-  assign last_sum = shifted ^ ~sum_q ^ ~carry_q;
-  assign last_majority = (shifted[WIDTH-2:0] & ~sum_q[WIDTH-2:0]) | (shifted[WIDTH-2:0] & ~carry_q[WIDTH-2:0])
-                       | (~sum_q[WIDTH-2:0] & ~carry_q[WIDTH-2:0]);
-  assign difference = 12'((last_sum + {last_majority, 1'b0}) >> 6);
+  assign difference = 12'((sum_q + carry_q) >> 6);
 
   always_comb begin
     if (difference > 12'sd511) begin

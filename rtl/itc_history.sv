@@ -37,26 +37,34 @@ module itc_history
   localparam int ARM_INDEX = FILL_SYMBOLS - 32 - TAPS + 1;
 
   // CANCELLER SYMBOL INDEX
+  // The block end and the swap point are decoded one cycle ahead, off the window load path.
   logic [11:0] index_q;                 // index of the symbol in the read-data flops
+  logic [11:0] index_next;
   logic        started;
   logic        block_end;
+  logic        swap_point;
   logic        idle_init;
+
+  assign index_next = index_q + {11'd0, read_valid};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       index_q <= '0;
       started <= 1'b0;
+      block_end <= 1'b0;
+      swap_point <= 1'b0;
     end else begin
-      index_q <= index_q + {11'd0, read_valid};
+      index_q <= index_next;
       started <= started | read_valid;
+      block_end <= index_next == 12'(BLOCK_SYMBOLS - 1);
+      swap_point <= index_next == 12'(SWAP_INDEX - 1);
     end
   end
 
-  assign block_end = index_q == 12'(BLOCK_SYMBOLS - 1);
   assign idle_init = ~started & ~read_valid;
 
   // The new set is active from the edge at which symbol 3071 enters stage 1.
-  assign coef_swap = read_valid & (index_q == 12'(SWAP_INDEX - 1));
+  assign coef_swap = read_valid & swap_point;
 
   // SKEWS AND FILL
   // A pair whose skew changes at a block start is unfilled for the first 128 symbols.
@@ -150,7 +158,7 @@ module itc_history
     if (!rst_n) begin
       valid_pipe <= '0;
       early_pipe <= '0;
-      for (int s = 4; s <= 7; s++) count_pipe[s] <= '0;
+      for (int s = 4; s <= 7; s++) count_pipe[s] <= 3'd1;
     end else begin
       valid_pipe <= {valid_pipe[6:3], read_valid};
       early_pipe <= {early_pipe[6:3], ~filled_index};

@@ -74,7 +74,7 @@ module itc_history_windows
     assign start = (RIGHT ? skew : -skew) + 9'(OFFSET);
     assign reload = idle_init | (consume & block_end);
     assign head_next = reload ? start : head_q + 9'd1;
-    assign load = consume & (head_next[4:0] == 5'd0);
+    assign load = consume & (block_end ? start[4:0] == 5'd0 : head_q[4:0] == 5'd31);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
