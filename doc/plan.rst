@@ -46,8 +46,9 @@ Sizing parameter
 
 ``TAPS`` is the number of taps per neighbor, between 4 and 14. It is a
 localparam of the package ``itc_pkg``, so that no instance overrides a
-parameter. The plan starts at 12 and is set after the first synthesis to the
-value whose group cell count comes nearest 28,000 (see Sizing below).
+parameter. The plan started at 12 and set it after the first synthesis to
+the value whose group cell count comes nearest 28,000. That value is 4 (see
+Sizing below).
 ``W = 8 TAPS`` is the number of accumulator words per bank.
 
 Function
@@ -447,3 +448,111 @@ chain. Top scan chain ``7g + c`` is chain ``c`` of ``u_group<g>``, and chains
 28 to 31 are the top's. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper,
 with the test enable on ``scan_en``. The coefficient sets, partial sums and
 windows are gated by their enables.
+
+Sizing
+~~~~~~
+
+The first synthesis of the full group at the slow corner gave these counts.
+The cell counts include buffers and tie cells; the logic count leaves them
+out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - cells
+     - logic cells
+     - registers
+   * - 4
+     - 27,918
+     - 27,150
+     - 7,227
+   * - 5
+     - 33,086
+     - 32,176
+     - 8,235
+   * - 6
+     - 36,926
+     - 35,793
+     - 8,939
+   * - 8
+     - 44,910
+     - 43,507
+     - 10,347
+   * - 12
+     - 62,439
+     - 60,321
+     - 13,467
+
+We therefore set ``TAPS`` to 4, the bottom of its range. The group is far
+above its estimate at the planned 12 taps. Most of the excess is the
+correlator, whose 2 x 8 x TAPS partial sums of 17 bits, their adders and the
+select of the word taken by the rotation alone came to 28,000 cells at 12
+taps. The top, with the group as a black box, came to 9,999 cells and 2,376
+registers in its first synthesis, against its estimate of 18,000. It hardly
+depends on ``TAPS``, and it carries no logic beyond its function.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan follows the data flow: samples enter at the north edge, the
+delay and history macros sit at the north of each group, the track slices
+fill the south under their own output pins, and the update lanes sit in a
+band above their groups. The figures below are the first cut from the
+synthesized areas at 4 taps. The outline is fixed at RTL freeze.
+
+Group partition (1,125.12 x 1,852.20 um):
+
+* The core is 1,118.40 x 1,844.64 um (2,330 sites by 488 rows).
+* The five macros form a stack flush with the west core edge, under a
+  39.69 um strip for the north port flops. From the top: sample delay 0
+  facing south, a 60.48 um pin channel, sample delay 1 facing north, an
+  18.90 um gap, sample delay 2 facing south, a 60.48 um pin channel, the
+  history facing north, an 18.90 um gap and the accumulators facing south.
+  The read-data flops sit in the pin channels.
+* The column east of the stack is about 415 um wide and holds the write-side
+  logic. Below about y = 980 um the track slices fill the full width.
+* North pins run in the order of the north ports on Metal2 and Metal4 at
+  about 3.2 um pitch. South pins are grouped by track, each track's 11 pins at
+  6.72 um pitch centred in its 139.8 um slice.
+* The first placement gave a flat utilization of 58.3% (cells and macros
+  over the core).
+
+Top level (4,609.92 x 2,158.38 um, 2.14:1):
+
+* The four groups stand side by side in one orientation, 29.76 um apart,
+  10.08 um from the die sides, above a south strip of 18.90 um (5 rows) that
+  holds the port buffers and the two valid flops.
+* The band above them is 283.5 um high. A band of 170 um overflowed in
+  global routing, because 1,091 nets cross the middle of the die against
+  678 tracks. The band therefore sets the die height of about 2.16 mm.
+* Each context memory sits flush with the north edge, centred over its
+  group's update pins, with its pins facing south. The timebase, register
+  file, MBIST controller, core clock mux and core reset synchronizer sit at
+  the centre under ``clk`` and ``rst_n``. The register port with its clock mux
+  and reset synchronizer sits at the west end next to the west pins.
+* North and south ports lie directly over the group pins that they feed, in
+  track order. The west ports alternate Metal3 and Metal5, 0.84 um apart.
+
+Clocking
+~~~~~~~~
+
+There are three clocks and no divided clock. ``clk`` and ``reg_clk`` are
+asynchronous. The register-port crossings are bounded by a maximum delay of
+one core period (6.45 ns) with the hold check removed, and carry their data
+through qualified crossings behind two-flop synchronizers. In shift,
+``scan_clk`` drives both clock roots through the clock muxes. The core clock
+tree is built from the mux at the centre of the band. In the group, the tree
+is bounded by skew. The macros' clock pins are to be clocked 0.3 to 0.5 ns
+ahead of their read-data flops, because the macro's clock-to-output of up to
+5.6 ns at the slow corner leaves under 1 ns for wire and setup.
+
+Power
+~~~~~
+
+The group's grid uses Metal1 rails and TopMetal1 straps of 4 um at 60 um
+pitch, which are its supply pins, with Metal5 straps at 12 um pitch over the
+macros, whose supply pins run on Metal4. The top's grid runs on TopMetal1 and
+TopMetal2 and joins the groups' TopMetal1 pins from TopMetal2. The static IR
+drop limit of 2.5% per rail is shared as 1.5% in each group and 1.0% in the
+top, because the drops of the two levels add.
