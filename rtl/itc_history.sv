@@ -33,7 +33,7 @@ module itc_history
   input  logic                bist_data_q
 );
 
-  // A word loaded at symbol index i is used up to index i + 31 + TAPS - 1.
+  // A word loaded for symbol index i is used up to index i + 31 + TAPS - 1.
   localparam int ARM_INDEX = FILL_SYMBOLS - 32 - TAPS + 1;
 
   // CANCELLER SYMBOL INDEX
@@ -94,9 +94,12 @@ module itc_history
   assign right_fill = ~fresh[8:1] | {8{filled_index}};
   assign left_fill = ~fresh[7:0] | {8{filled_index}};
 
-  assign fresh_next = block_end ? changed : fresh;
+  // MISS CHECK
+  // A late word counts only where its bits will be used while the window is filled.
   logic        armed_index;
   logic [15:0] armed;
+
+  assign fresh_next = block_end ? changed : fresh;
   assign armed_index = ~block_end & (index_q >= 12'(ARM_INDEX - 1));
   assign armed = {~fresh_next[7:0], ~fresh_next[8:1]} | {16{armed_index}};
 
