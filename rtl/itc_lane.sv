@@ -61,8 +61,34 @@ module itc_lane
   logic       loaded_direction;
   logic       block_step;
   logic       block_reload;
+  logic       reload_pending_next;
+  logic       skip_pending_next;
+  logic       loaded_direction_next;
+  logic       block_step_next;
+  logic       block_reload_next;
 
   assign block_start = sym_valid && (sym_index == 12'(DELAY_SYMBOLS));
+
+  always_comb begin
+    reload_pending_next = reload_pending;
+    skip_pending_next = skip_pending;
+    loaded_direction_next = loaded_direction;
+    block_step_next = block_step;
+    block_reload_next = block_reload;
+    if (block_start) begin
+      if (reload_pending || direction != loaded_direction) begin
+        reload_pending_next = 1'b0;
+        skip_pending_next = 1'b1;
+        loaded_direction_next = direction;
+        block_step_next = 1'b0;
+        block_reload_next = 1'b1;
+      end else begin
+        skip_pending_next = 1'b0;
+        block_step_next = adapt & ~skip_pending;
+        block_reload_next = 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,18 +97,12 @@ module itc_lane
       loaded_direction <= 1'b0;
       block_step <= 1'b0;
       block_reload <= 1'b0;
-    end else if (block_start) begin
-      if (reload_pending || direction != loaded_direction) begin
-        reload_pending <= 1'b0;
-        skip_pending <= 1'b1;
-        loaded_direction <= direction;
-        block_step <= 1'b0;
-        block_reload <= 1'b1;
-      end else begin
-        skip_pending <= 1'b0;
-        block_step <= adapt & ~skip_pending;
-        block_reload <= 1'b0;
-      end
+    end else begin
+      reload_pending <= reload_pending_next;
+      skip_pending <= skip_pending_next;
+      loaded_direction <= loaded_direction_next;
+      block_step <= block_step_next;
+      block_reload <= block_reload_next;
     end
   end
 
@@ -314,6 +334,7 @@ module itc_lane
   logic [2:0]         stage5_pair;
   logic [3:0]         stage5_lag;
   logic [23:0]        stage5_result;
+  logic [23:0]        result_next;
   logic [31:0]        context_data;     // functional read-data flops of the memory
   logic signed [14:0] sum_right;
   logic signed [14:0] sum_left;
@@ -341,6 +362,16 @@ module itc_lane
   // Tracks 31 and 32 have no pair, so the easternmost lane writes zero at pair 7.
   assign zero_pair = (stage4_pair == EDGE_PAIR) && !east_neighbor;
 
+  always_comb begin
+    if (zero_pair) begin
+      result_next = '0;
+    end else if (block_reload) begin
+      result_next = context_data[23:0];
+    end else begin
+      result_next = {stepped_left, stepped_right};
+    end
+  end
+
   itc_clock_gate u_stage5_gate (
     .clk         (clk),
     .enable      (stage4_valid),
@@ -356,13 +387,7 @@ module itc_lane
     end else begin
       stage5_pair <= stage4_pair;
       stage5_lag <= stage4_lag;
-      if (zero_pair) begin
-        stage5_result <= '0;
-      end else if (block_reload) begin
-        stage5_result <= context_data[23:0];
-      end else begin
-        stage5_result <= {stepped_left, stepped_right};
-      end
+      stage5_result <= result_next;
     end
   end
 
@@ -426,11 +451,17 @@ module itc_lane
   // CONTEXT MEMORY PORT
   // A register access takes the memory only while no word is between its read and its write-back.
   logic        access_pending;
-  logic        lane_busy;
-  logic        lane_read;
-  logic        lane_write;
-  logic        access_issue;
+  logic        access_pending_next;
+  logic        access_issue;      // register access on the memory pins now
+  logic        access_issue_next;
   logic        access_issued;
+  logic        lane_busy_next;
+  logic        lane_read_next;
+  logic        lane_write_next;
+  logic        enable_next;
+  logic        write_next;
+  logic [7:0]  address_next;
+  logic [31:0] write_data_next;
   logic        memory_enable;
   logic        memory_write;
   logic [7:0]  memory_address;
@@ -438,21 +469,23 @@ module itc_lane
   logic [31:0] memory_read_data;
   logic        read_issued;
 
-  assign lane_busy = stage2_valid | stage3_valid | stage4_valid | stage5_valid;
-  assign lane_read = stage2_valid;
-  assign lane_write = stage5_valid & block_step;
-  assign access_issue = access_pending & ~lane_busy & ~mbist_active;
-  assign memory_enable = (lane_read | lane_write | access_issue) & ~mbist_active;
-  assign memory_write = lane_write | (access_issue & context_write);
-  assign memory_write_data = lane_write ? {8'd0, stage5_result} : {8'd0, context_write_data};
+  // Next cycle's access, from the present state and the next state of the block action
+  assign lane_busy_next = stage1_valid | stage2_valid | stage3_valid | stage4_valid;
+  assign lane_read_next = stage1_valid;
+  assign lane_write_next = stage4_valid & block_step_next;
+  assign access_pending_next = context_start | (access_pending & ~access_issue & ~mbist_active);
+  assign access_issue_next = access_pending_next & ~lane_busy_next & ~mbist_active;
+  assign enable_next = (lane_read_next | lane_write_next | access_issue_next) & ~mbist_active;
+  assign write_next = lane_write_next | (access_issue_next & context_write);
+  assign write_data_next = lane_write_next ? {8'd0, result_next} : {8'd0, context_write_data};
 
   always_comb begin
-    if (lane_write) begin
-      memory_address = {loaded_direction, stage5_pair, stage5_lag};
-    end else if (lane_read) begin
-      memory_address = {loaded_direction, stage2_pair, stage2_lag};
+    if (lane_write_next) begin
+      address_next = {loaded_direction_next, stage4_pair, stage4_lag};
+    end else if (lane_read_next) begin
+      address_next = {loaded_direction_next, stage1_pair, stage1_lag};
     end else begin
-      memory_address = context_address;
+      address_next = context_address;
     end
   end
 
@@ -460,18 +493,29 @@ module itc_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_pending <= 1'b0;
+      access_issue <= 1'b0;
       access_issued <= 1'b0;
       context_done <= 1'b0;
       read_issued <= 1'b0;
     end else begin
-      if (context_start) begin
-        access_pending <= 1'b1;
-      end else if (access_issue || mbist_active) begin
-        access_pending <= 1'b0;
-      end
+      access_pending <= access_pending_next;
+      access_issue <= access_issue_next;
       access_issued <= access_issue | (access_pending & mbist_active);
       context_done <= access_issued;
       read_issued <= memory_enable & ~memory_write;
+    end
+  end
+
+  // MEMORY PIN FLOPS
+  // These flops have no reset, so a core reset cannot move the pins part way through a write.
+  // In reset the lane holds every next-state term low, so the enable falls at the next edge and
+  // a write in progress at most repeats itself with the same address and data.
+  always_ff @(posedge clk) begin
+    memory_enable <= enable_next;
+    if (enable_next) begin
+      memory_write <= write_next;
+      memory_address <= address_next;
+      memory_write_data <= write_data_next;
     end
   end
 
