@@ -81,14 +81,16 @@ proc stitch_scan_chains {scan_master chain_count buffer_master} {
   return $lengths
 }
 
-# The RTL ties the scan outputs low, and synthesis may join them on one net. Each port moves
-# to a net of its own, the old driver goes if nothing else reads it, and a buffer from the
-# last flop of the chain drives the port.
+# The RTL ties the scan outputs low, and synthesis may join them on one net with every other
+# constant low, the SRAMs' tied pins among them. Each port moves to a net of its own, the old
+# driver goes only if nothing else reads it, and a buffer from the last flop of the chain
+# drives the port.
 proc connect_scan_output {block last_net port buffer_master chain} {
   set bterm [$block findBTerm $port]
   set old_net [$bterm getNet]
   $bterm disconnect
-  if {[llength [$old_net getBTerms]] == 0} {
+  set readers [llength [lsearch -all -inline -not [lmap iterm [$old_net getITerms] {$iterm isInputSignal}] 0]]
+  if {[llength [$old_net getBTerms]] == 0 && $readers == 0} {
     foreach iterm [$old_net getITerms] {
       if {[$iterm isOutputSignal]} {
         $iterm disconnect
