@@ -9,7 +9,7 @@ module history_schedule_model;
   localparam int RING_WORDS = 16;
   localparam int ORIGIN = 8192;                // keeps every packed position positive
   localparam int BLOCK = 4096;
-  localparam int ARM_INDEX = 128 - 31 - TAPS + 1;
+  localparam int ARM_INDEX = 128 - 30 - TAPS;     // first index whose loaded word meets a filled symbol
   localparam int BLOCKS = 3;
   localparam int MAX_LATENCY = 8;
 

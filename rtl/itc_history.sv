@@ -34,7 +34,7 @@ module itc_history
 );
 
   // A word loaded for symbol index i is used up to index i + 31 + TAPS - 1.
-  localparam int ARM_INDEX = FILL_SYMBOLS - 32 - TAPS + 1;
+  localparam int ARM_INDEX = FILL_SYMBOLS - 30 - TAPS;
 
   // CANCELLER SYMBOL INDEX
   // The block end and the swap point are decoded one cycle ahead, off the window load path.
