@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file $report_dir/route.congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.03
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
