@@ -9,7 +9,7 @@ module history_schedule_model;
   localparam int RING_WORDS = 16;
   localparam int ORIGIN = 8192;                // keeps every packed position positive
   localparam int BLOCK = 4096;
-  localparam int ARM_INDEX = 128 - 30 - TAPS;     // first index whose loaded word meets a filled symbol
+  localparam int ARM_INDEX = 128 - 30 - TAPS;  // first index whose loaded word meets a filled symbol
   localparam int BLOCKS = 3;
   localparam int MAX_LATENCY = 8;
 
@@ -27,6 +27,10 @@ module history_schedule_model;
     return 3 * track;
   endfunction
 
+  // SKEW SCENARIOS
+  // 0 to 3 put -80, 0, +16 and +80 on neighboring pairs in four rotations, 4 has every
+  // skew at 0, and 5 has +16 on pairs (2, 3) and (3, 4). 6 and 7 change the skews at
+  // every block boundary, all from -80 to +80 and back, or the pattern by two pairs.
   function automatic int skew_of(int scenario, int block, int f);
     int pattern [4] = '{-80, 0, 16, 80};
     case (scenario)
