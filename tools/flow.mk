@@ -2,36 +2,43 @@
 
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
 SIGNOFF ?= signoff
 
 BUILD ?= build
 THREADS ?= 8
 PNR_SEED ?= 1
-export BUILD THREADS PNR_SEED
+export BUILD THREADS PNR_SEED GATESYN EQCHECK
+
+# A level's own thread count (THREADS_LEVEL) gives way to THREADS from the command line.
+level_threads = $(if $(filter command line,$(origin THREADS)),$(THREADS),$(or $(THREADS_$(1)),$(THREADS)))
 
 RTL_FILES = rtl/itc_pkg.sv $(filter-out rtl/itc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # A level's RTL is the file list of its design description, else every RTL file.
 level_rtl = $(or $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))" 2>/dev/null),$(RTL_FILES))
 FLOW_LIB = $(sort $(wildcard flow/lib/*.tcl))
 LAYOUT_STAGES = floorplan pdn place clock route finish
+VIEW_STAGE ?= finish
 
 # A stage is redone when the hash of its inputs changes, not their dates. The hash file is
 # rewritten only then, so that make sees a new date exactly when the content moved.
 define write_hash
 	@mkdir -p $(dir $@)
-	@{ echo "threads=$(THREADS) seed=$(PNR_SEED) $(HASH_EXTRA)"; \
+	@{ echo "threads=$(or $(HASH_THREADS),$(THREADS)) seed=$(PNR_SEED) $(HASH_EXTRA)"; \
 	   sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
 # level_rules LEVEL: synthesis and the layout stages of one level
 define level_rules
+$(BUILD)/$(1)/%.hash: private HASH_THREADS = $(call level_threads,$(1))
+
 $(BUILD)/$(1)/synth.hash: tools/synth.tcl $(call level_rtl,$(1)) $(wildcard constraints/$(1)_*.sdc) $(SYNTH_INPUTS_$(1)) FORCE
 	$$(write_hash)
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	SYNTH_EXTRA_LEF="$(SYNTH_LEF_$(1))" SYNTH_EXTRA_LIBERTY="$(SYNTH_LIBERTY_$(1))" SYNTH_BLACKBOX="$(SYNTH_BLACKBOX_$(1))" \
+	THREADS=$(call level_threads,$(1)) SYNTH_EXTRA_LEF="$(SYNTH_LEF_$(1))" SYNTH_EXTRA_LIBERTY="$(SYNTH_LIBERTY_$(1))" SYNTH_BLACKBOX="$(SYNTH_BLACKBOX_$(1))" \
 	$(GATESYN) tools/synth.tcl $(1) $$@.tmp constraints/$(1)_func.sdc $(BUILD)/$(1)/reports $(call level_rtl,$(1)) \
 	  > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/synth.log; exit 1; }
 	@mv -f $$@.tmp $$@
@@ -40,7 +47,7 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	  END { printf "cells %d, logic cells without buffers and ties %d\n", total, logic }' $$@ \
 	  | tee $(BUILD)/$(1)/reports/synth_count.txt
 
-$(BUILD)/$(1)/floorplan.hash: flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOW_LIB) $(wildcard constraints/$(1)_*.sdc) $(BUILD)/$(1)/synth.v FORCE
+$(BUILD)/$(1)/floorplan.hash: flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOW_LIB) $(wildcard constraints/$(1)_*.sdc) $(BUILD)/$(1)/synth.v $(LAYOUT_INPUTS_$(1)) FORCE
 	$$(write_hash)
 $(BUILD)/$(1)/pdn.hash: flow/$(1)/setup.tcl flow/$(1)/pdn.tcl $(FLOW_LIB) $(BUILD)/$(1)/floorplan.odb FORCE
 	$$(write_hash)
@@ -52,15 +59,16 @@ $(BUILD)/$(1)/route.hash: flow/$(1)/setup.tcl flow/$(1)/route.tcl $(FLOW_LIB) $(
 	$$(write_hash)
 $(BUILD)/$(1)/finish.hash: flow/$(1)/setup.tcl flow/$(1)/finish.tcl $(FLOW_LIB) $(wildcard constraints/$(1)_*.sdc) $(BUILD)/$(1)/route.odb FORCE
 	$$(write_hash)
+$(BUILD)/$(1)/eco.hash: flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(FLOW_LIB) $(wildcard constraints/$(1)_*.sdc) $(BUILD)/$(1)/finish.odb FORCE
+	$$(write_hash)
 
-$(foreach stage,$(LAYOUT_STAGES),$(BUILD)/$(1)/$(stage).odb): $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.hash
+$(foreach stage,$(LAYOUT_STAGES) eco,$(BUILD)/$(1)/$(stage).odb): $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.hash
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
-	LEVEL=$(1) STAGE=$$* $(LAYPNR) -exit flow/$(1)/$$*.tcl > $(BUILD)/$(1)/logs/$$*.log 2>&1 \
+	THREADS=$(call level_threads,$(1)) LEVEL=$(1) STAGE=$$* $(LAYPNR) -exit flow/$(1)/$$*.tcl > $(BUILD)/$(1)/logs/$$*.log 2>&1 \
 	  || { tail -40 $(BUILD)/$(1)/logs/$$*.log; exit 1; }
 	@test -s $$@
 
-# Abstract and timing views, one laypnr session a corner, from VIEW_STAGE (finish by default)
-VIEW_STAGE ?= finish
+# Abstract and timing views, one laypnr session a corner, from VIEW_STAGE
 $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$$(VIEW_STAGE).odb flow/$(1)/views.tcl
 	@mkdir -p $(BUILD)/$(1)/logs
 	LEVEL=$(1) CORNER=$$* VIEW_STAGE=$(VIEW_STAGE) $(LAYPNR) -exit flow/$(1)/views.tcl > $(BUILD)/$(1)/logs/views_$$*.log 2>&1 \
@@ -76,15 +84,26 @@ place-$(1): $(BUILD)/$(1)/place.odb
 cts-$(1): $(BUILD)/$(1)/clock.odb
 route-$(1): $(BUILD)/$(1)/route.odb
 final-$(1): $(BUILD)/$(1)/finish.odb
+eco-$(1): $(BUILD)/$(1)/eco.odb
 
 check-floorplan-$(1): $(BUILD)/$(1)/place.odb
 	LEVEL=$(1) $(LAYPNR) -exit scripts/check_floorplan.tcl > $(BUILD)/$(1)/logs/check_floorplan.log 2>&1; \
 	  status=$$$$?; cat $(BUILD)/$(1)/logs/check_floorplan.log | grep -E "^(PASS|FAIL|check)"; exit $$$$status
 
-early-$(1): $(BUILD)/$(1)/place.odb
-	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/place.def --out $(BUILD)/signoff_early_$(1)
+# Our own check of the routed layout: constraints, macros, supplies, routes, router DRC and slack
+check-route-$(1): $(BUILD)/$(1)/route.odb
+	THREADS=$(call level_threads,$(1)) LEVEL=$(1) $(LAYPNR) -exit scripts/check_route.tcl > $(BUILD)/$(1)/logs/check_route.log 2>&1; \
+	  status=$$$$?; grep -E "^(PASS|FAIL|check_route|  )|rror" $(BUILD)/$(1)/logs/check_route.log; exit $$$$status
 
-.PHONY: views-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) check-floorplan-$(1) early-$(1)
+early-$(1): $(BUILD)/$(1)/place.odb
+	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_ARGS_$(1)) --early $(BUILD)/$(1)/place.def --out $(BUILD)/signoff_early_$(1)
+
+# The routed netlist, as finish writes it, against the RTL
+equiv-$(1): $(BUILD)/$(1)/finish.odb
+	EQUIV_BLACKBOX="$(SYNTH_BLACKBOX_$(1))" tools/equiv.sh $(1) $(BUILD)/$(1)/finish.v $(BUILD)/$(1)/equiv $(call level_rtl,$(1))
+
+.PHONY: views-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) eco-$(1) check-floorplan-$(1) \
+  check-route-$(1) early-$(1) equiv-$(1)
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -97,8 +116,21 @@ check-floorplan-test:
 	  echo "check_floorplan passed a bad layout"; exit 1; \
 	else grep -E "^FAIL" $(BUILD)/tests/check_floorplan_bad.log; echo "check_floorplan rejects the bad case"; fi
 
+# Our own routing check on reports with an unmatched constraint, a router violation and negative
+# slack must fail on each of the three.
+check-route-test: $(BUILD)/itc_group/route.odb
+	@mkdir -p $(BUILD)/tests
+	@if THREADS=$(call level_threads,itc_group) LEVEL=itc_group CHECK_REPORTS=tests/cases/check_route_bad \
+	  CHECK_LOG=tests/cases/check_route_bad/route.log $(LAYPNR) -exit scripts/check_route.tcl \
+	  > $(BUILD)/tests/check_route_bad.log 2>&1; then \
+	  echo "check_route passed a bad layout"; exit 1; fi
+	@for check in constraints router_drc slack; do \
+	  grep -q "^FAIL $$check " $(BUILD)/tests/check_route_bad.log || { echo "check_route missed $$check"; exit 1; }; \
+	done
+	@grep -E "^FAIL" $(BUILD)/tests/check_route_bad.log; echo "check_route rejects the bad case"
+
 signoff-%:
-	$(SIGNOFF) run signoff/$*.toml
+	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_ARGS_$*)
 
 FORCE:
-.PHONY: FORCE check-floorplan-test
+.PHONY: FORCE check-floorplan-test check-route-test
