@@ -1,28 +1,57 @@
 LEVELS = itc_group itc_top
 
-# The top reads the group as a hardened block, through its abstract and slow timing view.
-SYNTH_INPUTS_itc_top = $(BUILD)/itc_group/itc_group.lef $(BUILD)/itc_group/itc_group_slow.lib
-SYNTH_LEF_itc_top = $(BUILD)/itc_group/itc_group.lef
-SYNTH_LIBERTY_itc_top = $(BUILD)/itc_group/itc_group_slow.lib
+# The top reads the group as a hardened block, through its abstract and timing views.
+GROUP_VIEWS = $(BUILD)/itc_group/itc_group
+SYNTH_INPUTS_itc_top = $(GROUP_VIEWS).lef $(GROUP_VIEWS)_slow.lib
+SYNTH_LEF_itc_top = $(GROUP_VIEWS).lef
+SYNTH_LIBERTY_itc_top = $(GROUP_VIEWS)_slow.lib
 SYNTH_BLACKBOX_itc_top = itc_group
+LAYOUT_INPUTS_itc_top = $(GROUP_VIEWS).lef $(GROUP_VIEWS)_slow.lib $(GROUP_VIEWS)_fast.lib
+SIGNOFF_ARGS_itc_top = -D build_dir=$(BUILD)
+# The top's stages run beside the group's, so they leave it most of the cores.
+THREADS_itc_top = 4
 
 all: final-itc_group final-itc_top
 
 include tools/flow.mk
 
+PYTHON_EXE ?= python3
+
+# GDS
+# The finished DEF with the kit's cell and memory layouts, and the top with the group's GDS
+$(GROUP_VIEWS).gds: $(BUILD)/itc_group/finish.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/itc_group/finish.def $@ > $(BUILD)/itc_group/logs/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/itc_group/logs/gds.log; exit 1; }
+
+$(BUILD)/itc_top/itc_top.gds: $(BUILD)/itc_top/finish.odb $(GROUP_VIEWS).gds $(GROUP_VIEWS).lef scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/itc_top/finish.def $@ --block $(GROUP_VIEWS).lef $(GROUP_VIEWS).gds \
+	  > $(BUILD)/itc_top/logs/gds.log 2>&1 || { tail -20 $(BUILD)/itc_top/logs/gds.log; exit 1; }
+
+gds-itc_group: $(GROUP_VIEWS).gds
+gds-itc_top: $(BUILD)/itc_top/itc_top.gds
+
 # CHECKS
 check-floorplan: check-floorplan-itc_group check-floorplan-test
 
-# CI runs the flow as far as it goes, then our floorplan check and the early sign-off.
+# CI
+# The bench and the mutants run beside the layout. The group is laid out through finish and
+# its views, then the top. Each level is checked after placement (floorplan, early sign-off),
+# after routing (our routing check) and after finish (equivalence with the RTL).
 ci:
-	$(MAKE) final-itc_group
-	$(MAKE) check-floorplan early-itc_group
-	$(MAKE) views-itc_group
-	$(MAKE) final-itc_top
-	$(MAKE) early-itc_top
+	$(MAKE) -j 3 ci-function ci-itc_group ci-itc_top
+
+ci-function:
+	$(SIGNOFF) run signoff/itc_top.toml $(SIGNOFF_ARGS_itc_top) --only lock,design,bench --out $(BUILD)/signoff_ci_top
+	$(SIGNOFF) run signoff/itc_group.toml --only lock,design,bench --out $(BUILD)/signoff_ci_group
+	$(SIGNOFF) run signoff/itc_top.toml $(SIGNOFF_ARGS_itc_top) --only mutants --out $(BUILD)/signoff_ci_mutants
+
+ci-itc_group: check-floorplan-itc_group check-floorplan-test early-itc_group \
+  check-route-itc_group check-route-test equiv-itc_group views-itc_group
+
+ci-itc_top: check-floorplan-itc_top early-itc_top check-route-itc_top equiv-itc_top
 
 signoff:
-	$(MAKE) final-itc_group final-itc_top
+	$(MAKE) final-itc_group final-itc_top gds-itc_group gds-itc_top
 	$(MAKE) signoff-itc_group signoff-itc_top
 
-.PHONY: all ci signoff check-floorplan
+.PHONY: all ci ci-function ci-itc_group ci-itc_top signoff check-floorplan gds-itc_group gds-itc_top

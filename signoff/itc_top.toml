@@ -1,9 +1,14 @@
 include = "signoff/itc_top.limits.toml"
 design = "designs/itc_top.json"
 
+# The build folder, which make passes as -D build_dir=$(BUILD)
+[vars]
+build_dir = "build"
+
 [files]
-synth = "build/itc_top/synth.v"
-def = "build/itc_top/finish.def"
+synth = "$build_dir/itc_top/synth.v"
+def = "$build_dir/itc_top/finish.def"
+gds = "$build_dir/itc_top/itc_top.gds"
 
 [[mode]]
 name = "func"
@@ -35,6 +40,13 @@ model = "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
+
+# The group partition, hardened by its own flow
+[[macro]]
+name = "itc_group"
+lef = "$build_dir/itc_group/itc_group.lef"
+gds = "$build_dir/itc_group/itc_group.gds"
+lib = { slow = "$build_dir/itc_group/itc_group_slow.lib", typical = "$build_dir/itc_group/itc_group_typ.lib", fast = "$build_dir/itc_group/itc_group_fast.lib" }
 
 # POWER
 [power]
