@@ -178,15 +178,16 @@ module itc_lane
     end
   end
 
-  // STAGE 1: GRADIENT DIFFERENCES
-  // One adder per stage from here on, since a 24-bit carry chain takes most of a cycle at the slow corner.
+  // STAGE 1: LOW DIFFERENCES
+  // The 25-bit differences are split at bit 12 over two stages, and each half keeps the borrow
+  // out of its low half in bit 12, since a whole carry chain misses the slow-corner cycle here.
   logic               stage1_valid;
   logic [2:0]         stage1_pair;
   logic [3:0]         stage1_lag;
   logic signed [23:0] stage1_right;
   logic signed [23:0] stage1_left;
-  logic signed [24:0] toward_left;      // gL - gR
-  logic signed [24:0] toward_right;     // gR - gL
+  logic [12:0]        low_toward_left;   // borrow and gL - gR, bits 11:0
+  logic [12:0]        low_toward_right;  // borrow and gR - gL, bits 11:0
   logic               stage1_clk;
 
   itc_clock_gate u_stage1_gate (
@@ -202,27 +203,36 @@ module itc_lane
       stage1_lag <= '0;
       stage1_right <= '0;
       stage1_left <= '0;
-      toward_left <= '0;
-      toward_right <= '0;
+      low_toward_left <= '0;
+      low_toward_right <= '0;
     end else begin
       stage1_pair <= stage0_pair;
       stage1_lag <= stage0_lag;
       stage1_right <= stage0_right;
       stage1_left <= stage0_left;
-      toward_left <= {stage0_left[23], stage0_left} - {stage0_right[23], stage0_right};
-      toward_right <= {stage0_right[23], stage0_right} - {stage0_left[23], stage0_left};
+      low_toward_left <= {1'b0, stage0_left[11:0]} - {1'b0, stage0_right[11:0]};
+      low_toward_right <= {1'b0, stage0_right[11:0]} - {1'b0, stage0_left[11:0]};
     end
   end
 
-  // STAGE 2: COUPLING SHIFT
+  // STAGE 2: HIGH DIFFERENCES
+  // The borrow enters as the low bit of the subtrahend, under a zero on the minuend, so the high
+  // half remains a single carry chain.
   logic               stage2_valid;
   logic [2:0]         stage2_pair;
   logic [3:0]         stage2_lag;
   logic signed [23:0] stage2_right;
   logic signed [23:0] stage2_left;
-  logic signed [23:0] pull_right;
-  logic signed [23:0] pull_left;
+  logic [12:0]        high_toward_left;
+  logic [12:0]        high_toward_right;
+  logic signed [24:0] toward_left;       // gL - gR
+  logic signed [24:0] toward_right;      // gR - gL
   logic               stage2_clk;
+
+  assign high_toward_left = 13'(({stage1_left[23], stage1_left[23:12], 1'b0}
+                                - {stage1_right[23], stage1_right[23:12], low_toward_left[12]}) >> 1);
+  assign high_toward_right = 13'(({stage1_right[23], stage1_right[23:12], 1'b0}
+                                 - {stage1_left[23], stage1_left[23:12], low_toward_right[12]}) >> 1);
 
   itc_clock_gate u_stage2_gate (
     .clk         (clk),
@@ -231,31 +241,32 @@ module itc_lane
     .gated_clk   (stage2_clk)
   );
 
-  // The pull is at most half the difference, so 24 bits hold it.
   always_ff @(posedge stage2_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage2_pair <= '0;
       stage2_lag <= '0;
       stage2_right <= '0;
       stage2_left <= '0;
-      pull_right <= '0;
-      pull_left <= '0;
+      toward_left <= '0;
+      toward_right <= '0;
     end else begin
       stage2_pair <= stage1_pair;
       stage2_lag <= stage1_lag;
       stage2_right <= stage1_right;
       stage2_left <= stage1_left;
-      pull_right <= (couple == 3'd0) ? 24'd0 : 24'(toward_left >>> couple);
-      pull_left <= (couple == 3'd0) ? 24'd0 : 24'(toward_right >>> couple);
+      toward_left <= {high_toward_left, low_toward_left[11:0]};
+      toward_right <= {high_toward_right, low_toward_right[11:0]};
     end
   end
 
-  // STAGE 3: COUPLED GRADIENTS, CONTEXT READ
+  // STAGE 3: COUPLING SHIFT
   logic               stage3_valid;
   logic [2:0]         stage3_pair;
   logic [3:0]         stage3_lag;
-  logic signed [23:0] coupled_right;
-  logic signed [23:0] coupled_left;
+  logic signed [23:0] stage3_right;
+  logic signed [23:0] stage3_left;
+  logic signed [23:0] pull_right;
+  logic signed [23:0] pull_left;
   logic               stage3_clk;
 
   itc_clock_gate u_stage3_gate (
@@ -265,32 +276,66 @@ module itc_lane
     .gated_clk   (stage3_clk)
   );
 
+  // The pull is at most half the difference, so 24 bits hold it.
   always_ff @(posedge stage3_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage3_pair <= '0;
       stage3_lag <= '0;
-      coupled_right <= '0;
-      coupled_left <= '0;
+      stage3_right <= '0;
+      stage3_left <= '0;
+      pull_right <= '0;
+      pull_left <= '0;
     end else begin
       stage3_pair <= stage2_pair;
       stage3_lag <= stage2_lag;
-      coupled_right <= stage2_right + pull_right;
-      coupled_left <= stage2_left + pull_left;
+      stage3_right <= stage2_right;
+      stage3_left <= stage2_left;
+      pull_right <= (couple == 3'd0) ? 24'd0 : 24'(toward_left >>> couple);
+      pull_left <= (couple == 3'd0) ? 24'd0 : 24'(toward_right >>> couple);
     end
   end
 
-  // STAGE 4: STEP SHIFT, CONTEXT DATA REGISTERED
-  // An increment beyond 14 bits saturates the 12-bit sum anyway, so it is clamped there.
+  // STAGE 4: COUPLED GRADIENTS, CONTEXT READ
   logic               stage4_valid;
   logic [2:0]         stage4_pair;
   logic [3:0]         stage4_lag;
+  logic signed [23:0] coupled_right;
+  logic signed [23:0] coupled_left;
+  logic               stage4_clk;
+
+  itc_clock_gate u_stage4_gate (
+    .clk         (clk),
+    .enable      (stage3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage4_clk)
+  );
+
+  always_ff @(posedge stage4_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage4_pair <= '0;
+      stage4_lag <= '0;
+      coupled_right <= '0;
+      coupled_left <= '0;
+    end else begin
+      stage4_pair <= stage3_pair;
+      stage4_lag <= stage3_lag;
+      coupled_right <= stage3_right + pull_right;
+      coupled_left <= stage3_left + pull_left;
+    end
+  end
+
+  // STAGE 5: STEP SHIFT, CONTEXT DATA REGISTERED
+  // An increment beyond 14 bits saturates the 12-bit sum anyway, so it is clamped there.
+  logic               stage5_valid;
+  logic [2:0]         stage5_pair;
+  logic [3:0]         stage5_lag;
   logic signed [13:0] increment_right;
   logic signed [13:0] increment_left;
   logic signed [23:0] shifted_right;
   logic signed [23:0] shifted_left;
   logic signed [13:0] limited_right;
   logic signed [13:0] limited_left;
-  logic               stage4_clk;
+  logic               stage5_clk;
 
   assign shifted_right = coupled_right >>> step;
   assign shifted_left = coupled_left >>> step;
@@ -308,32 +353,32 @@ module itc_lane
     end
   end
 
-  itc_clock_gate u_stage4_gate (
+  itc_clock_gate u_stage5_gate (
     .clk         (clk),
-    .enable      (stage3_valid),
+    .enable      (stage4_valid),
     .test_enable (scan_en),
-    .gated_clk   (stage4_clk)
+    .gated_clk   (stage5_clk)
   );
 
-  always_ff @(posedge stage4_clk or negedge rst_n) begin
+  always_ff @(posedge stage5_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage4_pair <= '0;
-      stage4_lag <= '0;
+      stage5_pair <= '0;
+      stage5_lag <= '0;
       increment_right <= '0;
       increment_left <= '0;
     end else begin
-      stage4_pair <= stage3_pair;
-      stage4_lag <= stage3_lag;
+      stage5_pair <= stage4_pair;
+      stage5_lag <= stage4_lag;
       increment_right <= limited_right;
       increment_left <= limited_left;
     end
   end
 
-  // STAGE 5: STEP AND SATURATION
-  logic               stage5_valid;
-  logic [2:0]         stage5_pair;
-  logic [3:0]         stage5_lag;
-  logic [23:0]        stage5_result;
+  // STAGE 6: STEP AND SATURATION
+  logic               stage6_valid;
+  logic [2:0]         stage6_pair;
+  logic [3:0]         stage6_lag;
+  logic [23:0]        stage6_result;
   logic [23:0]        result_next;
   logic [31:0]        context_data;     // functional read-data flops of the memory
   logic signed [14:0] sum_right;
@@ -341,7 +386,7 @@ module itc_lane
   logic [11:0]        stepped_right;
   logic [11:0]        stepped_left;
   logic               zero_pair;
-  logic               stage5_clk;
+  logic               stage6_clk;
 
   assign sum_right = 15'($signed(context_data[11:0])) + 15'(increment_right);
   assign sum_left = 15'($signed(context_data[23:12])) + 15'(increment_left);
@@ -360,7 +405,7 @@ module itc_lane
   end
 
   // Tracks 31 and 32 have no pair, so the easternmost lane writes zero at pair 7.
-  assign zero_pair = (stage4_pair == EDGE_PAIR) && !east_neighbor;
+  assign zero_pair = (stage5_pair == EDGE_PAIR) && !east_neighbor;
 
   always_comb begin
     if (zero_pair) begin
@@ -372,35 +417,35 @@ module itc_lane
     end
   end
 
-  itc_clock_gate u_stage5_gate (
+  itc_clock_gate u_stage6_gate (
     .clk         (clk),
-    .enable      (stage4_valid),
+    .enable      (stage5_valid),
     .test_enable (scan_en),
-    .gated_clk   (stage5_clk)
+    .gated_clk   (stage6_clk)
   );
 
-  always_ff @(posedge stage5_clk or negedge rst_n) begin
+  always_ff @(posedge stage6_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage5_pair <= '0;
-      stage5_lag <= '0;
-      stage5_result <= '0;
+      stage6_pair <= '0;
+      stage6_lag <= '0;
+      stage6_result <= '0;
     end else begin
-      stage5_pair <= stage4_pair;
-      stage5_lag <= stage4_lag;
-      stage5_result <= result_next;
+      stage6_pair <= stage5_pair;
+      stage6_lag <= stage5_lag;
+      stage6_result <= result_next;
     end
   end
 
-  assign result_high = stage5_result[23:12];
+  assign result_high = stage6_result[23:12];
 
   // STAGE VALIDS
-  logic [5:0] stage_valid;
+  logic [6:0] stage_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[4:0], stage0_load};
+      stage_valid <= {stage_valid[5:0], stage0_load};
     end
   end
 
@@ -410,6 +455,7 @@ module itc_lane
   assign stage3_valid = stage_valid[3];
   assign stage4_valid = stage_valid[4];
   assign stage5_valid = stage_valid[5];
+  assign stage6_valid = stage_valid[6];
 
   // SHADOW WRITE
   // Word (7, j) takes its hi half from the west lane, so both halves go in one write.
@@ -419,7 +465,7 @@ module itc_lane
 
   itc_clock_gate u_upd_coef_gate (
     .clk         (clk),
-    .enable      (stage5_valid),
+    .enable      (stage6_valid),
     .test_enable (scan_en),
     .gated_clk   (upd_coef_clk)
   );
@@ -428,7 +474,7 @@ module itc_lane
     if (!rst_n) begin
       upd_coef_valid <= 1'b0;
     end else begin
-      upd_coef_valid <= stage5_valid;
+      upd_coef_valid <= stage6_valid;
     end
   end
 
@@ -438,12 +484,12 @@ module itc_lane
       upd_coef_lag <= '0;
       upd_coef_data <= '0;
     end else begin
-      upd_coef_pair <= stage5_pair;
-      upd_coef_lag <= stage5_lag;
-      if (stage5_pair == EDGE_PAIR) begin
-        upd_coef_data <= {west_result_high, stage5_result[11:0]};
+      upd_coef_pair <= stage6_pair;
+      upd_coef_lag <= stage6_lag;
+      if (stage6_pair == EDGE_PAIR) begin
+        upd_coef_data <= {west_result_high, stage6_result[11:0]};
       end else begin
-        upd_coef_data <= stage5_result;
+        upd_coef_data <= stage6_result;
       end
     end
   end
@@ -470,9 +516,9 @@ module itc_lane
   logic        read_issued;
 
   // Next cycle's access, from the present state and the next state of the block action
-  assign lane_busy_next = stage1_valid | stage2_valid | stage3_valid | stage4_valid;
-  assign lane_read_next = stage1_valid;
-  assign lane_write_next = stage4_valid & block_step_next;
+  assign lane_busy_next = stage2_valid | stage3_valid | stage4_valid | stage5_valid;
+  assign lane_read_next = stage2_valid;
+  assign lane_write_next = stage5_valid & block_step_next;
   assign access_pending_next = context_start | (access_pending & ~access_issue & ~mbist_active);
   assign access_issue_next = access_pending_next & ~lane_busy_next & ~mbist_active;
   assign enable_next = (lane_read_next | lane_write_next | access_issue_next) & ~mbist_active;
@@ -481,9 +527,9 @@ module itc_lane
 
   always_comb begin
     if (lane_write_next) begin
-      address_next = {loaded_direction_next, stage4_pair, stage4_lag};
+      address_next = {loaded_direction_next, stage5_pair, stage5_lag};
     end else if (lane_read_next) begin
-      address_next = {loaded_direction_next, stage1_pair, stage1_lag};
+      address_next = {loaded_direction_next, stage2_pair, stage2_lag};
     end else begin
       address_next = context_address;
     end
@@ -512,11 +558,9 @@ module itc_lane
   // a write in progress at most repeats itself with the same address and data.
   always_ff @(posedge clk) begin
     memory_enable <= enable_next;
-    if (enable_next) begin
-      memory_write <= write_next;
-      memory_address <= address_next;
-      memory_write_data <= write_data_next;
-    end
+    memory_write <= write_next;
+    memory_address <= address_next;
+    memory_write_data <= write_data_next;
   end
 
   assign context_read_data = context_data[23:0];
