@@ -44,13 +44,17 @@ module itc_canceller
       sample_6 <= '0;
       sample_7 <= '0;
       corr_sample <= '0;
-      for (int s = 0; s < 6; s++) tentative[s] <= '0;
+      for (int s = 0; s < 6; s++) begin
+        tentative[s] <= '0;
+      end
     end else begin
       sample_6 <= det_sample;
       sample_7 <= sample_6;
       corr_sample <= sample_7;
       tentative[0] <= delayed[87:80];
-      for (int s = 1; s < 6; s++) tentative[s] <= tentative[s-1];
+      for (int s = 1; s < 6; s++) begin
+        tentative[s] <= tentative[s-1];
+      end
     end
   end
 

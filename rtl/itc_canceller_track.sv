@@ -23,7 +23,9 @@ module itc_canceller_track
 
   function automatic int level_size(input int level);
     int size = TERMS;
-    for (int l = 0; l < level; l++) size = 2 * (size / 3) + size % 3;
+    for (int l = 0; l < level; l++) begin
+      size = 2 * (size / 3) + size % 3;
+    end
     return size;
   endfunction
 
@@ -39,7 +41,9 @@ module itc_canceller_track
 
   function automatic int adders_before(input int level);
     int total = 0;
-    for (int l = 0; l < level; l++) total += level_size(l) / 3;
+    for (int l = 0; l < level; l++) begin
+      total += level_size(l) / 3;
+    end
     return total;
   endfunction
 
@@ -136,12 +140,16 @@ module itc_canceller_track
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < SPLIT_SIZE; i++) split_q[i] <= '0;
+      for (int i = 0; i < SPLIT_SIZE; i++) begin
+        split_q[i] <= '0;
+      end
       late_q <= '0;
       sum_q <= '0;
       carry_q <= '0;
     end else begin
-      for (int i = 0; i < SPLIT_SIZE; i++) split_q[i] <= split_d[i];
+      for (int i = 0; i < SPLIT_SIZE; i++) begin
+        split_q[i] <= split_d[i];
+      end
       late_q <= negative[2*TAPS-1 -: LATE];
       sum_q <= tree_sum;
       carry_q <= tree_carry;

@@ -161,12 +161,16 @@ module itc_history
     if (!rst_n) begin
       valid_pipe <= '0;
       early_pipe <= '0;
-      for (int s = 4; s <= 7; s++) count_pipe[s] <= 3'd1;
+      for (int s = 4; s <= 7; s++) begin
+        count_pipe[s] <= 3'd1;
+      end
     end else begin
       valid_pipe <= {valid_pipe[6:3], read_valid};
       early_pipe <= {early_pipe[6:3], ~filled_index};
       count_pipe[4] <= 3'd1 + {2'd0, read_valid};
-      for (int s = 5; s <= 7; s++) count_pipe[s] <= count_pipe[s-1] + {2'd0, read_valid};
+      for (int s = 5; s <= 7; s++) begin
+        count_pipe[s] <= count_pipe[s-1] + {2'd0, read_valid};
+      end
     end
   end
 
