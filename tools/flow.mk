@@ -132,5 +132,8 @@ check-route-test: $(BUILD)/itc_group/route.odb
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_ARGS_$*)
 
+# A stage that fails leaves no database behind, so that the next run does not take it as made.
+.DELETE_ON_ERROR:
+
 FORCE:
 .PHONY: FORCE check-floorplan-test check-route-test
