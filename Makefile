@@ -30,6 +30,13 @@ $(BUILD)/itc_top/itc_top.gds: $(BUILD)/itc_top/finish.odb $(GROUP_VIEWS).gds $(G
 gds-itc_group: $(GROUP_VIEWS).gds
 gds-itc_top: $(BUILD)/itc_top/itc_top.gds
 
+# PICTURES
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/layout.png): $(BUILD)/%/reports/layout.png: $(BUILD)/%/finish.odb scripts/layout_image.tcl
+	LEVEL=$* QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(BUILD)/$*/logs/image.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/logs/image.log; exit 1; }
+
+image-%: $(BUILD)/%/reports/layout.png ;
+
 # CHECKS
 check-floorplan: check-floorplan-itc_group check-floorplan-test
 
