@@ -14,6 +14,7 @@ model = "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
 [files]
 synth = "build/itc_group/synth.v"
 def = "build/itc_group/finish.def"
+gds = "build/itc_group/itc_group.gds"
 
 # MODES
 [[mode]]

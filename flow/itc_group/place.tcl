@@ -19,6 +19,45 @@ global_placement -density $placement_density
 stitch_scan_chains $scan_flop_master $scan_chain_count sg13g2_buf_2
 global_placement -timing_driven -skip_initial_place -density $placement_density
 
+# READ-DATA FLOPS
+# The SRAMs' read data comes late in the cycle, so every cell that a data output drives is
+# moved to its pin, in the channel that the pin faces, and a flop behind it one row further.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set row [expr {round(3.78 * $micron)}]
+set macro_halo [expr {round(5.0 * $micron)}]
+set moved 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set macro_box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![regexp {^[AB]_DOUT} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set below [expr {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]}]
+    set step [expr {$below ? -$row : $row}]
+    set y [expr {$below ? [$macro_box yMin] - $macro_halo - $row : [$macro_box yMax] + $macro_halo}]
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set cell [$load getInst]
+      $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
+      incr moved
+      if {[[$cell getMaster] getName] eq $scan_flop_master} continue
+      foreach output [$cell getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach next [[$output getNet] getITerms] {
+          set flop [$next getInst]
+          if {[[$next getMTerm] getName] ne "D" || [[$flop getMaster] getName] ne $scan_flop_master} continue
+          $flop setLocation [expr {$x - [[$flop getMaster] getWidth] / 2}] [expr {$y + $step}]
+          incr moved
+        }
+      }
+    }
+  }
+}
+puts "place: $moved cells moved to the SRAMs' data outputs"
+detailed_placement
+
 # PORT BUFFERS
 # Every switching port gets a buffer. The mode inputs under case analysis are skipped by
 # buffer_ports, so they get theirs by hand.
