@@ -35,6 +35,7 @@ module itc_history_windows
   logic [3:0] flight_word [1:3];
 
   // WINDOWS
+  // Windows 0 to 7 are the right windows of local tracks 0 to 7, windows 8 to 15 their left ones.
   logic [15:0] candidate;
   logic [4:0]  key [16];
   logic [3:0]  wanted [16];
