@@ -316,7 +316,7 @@ Edge ``E`` is the clock edge at which the port flops capture a symbol.
      - read data registered (all 32 bits of each macro)
    * - E+3
      - canceller stage 1: window selection of the coefficients and the first
-       levels of the carry-save tree, registered
+       half of the carry-save levels, registered
    * - E+4
      - canceller stage 2: the rest of the carry-save tree, registered
    * - E+5
@@ -331,6 +331,15 @@ Edge ``E`` is the clock edge at which the port flops capture a symbol.
        error formed and added into the partial sums
    * - E+9 on
      - rotation operations and readout
+
+The tree sums ``64 x + 31 - X`` directly, so that bits 17:6 of the sum
+plus its carry give ``x - ((X + 32) >>> 6)`` before saturation. The +1 of
+each subtracted term goes into a free low bit of a carry vector. The swap of
+the coefficient sets is issued in the cycle in which symbol 3,071 sits in
+the read-data flops, so symbol 3,072 is the first to use the new set.
+Skews, target and error source are taken into the group's own registers with
+the canceller symbol of index 4,095 (and in every cycle before the first
+canceller symbol after reset).
 
 Here ``E`` is the capture edge of input symbol ``n + 128``, the symbol whose
 arrival pushes symbol ``n`` out of the delay. Under continuous valid the
@@ -359,25 +368,54 @@ per track, more than the 232 symbols that the oldest window bit needs. The
 packing phase of track ``r`` is staggered by ``3r`` symbols, so at most one
 word completes per cycle.
 
-Sixteen windows (left and right of each local track) of ``32 + TAPS + 8``
-bits shift on each canceller symbol. Each window has a 32-bit staging
-register, loaded from port B at any time between the word's write and the
-cycle in which the window needs it. One port B read fills every staging
-register that wants the word. Reads are issued earliest deadline first, and
-never in the cycle in which the word is written. The last 8 bits of each
-window serve the correlator, which selects its bits by the number of window
-shifts since the canceller used them. The schedule is checked by a cycle
-model (``model/history_schedule_model.sv``) at 14 taps and skews -80, 0, +16 and
-+80 on neighboring pairs.
+Track ``r`` writes its decision of input symbol ``m`` at packed position
+``(m + 3r) mod 512``: word ``position[8:5]``, bit ``position[4:0]``, oldest
+symbol in bit 0. The own tracks are packed at E+2 and the edge tracks, which
+come through one retiming flop in the top and one in the group, at E+3.
+``edge_west_out`` and ``edge_east_out`` have their own flops, which capture
+``eq_decision[0]`` and ``eq_decision[7]`` at E.
+
+Sixteen windows (left and right of each local track) of ``32 + TAPS + 4``
+bits shift on each canceller symbol: tap 0, the 31 bits behind it in its
+word, ``TAPS - 1`` more taps and 5 positions for the correlator. The packed
+position of tap 0 (the window head) is ``n + s + TAPS/2 + 3r`` for a right
+window and ``n - s + TAPS/2 - 1 + 3r`` for a left window, where ``r`` is the
+neighbor's track. A block start is a multiple of 512 symbols, so the head
+restarts there from the skew alone. A window loads its staged word when its
+head crosses a word boundary.
+
+Each window has a 32-bit staging register, loaded from port B at any time
+between the word's write and the cycle in which the window needs it. A word
+counts as available when the distance from the word being packed to it,
+modulo 16, is between 1 and 11. One port B read fills every staging register
+that wants the word. Reads are issued earliest deadline first: the request
+whose head lies nearest the end of its word wins, and ties go to the lower
+window (right windows 0 to 7, then left windows 8 to 15). The choice takes
+two registered rounds (four groups of four, then one of four), followed by
+the address flop, the macro read and the read-data flop, and a request is
+masked while its read is in flight. A word written at edge ``w`` can thus
+reach its staging register at ``w + 5`` at the earliest, and a word is never
+read in the cycle in which it is written.
+
+The schedule is checked by a cycle model (``model/history_schedule_model.sv``)
+at 14 taps with skews of -80, 0, +16 and +80 on neighboring pairs in four
+rotations, all skews 0, +16 on pairs (2,3) and (3,4), and patterns that change
+every block, at continuous and at 50% random valid. Its tightest case stages
+a word 4 cycles before the window needs it. It reports misses when the read
+latency grows by 4 cycles or the read rate halves.
+
+``WINDOW_MISS`` counts a late word only if the window would use it while
+filled, so the refill after a skew change does not set it.
 
 Correlator alignment
 ~~~~~~~~~~~~~~~~~~~~
 
 The canceller uses the window bits of symbol ``n`` at E+3. The decision for
-symbol ``n`` is used at E+8. Between the two the windows shift once for each
-canceller symbol that follows, and that count (0 to 5) travels with symbol
-``n``. The correlator reads lag ``j`` of symbol ``n`` at window position
-``j + count``, so a gap in the valid never slips the lag.
+symbol ``n`` is used at E+8. Between the two the windows shift once for
+symbol ``n`` itself and once for each canceller symbol that follows, and that
+count (1 to 5) travels with symbol ``n``. The correlator reads lag ``j`` of
+symbol ``n`` at window position ``head - j - count``, so a gap in the valid
+never slips the lag.
 
 ::
 
