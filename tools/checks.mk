@@ -1,0 +1,140 @@
+# Our own checks in poppy and laypnr: scan shift, four-state run after reset, flat timing. Included by the Makefile.
+
+POPPY ?= poppy
+CHECKS_DIR ?= $(BUILD)/checks
+KIT_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+KIT_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS = $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v
+ABSOLUTE = $(abspath $(1))
+
+# The layout databases belong to the layout rules, so these checks read them without making
+# them: an input that is missing fails the check.
+require = @for file in $(1); do test -s $$file || { echo "missing $$file"; exit 1; }; done
+
+# SCAN SHIFT
+# Netlists of the finish stage, or with SCAN_STAGE=place (or clock, route) written here from
+# that stage's database. Chain lengths are counted in the netlists.
+SCAN_STAGE ?= finish
+SCAN_DIR = $(CHECKS_DIR)/scan_$(SCAN_STAGE)
+SCAN_SEED ?= 1
+scan_netlist = $(if $(filter finish,$(SCAN_STAGE)),$(BUILD)/$(1)/finish.v,$(SCAN_DIR)/$(1).v)
+SCAN_MODELS = $(CELL_MODELS) $(addprefix tb/models/,RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v)
+
+define scan_netlist_rule
+	@mkdir -p $(SCAN_DIR)
+	@if [ "$(SCAN_STAGE)" = finish ]; then \
+	  test -s $(BUILD)/$(1)/finish.v || { echo "missing $(BUILD)/$(1)/finish.v"; exit 1; }; \
+	else \
+	  test -s $(BUILD)/$(1)/$(SCAN_STAGE).odb || { echo "missing $(BUILD)/$(1)/$(SCAN_STAGE).odb"; exit 1; }; \
+	  CHECK_ODB=$(BUILD)/$(1)/$(SCAN_STAGE).odb CHECK_NETLIST=$(SCAN_DIR)/$(1).v $(LAYPNR) -exit scripts/write_netlist.tcl \
+	    > $(SCAN_DIR)/$(1)_netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/$(1)_netlist.log; exit 1; }; \
+	fi
+endef
+
+# scan_run NAME TOP CHAIN_FILE EXTRA: one run of the simulator, which must pass
+define scan_run
+	(cd $(SCAN_DIR) && $(POPPY) sim -nospecify $(call ABSOLUTE,$(SCAN_MODELS) $(4) tests/scan_shift_check.sv tests/$(2).sv) \
+	  --top $(2) -f $(3) +seed=$(SCAN_SEED) $(5) > $(1).log 2>&1; \
+	  status=$$?; grep -E "^SCAN" $(1).log; test $$status -eq 0 && grep -q "^SCAN PASS" $(1).log)
+endef
+
+scan-shift-group:
+	$(call scan_netlist_rule,itc_group)
+	python3 scripts/scan_chains.py $(call scan_netlist,itc_group) --plusargs $(SCAN_DIR)/group_chains.f
+	$(call scan_run,group,scan_shift_group_tb,group_chains.f,$(call scan_netlist,itc_group))
+
+scan-shift:
+	$(call scan_netlist_rule,itc_group)
+	$(call scan_netlist_rule,itc_top)
+	python3 scripts/scan_chains.py $(call scan_netlist,itc_top) --partition itc_group $(call scan_netlist,itc_group) \
+	  --plusargs $(SCAN_DIR)/top_chains.f
+	$(call scan_run,top,scan_shift_tb,top_chains.f,$(call scan_netlist,itc_group) $(call scan_netlist,itc_top))
+
+# One flipped bit of the expected pattern, and a netlist with a broken chain, must each fail.
+scan-shift-test:
+	$(call scan_netlist_rule,itc_group)
+	python3 scripts/scan_chains.py $(call scan_netlist,itc_group) --plusargs $(SCAN_DIR)/group_chains.f
+	@if $(call scan_run,flipped,scan_shift_group_tb,group_chains.f,$(call scan_netlist,itc_group),+flip_chain=3 +flip_bit=500); then \
+	  echo "scan shift passed a flipped bit"; exit 1; fi
+	@grep -q "^SCAN chain  3 length .* FAIL: 1 mismatches" $(SCAN_DIR)/flipped.log
+	@echo "scan shift rejects the flipped bit"
+	@if python3 scripts/scan_chains.py tests/cases/scan_chain_broken.v; then \
+	  echo "chain count passed a broken chain"; exit 1; else echo "chain count rejects the broken chain"; fi
+
+# FOUR-STATE RUN AFTER RESET
+# The RTL with the kit's cell and SRAM models, whose contents start unknown.
+FOUR_STATE_DIR = $(CHECKS_DIR)/four_state
+FOUR_STATE_SRAMS = $(addprefix $(KIT_SRAM_MODELS)/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v)
+
+# four_state_run NAME LEVEL EXTRA
+define four_state_run
+	(cd $(FOUR_STATE_DIR) && $(POPPY) sim -nospecify -DFUNCTIONAL $(CELL_MODELS) $(FOUR_STATE_SRAMS) \
+	  $(call ABSOLUTE,$(call level_rtl,$(2)) tests/four_state_$(patsubst itc_%,%,$(2))_tb.sv) \
+	  --top four_state_$(patsubst itc_%,%,$(2))_tb $(3) > $(1).log 2>&1; \
+	  status=$$?; grep -E "^FOUR_STATE" $(1).log; test $$status -eq 0 && grep -q "^FOUR_STATE PASS" $(1).log)
+endef
+
+four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	$(call four_state_run,top,itc_top)
+	$(call four_state_run,group,itc_group)
+
+# A reset applied only after the check has started must fail at both levels, on unknown outputs.
+define four_state_reject
+	@if $(call four_state_run,late_reset_$(1),$(1),+reset_start_ns=2000); then \
+	  echo "four-state run of $(1) passed a late reset"; exit 1; fi
+	@grep -q "^FOUR_STATE X on" $(FOUR_STATE_DIR)/late_reset_$(1).log
+	@echo "four-state run of $(1) rejects the late reset"
+endef
+
+four-state-test:
+	@mkdir -p $(FOUR_STATE_DIR)
+	$(call four_state_reject,itc_top)
+	$(call four_state_reject,itc_group)
+
+# FLAT TIMING
+# Netlists and parasitics from sign-off's out folder of each level. FLAT_PARASITICS=estimated
+# takes both from the placed databases instead, which is never a pass.
+FLAT_PARASITICS ?= extracted
+FLAT_MODES ?= func mbist shift
+FLAT_DIR = $(CHECKS_DIR)/flat_$(FLAT_PARASITICS)
+SIGNOFF_OUT_itc_group ?= $(BUILD)/signoff/itc_group
+SIGNOFF_OUT_itc_top ?= $(BUILD)/signoff/itc_top
+FLAT_STAGE ?= place
+flat_source = $(if $(filter estimated,$(FLAT_PARASITICS)),$(FLAT_DIR)/$(1),$(SIGNOFF_OUT_$(1)))
+flat_netlist = $(if $(filter estimated,$(FLAT_PARASITICS)),$(FLAT_DIR)/$(1)/netlist.v,$(SIGNOFF_OUT_$(1))/layout/final.v)
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)/logs
+ifeq ($(FLAT_PARASITICS),estimated)
+	$(call require,$(BUILD)/itc_group/$(FLAT_STAGE).odb $(BUILD)/itc_top/$(FLAT_STAGE).odb)
+	@for level in itc_group itc_top; do \
+	  mkdir -p $(FLAT_DIR)/$$level; \
+	  CHECK_ODB=$(BUILD)/$$level/$(FLAT_STAGE).odb CHECK_NETLIST=$(FLAT_DIR)/$$level/netlist.v CHECK_SPEF_DIR=$(FLAT_DIR)/$$level \
+	    CHECK_BLOCK_VIEWS=$(BUILD)/itc_group $(LAYPNR) -exit scripts/write_netlist.tcl > $(FLAT_DIR)/logs/$${level}_estimate.log 2>&1 \
+	    || { tail -20 $(FLAT_DIR)/logs/$${level}_estimate.log; exit 1; }; \
+	done
+endif
+	@status=0; for mode in $(FLAT_MODES); do \
+	  FLAT_MODE=$$mode FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_REPORT_DIR=$(FLAT_DIR)/$$mode \
+	    FLAT_TOP_NETLIST=$(call flat_netlist,itc_top) FLAT_GROUP_NETLIST=$(call flat_netlist,itc_group) \
+	    FLAT_TOP_SPEF_DIR=$(call flat_source,itc_top)/parasitics FLAT_GROUP_SPEF_DIR=$(call flat_source,itc_group)/parasitics \
+	    $(LAYPNR) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/logs/$$mode.log 2>&1; \
+	  result=$$?; grep -E "^FLAT" $(FLAT_DIR)/logs/$$mode.log || tail -20 $(FLAT_DIR)/logs/$$mode.log; \
+	  if [ $$result -ne 0 ] && [ $$status -ne 1 ]; then status=$$result; fi; \
+	  grep -q "^FLAT \(PASS\|FAIL\|ESTIMATED\)" $(FLAT_DIR)/logs/$$mode.log || status=1; \
+	done; exit $$status
+
+# A sign-off out folder without parasitics must fail.
+flat-timing-test:
+	@mkdir -p $(CHECKS_DIR)/flat_test/parasitics
+	@if FLAT_MODE=func FLAT_PARASITICS=extracted FLAT_REPORT_DIR=$(CHECKS_DIR)/flat_test/func \
+	  FLAT_TOP_NETLIST=$(BUILD)/itc_top/finish.v FLAT_GROUP_NETLIST=$(BUILD)/itc_group/finish.v \
+	  FLAT_TOP_SPEF_DIR=$(CHECKS_DIR)/flat_test/parasitics FLAT_GROUP_SPEF_DIR=$(CHECKS_DIR)/flat_test/parasitics \
+	  $(LAYPNR) -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_test/func.log 2>&1; then \
+	  echo "flat timing passed without parasitics"; exit 1; fi
+	@grep "^FLAT FAIL" $(CHECKS_DIR)/flat_test/func.log; echo "flat timing rejects the missing parasitics"
+
+.PHONY: scan-shift scan-shift-group scan-shift-test four-state four-state-test flat-timing flat-timing-test
