@@ -14,6 +14,7 @@ THREADS_itc_top = 4
 all: final-itc_group final-itc_top
 
 include tools/flow.mk
+include tools/checks.mk
 
 PYTHON_EXE ?= python3
 
