@@ -60,12 +60,14 @@ detailed_placement
 
 # PORT BUFFERS
 # Every switching port gets a buffer. The mode inputs under case analysis are skipped by
-# buffer_ports, so they get theirs by hand.
+# buffer_ports, so they get theirs by hand. Repair takes a buffer on a constant net for
+# useless, so these are kept by dont_touch.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 foreach port {bist_mode} {
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_ports $port]] \
-    -buffer_name ${port}_buffer -net_name ${port}_buffered
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_ports $port]] \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered]
+  set_dont_touch $buffer
 }
 
 # REPAIR

@@ -12,6 +12,8 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # GLOBAL ROUTE
 global_route -congestion_report_file $report_dir/route.congestion.rpt
 estimate_parasitics -global_routing
+# Extracted wires came out a few fF over the capacitance limit on long port and SRAM nets.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.03
 repair_timing -hold -hold_margin 0.1
 detailed_placement
