@@ -96,13 +96,14 @@ four-state-test:
 
 # FLAT TIMING
 # Netlists and parasitics from sign-off's out folder of each level. FLAT_PARASITICS=estimated
-# takes both from the placed databases instead, which is never a pass.
+# takes both from the databases of FLAT_STAGE instead, which is never a pass. Before the
+# clock tree the clock nets' estimates are far off, so the stage is clock or later.
 FLAT_PARASITICS ?= extracted
 FLAT_MODES ?= func mbist shift
 FLAT_DIR = $(CHECKS_DIR)/flat_$(FLAT_PARASITICS)
 SIGNOFF_OUT_itc_group ?= $(BUILD)/signoff/itc_group
 SIGNOFF_OUT_itc_top ?= $(BUILD)/signoff/itc_top
-FLAT_STAGE ?= place
+FLAT_STAGE ?= finish
 flat_source = $(if $(filter estimated,$(FLAT_PARASITICS)),$(FLAT_DIR)/$(1),$(SIGNOFF_OUT_$(1)))
 flat_netlist = $(if $(filter estimated,$(FLAT_PARASITICS)),$(FLAT_DIR)/$(1)/netlist.v,$(SIGNOFF_OUT_$(1))/layout/final.v)
 
@@ -112,7 +113,7 @@ ifeq ($(FLAT_PARASITICS),estimated)
 	$(call require,$(BUILD)/itc_group/$(FLAT_STAGE).odb $(BUILD)/itc_top/$(FLAT_STAGE).odb)
 	@for level in itc_group itc_top; do \
 	  mkdir -p $(FLAT_DIR)/$$level; \
-	  CHECK_ODB=$(BUILD)/$$level/$(FLAT_STAGE).odb CHECK_NETLIST=$(FLAT_DIR)/$$level/netlist.v CHECK_SPEF_DIR=$(FLAT_DIR)/$$level \
+	  CHECK_ODB=$(BUILD)/$$level/$(FLAT_STAGE).odb CHECK_NETLIST=$(FLAT_DIR)/$$level/netlist.v CHECK_SPEF_DIR=$(FLAT_DIR)/$$level/parasitics \
 	    CHECK_BLOCK_VIEWS=$(BUILD)/itc_group $(LAYPNR) -exit scripts/write_netlist.tcl > $(FLAT_DIR)/logs/$${level}_estimate.log 2>&1 \
 	    || { tail -20 $(FLAT_DIR)/logs/$${level}_estimate.log; exit 1; }; \
 	done
