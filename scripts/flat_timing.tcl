@@ -1,7 +1,4 @@
-# FLAT TIMING OF ONE MODE
-# The top's netlist with the four groups as their own netlists, each level with its own
-# parasitics, timed at the slow and fast corners. Exits 1 on a negative slack or a missing
-# input, and 2 on estimated parasitics, which are never a pass.
+# SETTINGS
 set mode $::env(FLAT_MODE)
 set top_netlist $::env(FLAT_TOP_NETLIST)
 set group_netlist $::env(FLAT_GROUP_NETLIST)
@@ -179,6 +176,7 @@ foreach corner $corners {
 close $summary
 
 # VERDICT
+# Estimated parasitics exit with 2 where they would pass, so that they never count as a pass.
 if {$negative} {
   puts "FLAT FAIL $mode: $negative negative worst slacks, $parasitics parasitics"
   exit 1

@@ -3,10 +3,6 @@ import re
 import sys
 from collections import defaultdict
 
-# Traces the scan chains of a flat netlist from scan_in[c] to scan_out[c], through buffers,
-# inverters, delay cells and lockup latches, and counts the scan flops on each. A partition's
-# chains are traced in its own netlist and passed through wherever the top instantiates it.
-
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\s*\[\d+\])?|\d+'[bh][0-9a-fA-FxXzZ]+|[{}(),.;=]")
 
 
@@ -100,6 +96,8 @@ def next_stage(netlist, net, chain, partitions):
     return found
 
 
+# A partition's chains are traced in its own netlist and passed through where the top
+# instantiates it.
 def trace(netlist, chain, partitions):
     net = f"scan_in[{chain}]"
     length = 0

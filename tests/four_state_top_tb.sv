@@ -1,4 +1,3 @@
-// Four-state run of the top's RTL: every control output must be known after reset.
 `timescale 1ns/1ps
 module four_state_top_tb;
 

@@ -1,4 +1,3 @@
-// Shift driver and checker for a block's scan chains.
 module scan_shift_check #(
   parameter int CHAINS = 32,
   parameter int MAX_LENGTH = 2048

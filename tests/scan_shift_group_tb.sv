@@ -1,4 +1,3 @@
-// Scan shift of the group's netlist alone, clocked by the scan clock as in test mode.
 `timescale 1ns/1ps
 module scan_shift_group_tb;
 

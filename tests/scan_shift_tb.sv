@@ -1,4 +1,3 @@
-// Scan shift of the top's netlist with the four groups' netlists, in test mode.
 `timescale 1ns/1ps
 module scan_shift_tb;
 
