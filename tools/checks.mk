@@ -6,6 +6,8 @@ KIT_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS = $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v
 ABSOLUTE = $(abspath $(1))
+# A run that hangs fails, like one that breaks.
+CHECK_TIMEOUT ?= 1200
 
 # The layout databases belong to the layout rules, so these checks read them without making
 # them: an input that is missing fails the check.
@@ -26,14 +28,14 @@ define scan_netlist_rule
 	  test -s $(BUILD)/$(1)/finish.v || { echo "missing $(BUILD)/$(1)/finish.v"; exit 1; }; \
 	else \
 	  test -s $(BUILD)/$(1)/$(SCAN_STAGE).odb || { echo "missing $(BUILD)/$(1)/$(SCAN_STAGE).odb"; exit 1; }; \
-	  CHECK_ODB=$(BUILD)/$(1)/$(SCAN_STAGE).odb CHECK_NETLIST=$(SCAN_DIR)/$(1).v $(LAYPNR) -exit scripts/write_netlist.tcl \
+	  CHECK_ODB=$(BUILD)/$(1)/$(SCAN_STAGE).odb CHECK_NETLIST=$(SCAN_DIR)/$(1).v timeout $(CHECK_TIMEOUT) $(LAYPNR) -exit scripts/write_netlist.tcl \
 	    > $(SCAN_DIR)/$(1)_netlist.log 2>&1 || { tail -20 $(SCAN_DIR)/$(1)_netlist.log; exit 1; }; \
 	fi
 endef
 
 # scan_run NAME TOP CHAIN_FILE EXTRA: one run of the simulator, which must pass
 define scan_run
-	(cd $(SCAN_DIR) && $(POPPY) sim -nospecify $(call ABSOLUTE,$(SCAN_MODELS) $(4) tests/scan_shift_check.sv tests/$(2).sv) \
+	(cd $(SCAN_DIR) && timeout $(CHECK_TIMEOUT) $(POPPY) sim -nospecify $(call ABSOLUTE,$(SCAN_MODELS) $(4) tests/scan_shift_check.sv tests/$(2).sv) \
 	  --top $(2) -f $(3) +seed=$(SCAN_SEED) $(5) > $(1).log 2>&1; \
 	  status=$$?; grep -E "^SCAN" $(1).log; test $$status -eq 0 && grep -q "^SCAN PASS" $(1).log)
 endef
@@ -70,7 +72,7 @@ FOUR_STATE_SRAMS = $(addprefix $(KIT_SRAM_MODELS)/,RM_IHPSG13_1P_core_behavioral
 
 # four_state_run NAME LEVEL EXTRA
 define four_state_run
-	(cd $(FOUR_STATE_DIR) && $(POPPY) sim -nospecify -DFUNCTIONAL $(CELL_MODELS) $(FOUR_STATE_SRAMS) \
+	(cd $(FOUR_STATE_DIR) && timeout $(CHECK_TIMEOUT) $(POPPY) sim -nospecify -DFUNCTIONAL $(CELL_MODELS) $(FOUR_STATE_SRAMS) \
 	  $(call ABSOLUTE,$(call level_rtl,$(2)) tests/four_state_$(patsubst itc_%,%,$(2))_tb.sv) \
 	  --top four_state_$(patsubst itc_%,%,$(2))_tb $(3) > $(1).log 2>&1; \
 	  status=$$?; grep -E "^FOUR_STATE" $(1).log; test $$status -eq 0 && grep -q "^FOUR_STATE PASS" $(1).log)
@@ -114,7 +116,7 @@ ifeq ($(FLAT_PARASITICS),estimated)
 	@for level in itc_group itc_top; do \
 	  mkdir -p $(FLAT_DIR)/$$level; \
 	  CHECK_ODB=$(BUILD)/$$level/$(FLAT_STAGE).odb CHECK_NETLIST=$(FLAT_DIR)/$$level/netlist.v CHECK_SPEF_DIR=$(FLAT_DIR)/$$level/parasitics \
-	    CHECK_BLOCK_VIEWS=$(BUILD)/itc_group $(LAYPNR) -exit scripts/write_netlist.tcl > $(FLAT_DIR)/logs/$${level}_estimate.log 2>&1 \
+	    CHECK_BLOCK_VIEWS=$(BUILD)/itc_group timeout $(CHECK_TIMEOUT) $(LAYPNR) -exit scripts/write_netlist.tcl > $(FLAT_DIR)/logs/$${level}_estimate.log 2>&1 \
 	    || { tail -20 $(FLAT_DIR)/logs/$${level}_estimate.log; exit 1; }; \
 	done
 endif
@@ -122,7 +124,7 @@ endif
 	  FLAT_MODE=$$mode FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_REPORT_DIR=$(FLAT_DIR)/$$mode \
 	    FLAT_TOP_NETLIST=$(call flat_netlist,itc_top) FLAT_GROUP_NETLIST=$(call flat_netlist,itc_group) \
 	    FLAT_TOP_SPEF_DIR=$(call flat_source,itc_top)/parasitics FLAT_GROUP_SPEF_DIR=$(call flat_source,itc_group)/parasitics \
-	    $(LAYPNR) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/logs/$$mode.log 2>&1; \
+	    timeout $(CHECK_TIMEOUT) $(LAYPNR) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/logs/$$mode.log 2>&1; \
 	  result=$$?; grep -E "^FLAT" $(FLAT_DIR)/logs/$$mode.log || tail -20 $(FLAT_DIR)/logs/$$mode.log; \
 	  if [ $$result -ne 0 ] && [ $$status -ne 1 ]; then status=$$result; fi; \
 	  grep -q "^FLAT \(PASS\|FAIL\|ESTIMATED\)" $(FLAT_DIR)/logs/$$mode.log || status=1; \
@@ -134,7 +136,7 @@ flat-timing-test:
 	@if FLAT_MODE=func FLAT_PARASITICS=extracted FLAT_REPORT_DIR=$(CHECKS_DIR)/flat_test/func \
 	  FLAT_TOP_NETLIST=$(BUILD)/itc_top/finish.v FLAT_GROUP_NETLIST=$(BUILD)/itc_group/finish.v \
 	  FLAT_TOP_SPEF_DIR=$(CHECKS_DIR)/flat_test/parasitics FLAT_GROUP_SPEF_DIR=$(CHECKS_DIR)/flat_test/parasitics \
-	  $(LAYPNR) -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_test/func.log 2>&1; then \
+	  timeout $(CHECK_TIMEOUT) $(LAYPNR) -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat_test/func.log 2>&1; then \
 	  echo "flat timing passed without parasitics"; exit 1; fi
 	@grep "^FLAT FAIL" $(CHECKS_DIR)/flat_test/func.log; echo "flat timing rejects the missing parasitics"
 
