@@ -4,8 +4,12 @@ set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # MODE
-# MBIST is off in functional mode, so the macros' BIST pins stay idle.
-set_case_analysis 0 [get_ports bist_mode]
+# MBIST is off in functional mode, so the macros' BIST pins stay idle. The flow leaves
+# bist_mode free as well, so that its repair also sees the MBIST paths and the port's own
+# hold, which shift times.
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+  set_case_analysis 0 [get_ports bist_mode]
+}
 
 # Shift is off in functional mode. The flow sets flow_scan_free to leave scan_en free,
 # so that its repair also sees the shift paths between chained flops.

@@ -59,16 +59,9 @@ puts "place: $moved cells moved to the SRAMs' data outputs"
 detailed_placement
 
 # PORT BUFFERS
-# Every switching port gets a buffer. The mode inputs under case analysis are skipped by
-# buffer_ports, so they get theirs by hand. Repair takes a buffer on a constant net for
-# useless, so these are kept by dont_touch.
+# Every switching port gets a buffer.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-foreach port {bist_mode} {
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_ports $port]] \
-    -buffer_name ${port}_buffer -net_name ${port}_buffered]
-  set_dont_touch $buffer
-}
 
 # REPAIR
 # scan_en reaches every flop and clock gate: repair_design builds its tree under the fanout limit.
