@@ -11,9 +11,14 @@ eqcheck=${EQCHECK:-eqcheck}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 # LIBRARIES AND CLOCKS
-# The kit macros and clock ports of the level's design description
+# The kit macros, clock ports and resets of the level's design description
 read -r -a macros <<< "$(python3 -c "import json; print(' '.join(m for m in json.load(open('designs/$level.json'))['macros'] if m.startswith('RM_IHPSG13_')))")"
 read -r -a clocks <<< "$(python3 -c "import json; print(' '.join(c['port'] for c in json.load(open('designs/$level.json'))['clocks']))")"
+resets=$(python3 -c "
+import json
+design = json.load(open('designs/$level.json'))
+resets = [design['reset']] + design.get('more_resets', [])
+print(', '.join('%s: %d' % (reset['port'], reset['active'] == 'high') for reset in resets))")
 libraries=("$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 for macro in "${macros[@]}"; do
   libraries+=("$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
@@ -57,6 +62,10 @@ yaml_list() {
   # Several clocks: the pulse rule is left off, so glitches and crossings are unchecked here.
   if [ "${#clocks[@]}" -gt 1 ]; then echo "control_rule: off"; fi
   echo "constants: {scan_en: 0}"
+  # The design is reset before use: without the reset named, the group's proof found no
+  # relation between the registers.
+  echo "reset: {$resets}"
+  echo "reset_cycles: 2"
   echo "budget_wall_s: ${EQUIV_WALL:-1800}"
   echo "threads: ${THREADS:-8}"
   echo "report_json: eqcheck.json"
