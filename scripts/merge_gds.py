@@ -62,8 +62,12 @@ def same_shapes(layout, first, second):
 # keeps its library name.
 def merge_copies(layout):
     copy_name = re.compile(r"(.+)\$\d+$")
+    tops = set(layout.each_top_cell())
     kept = []
-    for cell in list(layout.each_cell()):
+    for index in [cell.cell_index() for cell in layout.each_cell()]:
+        if not layout.is_valid_cell_index(index):
+            continue
+        cell = layout.cell(index)
         match = copy_name.match(cell.name)
         original = layout.cell(match.group(1)) if match else None
         if original is None:
@@ -77,6 +81,11 @@ def merge_copies(layout):
             array.cell_index = original.cell_index()
             layout.cell(parent.parent_cell_index()).replace(instance, array)
         layout.delete_cell(cell.cell_index())
+
+    # Cells that only the removed copies used are left without a parent.
+    for index in [index for index in layout.each_top_cell() if index not in tops]:
+        if layout.is_valid_cell_index(index):
+            layout.prune_cell(index, -1)
     if kept:
         print("merge_gds: cells that differ from their namesake keep their new names: " + " ".join(kept))
 
