@@ -16,8 +16,7 @@ detailed_placement
 # PORT BUDGETS
 # The port budgets count from the mean arrival at the registers, which exists only now.
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+add_shift_mode
 estimate_parasitics -placement
 
 # REPAIR
@@ -32,4 +31,5 @@ report_clock_skew > $report_dir/clock.skew.rpt
 report_stage clock
 puts [format "clock: slow corner setup WNS %.3f ns, TNS %.3f ns, fast corner hold WNS %.3f ns" \
   [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [worst_slack -min -corner fast]]
+puts "clock: [shift_hold]"
 save_stage clock

@@ -1,7 +1,7 @@
 source flow/itc_top/setup.tcl
 set ::clock_tree_built 1
 read_stage finish
-set_propagated_clock [all_clocks]
+add_shift_mode
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

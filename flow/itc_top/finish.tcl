@@ -1,7 +1,7 @@
 source flow/itc_top/setup.tcl
 set ::clock_tree_built 1
 read_stage route
-set_propagated_clock [all_clocks]
+add_shift_mode
 
 # CHECKS
 check_placement
@@ -17,3 +17,4 @@ extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-s
 report_stage finish
 puts [format "finish: slow corner setup WNS %.3f ns, TNS %.3f ns, fast corner hold WNS %.3f ns" \
   [worst_slack -max -corner slow] [total_negative_slack -max -corner slow] [worst_slack -min -corner fast]]
+puts "finish: [shift_hold]"

@@ -1,7 +1,7 @@
 source flow/itc_top/setup.tcl
 set ::clock_tree_built 1
 read_stage clock
-set_propagated_clock [all_clocks]
+add_shift_mode
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -82,4 +82,5 @@ repair_routed_timing -setup_margin 0.05 -hold_margin 0.03 -extract_args [list -e
 check_antennas -report_file $report_dir/route.antenna.rpt
 
 report_stage route
+puts "route: [shift_hold]"
 save_stage route

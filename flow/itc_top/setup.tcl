@@ -44,3 +44,26 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_*lpflow*}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
+
+# SHIFT MODE
+# The flow times the functional constraints, in which the core and register trees are
+# unrelated. In shift scan_clk drives both, and hold from the short register tree into the
+# core tree failed by up to 2.7 ns, so repair also sees the shift constraints, loaded as a
+# second mode with a scene for each corner. Call it once the tree is built.
+proc add_shift_mode {} {
+  set_mode func
+  set ::flow_scan_free 1
+  read_sdc -mode func $::flow_sdc
+  set_propagated_clock [all_clocks]
+  set_mode shift
+  foreach corner $::corners {
+    define_scene shift_$corner -mode shift -liberty [lmap library [get_libs *_$corner*] {get_name $library}]
+  }
+  read_sdc -mode shift constraints/itc_top_shift.sdc
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
+proc shift_hold {} {
+  format "shift hold WNS %s" [join [lmap corner $::corners {format "%s %.3f ns" $corner [worst_slack -min -scene shift_$corner]}] ", "]
+}
