@@ -59,7 +59,7 @@ $(BUILD)/$(1)/route.hash: flow/$(1)/setup.tcl flow/$(1)/route.tcl $(FLOW_LIB) $(
 	$$(write_hash)
 $(BUILD)/$(1)/finish.hash: flow/$(1)/setup.tcl flow/$(1)/finish.tcl $(FLOW_LIB) $(wildcard constraints/$(1)_*.sdc) $(BUILD)/$(1)/route.odb FORCE
 	$$(write_hash)
-$(BUILD)/$(1)/eco.hash: flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(FLOW_LIB) $(wildcard constraints/$(1)_*.sdc) $(BUILD)/$(1)/finish.odb FORCE
+$(BUILD)/$(1)/eco.hash: flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(FLOW_LIB) $(wildcard constraints/$(1)_*.sdc) $(BUILD)/$(1)/finish.odb $(ECO_INPUTS_$(1)) FORCE
 	$$(write_hash)
 
 $(foreach stage,$(LAYOUT_STAGES) eco,$(BUILD)/$(1)/$(stage).odb): $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.hash
@@ -98,9 +98,10 @@ check-route-$(1): $(BUILD)/$(1)/route.odb
 early-$(1): $(BUILD)/$(1)/place.odb
 	$(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_ARGS_$(1)) --early $(BUILD)/$(1)/place.def --out $(BUILD)/signoff_early_$(1)
 
-# The routed netlist, as finish writes it, against the RTL
-equiv-$(1): $(BUILD)/$(1)/finish.odb
-	EQUIV_BLACKBOX="$(SYNTH_BLACKBOX_$(1))" tools/equiv.sh $(1) $(BUILD)/$(1)/finish.v $(BUILD)/$(1)/equiv $(call level_rtl,$(1))
+# The last routed netlist (of finish, or of NETLIST_STAGE_LEVEL) against the RTL
+equiv-$(1): $(BUILD)/$(1)/$(or $(NETLIST_STAGE_$(1)),finish).odb
+	EQUIV_BLACKBOX="$(SYNTH_BLACKBOX_$(1))" tools/equiv.sh $(1) $(BUILD)/$(1)/$(or $(NETLIST_STAGE_$(1)),finish).v \
+	  $(BUILD)/$(1)/equiv $(call level_rtl,$(1))
 
 .PHONY: views-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) eco-$(1) check-floorplan-$(1) \
   check-route-$(1) early-$(1) equiv-$(1)
