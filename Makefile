@@ -10,30 +10,44 @@ LAYOUT_INPUTS_itc_top = $(GROUP_VIEWS).lef $(GROUP_VIEWS)_slow.lib $(GROUP_VIEWS
 SIGNOFF_ARGS_itc_top = -D build_dir=$(BUILD)
 # The top's stages run beside the group's, so they leave it most of the cores.
 THREADS_itc_top = 4
+# The top ends on a repair round on sign-off's own extraction of the finished layout.
+TOP_PARASITICS = $(BUILD)/signoff_parasitics_itc_top/parasitics
+ECO_INPUTS_itc_top = $(TOP_PARASITICS)/slow_1p08V_125C.spef $(TOP_PARASITICS)/fast_1p32V_m40C.spef
+NETLIST_STAGE_itc_top = eco
 
-all: final-itc_group final-itc_top
+all: final-itc_group eco-itc_top
 
 include tools/flow.mk
 include tools/checks.mk
 
 PYTHON_EXE ?= python3
 
+# SIGN-OFF EXTRACTION
+$(ECO_INPUTS_itc_top) &: $(BUILD)/itc_top/finish.odb
+	$(SIGNOFF) run signoff/itc_top.toml $(SIGNOFF_ARGS_itc_top) -D layout=finish --only parasitics \
+	  --out $(BUILD)/signoff_parasitics_itc_top > $(BUILD)/itc_top/logs/parasitics.log 2>&1 \
+	  || { tail -20 $(BUILD)/itc_top/logs/parasitics.log; exit 1; }
+	@for spef in $(ECO_INPUTS_itc_top); do test -s $$spef || { echo "missing $$spef"; exit 1; }; done
+
 # GDS
-# The finished DEF with the kit's cell and memory layouts, and the top with the group's GDS
+# The last DEF of each level with the kit's cell and memory layouts, and the top with the group's GDS
 $(GROUP_VIEWS).gds: $(BUILD)/itc_group/finish.odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/itc_group/finish.def $@ > $(BUILD)/itc_group/logs/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/itc_group/logs/gds.log; exit 1; }
 
-$(BUILD)/itc_top/itc_top.gds: $(BUILD)/itc_top/finish.odb $(GROUP_VIEWS).gds $(GROUP_VIEWS).lef scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/itc_top/finish.def $@ --block $(GROUP_VIEWS).lef $(GROUP_VIEWS).gds \
+$(BUILD)/itc_top/itc_top.gds: $(BUILD)/itc_top/eco.odb $(GROUP_VIEWS).gds $(GROUP_VIEWS).lef scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/itc_top/eco.def $@ --block $(GROUP_VIEWS).lef $(GROUP_VIEWS).gds \
 	  > $(BUILD)/itc_top/logs/gds.log 2>&1 || { tail -20 $(BUILD)/itc_top/logs/gds.log; exit 1; }
 
 gds-itc_group: $(GROUP_VIEWS).gds
 gds-itc_top: $(BUILD)/itc_top/itc_top.gds
 
 # PICTURES
-$(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/layout.png): $(BUILD)/%/reports/layout.png: $(BUILD)/%/finish.odb scripts/layout_image.tcl
-	LEVEL=$* QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl > $(BUILD)/$*/logs/image.log 2>&1 \
+$(BUILD)/itc_group/reports/layout.png: $(BUILD)/itc_group/finish.odb
+$(BUILD)/itc_top/reports/layout.png: $(BUILD)/itc_top/eco.odb
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/layout.png): $(BUILD)/%/reports/layout.png: scripts/layout_image.tcl
+	LEVEL=$* IMAGE_DEF=$(BUILD)/$*/$(or $(NETLIST_STAGE_$*),finish).def QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl \
+	  > $(BUILD)/$*/logs/image.log 2>&1 \
 	  || { tail -20 $(BUILD)/$*/logs/image.log; exit 1; }
 
 image-%: $(BUILD)/%/reports/layout.png ;
@@ -59,7 +73,7 @@ ci-itc_group: check-floorplan-itc_group check-floorplan-test early-itc_group \
 ci-itc_top: check-floorplan-itc_top early-itc_top check-route-itc_top equiv-itc_top
 
 signoff:
-	$(MAKE) final-itc_group final-itc_top gds-itc_group gds-itc_top
+	$(MAKE) final-itc_group eco-itc_top gds-itc_group gds-itc_top
 	$(MAKE) signoff-itc_group signoff-itc_top
 
 .PHONY: all ci ci-function ci-itc_group ci-itc_top signoff check-floorplan gds-itc_group gds-itc_top

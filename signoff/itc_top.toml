@@ -1,13 +1,15 @@
 include = "signoff/itc_top.limits.toml"
 design = "designs/itc_top.json"
 
-# The build folder, which make passes as -D build_dir=$(BUILD)
+# The build folder, which make passes as -D build_dir=$(BUILD), and the last layout stage. The
+# ECO round reads sign-off's extraction of the finish stage, taken with -D layout=finish.
 [vars]
 build_dir = "build"
+layout = "eco"
 
 [files]
 synth = "$build_dir/itc_top/synth.v"
-def = "$build_dir/itc_top/finish.def"
+def = "$build_dir/itc_top/$layout.def"
 gds = "$build_dir/itc_top/itc_top.gds"
 
 [[mode]]

@@ -6,15 +6,17 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # PARASITICS
-# Sign-off's own extraction where it exists for every corner, else the router's.
-set signoff_parasitics $::env(BUILD)/signoff/itc_top/parasitics
-set spefs [lmap corner $corners {file join $signoff_parasitics $corner.spef}]
-if {[llength [lsearch -all -inline -not [lmap spef $spefs {file exists $spef}] 1]]} {
+# Sign-off's own extraction where it exists for every corner (files named by the kit's corner,
+# such as slow_1p08V_125C.spef), else the router's. Each corner serves both modes.
+set signoff_parasitics [expr {[info exists ::env(SIGNOFF_PARASITICS)] ? $::env(SIGNOFF_PARASITICS) : "$::env(BUILD)/signoff_parasitics_itc_top/parasitics"}]
+set spefs [lmap corner $corners {lindex [glob -nocomplain $signoff_parasitics/${corner}_*.spef] 0}]
+if {"" in $spefs} {
   puts "eco: no sign-off parasitics, extracting"
   extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 } else {
   foreach corner $corners spef $spefs {
     read_spef -corner $corner $spef
+    read_spef -corner shift_$corner $spef
   }
 }
 
@@ -71,6 +73,15 @@ detailed_route -output_drc $report_dir/eco.drc.rpt -bottom_routing_layer Metal1 
 filler_placement $fill_cells
 global_connect
 
+check_antennas -report_file $report_dir/eco.antenna.rpt
+
+# Saved ahead of extraction, which drops the router's patches from the database.
+save_stage eco
+write_verilog $build_dir/eco.v
+
+# The router's extraction reads the band's long routes up to 0.13 ns slower than sign-off's, so
+# these figures are only a guide here: sign-off judges the slack of this stage.
 extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 report_stage eco
-save_stage eco
+puts [format "eco: slow corner setup WNS %.3f ns, fast corner hold WNS %.3f ns, %s" \
+  [worst_slack -max -corner slow] [worst_slack -min -corner fast] [shift_hold]]
