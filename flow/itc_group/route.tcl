@@ -12,8 +12,9 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # GLOBAL ROUTE
 global_route -congestion_report_file $report_dir/route.congestion.rpt
 estimate_parasitics -global_routing
-# Extracted wires came out a few fF over the capacitance limit on long port and SRAM nets.
-repair_design -slew_margin 20 -cap_margin 20
+# Sign-off extracts at 1.12 times the nominal capacitance at the slow corner, and long port
+# and read-data nets came out a few fF over the limit with a 20% margin.
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.03
 repair_timing -hold -hold_margin 0.1
 detailed_placement

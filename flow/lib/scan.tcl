@@ -100,6 +100,9 @@ proc connect_scan_output {block last_net port buffer_master chain} {
     if {[llength [$old_net getITerms]] == 0} {
       odb::dbNet_destroy $old_net
     }
+  } elseif {[$old_net getName] eq $port} {
+    # A net left with the port's name would join the port again in the written netlist.
+    $old_net rename "scan_out_constant$chain"
   }
   set port_net [odb::dbNet_create $block "scan_out_chain$chain"]
   $bterm connect $port_net
