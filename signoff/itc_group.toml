@@ -91,3 +91,9 @@ against = "mean"
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# DECKS
+# The kit's extra rules run on one core each and had not ended after 45 minutes on this group.
+# A release of over 10,000 cells leaves them out too.
+[decks]
+extra_rules = false

@@ -70,6 +70,18 @@ foreach entry $stack {
 set macro_halo 5.0
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# The SRAMs' layout has wide Metal1 up to its edge, which its LEF shows only as an obstruction,
+# and router wires 0.18 um beside it broke rule M1.e (0.22 um). Metal1 stays 1 um clear of
+# every macro.
+set metal1 [[$block getTech] findLayer Metal1]
+set metal1_band [expr {round(1.0 * $micron)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $metal1 [expr {[$box xMin] - $metal1_band}] [expr {[$box yMin] - $metal1_band}] \
+    [expr {[$box xMax] + $metal1_band}] [expr {[$box yMax] + $metal1_band}]
+}
+
 # PINS
 # North pins in a fixed order from west to east, evenly spread, alternating between Metal2
 # and Metal4. The edge-track pins sit at the two corners.
