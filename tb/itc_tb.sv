@@ -33,6 +33,10 @@ module itc_tb;
 
   itc_top dut (.*);
 
+  // In test mode the scan clock drives both clock roots, so the bench follows it
+  wire core_clk = test_mode ? scan_clk : clk;
+  wire port_clk = test_mode ? scan_clk : reg_clk;
+
   // RUN SETTINGS
   string test;
   int seed;
@@ -55,6 +59,17 @@ module itc_tb;
     forever begin
       #10.0;
       reg_clk = ~reg_clk;
+    end
+  end
+
+  bit scan_clock_on;
+
+  initial begin
+    #1.31;
+    forever begin
+      #20.0;
+      if (scan_clock_on || scan_clk)
+        scan_clk = ~scan_clk;
     end
   end
 
@@ -95,6 +110,7 @@ module itc_tb;
   int residual_count;
   bit residual_on;
 
+  int junk_drives;                             // valid cycles that the core, still in reset, must not take
   bit mbist_stop;                              // MBIST started during traffic
   bit mbist_running;
 
@@ -119,7 +135,12 @@ module itc_tb;
     bit [31:0] decisions;
     bit [319:0] cleaned;
     expected_t entry;
-    if (traffic && mbist_stop) begin
+    if (junk_drives > 0) begin
+      eq_sample <= {10{$urandom()}};
+      eq_decision <= $urandom();
+      eq_valid <= 1'b1;
+      junk_drives--;
+    end else if (traffic && mbist_stop) begin
       eq_sample <= {10{$urandom()}};
       eq_decision <= $urandom();
       eq_valid <= 1'b1;
@@ -216,7 +237,7 @@ module itc_tb;
   initial begin
     cycle = 0;
     forever begin
-      @(posedge clk);
+      @(posedge core_clk);
       cycle++;
       check_output();
       #(period_ns * 0.1);
@@ -236,7 +257,7 @@ module itc_tb;
     int wait_cycles;
     wait_cycles = 0;
     while (reg_ack !== 1'b0) begin
-      @(posedge reg_clk);
+      @(posedge port_clk);
       wait_cycles++;
       if (wait_cycles > 4000) begin
         $display("BENCH FAIL reg_ack stuck high");
@@ -247,12 +268,12 @@ module itc_tb;
     reg_addr = 10'(addr);
     reg_write = write;
     reg_wdata = write ? data : $urandom();
-    @(posedge reg_clk);
+    @(posedge port_clk);
     #1;
     reg_req = 1'b1;
     wait_cycles = 0;
     do begin
-      @(posedge reg_clk);
+      @(posedge port_clk);
       wait_cycles++;
       if (wait_cycles > 4000) begin
         $display("BENCH FAIL register access to 0x%03x not acknowledged", addr);
@@ -284,7 +305,7 @@ module itc_tb;
     int later;
     if (traffic)
       while (input_index() < 200 || input_index() > 3700)
-        @(posedge clk);
+        @(posedge core_clk);
     earlier = itc_model::staged_block(model.in_count);
     reg_access(1, addr, data, unused);
     later = itc_model::staged_block(model.in_count);
@@ -320,19 +341,19 @@ module itc_tb;
     int target;
     target = model.in_count + count;
     while (model.in_count < target)
-      @(posedge clk);
+      @(posedge core_clk);
   endtask
 
   // Waits until the input reaches symbol index of a block
   task automatic wait_input(int symbol);
     while (model.in_count < symbol)
-      @(posedge clk);
+      @(posedge core_clk);
   endtask
 
   // RESETS
   task automatic core_reset_begin();
     traffic = 0;
-    @(posedge clk);
+    @(posedge core_clk);
     #(period_ns * 0.3);
     rst_n = 1'b0;
     expected.delete();
@@ -341,22 +362,22 @@ module itc_tb;
   endtask
 
   task automatic core_reset_end();
-    repeat (2) @(posedge clk);
+    repeat (2) @(posedge core_clk);
     #(period_ns * 0.3);
     rst_n = 1'b1;
-    repeat (10) @(posedge clk);
+    repeat (10) @(posedge core_clk);
   endtask
 
   task automatic power_up();
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    repeat (5) @(posedge reg_clk);
+    repeat (5) @(posedge port_clk);
     #2;
     reg_rst_n = 1'b1;
-    @(posedge clk);
+    @(posedge core_clk);
     #(period_ns * 0.3);
     rst_n = 1'b1;
-    repeat (10) @(posedge clk);
+    repeat (10) @(posedge core_clk);
   endtask
 
   // MBIST
@@ -383,7 +404,7 @@ module itc_tb;
 
     polls = 0;
     do begin
-      repeat (8) @(posedge reg_clk);
+      repeat (8) @(posedge port_clk);
       reg_access(0, ADDR_MBIST_CTRL, 0, value);
       polls++;
       if (polls > 400) begin
@@ -458,7 +479,7 @@ module itc_tb;
   endtask
 
   task automatic finish_run();
-    repeat (200) @(posedge clk);
+    repeat (200) @(posedge core_clk);
     if (expected.size() > 0 && traffic == 0)
       fail($sformatf("%0d symbols never left", expected.size()));
     $display("FIGURE cycles %0d", cycle);
@@ -475,7 +496,7 @@ module itc_tb;
     if (!$value$plusargs("watchdog=%d", limit))
       limit = DRIVE_CYCLES;
     forever begin
-      @(posedge clk);
+      @(posedge core_clk);
       if (cycle > limit) begin
         $display("BENCH FAIL watchdog after %0d cycles", cycle);
         $finish;
@@ -516,7 +537,7 @@ module itc_tb;
     $display("FIGURE symbols_per_cycle %0d", 32 * (outputs_seen - first_outputs) / (cycle - first_cycle));
     $display("FIGURE traffic_end_ns %0d", int'($realtime));
     traffic = 0;
-    repeat (200) @(posedge clk);
+    repeat (200) @(posedge core_clk);
     $display("FIGURE latency_cycles %0d", latency_worst);
     if (swaps_seen == 0)
       fail("no coefficient update was seen on det_sample");
@@ -538,7 +559,7 @@ module itc_tb;
     mbist_stop = 1;
     run_mbist(fails, 1);
     $display("FIGURE mbist_cycles %0d", mbist_cycles);
-    repeat (300) @(posedge clk);
+    repeat (300) @(posedge core_clk);
     if (fails != 0)
       return;
 
@@ -552,6 +573,14 @@ module itc_tb;
     traffic = 1;
     wait_input(600);
     traffic = 0;
+  endtask
+
+  // Faults in several macros at once, with no traffic that they would disturb
+  task automatic mbist_faults_run();
+    int fault_bits;
+    if (!$value$plusargs("mbist_fault_bits=%h", fault_bits))
+      fail("mbist_fault_bits not given");
+    run_mbist(24'(fault_bits), 0);
   endtask
 
   task automatic gaps_run();
@@ -589,7 +618,7 @@ module itc_tb;
       fail($sformatf("lag 2 of tracks 12/13 did not converge: %0d %0d", model.coefficient_right(12, 2),
                      model.coefficient_left(13, TAPS - 3)));
     traffic = 0;
-    repeat (200) @(posedge clk);
+    repeat (200) @(posedge core_clk);
     final_status_check();
   endtask
 
@@ -609,7 +638,7 @@ module itc_tb;
     write_skews(high);
     wait_input(2 * BLOCK_SYMBOLS + DELAY_SYMBOLS + SWAP_INDEX + 300);
     traffic = 0;
-    repeat (200) @(posedge clk);
+    repeat (200) @(posedge core_clk);
     final_status_check();
     reg_read_check(ADDR_SKEW + 5, "SKEW[5]");
   endtask
@@ -650,7 +679,7 @@ module itc_tb;
     // Reload of direction 1, the skip block, then stepping again
     wait_input(5 * BLOCK_SYMBOLS + DELAY_SYMBOLS + SWAP_INDEX + 300);
     traffic = 0;
-    repeat (200) @(posedge clk);
+    repeat (200) @(posedge core_clk);
     context_check(0, {1'b0, 3'd7, 4'd3});
     context_check(0, {1'b1, 3'd7, 4'd3});
     final_status_check();
@@ -732,7 +761,7 @@ module itc_tb;
     // Contexts after the step
     wait_input(step_block * BLOCK_SYMBOLS + DELAY_SYMBOLS + SWAP_INDEX + 300);
     traffic = 0;
-    repeat (200) @(posedge clk);
+    repeat (200) @(posedge core_clk);
     for (int i = 0; i < 16; i++) begin
       int lane;
       int k;
@@ -769,25 +798,25 @@ module itc_tb;
       data = {21'h0, 3'(index), 3'h0, 5'(3 + index)};
       earlier = model.reg_read(ADDR_STEP);
       while (input_index() < 200 || input_index() > 3600)
-        @(posedge clk);
+        @(posedge core_clk);
     end
 
     // Request, then the reset after a few cycles
-    @(posedge reg_clk);
+    @(posedge port_clk);
     #1;
     reg_addr = 10'(addr);
     reg_write = kind != 0;
     reg_wdata = data;
-    @(posedge reg_clk);
+    @(posedge port_clk);
     #1;
     reg_req = 1'b1;
-    repeat (index % 4) @(posedge reg_clk);
+    repeat (index % 4) @(posedge port_clk);
     #7;
     reg_rst_n = 1'b0;
     #3;
     reg_req = 1'b0;
     repeat (3) begin
-      @(posedge reg_clk);
+      @(posedge port_clk);
       #1;
       if (reg_ack !== 1'b0)
         fail("reg_ack high during the register-port reset");
@@ -796,13 +825,13 @@ module itc_tb;
     reg_rst_n = 1'b1;
 
     // First cycle after the reset
-    @(posedge reg_clk);
+    @(posedge port_clk);
     #1;
     reg_addr = ADDR_TARGET;
     reg_write = 1'b0;
     reg_req = 1'b1;
     do
-      @(posedge reg_clk);
+      @(posedge port_clk);
     while (reg_ack !== 1'b1);
     value = reg_rdata;
     #1;
@@ -843,45 +872,45 @@ module itc_tb;
 
     // Core reset while a write is acknowledged
     wait_input(BLOCK_SYMBOLS + 1900);
-    @(posedge reg_clk);
+    @(posedge port_clk);
     #1;
     reg_addr = ADDR_CTRL;
     reg_write = 1'b1;
     reg_wdata = 32'h3;
-    @(posedge reg_clk);
+    @(posedge port_clk);
     #1;
     reg_req = 1'b1;
     do
-      @(posedge reg_clk);
+      @(posedge port_clk);
     while (reg_ack !== 1'b1);
     core_reset_begin();
     repeat (6) begin
-      @(posedge reg_clk);
+      @(posedge port_clk);
       if (reg_ack !== 1'b1)
         fail("reg_ack fell during the core reset");
     end
     #1;
     reg_req = 1'b0;
     do
-      @(posedge reg_clk);
+      @(posedge port_clk);
     while (reg_ack !== 1'b0);
 
     // A request that waits for the end of the core reset
     #1;
     reg_addr = ADDR_SKEW + 3;
     reg_wdata = 32'h10;
-    @(posedge reg_clk);
+    @(posedge port_clk);
     #1;
     reg_req = 1'b1;
     repeat (4) begin
-      @(posedge reg_clk);
+      @(posedge port_clk);
       if (reg_ack !== 1'b0)
         fail("register access performed during the core reset");
     end
     #1;
     rst_n = 1'b1;
     do
-      @(posedge reg_clk);
+      @(posedge port_clk);
     while (reg_ack !== 1'b1);
     #1;
     reg_req = 1'b0;
@@ -896,7 +925,7 @@ module itc_tb;
     traffic = 1;
     wait_input(2 * BLOCK_SYMBOLS + DELAY_SYMBOLS + SWAP_INDEX + 300);
     traffic = 0;
-    repeat (200) @(posedge clk);
+    repeat (200) @(posedge core_clk);
     reg_read_check(ADDR_ID, "ID");
     reg_read_check(ADDR_TARGET, "TARGET");
     reg_read_check(ADDR_CTX_ADDR, "CTX_ADDR");
@@ -908,16 +937,201 @@ module itc_tb;
     final_status_check();
   endtask
 
+  // TARGET and ERROR_SOURCE changed in mid-traffic while the lanes step
+  task automatic target_run();
+    int skews[$] = '{0, 8, -8, 24, -16};
+    realistic_crosstalk(skews);
+    clear_contexts();
+    seed_contexts(0);
+    write_settings(1, 1, 5, 0, 0);
+    write_skews(skews);
+    traffic = 1;
+    wait_input(1200);
+    config_write(ADDR_TARGET, {2'b0, 10'(-30), 10'(150), 10'(90)});
+    wait_input(BLOCK_SYMBOLS + 1500);
+    config_write(ADDR_CTRL, 32'h4);
+    config_write(ADDR_TARGET, {2'b0, 10'(60), 10'(-20), 10'(10)});
+    wait_input(2 * BLOCK_SYMBOLS + 900);
+    config_write(ADDR_CTRL, 32'h6);
+    config_write(ADDR_TARGET, {2'b0, 10'(stimulus.target[2]), 10'(stimulus.target[1]), 10'(stimulus.target[0])});
+    wait_input(3 * BLOCK_SYMBOLS + DELAY_SYMBOLS + SWAP_INDEX + 400);
+    traffic = 0;
+    repeat (200) @(posedge core_clk);
+    for (int i = 0; i < 8; i++)
+      context_check(i % 4, {1'b0, 3'((5 * i) % 8), 4'((3 * i) % TAPS)});
+    reg_read_check(ADDR_TARGET, "TARGET");
+    reg_read_check(ADDR_CTRL, "CTRL");
+    final_status_check();
+  endtask
+
+  // Skews that change every block, at half-rate random valid, so that many windows refill at once
+  task automatic window_run();
+    int pattern[$];
+    int corners[$] = '{-80, -79, -49, -17, -1, 0, 1, 16, 31, 47, 79, 80};
+    bit [31:0] value;
+    realistic_crosstalk('{0});
+    clear_contexts();
+    seed_contexts(0);
+    write_settings(1, 1, 6, 0, 0);
+    for (int p = 0; p < 31; p++)
+      pattern.push_back(corners[$urandom_range(corners.size() - 1)]);
+    write_skews(pattern);
+    gap_mode = 1;
+    traffic = 1;
+    for (int block = 0; block < 5; block++) begin
+      wait_input(block * BLOCK_SYMBOLS + 250);
+      pattern.delete();
+      case (block)
+        1: pattern = '{-80};
+        2: pattern = '{80};
+        3: pattern = '{80, -80};
+        default:
+          for (int p = 0; p < 31; p++)
+            pattern.push_back($urandom_range(160) - 80);
+      endcase
+      gap_mode = block == 2 ? 0 : 1;
+      write_skews(pattern);
+      wait_input(block * BLOCK_SYMBOLS + 3000);
+      reg_access(0, ADDR_STATUS, 0, value);
+      if (value[3:0] !== 4'h0)
+        fail($sformatf("WINDOW_MISS set in block %0d: STATUS 0x%08x", block, value));
+    end
+    wait_input(5 * BLOCK_SYMBOLS + 600);
+    traffic = 0;
+    repeat (200) @(posedge core_clk);
+    final_status_check();
+  endtask
+
+  // Register-port reset of 2 ns between two clock edges, some time after a read request
+  task automatic port_pulse_case(int delay_ns);
+    bit [31:0] value;
+    int wait_cycles;
+    plain_write(ADDR_CTX_ADDR, {22'h0, 2'd2, 8'h13});
+    @(posedge port_clk);
+    #1;
+    reg_addr = ADDR_CTX_DATA;
+    reg_write = 1'b0;
+    @(posedge port_clk);
+    #1;
+    reg_req = 1'b1;
+    #(delay_ns);
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    #2;
+    reg_rst_n = 1'b1;
+
+    // New read in the first cycle after the reset
+    #1;
+    reg_addr = ADDR_TARGET;
+    reg_req = 1'b1;
+    wait_cycles = 0;
+    do begin
+      @(posedge port_clk);
+      wait_cycles++;
+      if (wait_cycles > 4000) begin
+        $display("BENCH FAIL no acknowledge after the register-port reset");
+        $finish;
+      end
+    end while (reg_ack !== 1'b1);
+    value = reg_rdata;
+    #1;
+    reg_req = 1'b0;
+    if (value !== model.reg_read(ADDR_TARGET))
+      fail($sformatf("read after a short register-port reset %0d ns into an access: 0x%08x, TARGET 0x%08x",
+                     delay_ns, value, model.reg_read(ADDR_TARGET)));
+  endtask
+
+  // Read in the first port cycle after both resets end
+  task automatic first_read_check(string label);
+    int wait_cycles;
+    #1;
+    reg_addr = ADDR_ID;
+    reg_write = 1'b0;
+    reg_req = 1'b1;
+    wait_cycles = 0;
+    do begin
+      @(posedge port_clk);
+      wait_cycles++;
+      if (wait_cycles > 4000) begin
+        $display("BENCH FAIL no acknowledge of the first read %s", label);
+        $finish;
+      end
+    end while (reg_ack !== 1'b1);
+    if (reg_rdata !== model.reg_read(ADDR_ID))
+      fail($sformatf("first read %s: 0x%08x", label, reg_rdata));
+    #1;
+    reg_req = 1'b0;
+  endtask
+
+  task automatic test_mode_run();
+    bit [31:0] value;
+
+    // Core reset release through the synchronizer: the cycles up to its second edge are not taken
+    core_reset_begin();
+    repeat (2) @(posedge core_clk);
+    #(period_ns * 0.05);
+    rst_n = 1'b1;
+    junk_drives = 2;
+    traffic = 1;
+    wait_input(500);
+    traffic = 0;
+    repeat (200) @(posedge core_clk);
+
+    // Short register-port resets against a read in progress
+    config_write(ADDR_TARGET, 32'h0123_4567);
+    context_write(2, 8'h13, 24'h5a5a5a, 0);
+    for (int i = 0; i < 8; i++)
+      port_pulse_case(20 * (i / 2 + 1) + ((i % 2) ? 12 : 3));
+
+    // Test mode: the scan clock drives both domains, and the reset pins act directly
+    core_reset_begin();
+    reg_rst_n = 1'b0;
+    scan_clock_on = 1;
+    @(negedge scan_clk);
+    test_mode = 1'b1;
+    repeat (4) @(posedge core_clk);
+    #0.3;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    first_read_check("in test mode");
+    config_write(ADDR_TARGET, {2'b0, 10'(stimulus.target[2]), 10'(stimulus.target[1]), 10'(stimulus.target[0])});
+    config_write(ADDR_SKEW + 4, 32'h10);
+    config_write(ADDR_CTRL, 32'h2);
+    context_write(1, 8'h21, 24'h3c3c3c, 0);
+    context_check(1, 8'h21);
+    reg_read_check(ADDR_SKEW + 4, "SKEW[4] in test mode");
+    traffic = 1;
+    wait_input(600);
+    traffic = 0;
+    repeat (200) @(posedge core_clk);
+    final_status_check();
+
+    // Core reset in test mode with traffic from the first edge after it
+    core_reset_begin();
+    repeat (2) @(posedge core_clk);
+    #0.3;
+    rst_n = 1'b1;
+    traffic = 1;
+    wait_input(400);
+    traffic = 0;
+    repeat (200) @(posedge core_clk);
+    reg_read_check(ADDR_TARGET, "TARGET after the core reset in test mode");
+  endtask
+
   task automatic run_test();
     case (test)
       "workload": workload_run();
       "mbist": mbist_run();
       "mbist_fault": mbist_run();
+      "mbist_faults": mbist_faults_run();
       "gaps": gaps_run();
       "skew_change": skew_run();
       "crosstalk": converge_run();
       "context_access": context_run();
       "resets": reset_run();
+      "target_change": target_run();
+      "windows": window_run();
+      "test_mode": test_mode_run();
       default: fail($sformatf("unknown test %s", test));
     endcase
   endtask
@@ -937,6 +1151,8 @@ module itc_tb;
     residual_count = 0;
     mbist_stop = 0;
     mbist_running = 0;
+    junk_drives = 0;
+    scan_clock_on = 0;
     stimulus_base = 0;
     if (!$value$plusargs("test=%s", test))
       test = "workload";

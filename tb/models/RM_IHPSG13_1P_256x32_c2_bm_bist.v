@@ -25,16 +25,31 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   reg [31:0] memory [0:255];
   reg [31:0] stuck;
 
-  // Stuck bit where the plusarg mbist_fault names part of this instance path
-  function automatic bit fault_selected(string path);
+  // Stuck bit where the plusarg mbist_fault names part of this instance path. Commas separate
+  // names, and generate indices are matched without their brackets (g_macro1), to keep shells out.
+  function automatic bit fault_selected(string full_path);
+    string path;
+    string list;
     string name;
-    if (!$value$plusargs("mbist_fault=%s", name))
+    int first;
+    if (!$value$plusargs("mbist_fault=%s", list))
       return 0;
-    if (name.len() == 0 || name.len() > path.len())
-      return 0;
-    for (int start = 0; start + name.len() <= path.len(); start++)
-      if (path.substr(start, start + name.len() - 1) == name)
-        return 1;
+    path = "";
+    for (int i = 0; i < full_path.len(); i++)
+      if (full_path[i] != "[" && full_path[i] != "]")
+        path = {path, full_path.substr(i, i)};
+    first = 0;
+    for (int last = 0; last <= list.len(); last++) begin
+      if (last < list.len() && list[last] != ",")
+        continue;
+      name = list.substr(first, last - 1);
+      first = last + 1;
+      if (name.len() == 0 || name.len() > path.len())
+        continue;
+      for (int start = 0; start + name.len() <= path.len(); start++)
+        if (path.substr(start, start + name.len() - 1) == name)
+          return 1;
+    end
     return 0;
   endfunction
 
@@ -75,6 +90,24 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     end else if (a_men && a_ren) begin
       A_DOUT <= memory[a_addr];
     end
+  end
+
+  // BIST_EN CHANGES
+  // The datasheet allows no read, write or write-through in the cycle before or after a
+  // change of A_BIST_EN, through either set of pins.
+  reg a_bist_en_last;
+  reg a_access_last;
+  reg a_edge_seen = 1'b0;
+  wire a_access = (A_MEN === 1'b1 && (A_WEN === 1'b1 || A_REN === 1'b1))
+                  || (A_BIST_MEN === 1'b1 && (A_BIST_WEN === 1'b1 || A_BIST_REN === 1'b1));
+
+  always @(posedge A_CLK) begin
+    if (a_edge_seen && (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1) && (a_bist_en_last === 1'b0 || a_bist_en_last === 1'b1)
+        && A_BIST_EN !== a_bist_en_last && (a_access || a_access_last))
+      $error("SRAM %m: port A access next to a change of A_BIST_EN");
+    a_bist_en_last <= A_BIST_EN;
+    a_access_last <= a_access;
+    a_edge_seen <= 1'b1;
   end
 
 endmodule
