@@ -1063,8 +1063,32 @@ module itc_tb;
     reg_req = 1'b0;
   endtask
 
+  // Port clock edges from a request to its acknowledge, for a read of ID
+  task automatic timed_read(output int edges);
+    reg_addr = ADDR_ID;
+    reg_write = 1'b0;
+    reg_req = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge port_clk);
+      edges++;
+      if (edges > 4000) begin
+        $display("BENCH FAIL read of ID not acknowledged");
+        $finish;
+      end
+    end while (reg_ack !== 1'b1);
+    #1;
+    reg_req = 1'b0;
+    while (reg_ack !== 1'b0)
+      @(posedge port_clk);
+    repeat (2) @(posedge port_clk);
+    #1;
+  endtask
+
   task automatic test_mode_run();
     bit [31:0] value;
+    int idle_edges;
+    int reset_edges;
 
     // Core reset release through the synchronizer: the cycles up to its second edge are not taken
     core_reset_begin();
@@ -1076,6 +1100,21 @@ module itc_tb;
     wait_input(500);
     traffic = 0;
     repeat (200) @(posedge core_clk);
+
+    // The register-port reset is released on the second port clock edge, and the port then waits
+    // for done to pass its own synchronizer, so a read raised at once is acknowledged some four
+    // edges later than one raised from idle. Three is asked, to leave one edge of margin.
+    @(posedge port_clk);
+    #1;
+    timed_read(idle_edges);
+    reg_rst_n = 1'b0;
+    repeat (3) @(posedge port_clk);
+    #1;
+    reg_rst_n = 1'b1;
+    timed_read(reset_edges);
+    $display("NOTE read of ID from idle %0d port clock edges, right after the port reset %0d", idle_edges, reset_edges);
+    if (reset_edges < idle_edges + 3)
+      fail("read right after the register-port reset acknowledged too early");
 
     // Short register-port resets against a read in progress
     config_write(ADDR_TARGET, 32'h0123_4567);
