@@ -97,3 +97,10 @@ load_ff = 20
 # A release of over 10,000 cells leaves them out too.
 [decks]
 extra_rules = false
+
+# GROUP BENCH
+# The top reads some group outputs only in some cycles, and the west edge of u_group0 not at all
+[[extra_bench]]
+top = "itc_group_tb"
+files = ["tests/itc_group_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]

@@ -1064,7 +1064,13 @@ module itc_tb;
   endtask
 
   // Port clock edges from a request to its acknowledge, for a read of ID
-  task automatic timed_read(output int edges);
+  task automatic timed_read(bit from_idle, output int edges);
+    if (from_idle) begin
+      while (reg_ack !== 1'b0)
+        @(posedge port_clk);
+      repeat (2) @(posedge port_clk);
+      #1;
+    end
     reg_addr = ADDR_ID;
     reg_write = 1'b0;
     reg_req = 1'b1;
@@ -1104,14 +1110,12 @@ module itc_tb;
     // The register-port reset is released on the second port clock edge, and the port then waits
     // for done to pass its own synchronizer, so a read raised at once is acknowledged some four
     // edges later than one raised from idle. Three is asked, to leave one edge of margin.
-    @(posedge port_clk);
-    #1;
-    timed_read(idle_edges);
+    timed_read(1, idle_edges);
     reg_rst_n = 1'b0;
     repeat (3) @(posedge port_clk);
     #1;
     reg_rst_n = 1'b1;
-    timed_read(reset_edges);
+    timed_read(0, reset_edges);
     $display("NOTE read of ID from idle %0d port clock edges, right after the port reset %0d", idle_edges, reset_edges);
     if (reset_edges < idle_edges + 3)
       fail("read right after the register-port reset acknowledged too early");
@@ -1144,6 +1148,21 @@ module itc_tb;
     traffic = 0;
     repeat (200) @(posedge core_clk);
     final_status_check();
+
+    // Register-port reset with the scan clock stopped: done must still pass its synchronizer afterwards
+    timed_read(1, idle_edges);
+    scan_clock_on = 0;
+    #45;
+    reg_rst_n = 1'b0;
+    #5;
+    reg_rst_n = 1'b1;
+    #5;
+    scan_clock_on = 1;
+    timed_read(0, reset_edges);
+    $display("NOTE read of ID in test mode from idle %0d edges, after a port reset with the clock stopped %0d",
+             idle_edges, reset_edges);
+    if (reset_edges < idle_edges + 1)
+      fail("read after a port reset with the clock stopped acknowledged before done was seen");
 
     // Core reset in test mode with traffic from the first edge after it
     core_reset_begin();
