@@ -45,7 +45,10 @@ estimate_parasitics -placement
 # Each macro gets a buffer beside its clock pins, fed from a tree net within reach whose
 # arrival brings the pins nearest the registers' mean arrival less the lead. The pick is
 # corrected by the measured arrival for a few rounds. Arrivals are the slow corner's.
+# The history macro leads by less: its write enable comes through a dozen gates from the
+# input valid and missed at sign-off with the full lead, while its read data had 0.46 ns left.
 set sram_clock_lead 0.4
+set history_clock_lead 0.2
 set sram_clock_reach 600.0
 
 proc mean_register_arrival {} {
@@ -156,23 +159,24 @@ foreach entry $sram_clock_pins {
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   puts "sram clock: [$inst getName] has [llength $nearby] tree nets within reach"
-  lappend branches [list $buffer $branch_net $nearby]
+  lappend branches [list $buffer $branch_net $nearby [expr {[string match *history* [$inst getName]] ? $history_clock_lead : $sram_clock_lead}]]
   incr index
 }
 detailed_placement
 
 # The branch's delay is taken as 0.15 ns and 0.2 ps a micron of the feed, then corrected by
-# what was measured, and the best of four rounds stays.
-set target [expr {[mean_register_arrival] - $sram_clock_lead}]
+# what was measured, and the best of eight rounds stays.
+set registers_mean [mean_register_arrival]
 set report [open $report_dir/clock.sram.rpt w]
 foreach branch $branches {
-  lassign $branch buffer branch_net nearby
+  lassign $branch buffer branch_net nearby lead
+  set target [expr {$registers_mean - $lead}]
   lassign [$buffer getLocation] buffer_x buffer_y
   set base 0.15
   set tried {}
   set kept {}
   set kept_error 1e9
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 8} {incr round} {
     set best {}
     set best_error 1e9
     foreach net $nearby {
@@ -191,8 +195,10 @@ foreach branch $branches {
     set base [expr {$arrival - $source - 0.0002 * [feed_length $best $buffer_x $buffer_y]}]
     puts $report [format "%s round %d: from %s at %.3f, pins at %.3f, target %.3f" \
       [$branch_net getName] $round [$best getName] $source $arrival $target]
-    if {abs($arrival - $target) < $kept_error} {
-      set kept_error [expr {abs($arrival - $target)}]
+    # Late counts double, since it costs the read paths.
+    set miss [expr {$arrival > $target ? 2 * ($arrival - $target) : $target - $arrival}]
+    if {$miss < $kept_error} {
+      set kept_error $miss
       set kept $best
     }
     if {$kept_error <= 0.05} break
