@@ -978,13 +978,16 @@ module itc_tb;
     write_skews(pattern);
     gap_mode = 1;
     traffic = 1;
-    for (int block = 0; block < 5; block++) begin
+    for (int block = 0; block < 7; block++) begin
       wait_input(block * BLOCK_SYMBOLS + 250);
       pattern.delete();
       case (block)
         1: pattern = '{-80};
         2: pattern = '{80};
         3: pattern = '{80, -80};
+        4: pattern = '{2};
+        5: pattern = '{1, 34, -63};
+        6: pattern = '{1, 2};
         default:
           for (int p = 0; p < 31; p++)
             pattern.push_back($urandom_range(160) - 80);
@@ -996,7 +999,7 @@ module itc_tb;
       if (value[3:0] !== 4'h0)
         fail($sformatf("WINDOW_MISS set in block %0d: STATUS 0x%08x", block, value));
     end
-    wait_input(5 * BLOCK_SYMBOLS + 600);
+    wait_input(7 * BLOCK_SYMBOLS + 600);
     traffic = 0;
     repeat (200) @(posedge core_clk);
     final_status_check();

@@ -97,17 +97,19 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   // change of A_BIST_EN, through either set of pins.
   reg a_bist_en_last;
   reg a_access_last;
-  reg a_edge_seen = 1'b0;
+  reg [1:0] a_edges = 2'd0;                  // the first edge may see the state before reset
   wire a_access = (A_MEN === 1'b1 && (A_WEN === 1'b1 || A_REN === 1'b1))
                   || (A_BIST_MEN === 1'b1 && (A_BIST_WEN === 1'b1 || A_BIST_REN === 1'b1));
 
   always @(posedge A_CLK) begin
-    if (a_edge_seen && (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1) && (a_bist_en_last === 1'b0 || a_bist_en_last === 1'b1)
+    if (a_edges == 2'd2 && (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1)
+        && (a_bist_en_last === 1'b0 || a_bist_en_last === 1'b1)
         && A_BIST_EN !== a_bist_en_last && (a_access || a_access_last))
       $error("SRAM %m: port A access next to a change of A_BIST_EN");
     a_bist_en_last <= A_BIST_EN;
     a_access_last <= a_access;
-    a_edge_seen <= 1'b1;
+    if (a_edges != 2'd2)
+      a_edges <= a_edges + 2'd1;
   end
 
 endmodule
