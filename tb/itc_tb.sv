@@ -978,7 +978,7 @@ module itc_tb;
     write_skews(pattern);
     gap_mode = 1;
     traffic = 1;
-    for (int block = 0; block < 7; block++) begin
+    for (int block = 0; block < 8; block++) begin
       wait_input(block * BLOCK_SYMBOLS + 250);
       pattern.delete();
       case (block)
@@ -999,7 +999,7 @@ module itc_tb;
       if (value[3:0] !== 4'h0)
         fail($sformatf("WINDOW_MISS set in block %0d: STATUS 0x%08x", block, value));
     end
-    wait_input(7 * BLOCK_SYMBOLS + 600);
+    wait_input(8 * BLOCK_SYMBOLS + 600);
     traffic = 0;
     repeat (200) @(posedge core_clk);
     final_status_check();

@@ -2,7 +2,6 @@
 module itc_group_tb;
   import itc_pkg::*;
 
-  localparam int WORDS = 8 * TAPS;
   localparam int OUTPUT_CYCLES = 134;           // drive of symbol n to det_sample of n, continuous valid
   localparam int BLOCKS = 3;
 
@@ -134,11 +133,11 @@ module itc_group_tb;
   task automatic drive();
     bit [79:0] sample;
     bit [7:0] decision;
-    decision = $urandom();
+    decision = 8'($urandom());
     for (int t = 0; t < 8; t++)
       sample[10*t +: 10] = 10'($urandom_range(600) - 300);
     if (!traffic)
-      sample = {$urandom(), $urandom(), $urandom()};
+      sample = {16'($urandom()), $urandom(), $urandom()};
 
     // The timebase follows the symbol by one cycle
     sym_valid <= sym_valid_next;
@@ -151,7 +150,7 @@ module itc_group_tb;
     eq_sample <= sample;
     eq_decision <= decision;
     last_decision = decision;
-    det_decision <= $urandom();
+    det_decision <= 8'($urandom());
     det_decision_valid <= 1'b1;
     if (traffic) begin
       driven.push_back(sample);
