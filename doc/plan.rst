@@ -594,3 +594,39 @@ macros, whose supply pins run on Metal4. The top's grid runs on TopMetal1 and
 TopMetal2 and joins the groups' TopMetal1 pins from TopMetal2. The static IR
 drop limit of 2.5% per rail is shared as 1.5% in each group and 1.0% in the
 top, because the drops of the two levels add.
+
+RTL freeze and the fixed outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ``58e3284``. After it, an RTL change needs a
+reason from a report, a review or a failing test, and is recorded in the run
+records.
+
+The outline follows from the measured areas of the finished layouts of that
+RTL and the requirements' 62% flat utilization on a 2.2:1 rectangle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - group: cells, clock tree, repair buffers and its five macros
+     - 1,239,421
+   * - four groups
+     - 4,957,684
+   * - top cells, clock tree and repair buffers
+     - 383,040
+   * - four context memories (416.64 x 118.78 um)
+     - 197,956
+   * - all cells and macros
+     - 5,538,680
+   * - core at 62%
+     - 8,933,355
+
+A 2.2:1 core of that area is 4,433 x 2,015 um. With the present 10 um
+margins the die is about 4,453 x 2,035 um, or 9.06 mm2. The present
+first-cut die of 4,609.92 x 2,158.38 um (9.95 mm2, 2.14:1) runs at about 56%
+flat. In the fixed outline the band keeps its 283.5 um, which global routing
+needs, so each group shrinks to about 1,080 x 1,700 um and runs at about 68%.
+The layout of the fixed outline is the next step, and its routability at that
+group density is not yet shown.
