@@ -10,12 +10,23 @@ case could be shown for it.
 
 Findings R1 to R12 came from the review of the plan and are fixed in the
 specification. Findings C1 to C4 were found afterwards by reading the
-specification against the same requirements. C1 to C3 are fixed in the
-specification, and C4 is still open.
+specification against the same requirements. All sixteen are fixed in the
+specification and in the RTL. C4 was found after the lanes were written, and
+its fix changed the drive of the context memory pins.
 
 Each finding has a cover, a testbench run (named by its plusarg, for example
-``+test=skews``) or a flow run. A cover stays *planned* until it has run, and
-then becomes *passing* or *failing*.
+``+test=resets``) or a flow run. A cover stays *planned* until it has run, and
+then becomes *passing* or *failing*. The statuses below are those of the RTL
+at ``TAPS`` 4, with every testbench run in the simulator that sign-off uses.
+
+The testbench checks the cleaned samples, status and coefficients against
+the model in every run. To show that it can fail, six faults were planted in
+copies of the model, and each was caught: no skip after a reload, the swap at
+symbol 3,073, a window filled one symbol early, contexts cleared by a core
+reset, a bank not cleared on its first visit, and the boundary half of word
+(7, ``j``) lost. A group-level bench (seeds 1 and 2) checks the group's
+outputs in every cycle, also those that the top reads only in some cycles.
+Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
 
 .. list-table::
    :header-rows: 1
@@ -37,11 +48,14 @@ then becomes *passing* or *failing*.
        the word's write and its use. One port B read fills every window that
        wants the word, and reads go earliest deadline first, never in the
        cycle of the word's write.
-     - read-schedule cycle model (``model/history_schedule_model.sv``) at 14
-       taps and skews -80, 0, +16 and +80 on neighboring pairs, then
-       ``skews``, which checks the cleaned samples against the model and
-       ``WINDOW_MISS`` clear
-     - planned
+     - Read-schedule cycle model at 14 taps: skews -80, 0, +16 and +80 on
+       neighboring pairs in four rotations, all 0, +16 on pairs (2, 3) and
+       (3, 4), patterns changing every block, at continuous and 50% random
+       valid. Tightest case 4 cycles of slack. It reports 383 misses with
+       4 cycles more read latency and 258 at half the read rate.
+       ``skew_change`` and ``windows`` check the cleaned samples against the
+       model with ``WINDOW_MISS`` clear.
+     - passing
    * - R2
      - Decisions return a fixed number of cycles after launch, but the
        windows shift on valid symbols. At continuous valid the correlator
@@ -52,9 +66,10 @@ then becomes *passing* or *failing*.
      - Every symbol in flight carries the number of window shifts (0 to 5)
        since the canceller used its bits. The correlator reads lag ``j`` at
        window position ``j`` plus that count.
-     - ``crosstalk``: crosstalk on a single lag converges on that tap,
-       bit-exact against the model, at continuous and at 50% random valid
-     - planned
+     - ``crosstalk``: a single lag converges on that tap at continuous
+       valid. ``gaps``: the same at 50% random valid and with single-cycle
+       gaps. Both bit-exact against the model.
+     - passing
    * - R3
      - ``sym_valid`` reaches the group one cycle after its data. With symbols
        0 to 4 valid, 5 invalid and 6 and 7 valid, symbol 7 overwrote symbol 6,
@@ -65,8 +80,8 @@ then becomes *passing* or *failing*.
        valid of the previous symbol, so an invalid symbol is overwritten by
        the next one.
      - ``gaps``: single-cycle and random gaps, with the delay of exactly 128
-       symbols and a latency of at most 136 cycles
-     - planned
+       symbols. ``workload``: latency 134 cycles against 136.
+     - passing
    * - R4
      - The rotation read, added and wrote back, and nothing cleared a closed
        bank. Block ``b+2`` was added on top of block ``b``, and the first
@@ -76,7 +91,7 @@ then becomes *passing* or *failing*.
        on a base of zero.
      - ``resets``: a core reset in mid-block, with the first update after it
        checked against the model
-     - planned
+     - passing
    * - R5
      - Port A of the two-port macros only writes, so a March read through it
        was never captured. The macros forbid an access in the cycle before
@@ -87,10 +102,11 @@ then becomes *passing* or *failing*.
        and exit sequences hold the valids and every functional ``MEN`` low
        and wait two cycles around ``BIST_EN``. A core reset and a rewrite of
        the context store are required after the test.
-     - ``mbist``: all 24 macros pass within 8,000 cycles (about 2,570
-       expected). ``mbist_fault``: a fault in one macro model sets that
-       macro's fail bit alone.
-     - planned
+     - ``mbist``: all 24 macros pass in 2,570 cycles against 8,000.
+       ``mbist_fault``: a fault in the accumulators of ``u_group2`` sets bit
+       14 alone. ``mbist_faults``: faults in several macros of several groups
+       and in two lanes set exactly their bits.
+     - passing
    * - R6
      - A ``reg_rst_n`` pulse while the core waited for a context-store slot
        cleared the address and data that the core read directly from the
@@ -103,7 +119,7 @@ then becomes *passing* or *failing*.
        been seen low.
      - ``resets``: ``reg_rst_n`` alone in mid-access, then an access in the
        first cycle after its release
-     - planned
+     - passing
    * - R7
      - Every flop is a scan flop, the reset synchronizers included. A 0
        shifted into a synchronizer's second flop reset the core and all four
@@ -112,8 +128,11 @@ then becomes *passing* or *failing*.
      - With ``test_mode`` at 1, reset-mux wrappers let ``rst_n`` and
        ``reg_rst_n`` drive the domain resets directly. The shift mode holds
        this by case analysis.
-     - scan shift simulation through all 32 chains with a random pattern
-     - planned
+     - Scan shift simulation (``make scan-shift``) of the finished netlists:
+       all 32 chains pass with a random pattern and both reset pins held
+       high. ``test_mode``: ``scan_clk`` drives both clock roots and the reset
+       pins drive the domain resets.
+     - passing
    * - R8
      - Word (7, ``j``) of a group takes one half from its own lane and the
        other from the lane to the west, in the same lockstep cycle, through
@@ -124,9 +143,9 @@ then becomes *passing* or *failing*.
      - The top merges lane ``g``'s ``lo`` half and lane ``g-1``'s ``hi``
        half into one write of word (7, ``j``) with both half enables, for
        steps and reloads alike.
-     - ``crosstalk`` across tracks 7 and 8, converging in both directions,
-       and ``direction``
-     - planned
+     - ``crosstalk``: convergence across tracks 7/8 and 15/16, then a
+       direction change with its reload
+     - passing
    * - R9
      - Each readout word costs its lane a read and a write of the single-port
        context memory. At 12 taps the free slots delivered 64 words on
@@ -140,7 +159,7 @@ then becomes *passing* or *failing*.
      - ``workload``: update latency of 3,073 symbols against 4,095.
        ``context_access``: register accesses to the context store during an
        update.
-     - planned
+     - passing
    * - R10
      - Every skew may change at a block boundary, and the windows need about
        32 reads to refill. For about 32 symbols per track the canceller used
@@ -149,9 +168,10 @@ then becomes *passing* or *failing*.
      - A window restarts when its pair's skew changes, and contributes
        nothing to the canceller or the correlator until 128 canceller symbols
        have passed.
-     - ``skew_change``: every skew changed from -80 to +80 in mid-traffic,
-       checked against the model
-     - planned
+     - ``skew_change``: every skew changed from -80 to +80 in mid-traffic.
+       ``windows``: skew changes in every block at half-rate valid. Both
+       checked against the model.
+     - passing
    * - R11
      - The first group outline (1,125 x 1,810 um, 2.04 mm2) held 1.32 mm2 of
        cells and macros, 65%. The 62% target was met only because the top
@@ -160,8 +180,10 @@ then becomes *passing* or *failing*.
      - The 62% target is the flat utilization over the die's core. The
        groups run at about 64% and the band near 60%, and all three figures
        are reported.
-     - floorplan check (``scripts/check_floorplan.tcl``) in CI
-     - planned
+     - Floorplan check (``scripts/check_floorplan.tcl``) in CI, passing on
+       the placed group. The group is at 58.3% after placement and 60.1%
+       after finish, and the die's core at about 55.7%.
+     - passing
    * - R12
      - With 5.5 ns of logic per canceller stage, the scan flop's 0.43 ns
        clock to output and 0.30 ns setup, 5% OCV and 0.2 ns uncertainty came
@@ -170,9 +192,10 @@ then becomes *passing* or *failing*.
      - At most 5.0 ns of logic per stage (6.18 ns in all). The carry-save
        tree takes two stages, and the carry-propagate add, rounding,
        subtraction and saturation take a third, into the south output flop.
-     - placed timing at the slow corner within 5% of the period (0.32 ns),
-       then sign-off slack
-     - planned
+     - Placed group +0.210 ns at the slow corner. Group sign-off slack
+       +0.028 ns, whose worst path is the history macro's write enable, not
+       the canceller. Top sign-off slack +0.065 ns.
+     - passing
    * - C1
      - After a direction change the reloaded set was stepped with errors
        accumulated with the old set. The loaded set becomes active at symbol
@@ -183,9 +206,9 @@ then becomes *passing* or *failing*.
      - The block after a reload is skipped, and its readout is discarded.
        Stepping resumes with the first bank accumulated entirely with the
        loaded set.
-     - ``direction``: the coefficients of the first step after a change,
-       against the model
-     - planned
+     - ``crosstalk``: reload, skip and step after a direction change, with
+       the coefficients of the first step against the model
+     - passing
    * - C2
      - A register write to a context word between a lane's read and its
        write-back of that word was lost, because the register port used any
@@ -194,9 +217,9 @@ then becomes *passing* or *failing*.
      - A lane's read and write-back of a context word are atomic against the
        register port. A ``CTX_DATA`` access waits for a cycle in which the
        addressed lane has no word in flight.
-     - ``context_access``: register writes to the word that a lane is
-       stepping, at every offset from its read
-     - planned
+     - ``context_access``: register writes raced against the lanes, at
+       every offset from the lane's read, none lost
+     - passing
    * - C3
      - A core reset during the acknowledge phase withdrew ``reg_ack`` while
        ``reg_req`` was still high, and the access was performed again after
@@ -206,18 +229,22 @@ then becomes *passing* or *failing*.
        holds until ``reg_req`` falls, the request to the core is withdrawn
        when ``reg_ack`` rises, and a core reset only keeps ``reg_ack`` from
        rising.
-     - ``resets``: a core reset in each phase of a handshake, with every
-       access performed once
-     - planned
+     - ``resets``: a core reset in the acknowledge phase keeps ``reg_ack``
+       and performs the access once, and an access waits out a core reset
+     - passing
    * - C4
      - A core reset during a lane's context write clears the address and
        enable flops of the context macro asynchronously part-way through the
        cycle, which can corrupt a context word. The context sets are expected
        to survive a plain core reset.
      - high
-     - Open. The proposed fix sequences the reset assertion: the context
-       macros' enables drop synchronously, and the core reset is asserted two
-       cycles later.
-     - ``resets``: a core reset during a lane's context write, followed by a
-       read of every context word (run still to be written)
-     - planned
+     - The flops that drive the context memories' enable, write, address
+       and data pins have no reset and load the next state of the lane's
+       access logic. A core reset can no longer move these pins part way
+       through a write, and a write caught by it at most repeats with the same
+       address and data.
+     - ``resets``: contexts kept across a core reset in traffic. This run
+       does not reproduce the mid-write hazard itself. A directed test showed
+       the pins moving mid-cycle with the write enabled on the old RTL and
+       not on the new, but it was not kept in the repository.
+     - passing

@@ -45,7 +45,8 @@ period (6.45 ns) with hold left out.
 
 The port delays below refer to the clock at our port flops. The chip's clock
 tree must therefore balance ``clk`` at the equalizer and detector flops
-against the block's own insertion delay, which the Liberty view will carry.
+against the block's own insertion delay. The timing view of ``itc_top``,
+which is to carry it, is not built yet (see Hand-off views).
 Timing is to close at the slow corner (1.08 V, 125 C) with 5% OCV, and hold
 at the fast corner as well, with 0.2 ns setup and 50 ps hold uncertainty.
 
@@ -146,11 +147,11 @@ release.
   core has not yet performed. The first access after the release may follow
   in the next ``reg_clk`` cycle and never returns the abandoned access's data.
 
-A core reset asserted while a lane writes its context memory can corrupt a
-context word (*Design review*, finding C4, still open). The proposed fix
-drops the context memories' enables two cycles ahead of the core reset. Until
-it is in the design, the context store must be rewritten after every core
-reset that was asserted while symbols were flowing.
+The context store also survives a core reset asserted while a lane writes
+it, because the context memories' pins are driven from flops without reset
+(*Design review*, finding C4). A write caught by the reset at most repeats
+with the same address and data. The store needs to be rewritten only after
+MBIST.
 
 Test pins
 ---------
@@ -165,9 +166,9 @@ and capture.
 ``scan_en`` selects the shift path of every scan flop and opens every clock
 gate. Shift runs at 25 MHz on 32 chains. Chain ``7g + c`` (``scan_in[7g+c]``
 to ``scan_out[7g+c]``) is chain ``c`` of ``u_group<g>``, and chains 28 to 31
-belong to the top. The seven chains of a group are within 2% of each other
-and identical in every instance, and no top chain is longer. The chain
-lengths will come with the scan insertion.
+belong to the top. Each group chain holds 1,034 or 1,035 flops, the same in
+every instance. Chains 28 to 31 hold 821 or 822 flops, and chain 28 has one
+lockup latch.
 
 Bring-up
 --------
@@ -180,7 +181,7 @@ Normal start after power-up:
    ``eq_valid`` low. Each word is written as ``CTX_ADDR`` (lane in bits 9:8,
    word ``{direction, k, j}`` in bits 7:0) followed by ``CTX_DATA`` (``cR``
    in bits 11:0, ``cL`` in bits 23:12). A lane uses ``2 x 8 x TAPS`` words,
-   which is 768 words in all at 12 taps.
+   which is 64 words a lane and 256 in all at ``TAPS`` 4.
 #. Write ``SKEW[0]`` to ``SKEW[30]``, ``TARGET``, ``STEP`` (``STEP`` and
    ``COUPLE``) and ``CTRL`` with the tape direction and ``ERROR_SOURCE`` at 1
    (own tentative decisions, until the detectors lock).
@@ -254,51 +255,65 @@ Static IR drop is limited to 2.5% per rail in ``func`` and in ``mbist``.
 Because the drops of the two levels add, the limit is shared as 1.5% in each
 group and 1.0% in the top. The budget covers the block from its supply pins
 inward, and the drop of the chip's own grid comes on top of it. The
-activity for the functional figure will come from the sustained workload run
-of the testbench, and MBIST runs every macro at once.
+activity for the functional figure comes from the sustained workload run of
+the testbench, and MBIST runs every macro at once. The group's sign-off
+found a static drop of 0.09% and 100.6 mW.
 
 Hand-off views
 --------------
 
-The Makefile will build every view from a clean checkout into the build
-folder. None is committed, and none is built yet.
+The Makefile builds the views from a clean checkout into the build folder.
+Only the constraints are committed. The corners are slow (1.08 V, 125 C),
+typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - content
+     - make target
      - status
    * - GDS
-     - ``itc_top`` merged with the four groups and the SRAM macros
-     - planned
+     - ``itc_top`` from its ECO layout, merged with the four groups and the
+       SRAM macros, and ``itc_group`` alone
+     - ``gds-itc_top``, ``gds-itc_group``
+     - built
    * - LEF
-     - abstract of ``itc_top`` with outline, pins and routing blockages
-     - planned
+     - abstract with outline, pins and routing blockages
+     - ``views-itc_group``
+     - built for ``itc_group``, planned for ``itc_top``
    * - Liberty
-     - timing model of ``itc_top``, one per corner (slow 1.08 V 125 C, fast
-       1.32 V)
-     - planned
+     - timing model, one per corner
+     - ``views-itc_group``
+     - built for ``itc_group``, planned for ``itc_top``
    * - netlist
-     - gate-level Verilog of ``itc_top`` and ``itc_group`` with the scan
-       chains stitched
-     - planned
+     - gate-level Verilog of ``itc_top`` (ECO stage) and ``itc_group``
+       (finish stage) with the scan chains stitched
+     - ``eco-itc_top``, ``final-itc_group``
+     - built
    * - SPEF
-     - parasitics of both levels per corner, for flat timing
-     - planned
+     - parasitics of both levels per corner, from sign-off's extraction
+     - ``signoff``
+     - built
    * - SDC
      - one per mode: ``func``, ``mbist`` and ``shift``
-     - planned
+     - in ``constraints/``
+     - committed
 
 The ``mbist`` SDC holds the MBIST state by case analysis, and the ``shift``
 SDC holds ``test_mode`` and ``scan_en`` at 1. The port budgets and the pin
 order go with the views.
 
+Both levels' routed netlists are proved equal to the RTL, the top's with
+glitches and clock crossings left unchecked. Timing across both levels
+(``make flat-timing``) has not yet run on sign-off's parasitics. Until it
+has, the top's sign-off on the group's timing views is the only timing of
+the paths across the group boundary.
+
 Pin order
 ---------
 
-The outline is a rectangle of about 2.2:1 (about 4.6 x 2.1 mm in the first
-cut), fixed at RTL freeze.
+The outline is 4,609.92 x 2,158.38 um (2.14:1), fixed at RTL freeze.
 
 * North: ``eq_sample`` and ``eq_decision`` in track order from west to east,
   each track's bits together (``eq_sample[10t+9:10t]`` and
@@ -307,9 +322,10 @@ cut), fixed at RTL freeze.
 * South: ``det_sample[10t+9:10t]`` and ``det_decision[t]`` in track order from
   west to east, each track's bits together below its own track slice.
   ``det_sample_valid`` and ``det_decision_valid`` are at the south center.
-* West: the register port (``reg_clk``, ``reg_rst_n``, ``reg_req``,
-  ``reg_write``, ``reg_addr[9:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
-  ``reg_rdata[31:0]``) and the test pins (``scan_clk``, ``scan_en``,
-  ``test_mode``, ``scan_in[31:0]``, ``scan_out[31:0]``) on Metal3 and Metal5
-  at about 1.5 um pitch. Their order along the edge is set by the pin
-  placement script, which is planned.
+* West: the register port and the test pins, centred on the band and
+  0.84 um apart, alternately on Metal3 and Metal5. From north to south they
+  are ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_ack``,
+  ``reg_addr[9:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``,
+  ``test_mode``, ``scan_clk`` and ``scan_en``, and then the pairs
+  ``scan_in[c]``, ``scan_out[c]`` from chain 31 down to chain 0. Each bus
+  runs from its top bit down.
