@@ -11,16 +11,15 @@ case could be shown for it.
 Findings R1 to R12 came from the review of the plan and are fixed in the
 specification. Findings C1 to C4 were found afterwards by reading the
 specification against the same requirements. All sixteen are fixed in the
-specification and in the RTL. C4 was found after the lanes were written, and
-its fix changed the drive of the context memory pins.
+specification and in the RTL. The fix of C4 changed the lanes, whose context
+memory pins are now driven from flops without reset.
 
 Each finding has a cover, a testbench run (named by its plusarg, for example
 ``+test=resets``) or a flow run. A cover stays *planned* until it has run, and
 then becomes *passing* or *failing*. The statuses below are those of the RTL
 at ``TAPS`` 4, with every testbench run in the simulator that sign-off uses.
 
-The testbench checks the cleaned samples, status and coefficients against
-the model in every run. To show that it can fail, six faults were planted in
+The testbench checks the block against the model. To show that it can fail, six faults were planted in
 copies of the model, and each was caught: no skip after a reload, the swap at
 symbol 3,073, a window filled one symbol early, contexts cleared by a core
 reset, a bank not cleared on its first visit, and the boundary half of word

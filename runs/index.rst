@@ -69,3 +69,113 @@ is standard-cell area without fill. Runs of one day are numbered in order.
      - 0
      - band 36.9%
      - `03_top_trials.rst`
+   * - 06
+     - group
+     - placement, early sign-off
+     - +0.210 (ideal clocks)
+     - 0
+     - not repaired
+     -
+     -
+     -
+     - `04_group_closure.rst`
+   * - 07
+     - group
+     - clock tree
+     - +0.255
+     - 0
+     - +0.100
+     -
+     -
+     -
+     - `04_group_closure.rst`
+   * - 08
+     - group
+     - finish
+     - +0.189
+     - 0
+     - +0.034
+     - 32 edges
+     - 0
+     -
+     - `04_group_closure.rst`
+   * - 09
+     - group
+     - finish, sign-off
+     - +0.387 (sign-off +0.192)
+     - 0
+     - +0.038 (sign-off +0.006)
+     -
+     - 0
+     -
+     - `04_group_closure.rst`
+   * - 10
+     - group
+     - finish, sign-off
+     - +0.207
+     - 0
+     - +0.046
+     -
+     - 6 (M1.e)
+     -
+     - `04_group_closure.rst`
+   * - 11
+     - group
+     - finish, sign-off
+     - +0.187 (sign-off -0.072)
+     -
+     - +0.034
+     -
+     - 0
+     -
+     - `04_group_closure.rst`
+   * - 12
+     - group
+     - finish, sign-off slack
+     - +0.256 (sign-off +0.028)
+     - 0
+     - +0.069 (sign-off +0.052)
+     - 28 edges, cleared in routing
+     - 0
+     - 1,239,421 um2 with macros, 60.1% flat
+     - `04_group_closure.rst`
+   * - 13
+     - top
+     - placement
+     - +0.069
+     - 0
+     -
+     -
+     -
+     -
+     - `05_top_closure.rst`
+   * - 14
+     - top
+     - clock tree
+     - -0.280
+     - -1.471
+     - +0.050 (shift -0.074)
+     -
+     -
+     -
+     - `05_top_closure.rst`
+   * - 15
+     - top
+     - finish, sign-off slack
+     - +0.007 (sign-off -0.078)
+     -
+     - +0.053
+     -
+     - 0
+     -
+     - `05_top_closure.rst`
+   * - 16
+     - top
+     - ECO, sign-off slack
+     - sign-off +0.065
+     - 0
+     - sign-off +0.066
+     -
+     - 0
+     - 383,040 um2, die about 55.7% flat
+     - `05_top_closure.rst`
