@@ -340,7 +340,8 @@ Requests that meet
   in the block after that.
 * A readout word against the swap at symbol 3,072: never at once, because the
   readout ends before symbol 2,048 at every tap count.
-* ``MBIST_CTRL.START`` while MBIST runs is ignored. MBIST started during
+* ``MBIST_CTRL.START`` while MBIST runs, or after it is done and before a
+  core reset, is ignored. MBIST started during
   traffic stops the traffic: the internal valid and ``det_sample_valid``
   stay low until a core reset.
 
