@@ -234,12 +234,19 @@ module itc_tb;
       decision_valid_next = $urandom_range(1);
   endtask
 
+  // Outputs are judged from the second edge in the first reset on, because a netlist that
+  // starts from random or all-ones state sees no reset edge and clears only at a clock edge.
+  int  reset_edges = 0;
+
   initial begin
     cycle = 0;
     forever begin
       @(posedge core_clk);
       cycle++;
-      check_output();
+      if (!rst_n && reset_edges < 2)
+        reset_edges++;
+      if (reset_edges >= 2)
+        check_output();
       #(period_ns * 0.1);
       det_decision <= decision_next;
       det_decision_valid <= decision_valid_next;

@@ -25,18 +25,31 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
   reg [47:0] memory [0:255];
   reg [47:0] stuck;
 
-  // Stuck bit where the plusarg mbist_fault names part of this instance path. Commas separate
-  // names, and generate indices are matched without their brackets (g_macro1), to keep shells out.
+  // Stuck bit where the plusarg mbist_fault names this instance. Commas separate names, and the
+  // dotted parts of a name must appear in the instance path in order, each within one level or
+  // across levels, so that the prefixes a flattened netlist adds (u_u_accumulator) still match.
+  // Generate indices are matched without their brackets (g_macro1), to keep shells out, and
+  // escapes and spaces are dropped.
+  function automatic int find_from(string text, string part, int from);
+    for (int start = from; start + part.len() <= text.len(); start++)
+      if (text.substr(start, start + part.len() - 1) == part)
+        return start + part.len();
+    return -1;
+  endfunction
+
   function automatic bit fault_selected(string full_path);
     string path;
     string list;
     string name;
+    string part;
     int first;
+    int part_first;
+    int position;
     if (!$value$plusargs("mbist_fault=%s", list))
       return 0;
     path = "";
     for (int i = 0; i < full_path.len(); i++)
-      if (full_path[i] != "[" && full_path[i] != "]")
+      if (full_path[i] != "[" && full_path[i] != "]" && full_path[i] != "\\" && full_path[i] != " ")
         path = {path, full_path.substr(i, i)};
     first = 0;
     for (int last = 0; last <= list.len(); last++) begin
@@ -44,11 +57,20 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
         continue;
       name = list.substr(first, last - 1);
       first = last + 1;
-      if (name.len() == 0 || name.len() > path.len())
+      if (name.len() == 0)
         continue;
-      for (int start = 0; start + name.len() <= path.len(); start++)
-        if (path.substr(start, start + name.len() - 1) == name)
-          return 1;
+      position = 0;
+      part_first = 0;
+      for (int cut = 0; cut <= name.len() && position >= 0; cut++) begin
+        if (cut < name.len() && name[cut] != ".")
+          continue;
+        part = name.substr(part_first, cut - 1);
+        part_first = cut + 1;
+        if (part.len() > 0)
+          position = find_from(path, part, position);
+      end
+      if (position >= 0)
+        return 1;
     end
     return 0;
   endfunction
