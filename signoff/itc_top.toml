@@ -30,6 +30,52 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's four chains are stitched by placement, and the groups' chains pass through to the same ports"
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.core_idle", "u_register_port.port_request"]
+reason = "four-phase handshake: the register port's request into the core and the core's idle flag back, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_register_reset_sync.first_stage", "u_register_reset_sync.sync_rst_n"]
+reason = "register-port reset pin, released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.sync_rst_n"]
+reason = "core reset pin, released through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_register_port.port_alive"]
+reason = "the register port's reset state, synchronized into the core, where it abandons an access not yet performed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.hold_write", "u_register_port.hold_write_data", "u_register_port.hold_address"]
+to = ["u_register_file.access_write", "u_register_file.access_data", "u_register_file.access_address"]
+reason = "held by the register port while its request is high; the core captures them when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.read_data"]
+to = ["u_register_port.reg_rdata"]
+reason = "held by the core while it is done; the register port captures them when the synchronized done flag is seen"
+
+[[crossing]]
+scheme = "other"
+from = ["u_register_reset_sync.sync_rst_n"]
+to = ["scan_out"]
+reason = "the last flop of a top scan chain drives a scan output, which carries data only in shift, where both clock roots take scan_clk"
+
+# DECKS
+# The kit's extra rules are left out, as at a release of a block of over 10,000 cells.
+[decks]
+extra_rules = false
+
 # MACROS
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
