@@ -53,7 +53,10 @@ $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/layout.png): $(BUILD)/%/repo
 image-%: $(BUILD)/%/reports/layout.png ;
 
 # CHECKS
-check-floorplan: check-floorplan-itc_group check-floorplan-test
+check-floorplan: check-floorplan-itc_group check-floorplan-itc_top check-floorplan-test
+
+# The top's flat utilization counts each group with the content that the group's own check measured.
+check-floorplan-itc_top: check-floorplan-itc_group
 
 # CI
 # The bench and the mutants run beside the layout. The group is laid out through finish and

@@ -10,8 +10,9 @@ read_lef $platform/sg13g2_stdcell.lef
 foreach macro {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
   read_lef [expr {[file exists $platform/$macro.lef] ? "$platform/$macro.lef" : "$kit/sg13g2_sram/lef/$macro.lef"}]
 }
-foreach lef [glob -nocomplain $build/*/$level.lef] {
-  read_lef $lef
+# The top places the hardened group from its abstract.
+if {$level eq "itc_top"} {
+  read_lef $build/itc_group/itc_group.lef
 }
 read_def $def_file
 
@@ -31,6 +32,7 @@ switch $level {
   itc_group {
     set utilization_range {0.40 0.72}
     set chain_count 7
+    set first_chain 0
     set south_patterns {{^det_(sample|decision)[[]}}
     set west_patterns {}
     set pin_layers {Metal2 Metal4}
@@ -45,6 +47,7 @@ switch $level {
   itc_top {
     set utilization_range {0.40 0.72}
     set chain_count 4
+    set first_chain 28
     set south_patterns {^det_}
     set west_patterns {^reg_ ^scan_ ^test_mode$}
     set pin_layers {Metal2 Metal3 Metal4 Metal5}
@@ -64,9 +67,24 @@ set core_area [expr {[$core dx] * [$core dy] / $micron / $micron}]
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
+# A hardened group counts with the cells and macros inside it, as its own check wrote them.
+set group_content ""
+if {$level eq "itc_top"} {
+  set content_file $build/itc_group/reports/content_area.txt
+  if {![file exists $content_file]} {
+    puts "check_floorplan: $content_file is missing; run the group's check first"
+    exit 1
+  }
+  set handle [open $content_file]
+  set group_content [string trim [read $handle]]
+  close $handle
+}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / $micron / $micron}]
+  if {[$master getName] eq "itc_group"} {
+    set area $group_content
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
@@ -75,7 +93,16 @@ foreach inst [$block getInsts] {
   }
 }
 set flat [expr {($cell_area + $macro_area) / $core_area}]
-set logic [expr {$cell_area / ($core_area - $macro_area)}]
+file mkdir $build/$level/reports
+set handle [open $build/$level/reports/content_area.txt w]
+puts $handle [format "%.0f" [expr {$cell_area + $macro_area}]]
+close $handle
+set outline_area 0.0
+foreach inst $macros {
+  set master [$inst getMaster]
+  set outline_area [expr {$outline_area + [$master getWidth] * [$master getHeight] / $micron / $micron}]
+}
+set logic [expr {$cell_area / ($core_area - $outline_area)}]
 lassign $utilization_range low high
 result utilization [expr {$flat >= $low && $flat <= $high}] \
   [format "flat %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), logic area alone %.1f%% of the free core" \
@@ -178,7 +205,7 @@ foreach inst [$block getInsts] {
 result "scan flops" [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops plain flops"
 
 # The next scan flop or scan_out port behind a net, through the buffers, inverters and delay cells that
-# repair put in. A functional path never reaches an SCD pin through buffers alone.
+# repair put in, and through lockup latches. A functional path never reaches an SCD pin through buffers alone.
 proc scan_successor {start} {
   set queue [list $start]
   set seen {}
@@ -194,7 +221,7 @@ proc scan_successor {start} {
     }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate|dll|dlh)} [[$inst getMaster] getName]]} continue
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
       }
@@ -205,7 +232,7 @@ proc scan_successor {start} {
 
 set lengths {}
 set ends_ok 1
-for {set chain 0} {$chain < $chain_count} {incr chain} {
+for {set chain $first_chain} {$chain < $first_chain + $chain_count} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   set length 0
   set end ""
