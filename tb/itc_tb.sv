@@ -9,7 +9,7 @@ module itc_tb;
 
   // PORTS
   logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
+  logic         rst_n = 1'b1;
   logic [319:0] eq_sample = '0;
   logic [31:0]  eq_decision = '0;
   logic         eq_valid = 1'b0;
@@ -18,7 +18,7 @@ module itc_tb;
   logic [31:0]  det_decision = '0;
   logic         det_decision_valid = 1'b0;
   logic         reg_clk = 1'b0;
-  logic         reg_rst_n = 1'b0;
+  logic         reg_rst_n = 1'b1;
   logic         reg_req = 1'b0;
   logic         reg_write = 1'b0;
   logic [9:0]   reg_addr = '0;
@@ -375,7 +375,10 @@ module itc_tb;
     repeat (10) @(posedge core_clk);
   endtask
 
+  // The resets fall after time 0, so that every flop sees their edge, those behind a closed
+  // clock gate too, whatever state the simulation starts from.
   task automatic power_up();
+    #1;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
     repeat (5) @(posedge port_clk);
