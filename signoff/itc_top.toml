@@ -67,9 +67,20 @@ reason = "held by the core while it is done; the register port captures them whe
 
 [[crossing]]
 scheme = "other"
-from = ["u_register_reset_sync.sync_rst_n"]
+from = ["u_register*"]
 to = ["scan_out"]
-reason = "the last flop of a top scan chain drives a scan output, which carries data only in shift, where both clock roots take scan_clk"
+reason = "the last flop of a top scan chain, which placement picks among the register port's flops, drives a scan output; it carries data only in shift, where both clock roots take scan_clk"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where a top scan chain passes from one clock tree to the other"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[30]"]
+reason = "bit 30 is reserved in every register that can be written, so no flop reads it"
 
 # DECKS
 # The kit's extra rules are left out, as at a release of a block of over 10,000 cells.
