@@ -53,7 +53,7 @@ $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/layout.png): $(BUILD)/%/repo
 image-%: $(BUILD)/%/reports/layout.png ;
 
 # CHECKS
-check-floorplan: check-floorplan-itc_group check-floorplan-itc_top check-floorplan-test
+check-floorplan: check-floorplan-itc_group check-floorplan-itc_top check-floorplan-test check-floorplan-test-top
 
 # The top's flat utilization counts each group with the content that the group's own check measured.
 check-floorplan-itc_top: check-floorplan-itc_group
@@ -73,7 +73,7 @@ ci-function:
 ci-itc_group: check-floorplan-itc_group check-floorplan-test early-itc_group \
   check-route-itc_group check-route-test equiv-itc_group views-itc_group
 
-ci-itc_top: check-floorplan-itc_top early-itc_top check-route-itc_top equiv-itc_top
+ci-itc_top: check-floorplan-itc_top check-floorplan-test-top early-itc_top check-route-itc_top equiv-itc_top
 
 signoff:
 	$(MAKE) final-itc_group eco-itc_top gds-itc_group gds-itc_top

@@ -152,6 +152,30 @@ foreach first $macros {
 }
 result "macro overlap" [expr {$macro_overlaps == 0}] "$macro_overlaps overlapping pairs"
 
+# OUTLINE AND CHANNELS
+# The top is a rectangle of about 2.2:1, and the plain channels between the groups are at most 30 um.
+if {$level eq "itc_top"} {
+  set die_box [$block getDieArea]
+  set aspect [expr {double([$die_box dx]) / [$die_box dy]}]
+  result "outline aspect" [expr {abs($aspect - 2.2) <= 0.11}] [format "%.2f:1, expected 2.2:1 within 5%%" $aspect]
+  set placed {}
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "itc_group"} { lappend placed [list [[$inst getBBox] xMin] $inst] }
+  }
+  set groups [lmap entry [lsort -integer -index 0 $placed] {lindex $entry 1}]
+  set widest 0.0
+  set previous ""
+  foreach inst $groups {
+    if {$previous ne ""} {
+      set gap [expr {([[$inst getBBox] xMin] - [[$previous getBBox] xMax]) / $micron}]
+      set widest [expr {max($widest, $gap)}]
+    }
+    set previous $inst
+  }
+  result "group channels" [expr {[llength $groups] == 4 && $widest <= 30.0}] \
+    [format "%d groups, widest channel %.2f um (at most 30)" [llength $groups] $widest]
+}
+
 # PINS
 set die [$block getDieArea]
 set wrong_side {}
