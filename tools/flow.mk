@@ -117,6 +117,17 @@ check-floorplan-test:
 	  echo "check_floorplan passed a bad layout"; exit 1; \
 	else grep -E "^FAIL" $(BUILD)/tests/check_floorplan_bad.log; echo "check_floorplan rejects the bad case"; fi
 
+# The top's outline and channel targets on a deliberately bad top must fail; it reads the group's abstract.
+check-floorplan-test-top: $(BUILD)/itc_group/itc_group.lef
+	@mkdir -p $(BUILD)/tests
+	@if LEVEL=itc_top CHECK_DEF=tests/cases/check_floorplan_bad_top.def $(LAYPNR) -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/tests/check_floorplan_bad_top.log 2>&1; then \
+	  echo "check_floorplan passed a bad top"; exit 1; \
+	elif grep -q "^FAIL outline aspect" $(BUILD)/tests/check_floorplan_bad_top.log \
+	  && grep -q "^FAIL group channels" $(BUILD)/tests/check_floorplan_bad_top.log; then \
+	  grep -E "^FAIL (outline|group)" $(BUILD)/tests/check_floorplan_bad_top.log; echo "check_floorplan rejects the bad top"; \
+	else echo "check_floorplan failed the bad top for another reason"; exit 1; fi
+
 # Our own routing check on reports with an unmatched constraint, a router violation and negative
 # slack must fail on each of the three.
 check-route-test: $(BUILD)/itc_group/route.odb
@@ -137,4 +148,4 @@ signoff-%:
 .DELETE_ON_ERROR:
 
 FORCE:
-.PHONY: FORCE check-floorplan-test check-route-test
+.PHONY: FORCE check-floorplan-test check-floorplan-test-top check-route-test
