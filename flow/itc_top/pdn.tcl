@@ -16,7 +16,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 10.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -pitch 50.0 -offset 8.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -pitch 50.0 -offset 33.0 -extend_to_boundary
+
+# SOUTH STRIP
+# The strip's TopMetal1 straps stop below the groups' halo, under the first main pair. With
+# only a ground strap over them the strip drew its supply along the rails from the channels,
+# 23 mV at the die's corners, so a narrow pair of its own feeds both nets there.
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -spacing 2.0 -pitch 50.0 -offset 3.0 -number_of_straps 1 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
