@@ -35,7 +35,11 @@ if {[file exists $pending_file]} {
     }
   }
 }
+# Our own rows for a level's flow figures have no colon: LEVEL_flow_CHECK, as itc_top_flow_slack.
 proc is_pending {check} {
+  if {"$::level\_flow_$check" in $::pending} {
+    return 1
+  }
   foreach key $::pending {
     lassign [split $key :] name row_check
     if {[string match $name $::level] && $row_check eq $check} {

@@ -375,9 +375,12 @@ module itc_tb;
     repeat (10) @(posedge core_clk);
   endtask
 
-  // The resets fall after time 0, so that every flop sees their edge, those behind a closed
-  // clock gate too, whatever state the simulation starts from.
+  // The resets are high for the first edges and then fall, so that every flop sees a falling
+  // reset, those behind a closed clock gate too, whatever state a netlist starts from. A reset
+  // synchronizer that starts low must first be released by the clock before it can fall.
   task automatic power_up();
+    repeat (3) @(posedge core_clk);
+    repeat (3) @(posedge port_clk);
     #1;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;

@@ -116,22 +116,23 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
 
   // BIST_EN CHANGES
   // The datasheet allows no read, write or write-through in the cycle before or after a
-  // change of A_BIST_EN, through either set of pins.
+  // change of A_BIST_EN, through either set of pins. The check starts once BIST_EN has been
+  // low for 16 edges, so that the power-up state and the first reset are not judged.
   reg a_bist_en_last;
   reg a_access_last;
-  reg [1:0] a_edges = 2'd0;                  // the first edge may see the state before reset
+  reg [4:0] a_quiet = 5'd0;                  // edges with A_BIST_EN low, up to 16
   wire a_access = (A_MEN === 1'b1 && (A_WEN === 1'b1 || A_REN === 1'b1))
                   || (A_BIST_MEN === 1'b1 && (A_BIST_WEN === 1'b1 || A_BIST_REN === 1'b1));
 
   always @(posedge A_CLK) begin
-    if (a_edges == 2'd2 && (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1)
+    if (a_quiet == 5'd16 && (A_BIST_EN === 1'b0 || A_BIST_EN === 1'b1)
         && (a_bist_en_last === 1'b0 || a_bist_en_last === 1'b1)
         && A_BIST_EN !== a_bist_en_last && (a_access || a_access_last))
       $error("SRAM %m: port A access next to a change of A_BIST_EN");
     a_bist_en_last <= A_BIST_EN;
     a_access_last <= a_access;
-    if (a_edges != 2'd2)
-      a_edges <= a_edges + 2'd1;
+    if (a_quiet != 5'd16)
+      a_quiet <= (A_BIST_EN === 1'b0) ? a_quiet + 5'd1 : 5'd0;
   end
 
 endmodule
