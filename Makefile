@@ -75,8 +75,10 @@ ci-itc_group: check-floorplan-itc_group check-floorplan-test early-itc_group \
 
 ci-itc_top: check-floorplan-itc_top check-floorplan-test-top early-itc_top check-route-itc_top equiv-itc_top
 
+# Sign-off of both levels, then our own checks that the sign-off command does not make.
 signoff:
 	$(MAKE) final-itc_group eco-itc_top gds-itc_group gds-itc_top
 	$(MAKE) signoff-itc_group signoff-itc_top
+	$(MAKE) -k scan-shift four-state flat-timing check-floorplan
 
 .PHONY: all ci ci-function ci-itc_group ci-itc_top signoff check-floorplan gds-itc_group gds-itc_top

@@ -55,9 +55,11 @@ and goals, and failed six:
      - cause and fix
    * - gatesim
      - final netlist from one random start: track 0 wrong from symbol 128
-     - the bench lowered the resets at time 0, so flops behind a closed clock
-       gate never saw a reset edge; the resets now fall after time 0 (gatesim
-       24 of 24 afterwards)
+     - the bench lowered the resets at time 0, and a reset synchronizer that
+       started low never fell, so flops behind a closed clock gate never saw a
+       reset edge; the power-up now runs the clocks with the resets high for
+       three edges before it asserts them, and the macro models judge a change
+       of ``BIST_EN`` only after 16 quiet edges (gatesim 24 of 24 afterwards)
    * - structure
      - a lockup latch and ``reg_wdata[30]`` unread
      - listed with their reasons: the latch joins two clock trees in chain 28,
@@ -68,11 +70,14 @@ and goals, and failed six:
    * - clocks
      - port skew in shift 2.41 ns against 1.2 ns
      - in shift the register-port tree on ``scan_clk`` arrives 2.4 ns before
-       the core tree; its latency is raised in the clock stage
+       the core tree; five delay cells on the scan input of the register clock
+       mux bring it to the core tree's mean (0.66 ns afterwards), and the core
+       reset synchronizer's last stage takes an earlier clock net, since its
+       path into the groups' resets then missed by 0.30 ns
    * - ir
      - 1.91% against the top's 1.0%
-     - worst at the die's south edge, far from the straps; the grid is
-       strengthened there
+     - the south strip had no TopMetal2 strap and drew its supply along the
+       rails; a strap pair over the strip brings it to 0.044%
    * - record
      - no row for the top yet
      - written with ``--record`` on the next whole run

@@ -179,3 +179,33 @@ is standard-cell area without fill. Runs of one day are numbered in order.
      - 0
      - 383,040 um2, die about 55.7% flat
      - `05_top_closure.rst`
+   * - 17
+     - group
+     - whole sign-off, all modes
+     - sign-off +0.028
+     - 0
+     - sign-off +0.052
+     - 28 edges, cleared in routing
+     - 0 (KLayout DRC and LVS clean)
+     - 783,505 um2 of cells, 60.1%
+     - `06_first_signoff.rst`
+   * - 18
+     - top
+     - whole sign-off, all modes
+     - sign-off +0.036
+     - 0
+     - sign-off +0.060
+     -
+     - 0 (KLayout DRC and LVS clean)
+     - 389,298 um2 of cells; IR 1.91%, shift port skew 2.41 ns
+     - `06_first_signoff.rst`
+   * - 19
+     - top
+     - ECO after clock and grid fixes, sign-off slack, clocks and ir
+     - sign-off +0.037
+     - 0
+     - sign-off +0.068
+     -
+     - 0
+     - IR 0.044%, shift port skew 0.66 ns
+     - `06_first_signoff.rst`
