@@ -91,3 +91,19 @@ group's ``det_sample`` flop to its port, and shift hold by 0.031 ns from
 ``det_decision[25]`` into group 3. Each level's own sign-off passes these
 paths, so the difference lies in how the boundary is modelled, which is not
 yet understood. It stays listed in ``signoff/pending``.
+
+Run 20: both levels again
+-------------------------
+
+With the bench's power-up and the top's clock and grid fixes, the group gave
+SIGNOFF PASS again (28 checks) and the top gave SIGNOFF PASS with 30 checks:
+setup +0.037 ns, hold +0.068 ns, IR drop 0.044%, port skew 0.66 ns in shift,
+411.7 mW at the workload (each group counting 100.7 mW), and levels passed on
+the group's run. Both runs were recorded in ``runs/signoff.csv``.
+
+Our flat timing check on these runs' parasitics then read -0.488 ns of setup
+in ``func`` and ``mbist`` from a group's ``det_sample`` flop to its port,
+and met hold in ``shift`` (+0.007 ns). The south output budget counts from
+the mean clock arrival at the port registers; seen flat, the groups' output
+flops sit behind the top's tree and their own, later than that mean. The
+split of that budget between the levels is the next work.

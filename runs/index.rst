@@ -209,3 +209,13 @@ is standard-cell area without fill. Runs of one day are numbered in order.
      - 0
      - IR 0.044%, shift port skew 0.66 ns
      - `06_first_signoff.rst`
+   * - 20
+     - both
+     - whole sign-off of both levels, all modes
+     - sign-off +0.028 (group), +0.037 (top)
+     - 0
+     - sign-off +0.052 (group), +0.068 (top)
+     - 28 edges in the group, cleared in routing
+     - 0 (KLayout DRC and LVS clean)
+     - SIGNOFF PASS at both levels; flat timing -0.488 ns
+     - `06_first_signoff.rst`

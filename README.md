@@ -19,22 +19,23 @@ decided something are in [runs/](runs/).
 
 ## Status
 
-Figures come from the runs recorded in [runs/](runs/index.rst), on commit
-`FIGCOMMIT` unless a row says otherwise. The group partition passes sign-off
-(SIGNOFF PASS, 28 checks). The top level TOPSTATUS. The design is not yet
-signed off as a whole, because flat timing across both levels is still open
-(see below).
+Figures come from the whole sign-off runs of both levels on commit
+`797e664` (runs 17 and 20 in [runs/](runs/index.rst)), recorded in
+`runs/signoff.csv`. Both levels give SIGNOFF PASS: the group partition with
+28 checks passed and the top level with 30, in the modes `func`, `mbist` and
+`shift`. The design is not yet signed off as a whole, because our own flat
+timing check across both levels still fails (see Open).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, slow corner 1.08 V 125 C, with OCV | 155 MHz (6.45 ns) | setup slack +0.028 ns (group), TOPSETUP (top) | sign-off slack |
-| hold, fast corner | >= 0 with 50 ps uncertainty | +0.052 ns (group), TOPHOLD (top) | sign-off slack |
-| scan shift | 25 MHz | setup +19.4 ns (group), +16.5 ns (top) | sign-off slack, mode shift |
+| clock, slow corner 1.08 V 125 C, with OCV | 155 MHz (6.45 ns) | setup slack +0.028 ns (group), +0.037 ns (top) | sign-off slack |
+| hold, fast corner | >= 0 with 50 ps uncertainty | +0.052 ns (group), +0.068 ns (top) | sign-off slack |
+| scan shift | 25 MHz | setup +19.4 ns (group), +16.7 ns (top) | sign-off slack, mode shift |
 | throughput | 32 symbols per cycle | 32 | workload run |
 | sample to cleaned-sample latency | at most 136 cycles | 134 | workload run |
 | block end to first use of its coefficients | at most 4,095 symbols | 3,073 | workload run |
 | MBIST, all 24 macros, pass/fail per macro | at most 8,000 cycles | 2,570, each macro's bit seen to fail alone | mbist, mbist_fault, mbist_faults runs |
-| static IR drop, per rail | 1.5% group, 1.0% top | 0.08% (group), TOPIR (top) | sign-off ir |
+| static IR drop, per rail | 1.5% group, 1.0% top | 0.08% (group), 0.04% (top) | sign-off ir |
 | group cells | about 28,000 | 27,876 synthesized at TAPS 4 | synthesis |
 | top cells | about 18,000 | 11,027 synthesized | synthesis |
 | outline | about 2.2:1, 62% flat | 4,609.92 x 2,158.38 um (2.14:1), about 54% flat; the fixed outline for 62% is derived in the plan | floorplan check |
@@ -43,8 +44,9 @@ signed off as a whole, because flat timing across both levels is still open
 | scan chains | group chains within 2% and identical; top chains no longer | 1,034 to 1,035 flops (0.10%); top 821 to 822 | floorplan check, scan shift simulation |
 | coverage | 90% lines and branches | 99.5% lines, 98.7% branches | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | top 93% and 85%; group 87% and 80% | sign-off mutants |
+| power at the workload | none stated | 411.7 mW (each group 100.7 mW) | sign-off power |
 | equivalence | routed netlist equal to the RTL | proved at both levels | sign-off equiv and rtl, and our own equivalence run |
-| flat timing across both levels | no negative slack | func setup -0.318 ns (group to `det_sample`), shift hold -0.031 ns (`det_decision` into a group) | our flat timing check, on sign-off's parasitics |
+| flat timing across both levels | no negative slack | func and mbist setup -0.488 ns (group to `det_sample`); shift met | our flat timing check, on sign-off's parasitics |
 
 The RTL is frozen at commit `58e3284`; the outline that 62% flat
 utilization on a 2.2:1 rectangle gives from the measured areas is derived in
@@ -54,14 +56,16 @@ the plan.
 
 ### Open
 
-- Flat timing across both levels misses by 0.318 ns of setup on the groups'
-  `det_sample` outputs and by 0.031 ns of hold on a `det_decision` input in
-  shift. The hierarchical sign-off of each level passes on these paths.
+- Flat timing across both levels misses by 0.488 ns of setup from the
+  groups' `det_sample` flops to the top's ports in `func` and `mbist`. Each
+  level's own sign-off passes these paths, so the budget split of the south
+  outputs between the levels is to be reworked.
 - The group's global route reports 28 edges over capacity at the mouths of
   the macro channels and in the north port strip. Detailed routing clears
   them with no violation, but the rule of starting detailed routing only
   with no overflow was not kept there.
-- The history macro's write enable has 0.028 ns of setup slack in the group.
+- Setup margins are thin: 0.028 ns in the group (the history macro's write
+  enable) and 0.037 ns in the top.
 - The outline for 62% flat utilization is derived but not yet laid out.
 - Four mutants of the top and four of the group survive: the history read
   scheduler's in-flight mask (performance only), clock-gate enables (power
