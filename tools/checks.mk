@@ -140,4 +140,44 @@ flat-timing-test:
 	  echo "flat timing passed without parasitics"; exit 1; fi
 	@grep "^FLAT FAIL" $(CHECKS_DIR)/flat_test/func.log; echo "flat timing rejects the missing parasitics"
 
-.PHONY: scan-shift scan-shift-group scan-shift-test four-state four-state-test flat-timing flat-timing-test
+# STRICT ANTENNA RUN
+# The kit's antenna deck takes any diffusion on a net as protection, also a driver that only a
+# higher metal joins, so it passes most of the nets that cross a group's edge. A copy of the deck
+# in which only a diode protects is written here at run time and run on the merged top GDS. A
+# ratio up to 10% over the limit (220 against 200) may stand. The whole top takes over half an hour.
+ANTENNA_GDS ?= $(BUILD)/itc_top/itc_top.gds
+ANTENNA_TOP ?= itc_top
+ANTENNA_DIR ?= $(CHECKS_DIR)/antenna_strict
+ANTENNA_THREADS ?= 4
+ANTENNA_TIMEOUT ?= 7200
+KIT_DRC_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+antenna-strict:
+	$(call require,$(ANTENNA_GDS) $(KIT_DRC_DECKS)/antenna.drc)
+	@mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC_DECKS)'|" $(KIT_DRC_DECKS)/antenna.drc > $(ANTENNA_DIR)/antenna_strict.drc
+# A change of the kit's deck would leave the copy as loose as the original, without a word.
+	@grep -q "put('has_diode', 0)" $(ANTENNA_DIR)/antenna_strict.drc && grep -q '"d" => diode, var =>' $(ANTENNA_DIR)/antenna_strict.drc \
+	  && grep -q 'area(d) > 0.16 ? 0 : area(#{var})' $(ANTENNA_DIR)/antenna_strict.drc \
+	  || { echo "antenna-strict: the kit's antenna deck no longer takes the edits that make it strict"; exit 1; }
+	timeout $(ANTENNA_TIMEOUT) klayout -b -r $(ANTENNA_DIR)/antenna_strict.drc -rd input=$(abspath $(ANTENNA_GDS)) \
+	  -rd topcell=$(ANTENNA_TOP) -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) \
+	  > $(ANTENNA_DIR)/antenna.log 2>&1 || { tail -20 $(ANTENNA_DIR)/antenna.log; exit 1; }
+	@grep -q "Executing rule Ant.i" $(ANTENNA_DIR)/antenna.log || { echo "antenna-strict: the run ended early"; exit 1; }
+	@python3 scripts/antenna_summary.py $(ANTENNA_DIR)/antenna.lyrdb > $(ANTENNA_DIR)/summary.txt; \
+	  status=$$?; cat $(ANTENNA_DIR)/summary.txt; exit $$status
+
+# Three inverters with long input wires: the run must let a ratio of about 210 stand and fail one
+# of about 305.
+antenna-strict-test:
+	@mkdir -p $(CHECKS_DIR)/antenna_test
+	python3 tests/antenna_wires.py $(CHECKS_DIR)/antenna_test/antenna_wires.gds
+	@if $(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(CHECKS_DIR)/antenna_test/antenna_wires.gds ANTENNA_TOP=antenna_wires \
+	  ANTENNA_DIR=$(CHECKS_DIR)/antenna_test > $(CHECKS_DIR)/antenna_test/make.log 2>&1; then \
+	  cat $(CHECKS_DIR)/antenna_test/make.log; echo "antenna-strict passed a ratio of 305"; exit 1; fi
+	@grep -q "^Ant.b metal .* 4 .* 2 .* 2 .*307" $(CHECKS_DIR)/antenna_test/summary.txt \
+	  || { cat $(CHECKS_DIR)/antenna_test/make.log; echo "antenna-strict failed the test wires for another reason"; exit 1; }
+	@cat $(CHECKS_DIR)/antenna_test/summary.txt; echo "antenna-strict lets the ratio of 210 stand and rejects the one of 305"
+
+.PHONY: scan-shift scan-shift-group scan-shift-test four-state four-state-test flat-timing flat-timing-test antenna-strict antenna-strict-test

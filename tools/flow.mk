@@ -19,6 +19,13 @@ level_rtl = $(or $(shell python3 -c "import json; print(' '.join(json.load(open(
 FLOW_LIB = $(sort $(wildcard flow/lib/*.tcl))
 LAYOUT_STAGES = floorplan pdn place clock route finish
 VIEW_STAGE ?= finish
+# A level's own view stage (VIEW_STAGE_LEVEL) gives way to VIEW_STAGE from the command line.
+view_stage = $(if $(filter command line,$(origin VIEW_STAGE)),$(VIEW_STAGE),$(or $(VIEW_STAGE_$(1)),$(VIEW_STAGE)))
+# The view runs take VIEW_THREADS where it is given, else the level's thread count. They
+# are not hashed, so this leaves the layout stages alone.
+view_threads = $(or $(VIEW_THREADS),$(call level_threads,$(1)))
+# With PIN_ORDER_CHECK=1 the floorplan check also holds the pins to the tables in doc/.
+PIN_ORDER_CHECK ?= 1
 
 # A stage is redone when the hash of its inputs changes, not their dates. The hash file is
 # rewritten only then, so that make sees a new date exactly when the content moved.
@@ -68,13 +75,14 @@ $(foreach stage,$(LAYOUT_STAGES) eco,$(BUILD)/$(1)/$(stage).odb): $(BUILD)/$(1)/
 	  || { tail -40 $(BUILD)/$(1)/logs/$$*.log; exit 1; }
 	@test -s $$@
 
-# Abstract and timing views, one laypnr session a corner, from VIEW_STAGE
-$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$$(VIEW_STAGE).odb flow/$(1)/views.tcl
+# Abstract and timing views, one laypnr run a corner, from the level's view stage
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(call view_stage,$(1)).odb flow/$(1)/views.tcl scripts/view_constraints.tcl $(VIEW_INPUTS_$(1))
 	@mkdir -p $(BUILD)/$(1)/logs
-	LEVEL=$(1) CORNER=$$* VIEW_STAGE=$(VIEW_STAGE) $(LAYPNR) -exit flow/$(1)/views.tcl > $(BUILD)/$(1)/logs/views_$$*.log 2>&1 \
-	  || { tail -40 $(BUILD)/$(1)/logs/views_$$*.log; exit 1; }
+	THREADS=$(call view_threads,$(1)) LEVEL=$(1) CORNER=$$* VIEW_STAGE=$(call view_stage,$(1)) $(LAYPNR) -exit flow/$(1)/views.tcl \
+	  > $(BUILD)/$(1)/logs/views_$$*.log 2>&1 || { tail -40 $(BUILD)/$(1)/logs/views_$$*.log; exit 1; }
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_slow.lib
+$(BUILD)/$(1)/$(1)_%.latency: $(BUILD)/$(1)/$(1)_%.lib ;
 
 views-$(1): $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typ.lib $(BUILD)/$(1)/$(1)_fast.lib
 
@@ -87,7 +95,8 @@ final-$(1): $(BUILD)/$(1)/finish.odb
 eco-$(1): $(BUILD)/$(1)/eco.odb
 
 check-floorplan-$(1): $(BUILD)/$(1)/place.odb
-	LEVEL=$(1) $(LAYPNR) -exit scripts/check_floorplan.tcl > $(BUILD)/$(1)/logs/check_floorplan.log 2>&1; \
+	LEVEL=$(1) $(if $(filter 1,$(PIN_ORDER_CHECK)),PIN_ORDER_TABLE=doc/pin_order_$(1).rst) $(LAYPNR) -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/$(1)/logs/check_floorplan.log 2>&1; \
 	  status=$$$$?; cat $(BUILD)/$(1)/logs/check_floorplan.log | grep -E "^(PASS|FAIL|check)"; exit $$$$status
 
 # Our own check of the routed layout: constraints, macros, supplies, routes, router DRC and slack
@@ -109,13 +118,33 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Our own floorplan check on a deliberately bad layout must fail.
+# Our own floorplan check on a deliberately bad layout must fail. Its pin order check must pass
+# a layout on the table made from it, and fail one pin moved out of order and a missing table.
+# These runs write their reports under $(BUILD)/tests, away from the levels' own.
+PIN_ORDER_TEST = BUILD=$(BUILD)/tests LEVEL=itc_group $(LAYPNR) -exit scripts/check_floorplan.tcl
 check-floorplan-test:
 	@mkdir -p $(BUILD)/tests
-	@if LEVEL=itc_group CHECK_DEF=tests/cases/check_floorplan_bad.def $(LAYPNR) -exit scripts/check_floorplan.tcl \
+	@if BUILD=$(BUILD)/tests LEVEL=itc_group CHECK_DEF=tests/cases/check_floorplan_bad.def $(LAYPNR) -exit scripts/check_floorplan.tcl \
 	  > $(BUILD)/tests/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad layout"; exit 1; \
 	else grep -E "^FAIL" $(BUILD)/tests/check_floorplan_bad.log; echo "check_floorplan rejects the bad case"; fi
+	@python3 scripts/pin_order.py tests/cases/pin_order.def $(BUILD)/tests/pin_order.rst
+	@CHECK_DEF=tests/cases/pin_order.def PIN_ORDER_TABLE=$(BUILD)/tests/pin_order.rst $(PIN_ORDER_TEST) \
+	  > $(BUILD)/tests/pin_order_good.log 2>&1; \
+	  grep -q "^PASS pin order  " $(BUILD)/tests/pin_order_good.log && grep -q "^PASS pin order table" $(BUILD)/tests/pin_order_good.log \
+	  || { grep "pin order" $(BUILD)/tests/pin_order_good.log; echo "check_floorplan failed the pin order that its table was made from"; exit 1; }
+	@if CHECK_DEF=tests/cases/check_floorplan_pin_order.def PIN_ORDER_TABLE=$(BUILD)/tests/pin_order.rst $(PIN_ORDER_TEST) \
+	  > $(BUILD)/tests/check_floorplan_pin_order.log 2>&1; then \
+	  echo "check_floorplan passed a pin out of order"; exit 1; \
+	elif grep -q '^FAIL pin order  .*det_sample\[2\] south 2 ' $(BUILD)/tests/check_floorplan_pin_order.log; then \
+	  grep "^FAIL pin order" $(BUILD)/tests/check_floorplan_pin_order.log; echo "check_floorplan rejects the pin out of order"; \
+	else grep "pin order" $(BUILD)/tests/check_floorplan_pin_order.log; echo "check_floorplan missed the pin out of order"; exit 1; fi
+	@if CHECK_DEF=tests/cases/pin_order.def PIN_ORDER_TABLE=$(BUILD)/tests/no_such_table.rst $(PIN_ORDER_TEST) \
+	  > $(BUILD)/tests/pin_order_missing.log 2>&1; then \
+	  echo "check_floorplan passed without its pin order table"; exit 1; \
+	elif grep -q "^FAIL pin order .*no table" $(BUILD)/tests/pin_order_missing.log; then \
+	  grep "^FAIL pin order" $(BUILD)/tests/pin_order_missing.log; echo "check_floorplan rejects the missing table"; \
+	else grep "pin order" $(BUILD)/tests/pin_order_missing.log; echo "check_floorplan missed the missing table"; exit 1; fi
 
 # The top's outline and channel targets on a deliberately bad top must fail; it reads the group's abstract.
 check-floorplan-test-top: $(BUILD)/itc_group/itc_group.lef
