@@ -6,7 +6,7 @@ SYNTH_INPUTS_itc_top = $(GROUP_VIEWS).lef $(GROUP_VIEWS)_slow.lib
 SYNTH_LEF_itc_top = $(GROUP_VIEWS).lef
 SYNTH_LIBERTY_itc_top = $(GROUP_VIEWS)_slow.lib
 SYNTH_BLACKBOX_itc_top = itc_group
-LAYOUT_INPUTS_itc_top = $(GROUP_VIEWS).lef $(GROUP_VIEWS)_slow.lib $(GROUP_VIEWS)_fast.lib
+LAYOUT_INPUTS_itc_top = $(GROUP_VIEWS).lef $(GROUP_VIEWS)_slow.lib $(GROUP_VIEWS)_fast.lib $(GROUP_VIEWS)_slow.latency $(GROUP_VIEWS)_fast.latency
 SIGNOFF_ARGS_itc_top = -D build_dir=$(BUILD)
 # The top's stages run beside the group's, so they leave it most of the cores.
 THREADS_itc_top = 4
@@ -14,11 +14,22 @@ THREADS_itc_top = 4
 TOP_PARASITICS = $(BUILD)/signoff_parasitics_itc_top/parasitics
 ECO_INPUTS_itc_top = $(TOP_PARASITICS)/slow_1p08V_125C.spef $(TOP_PARASITICS)/fast_1p32V_m40C.spef
 NETLIST_STAGE_itc_top = eco
+# The group's timing views are written on sign-off's own extraction of its finished layout,
+# since the router's extraction made them up to 0.29 ns optimistic on the outputs.
+GROUP_PARASITICS = $(BUILD)/signoff_parasitics_itc_group/parasitics
+VIEW_INPUTS_itc_group = $(addprefix $(GROUP_PARASITICS)/,slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef)
+# The top's own views come from the ECO round, on sign-off's extraction of it, and read the
+# group's views of the same corner.
+VIEW_STAGE_itc_top = $(NETLIST_STAGE_itc_top)
+VIEW_INPUTS_itc_top = $(GROUP_VIEWS).lef $(GROUP_VIEWS)_%.lib \
+  $(addprefix $(BUILD)/views/extraction/itc_top/parasitics/,slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef)
+VIEW_SIGNOFF_ARGS_itc_top = $(SIGNOFF_ARGS_itc_top) -D layout=$(NETLIST_STAGE_itc_top)
 
 all: final-itc_group eco-itc_top
 
 include tools/flow.mk
 include tools/checks.mk
+include tools/views.mk
 
 PYTHON_EXE ?= python3
 
@@ -28,6 +39,11 @@ $(ECO_INPUTS_itc_top) &: $(BUILD)/itc_top/finish.odb
 	  --out $(BUILD)/signoff_parasitics_itc_top > $(BUILD)/itc_top/logs/parasitics.log 2>&1 \
 	  || { tail -20 $(BUILD)/itc_top/logs/parasitics.log; exit 1; }
 	@for spef in $(ECO_INPUTS_itc_top); do test -s $$spef || { echo "missing $$spef"; exit 1; }; done
+
+$(VIEW_INPUTS_itc_group) &: $(BUILD)/itc_group/finish.odb
+	$(SIGNOFF) run signoff/itc_group.toml --only parasitics --out $(BUILD)/signoff_parasitics_itc_group \
+	  > $(BUILD)/itc_group/logs/parasitics.log 2>&1 || { tail -20 $(BUILD)/itc_group/logs/parasitics.log; exit 1; }
+	@for spef in $(VIEW_INPUTS_itc_group); do test -s $$spef || { echo "missing $$spef"; exit 1; }; done
 
 # GDS
 # The last DEF of each level with the kit's cell and memory layouts, and the top with the group's GDS
@@ -41,6 +57,15 @@ $(BUILD)/itc_top/itc_top.gds: $(BUILD)/itc_top/eco.odb $(GROUP_VIEWS).gds $(GROU
 
 gds-itc_group: $(GROUP_VIEWS).gds
 gds-itc_top: $(BUILD)/itc_top/itc_top.gds
+
+# PIN ORDER
+# Each level's pin order as tables in doc/, from its last routed DEF or from PIN_ORDER_STAGE's
+pin_order_def = $(BUILD)/$(1)/$(or $(PIN_ORDER_STAGE),$(NETLIST_STAGE_$(1)),finish).def
+pin-order-%:
+	$(call require,$(call pin_order_def,$*))
+	$(PYTHON_EXE) scripts/pin_order.py $(call pin_order_def,$*) doc/pin_order_$*.rst
+
+pin-order: $(addprefix pin-order-,$(LEVELS))
 
 # PICTURES
 $(BUILD)/itc_group/reports/layout.png: $(BUILD)/itc_group/finish.odb
@@ -61,7 +86,8 @@ check-floorplan-itc_top: check-floorplan-itc_group
 # CI
 # The bench and the mutants run beside the layout. The group is laid out through finish and
 # its views, then the top. Each level is checked after placement (floorplan, early sign-off),
-# after routing (our routing check) and after finish (equivalence with the RTL).
+# after routing (our routing check) and after finish (equivalence with the RTL). The strict
+# antenna run is tried on its own small layout.
 ci:
 	$(MAKE) -j 3 ci-function ci-itc_group ci-itc_top
 
@@ -73,7 +99,7 @@ ci-function:
 ci-itc_group: check-floorplan-itc_group check-floorplan-test early-itc_group \
   check-route-itc_group check-route-test equiv-itc_group views-itc_group
 
-ci-itc_top: check-floorplan-itc_top check-floorplan-test-top early-itc_top check-route-itc_top equiv-itc_top
+ci-itc_top: check-floorplan-itc_top check-floorplan-test-top early-itc_top check-route-itc_top equiv-itc_top antenna-strict-test
 
 # Sign-off of both levels, then our own checks that the sign-off command does not make.
 signoff:
@@ -81,4 +107,4 @@ signoff:
 	$(MAKE) signoff-itc_group signoff-itc_top
 	$(MAKE) -k scan-shift four-state flat-timing check-floorplan
 
-.PHONY: all ci ci-function ci-itc_group ci-itc_top signoff check-floorplan gds-itc_group gds-itc_top
+.PHONY: all ci ci-function ci-itc_group ci-itc_top signoff check-floorplan gds-itc_group gds-itc_top pin-order

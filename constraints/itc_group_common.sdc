@@ -34,16 +34,22 @@ if {[get_name $group_clock] eq "scan_clk"} {
   set input_share(reset) 0.40
   set output_share(band) 0.40
   set output_share(detector) 0.40
+  set input_share(scan) 0.40
+  set output_share(scan) 0.40
 } else {
-  set input_share(equalizer) 0.45
+  # The specification's budgets at the top's ports, less the top's own share of the cycle
+  # between its ports and the group's pins (hand-off budgets in the integration notes).
+  set input_share(equalizer) 0.55
   set input_share(band) 0.50
-  set input_share(detector) 0.65
+  set input_share(detector) 0.75
   set input_share(reset) 0.25
   set output_share(band) 0.50
-  set output_share(detector) 0.65
+  set output_share(detector) 0.75
+  set input_share(scan) 0.65
+  set output_share(scan) 0.65
 }
 
-# Equalizer samples and decisions, straight from the top's north pins
+# Equalizer samples and decisions, from the top's north ports across the band
 set_input_delay {*}$outside -max [expr {$input_share(equalizer) * $group_period}] $equalizer_inputs
 set_input_delay {*}$outside -min 0.0 $equalizer_inputs
 
@@ -64,8 +70,9 @@ set_input_delay {*}$outside -min 0.0 $detector_inputs
 set_output_delay {*}$outside -max [expr {$output_share(detector) * $group_period}] $detector_outputs
 set_output_delay {*}$outside -min 0.0 $detector_outputs
 
-# Scan ports, at the tester's 40% in every mode
-set_input_delay {*}$outside -max [expr {0.40 * $group_period}] $scan_inputs
+# Scan ports, from and to the top's west edge. In shift they keep the tester's 40%. At the
+# core clock the top's wires across the band take a quarter of the cycle.
+set_input_delay {*}$outside -max [expr {$input_share(scan) * $group_period}] $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
-set_output_delay {*}$outside -max [expr {0.40 * $group_period}] $scan_outputs
+set_output_delay {*}$outside -max [expr {$output_share(scan) * $group_period}] $scan_outputs
 set_output_delay {*}$outside -min 0.0 $scan_outputs

@@ -180,6 +180,7 @@ if {$level eq "itc_top"} {
 set die [$block getDieArea]
 set wrong_side {}
 set wrong_layer {}
+set placed_pins {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -199,9 +200,107 @@ foreach bterm [$block getBTerms] {
   foreach pattern $south_patterns { if {[regexp $pattern $name]} { set expected south } }
   foreach pattern $west_patterns { if {[regexp $pattern $name]} { set expected west } }
   if {$side ne $expected} { lappend wrong_side "$name:$side" }
+  dict lappend placed_pins $side [list $name $layer [expr {$side in {north south} ? $x : -$y}]]
 }
 result "pin sides" [expr {[llength $wrong_side] == 0}] "[llength $wrong_side] misplaced [lrange $wrong_side 0 5]"
 result "pin layers" [expr {[llength $wrong_layer] == 0}] "[llength $wrong_layer] off $pin_layers [lrange $wrong_layer 0 5]"
+
+# PIN ORDER
+# Where a table is given (PIN_ORDER_TABLE), every signal pin must be on the side, at the place in
+# that side's order and on the layer that the table gives. Rows list a single pin or a bus range
+# such as eq_sample[0:9], in order, and one layer or two that alternate from the first pin.
+proc read_pin_order {path} {
+  set handle [open $path]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set rows {}
+  set side ""
+  set row {}
+  set previous ""
+  foreach line [concat $lines {""}] {
+    set heading [expr {[regexp {^-+$} $line] && [string tolower $previous] in {north south west east}}]
+    if {[llength $row] && ($heading || [regexp {^   \* -} $line] || $line eq "")} {
+      if {[lindex $row 0] ne "order"} { lappend rows [concat [list $side] $row] }
+      set row {}
+    }
+    if {$heading} {
+      set side [string tolower $previous]
+    } elseif {$side ne "" && [regexp {^   \* -(.*)$} $line -> cell]} {
+      set row [list [string trim $cell]]
+    } elseif {[llength $row] && [regexp {^     -(.*)$} $line -> cell]} {
+      lappend row [string trim $cell]
+    }
+    set previous $line
+  }
+
+  set expected {}
+  set problems {}
+  foreach row $rows {
+    lassign $row side order pins layers
+    set pins [string map {`` ""} $pins]
+    set names {}
+    if {[regexp {^(.+)\[([0-9]+):([0-9]+)\]$} $pins -> base first last]} {
+      set step [expr {$last >= $first ? 1 : -1}]
+      for {set bit $first} {$bit != $last + $step} {incr bit $step} { lappend names "$base\[$bit\]" }
+    } else {
+      set names [list $pins]
+    }
+    set layers [split [string map {" " ""} $layers] ,]
+    set start [expr {[dict exists $expected $side] ? [llength [dict get $expected $side]] : 0}]
+    if {![regexp {^([0-9]+)(?: to ([0-9]+))?$} $order -> low high]} { set low 0; set high "" }
+    if {$high eq ""} { set high $low }
+    if {$low != $start + 1 || $high - $low + 1 != [llength $names] || [llength $layers] ni {1 2}} {
+      lappend problems "$side row \"$order\" $pins"
+    }
+    set index 0
+    foreach name $names {
+      dict lappend expected $side [list $name [lindex $layers [expr {$index % [llength $layers]}]]]
+      incr index
+    }
+  }
+  return [list $expected $problems]
+}
+
+if {[info exists ::env(PIN_ORDER_TABLE)]} {
+  set table $::env(PIN_ORDER_TABLE)
+  if {![file exists $table]} {
+    result "pin order" 0 "no table $table"
+  } else {
+    lassign [read_pin_order $table] expected problems
+    set listed {}
+    dict for {side members} $expected {
+      set index 0
+      foreach member $members {
+        lassign $member name layer
+        dict set listed $name [list $side [incr index] $layer]
+      }
+    }
+    set off {}
+    set found {}
+    dict for {side members} $placed_pins {
+      set index 0
+      foreach member [lsort -real -index 2 $members] {
+        lassign $member name layer
+        set place [list $side [incr index] $layer]
+        dict set found $name 1
+        if {![dict exists $listed $name]} {
+          lappend off "$name $place (not in the table)"
+        } elseif {[dict get $listed $name] ne $place} {
+          lappend off "$name $place (table [dict get $listed $name])"
+        }
+      }
+    }
+    foreach name [dict keys $listed] {
+      if {![dict exists $found $name]} { lappend off "$name (not placed)" }
+    }
+    result "pin order table" [expr {[llength $problems] == 0 && [dict size $listed] > 0}] \
+      "[dict size $listed] pins in $table[expr {[llength $problems] ? ", rows that do not add up: [lrange $problems 0 3]" : ""}]"
+    result "pin order" [expr {[llength $off] == 0}] \
+      [expr {[llength $off] ? "[llength $off] pins off the table: [join [lrange $off 0 3] {, }]" : "every pin as the table gives it"}]
+  }
+} else {
+  puts "check pin order: not run, as no table was given (PIN_ORDER_TABLE)"
+}
 
 # ROUTING LAYERS
 set top_level [[[$block getTech] findLayer $top_signal_layer] getRoutingLevel]

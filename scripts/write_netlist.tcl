@@ -1,7 +1,11 @@
 # NETLIST FROM A DATABASE
-# The stage's database as Verilog, and where asked its parasitics estimated from placement.
+# The stage's database as Verilog, where asked also with supply pins, and where asked its
+# parasitics estimated from placement.
 read_db $::env(CHECK_ODB)
 write_verilog $::env(CHECK_NETLIST)
+if {[info exists ::env(CHECK_SUPPLY_NETLIST)]} {
+  write_verilog -include_pwr_gnd $::env(CHECK_SUPPLY_NETLIST)
+}
 
 if {[info exists ::env(CHECK_SPEF_DIR)]} {
   foreach script [lsort [glob flow/lib/*.tcl]] {

@@ -42,6 +42,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
 
 # PORT BUDGETS
+# The hand-off budgets: the specification's at the top's ports, less the top's own share.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
@@ -52,19 +53,19 @@ against = "mean"
 [[timing.port]]
 name = "eq_*"
 modes = ["func", "mbist"]
-input_pct = [0, 45]
+input_pct = [0, 55]
 against = "mean"
 
 [[timing.port]]
 name = "det_decision[*"
 modes = ["func", "mbist"]
-input_pct = [0, 65]
+input_pct = [0, 75]
 against = "mean"
 
 [[timing.port]]
 name = "det_sample*"
 modes = ["func", "mbist"]
-output_pct = [0, 65]
+output_pct = [0, 75]
 against = "mean"
 
 [[timing.port]]
@@ -76,8 +77,8 @@ against = "mean"
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "mbist"]
-input_pct = [0, 40]
-output_pct = [0, 40]
+input_pct = [0, 65]
+output_pct = [0, 65]
 against = "mean"
 
 [[timing.port]]

@@ -92,3 +92,16 @@ max = 4095
 [[goal]]
 figure = "bench_max_mbist_cycles"    # FIGURE mbist_cycles, start to done with all 24 macros
 max = 8000
+
+# OUTLINE
+# Fixed at RTL freeze: 62% flat utilization of the measured cell and macro area
+# (5,538,680 um2 at both levels) on a rectangle of about 2.2:1, with 10 um margins.
+[[goal]]
+figure = "die_area_um2"
+max = 9070000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 2.1
+max = 2.3

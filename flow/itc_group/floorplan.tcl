@@ -6,9 +6,10 @@ read_constraints
 set_wire_values
 
 # DIE
-# The core is 2330 sites by 488 rows (1118.40 x 1844.64 um), with a margin of seven sites
-# and one row on each side.
-initialize_floorplan -site CoreSite -die_area {0 0 1125.12 1852.20} -core_area {3.36 3.78 1121.76 1848.42}
+# The core is 2247 sites by 456 rows (1078.56 x 1723.68 um), with a margin of seven sites
+# and one row on each side. Four groups, their channels and the top's band then fill the
+# outline fixed at RTL freeze.
+initialize_floorplan -site CoreSite -die_area {0 0 1085.28 1731.24} -core_area {3.36 3.78 1081.92 1727.46}
 make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 make_tracks Metal3 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
@@ -27,10 +28,10 @@ set core_top [expr {[$core yMax] / double($micron)}]
 set row_height 3.78
 
 # MACROS
-# The stack stands at the west edge below a strip of port flops. Facing pairs share a pin
-# channel that holds their read-data flops. The accumulators face south, towards the slices.
-set port_strip 39.69
-set pin_channel 60.48
+# The stack stands at the west edge below a narrow strip. Facing pairs share a pin channel
+# that holds their read-data flops. The accumulators face south, towards the slices.
+set port_strip 18.90
+set pin_channel 90.72
 set back_gap 18.90
 set stack {
   {*delay*0* R0 pin_channel}
@@ -54,14 +55,20 @@ proc find_macro {block pattern} {
 }
 
 set top_edge [expr {$core_top - $port_strip}]
+set stack_right $core_left
+set gaps [list [list hard $top_edge $core_top]]
 foreach entry $stack {
   lassign $entry pattern orientation gap_name
   set inst [find_macro $block $pattern]
   set height [expr {[[$inst getMaster] getHeight] / double($micron)}]
+  set width [expr {[[$inst getMaster] getWidth] / double($micron)}]
   set bottom [expr {$top_edge - $height}]
   place_macro -macro_name [$inst getName] -location [list $core_left $bottom] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
-  set gap [expr {$gap_name eq "0" ? 0 : [set $gap_name]}]
+  set stack_right [expr {max($stack_right, $core_left + $width)}]
+  if {$gap_name eq "0"} break
+  set gap [set $gap_name]
+  lappend gaps [list [expr {$gap_name eq "pin_channel" ? "soft" : "hard"}] [expr {$bottom - $gap}] $bottom]
   set top_edge [expr {$bottom - $gap}]
 }
 
@@ -69,6 +76,19 @@ foreach entry $stack {
 # Rows stop 5 um short of every macro, clear of its pin shapes and of the macro grid's vias.
 set macro_halo 5.0
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Global routing overflowed where the placer had filled the gaps of the stack. The strip above
+# it and the gaps between macros that face away from each other take no cells. Pin channels
+# take only the read-data flops, which placement moves there, because every other cell in a
+# channel adds wires through its mouth.
+foreach gap $gaps {
+  lassign $gap kind bottom top
+  set blockage [odb::dbBlockage_create $block [expr {round($core_left * $micron)}] [expr {round($bottom * $micron)}] \
+    [expr {round(($stack_right + $macro_halo) * $micron)}] [expr {round($top * $micron)}]]
+  if {$kind eq "soft"} {
+    $blockage setSoft
+  }
+}
 
 # The SRAMs' layout has wide Metal1 up to its edge, which its LEF shows only as an obstruction,
 # and router wires 0.18 um beside it broke rule M1.e (0.22 um). Metal1 stays 1 um clear of
@@ -83,8 +103,7 @@ foreach inst [$block getInsts] {
 }
 
 # PINS
-# North pins in a fixed order from west to east, evenly spread, alternating between Metal2
-# and Metal4. The edge-track pins sit at the two corners.
+# North pins in a fixed order from west to east, alternating between Metal2 and Metal4.
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -118,12 +137,20 @@ set north_ports [concat \
   [port_names {scan_en scan_in[*] scan_out[*]}] \
   {edge_east_out edge_east_in}]
 
+# The west edge pins keep the north-west corner. The others lie east of the stack, since the
+# wires from pins over it turned east in the strip above it and overflowed there.
 set die_top [expr {[[$block getDieArea] yMax] / double($micron)}]
 set north_margin 12.0
-set north_pitch [expr {($core_right - $core_left - 2 * $north_margin) / ([llength $north_ports] - 1)}]
+set window_left [expr {$stack_right + 4 * $north_margin}]
+set window_ports [lrange $north_ports 2 end]
+set north_pitch [expr {($core_right - $north_margin - $window_left) / ([llength $window_ports] - 1)}]
 set index 0
 foreach port $north_ports {
-  set x [expr {$core_left + $north_margin + $index * $north_pitch}]
+  if {$index < 2} {
+    set x [expr {$core_left + $north_margin + $index * 2.88}]
+  } else {
+    set x [expr {$window_left + ($index - 2) * $north_pitch}]
+  }
   set x [expr {round($x / 0.48) * 0.48}]
   set layer [expr {$index % 2 ? "Metal4" : "Metal2"}]
   place_pin -pin_name $port -layer $layer -location [list $x $die_top] -force_to_die_boundary

@@ -13,10 +13,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails on Metal1 join TopMetal1 straps directly. Full-width Metal5 straps would stop the via
 # stacks of the other net's rails beneath them, so Metal5 is used over the SRAMs only.
-# TopMetal1 carries the block's supply pins, which the top's TopMetal2 grid lands on.
+# TopMetal1 carries the block's supply pins, which the top's TopMetal2 grid lands on. Each strap's
+# via stacks close Metal2 to Metal5 beneath it, and at a 60 um pitch they took the vertical tracks
+# that global routing lacked beside the stack.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 20.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 120.0 -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # MACRO GRID

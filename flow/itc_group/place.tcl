@@ -21,12 +21,28 @@ global_placement -timing_driven -skip_initial_place -density $placement_density
 
 # READ-DATA FLOPS
 # The SRAMs' read data comes late in the cycle, so every cell that a data output drives is
-# moved to its pin, in the channel that the pin faces, and a flop behind it one row further.
+# moved to its pin, in the channel that the pin faces, and the cells behind it up to the flop
+# one row further each. Timing-driven placement may have put buffers or inverter pairs in
+# front of the flop.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set row [expr {round(3.78 * $micron)}]
 set macro_halo [expr {round(5.0 * $micron)}]
 set moved 0
+
+proc data_loads {cell} {
+  set loads {}
+  foreach output [$cell getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach next [[$output getNet] getITerms] {
+      if {[$next isInputSignal]} {
+        lappend loads $next
+      }
+    }
+  }
+  return $loads
+}
+
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set macro_box [$macro getBBox]
@@ -40,22 +56,35 @@ foreach macro [$block getInsts] {
     foreach load [[$iterm getNet] getITerms] {
       if {![$load isInputSignal]} continue
       set cell [$load getInst]
-      $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] $y
-      incr moved
-      if {[[$cell getMaster] getName] eq $scan_flop_master} continue
-      foreach output [$cell getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        foreach next [[$output getNet] getITerms] {
-          set flop [$next getInst]
-          if {[[$next getMTerm] getName] ne "D" || [[$flop getMaster] getName] ne $scan_flop_master} continue
-          $flop setLocation [expr {$x - [[$flop getMaster] getWidth] / 2}] [expr {$y + $step}]
-          incr moved
+      set depth 0
+      while {$cell ne "" && $depth < 4} {
+        $cell setLocation [expr {$x - [[$cell getMaster] getWidth] / 2}] [expr {$y + $depth * $step}]
+        incr moved
+        incr depth
+        if {[[$cell getMaster] getName] eq $scan_flop_master} break
+        set next ""
+        foreach candidate [data_loads $cell] {
+          set master [[[$candidate getInst] getMaster] getName]
+          set flop_input [expr {[[$candidate getMTerm] getName] eq "D" && $master eq $scan_flop_master}]
+          if {$flop_input || [string match {sg13g2_buf_*} $master] || [string match {sg13g2_inv_*} $master]} {
+            set next [$candidate getInst]
+            break
+          }
         }
+        set cell $next
       }
     }
   }
 }
 puts "place: $moved cells moved to the SRAMs' data outputs"
+
+# The soft blockages over the pin channels have kept other logic out of them. Legalization
+# would push the moved cells out of the channels past them, so they go now.
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 detailed_placement
 
 # PORT BUFFERS

@@ -5,7 +5,9 @@ set_propagated_clock [all_clocks]
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment Metal2 0.65
+# Detailed routing takes seconds here, so Metal2 keeps half its tracks for global routing: with a
+# third, the column beside the stack, where the pin channels' wires turn south, went over.
+set_global_routing_layer_adjustment Metal2 0.50
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 

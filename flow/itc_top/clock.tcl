@@ -4,11 +4,29 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer Metal4
 
+# GROUP CLOCK PINS
+# The builder balanced the groups' pins coarsely, and a long branch with a wire buffer brought
+# the farthest group 0.65 ns after the nearest. They come off the core clock net before the
+# tree is built and get their own feeds after.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core_clock_net [[[$block findInst u_core_clock_mux.u_cell] findITerm X] getNet]
+set group_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $group_master} continue
+  set iterm [$inst findITerm clk]
+  if {[$iterm getNet] ne $core_clock_net} {
+    error "clock: [$inst getName]/clk is not on the core clock net"
+  }
+  $iterm disconnect
+  lappend group_clock_pins [list [$inst getName] $iterm]
+}
+set group_clock_pins [lsort -dictionary -index 0 $group_clock_pins]
+
 # CLOCK TREES
 # The core tree starts at its clock mux in the middle of the band, the register tree at its
 # own at the west end. The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold
-# at most eight sinks. The groups' clock pins are balanced with the latency that their timing
-# views give. A bound on skew keeps the builder from spending it on timing.
+# at most eight sinks. A bound on skew keeps the builder from spending it on timing.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
 repair_clock_nets
 detailed_placement
@@ -18,6 +36,106 @@ detailed_placement
 set ::clock_tree_built 1
 add_shift_mode
 estimate_parasitics -placement
+
+# GROUP CLOCK FEEDS
+# Each group's pin is driven from the core clock mux by a chain of strong buffers along the
+# band, at most 400 um apart. The registers inside a group follow its pin by the mean latency
+# that the group's own views measured, so each pin is brought to the top registers' mean
+# arrival less that latency. A pin that cannot be reached that early sets the target for all,
+# and the top's own tree is delayed at its root to match. Arrivals are the slow corner's.
+set latency_file $::env(BUILD)/itc_group/itc_group_slow.latency
+set handle [open $latency_file]
+set group_latency [string trim [read $handle]]
+close $handle
+
+set mux_box [[$block findInst u_core_clock_mux.u_cell] getBBox]
+set mux_x [expr {([$mux_box xMin] + [$mux_box xMax]) / 2}]
+set mux_y [expr {([$mux_box yMin] + [$mux_box yMax]) / 2}]
+set feed_master [[ord::get_db] findMaster sg13g2_buf_16]
+set feed_spacing [expr {400.0 * $micron}]
+set feeds 0
+set last_feed {}
+foreach entry $group_clock_pins {
+  lassign $entry group_name iterm
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [$box yMax]
+  set run_x [expr {abs($pin_x - $mux_x)}]
+  set run [expr {$run_x + abs($mux_y - $pin_y)}]
+  set count [expr {max(1, int(ceil($run / $feed_spacing)))}]
+  set net $core_clock_net
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {$run * ($index + 0.5) / $count}]
+    if {$along <= $run_x} {
+      set x [expr {$mux_x + ($pin_x > $mux_x ? $along : -$along)}]
+      set y $mux_y
+    } else {
+      set x $pin_x
+      set y [expr {$mux_y - ($along - $run_x)}]
+    }
+    set buffer [odb::dbInst_create $block $feed_master "${group_name}_clock_feed$index"]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${group_name}_clock_net$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    incr feeds
+  }
+  dict set last_feed $group_name [$buffer getName]
+  $iterm connect $net
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "clock: $feeds feed buffers for [llength $group_clock_pins] group clock pins"
+
+proc group_arrivals {} {
+  set arrivals {}
+  foreach entry $::group_clock_pins {
+    lappend arrivals [clock_arrival slow [get_pins [lindex $entry 0]/clk]]
+  }
+  return $arrivals
+}
+
+# Delay cells balanced the slow corner but left the groups 0.23 ns early at the fast one, where
+# the port hold repair then put delay cells into the det_sample outputs that cost 0.8 ns at the
+# slow corner. Buffers scale with the corners as the trees do.
+set pad_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8}
+set estimate {estimate_parasitics -placement}
+set top_root_pin ""
+foreach iterm [$core_clock_net getITerms] {
+  if {[$iterm isInputSignal] && [string match clkbuf* [[$iterm getInst] getName]]} {
+    set top_root_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+if {$top_root_pin eq ""} {
+  error "clock: no root buffer of the top's tree on [$core_clock_net getName]"
+}
+set latest [tcl::mathfunc::max {*}[group_arrivals]]
+set top_mean [mean_clock_arrival clk slow]
+set root_cells 0
+if {$latest > $top_mean - $group_latency + 0.05} {
+  set root_cells [pad_clock $top_root_pin [expr {$latest + $group_latency}] {mean_clock_arrival clk slow} top_root \
+    $pad_cells $estimate]
+  set top_mean [mean_clock_arrival clk slow]
+}
+set target [expr {$top_mean - $group_latency}]
+# The group's clock pin carries 0.4 pF, so the padding goes ahead of the last feed buffer.
+foreach entry $group_clock_pins {
+  set name [lindex $entry 0]
+  pad_clock [get_pins [dict get $last_feed $name]/A] $target [list clock_arrival slow [get_pins $name/clk]] ${name}_clock \
+    $pad_cells $estimate
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "clock: top registers %.3f ns, group latency %.3f ns, %d cells at the top's root, group pins %s ns" \
+  [mean_clock_arrival clk slow] $group_latency $root_cells [lmap value [group_arrivals] {format %.3f $value}]]
+set handle [open $::env(BUILD)/itc_group/itc_group_fast.latency]
+set fast_latency [string trim [read $handle]]
+close $handle
+puts [format "clock: at the fast corner top registers %.3f ns, group latency %.3f ns, group pins %s ns" \
+  [mean_clock_arrival clk fast] $fast_latency [lmap entry $group_clock_pins {format %.3f [clock_arrival fast [get_pins [lindex $entry 0]/clk]]}]]
 
 # SHIFT CLOCK BALANCE
 # In shift scan_clk reaches the register tree by the west pins, but the core tree only from the
@@ -64,11 +182,8 @@ foreach corner $corners {
 # a nanosecond at the slow corner to reach the groups' reset pins, whose views carry the groups'
 # own trees. The last stage therefore takes its clock from a net higher up the tree, at least
 # 0.4 ns earlier and with the same polarity. The removal checks at the core flops lose as much.
-proc clock_arrival {scene pin} {
-  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
-  regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
-  expr {($early + $late) / 2}
-}
+# The net higher up reaches the flop over a long wire, whose slew at its clock pin was twice
+# the limit, so a buffer beside the flop drives the pin, and the pick allows for its delay.
 
 set sync_clock [[$block findInst {u_core_reset_sync.sync_rst_n$_DFF_PN0_}] findITerm CLK]
 set leaf_arrival [clock_arrival slow [get_pins {u_core_reset_sync.sync_rst_n$_DFF_PN0_/CLK}]]
@@ -85,11 +200,16 @@ while {[set driver [$net getFirstOutput]] ne "NULL"} {
   set net [[$inst findITerm A] getNet]
   if {$inverted || [llength [$net getITerms]] > 8} continue
   set target $net
-  if {$leaf_arrival - [clock_arrival slow [get_pins [$inst getName]/A]] >= 0.4} break
+  if {$leaf_arrival - [clock_arrival slow [get_pins [$inst getName]/A]] >= 0.55} break
 }
 if {$target ne "NULL"} {
   $sync_clock disconnect
   $sync_clock connect $target
+  lassign [[$sync_clock getInst] getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins {u_core_reset_sync.sync_rst_n$_DFF_PN0_/CLK}] \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name reset_sync_clock_buffer -net_name reset_sync_clock
+  estimate_parasitics -placement
 }
 puts [format "clock: core reset synchronizer clocked from %s, %.3f ns before its leaf" \
   [expr {$target ne "NULL" ? [$target getName] : "its leaf"}] \

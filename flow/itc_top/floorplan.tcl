@@ -96,27 +96,27 @@ foreach group $groups {
 }
 
 # CONTEXT MEMORIES
-# Each memory is flush with the north edge above its own group, centred over the group's
-# update pins, with its pin edge facing south to the lane logic. The north pins of the
-# group's tracks then have a clear way down beside it.
-proc pin_center {inst pattern} {
+# Each memory is flush with the north edge above its own group's macro stack, west of the
+# group's north pins, with its pin edge facing south to the lane logic. The sample and
+# decision buses then run straight down from the north ports to the group.
+proc pin_west_edge {inst pattern} {
   set xs {}
   foreach iterm [$inst getITerms] {
     if {[string match $pattern [[$iterm getMTerm] getName]]} {
-      set box [$iterm getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      lappend xs [[$iterm getBBox] xMin]
     }
   }
   if {![llength $xs]} {
     error "floorplan: no pin of [$inst getName] matches $pattern"
   }
-  um [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  um [tcl::mathfunc::min {*}$xs]
 }
 
+set memory_clearance 20.0
 foreach group $groups memory $memories {
   set group_left [um [lindex [$group getLocation] 0]]
-  set x [expr {[pin_center $group upd_*] - $memory_width / 2}]
-  set x [expr {min(max($x, $group_left), $group_left + $group_width - $memory_width)}]
+  set x [expr {[pin_west_edge $group eq_*] - $memory_clearance - $memory_width}]
+  set x [expr {max($x, $group_left)}]
   set x [snap $x $site_width]
   set y [expr {floor(($die_height - $memory_height) / 0.005) * 0.005}]
   place_macro -macro_name [$memory getName] -location [list $x $y] -orientation R0 -exact

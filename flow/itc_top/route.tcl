@@ -57,7 +57,23 @@ check_placement
 global_route -congestion_report_file $report_dir/route.congestion.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.03 -skip_pin_swap
+
+# The det_sample outputs read 0.25 ns less hold at the fast corner on global-route estimates
+# than on sign-off's extraction, where they keep 0.18 ns. Delay cells put in here cost them
+# 1 ns of setup at the slow corner, so their nets and port buffers are left to the repair on
+# sign-off's parasitics in the ECO round.
+set sample_path {}
+foreach port [get_ports {det_sample[*]}] {
+  set net [[$block findBTerm [get_name $port]] getNet]
+  lappend sample_path [get_nets [$net getName]]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lappend sample_path [get_cells [[$driver getInst] getName]] [get_nets [[[[$driver getInst] findITerm A] getNet] getName]]
+  }
+}
+set_dont_touch $sample_path
 repair_timing -hold -hold_margin 0.05
+unset_dont_touch $sample_path
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -14,19 +14,46 @@ set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist}
 set corners [expr {[info exists ::env(CORNER)] ? [list $::env(CORNER)] : {slow fast}}]
 load_libraries $macro_masters $corners
 
+# WIRE VALUES
+# The platform's values, fitted to small blocks, gave the 2,000 largest nets of the routed top
+# 0.73 times the wire capacitance that sign-off's extraction reads at the slow corner, and 0.93
+# times at the fast corner, and the route stage read setup 0.32 ns better than sign-off. The
+# top scales the signal layers' capacitance by the measured ratio at each corner, and at the
+# typical corner by the slow ratio less sign-off's corner factor of 1.12.
+set wire_scale {slow 1.37 typ 1.22 fast 1.07}
+rename set_wire_values set_platform_wire_values
+proc set_wire_values {} {
+  set_platform_wire_values
+  set handle [open $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl]
+  set lines [split [read $handle] \n]
+  close $handle
+  foreach line $lines {
+    if {[regexp {^set_layer_rc -layer (Metal[2-5]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+      foreach corner $::corners {
+        set_layer_rc -layer $layer -corner $corner -resistance $resistance \
+          -capacitance [expr {$capacitance * [dict get $::wire_scale $corner]}]
+      }
+    } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> resistance capacitance]} {
+      foreach corner $::corners {
+        set_wire_rc -signal -corner $corner -resistance $resistance -capacitance [expr {$capacitance * [dict get $::wire_scale $corner]}]
+      }
+    }
+  }
+}
+
 # GROUP PARTITION
-# Abstract and timing views from the group's own flow. Without timing views the groups
-# stay black boxes, and the paths into and out of them are not timed.
+# Abstract and timing views from the group's own flow. Without a timing view the groups would
+# stay black boxes and the paths into and out of them would go untimed, so a missing view is an
+# error.
 set group_master itc_group
 set group_views $::env(BUILD)/itc_group
 read_lef $group_views/$group_master.lef
 foreach corner $corners {
   set view $group_views/${group_master}_$corner.lib
-  if {[file exists $view]} {
-    read_liberty -corner $corner $view
-  } else {
-    puts "setup: no $corner timing view of $group_master"
+  if {![file exists $view]} {
+    error "setup: no $corner timing view of $group_master ($view)"
   }
+  read_liberty -corner $corner $view
 }
 
 # LAYERS

@@ -1,4 +1,4 @@
-// Behavioural two-port 256x32 SRAM with its BIST multiplexer and an optional stuck bit.
+// Behavioural two-port 256x32 SRAM with its BIST multiplexer, an optional stuck bit and access checks.
 module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input             A_CLK,
   input             A_MEN,
@@ -188,6 +188,45 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     b_access_last <= b_access;
     if (b_quiet != 5'd16)
       b_quiet <= (B_BIST_EN === 1'b0) ? b_quiet + 5'd1 : 5'd0;
+  end
+
+  // ONE WORD ON BOTH PORTS
+  // The design never reads a word at the edge that writes it, so such an access is flagged.
+  // Both ports take one clock in every wrapper.
+  always @(posedge A_CLK) begin
+    if (a_quiet == 5'd16 && b_quiet == 5'd16 && a_men === 1'b1 && a_wen === 1'b1
+        && b_men === 1'b1 && b_ren === 1'b1 && a_addr === b_addr)
+      $error("SRAM %m: word %0d written and read at one edge", a_addr);
+  end
+
+  // HISTORY READS
+  // A window's request is masked while its read is in flight, and a request reaches the
+  // address flop two edges after it is made, so the decision history reads a word again at
+  // the earliest five edges after its last read. The testbench cannot look inside the design,
+  // so the rule is checked here, on the macro whose instance path holds u_history.
+  bit          history_macro;
+  reg [7:0]    recent_addr [1:4];
+  reg [4:1]    recent_read = 4'd0;
+  wire         b_read_now = B_BIST_EN === 1'b0 && B_MEN === 1'b1 && B_REN === 1'b1;
+
+  initial
+    history_macro = find_from($sformatf("%m"), "u_history", 0) >= 0;
+
+  function automatic int read_age(input [7:0] address);
+    for (int age = 1; age <= 4; age++)
+      if (recent_read[age] && recent_addr[age] === address)
+        return age;
+    return 0;
+  endfunction
+
+  always @(posedge B_CLK) begin
+    if (history_macro && b_quiet == 5'd16 && b_read_now && read_age(B_ADDR) != 0)
+      $error("SRAM %m: word %0d read again %0d edges after its last read", B_ADDR, read_age(B_ADDR));
+    recent_read <= {recent_read[3:1], b_read_now};
+    recent_addr[1] <= B_ADDR;
+    recent_addr[2] <= recent_addr[1];
+    recent_addr[3] <= recent_addr[2];
+    recent_addr[4] <= recent_addr[3];
   end
 
 endmodule
