@@ -8,6 +8,7 @@ SYNTH_LIBERTY_itc_top = $(GROUP_VIEWS)_slow.lib
 SYNTH_BLACKBOX_itc_top = itc_group
 LAYOUT_INPUTS_itc_top = $(GROUP_VIEWS).lef $(GROUP_VIEWS)_slow.lib $(GROUP_VIEWS)_fast.lib $(GROUP_VIEWS)_slow.latency $(GROUP_VIEWS)_fast.latency
 SIGNOFF_ARGS_itc_top = -D build_dir=$(BUILD)
+SIGNOFF_ARGS_itc_group = -D build_dir=$(BUILD)
 # The top's stages run beside the group's, so they leave it most of the cores.
 THREADS_itc_top = 4
 # The top ends on a repair round on sign-off's own extraction of the finished layout.
@@ -24,6 +25,7 @@ VIEW_STAGE_itc_top = $(NETLIST_STAGE_itc_top)
 VIEW_INPUTS_itc_top = $(GROUP_VIEWS).lef $(GROUP_VIEWS)_%.lib \
   $(addprefix $(BUILD)/views/extraction/itc_top/parasitics/,slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef)
 VIEW_SIGNOFF_ARGS_itc_top = $(SIGNOFF_ARGS_itc_top) -D layout=$(NETLIST_STAGE_itc_top)
+VIEW_SIGNOFF_ARGS_itc_group = $(SIGNOFF_ARGS_itc_group)
 
 all: final-itc_group eco-itc_top
 
@@ -41,7 +43,7 @@ $(ECO_INPUTS_itc_top) &: $(BUILD)/itc_top/finish.odb
 	@for spef in $(ECO_INPUTS_itc_top); do test -s $$spef || { echo "missing $$spef"; exit 1; }; done
 
 $(VIEW_INPUTS_itc_group) &: $(BUILD)/itc_group/finish.odb
-	$(SIGNOFF) run signoff/itc_group.toml --only parasitics --out $(BUILD)/signoff_parasitics_itc_group \
+	$(SIGNOFF) run signoff/itc_group.toml $(SIGNOFF_ARGS_itc_group) --only parasitics --out $(BUILD)/signoff_parasitics_itc_group \
 	  > $(BUILD)/itc_group/logs/parasitics.log 2>&1 || { tail -20 $(BUILD)/itc_group/logs/parasitics.log; exit 1; }
 	@for spef in $(VIEW_INPUTS_itc_group); do test -s $$spef || { echo "missing $$spef"; exit 1; }; done
 
@@ -92,9 +94,10 @@ ci:
 	$(MAKE) -j 3 ci-function ci-itc_group ci-itc_top
 
 ci-function:
-	$(SIGNOFF) run signoff/itc_top.toml $(SIGNOFF_ARGS_itc_top) --only lock,design,bench --out $(BUILD)/signoff_ci_top
-	$(SIGNOFF) run signoff/itc_group.toml --only lock,design,bench --out $(BUILD)/signoff_ci_group
+	$(SIGNOFF) run signoff/itc_top.toml $(SIGNOFF_ARGS_itc_top) --only lock,design,bench,coverage --out $(BUILD)/signoff_ci_top
+	$(SIGNOFF) run signoff/itc_group.toml $(SIGNOFF_ARGS_itc_group) --only lock,design,bench,coverage --out $(BUILD)/signoff_ci_group
 	$(SIGNOFF) run signoff/itc_top.toml $(SIGNOFF_ARGS_itc_top) --only mutants --out $(BUILD)/signoff_ci_mutants
+	$(SIGNOFF) run signoff/itc_group.toml $(SIGNOFF_ARGS_itc_group) --only mutants --out $(BUILD)/signoff_ci_group_mutants
 
 ci-itc_group: check-floorplan-itc_group check-floorplan-test early-itc_group \
   check-route-itc_group check-route-test equiv-itc_group views-itc_group

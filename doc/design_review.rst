@@ -11,7 +11,9 @@ case could be shown for it.
 Findings R1 to R12 came from the review of the plan and are fixed in the
 specification. Findings C1 to C4 were found afterwards by reading the
 specification against the same requirements. All sixteen are fixed in the
-specification and in the RTL. The fix of C4 changed the lanes, whose context
+specification and in the RTL. Findings L1 to L4 came from the review of the
+first whole sign-off of the frozen RTL, and concern the layout, the views and
+the tests rather than the function. The fix of C4 changed the lanes, whose context
 memory pins are now driven from flops without reset.
 
 Each finding has a cover, a testbench run (named by its plusarg, for example
@@ -246,4 +248,62 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
        does not reproduce the mid-write hazard itself. A directed test showed
        the pins moving mid-cycle with the write enabled on the old RTL and
        not on the new, but it was not kept in the repository.
+     - passing
+   * - L1
+     - Each level gave itself the whole port budget of the specification at
+       its own pins, and the top timed the groups through views written on
+       the router's extraction. Both levels passed sign-off while flat timing
+       missed by 0.488 ns from a group's ``det_sample`` flop to its port.
+     - high
+     - The budgets are split between the levels by port group (plan,
+       section on the port budgets between the levels; integration notes,
+       hand-off budgets), the group's views are written on sign-off's
+       extraction, and the top balances each group's clock pin against the
+       group's own insertion delay, again in the ECO round on sign-off's
+       extraction.
+     - ``make flat-timing`` on sign-off's parasitics of both levels in
+       ``func``, ``mbist`` and ``shift`` at both corners; view accuracy runs
+       (run record of the fixed outline)
+     - passing
+   * - L2
+     - The band is set by the nets that cross the middle of the die, and the
+       group's global route was started with 28 edges over capacity at the
+       mouths of its pin channels and in its north port strip.
+     - medium
+     - The group's north pins lie east of its macro stack, the strip above
+       the stack and the gaps between macros take no cells, the pin channels
+       take only their read-data flops, and the group's TopMetal1 straps
+       stand at a 120 um pitch. The band keeps 283.5 um.
+     - group global route after repair: 6 edges one track over the reduced
+       capacity, each with free tracks (runs 21 to 29); detailed routing
+       with 0 violations
+     - failing, listed in ``signoff/pending``
+   * - L3
+     - The top's route stage read setup 0.3 to 0.6 ns away from sign-off's
+       slack on the same layout, so a stage's slack could not guide a
+       decision.
+     - medium
+     - The platform's wire values gave the top's long band nets 0.73 times
+       sign-off's wire capacitance at the slow corner. The top scales its
+       signal layers' capacitance by the ratio measured at each corner.
+     - route stage against sign-off on the finished layout: +0.001 against
+       -0.016 ns (run 38)
+     - passing
+   * - L4
+     - The group reached its mutant bar only with its own extra bench, which a
+       release does not count, and survivors in the history read scheduler,
+       the clock-gate enables and an unreset hold register had no test.
+     - medium
+     - The two-port macro model flags a read and a write of one word at one
+       edge, and a history read repeated within five edges, which the
+       in-flight mask rules out. Survivors with no effect at any output are
+       listed with their reason: the partial-sum clock-gate enable (power
+       only), ``A_REN`` with ``A_WEN`` on the accumulator macro (write-through
+       data never stored), ``offer_valid`` and ``hold_write`` without reset
+       (cleared or overwritten before use), an in-flight term stuck at 1 (a
+       fetch delayed by a cycle, with 9 to 11 cycles of margin measured), and
+       ``edge_west_out`` of ``u_group0`` and the held ``upd_acc_*`` words,
+       which the top never reads.
+     - ``mutants`` at both levels on the top bench alone: group 26 of 30 and
+       15 of 20, top 29 of 30 and 18 of 20
      - passing

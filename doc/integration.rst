@@ -41,17 +41,94 @@ Clocks
 No clock is divided or generated inside the block, and ``clk`` and
 ``reg_clk`` need no phase relation. The register port crosses into the core
 through synchronizers, and the crossing paths are constrained to one core
-period (6.45 ns) with hold left out.
+period (6.45 ns) with hold left out. Both ``clk`` and ``reg_clk`` must run
+for every register access, because every access is performed in the core.
 
-The port delays below refer to the clock at our port flops. The chip's clock
-tree must therefore balance ``clk`` at the equalizer and detector flops
-against the block's own insertion delay. The timing view of ``itc_top``,
-which is to carry it, is not built yet (see Hand-off views).
-Timing is to close at the slow corner (1.08 V, 125 C) with 5% OCV, and hold
-at the fast corner as well, with 0.2 ns setup and 50 ps hold uncertainty.
+Every port budget counts from the mean clock arrival at the block's
+registers. The chip's clock tree must therefore balance ``clk`` at the
+equalizer and detector flops against the block's insertion delay, which the
+timing view of ``itc_top`` carries as its clock tree delay (see Hand-off
+views). The same holds for ``reg_clk`` at the register master and for
+``scan_clk`` at the tester's flops. Timing is to close at the slow corner
+(1.08 V, 125 C) with 5% OCV, and hold at the fast corner as well, with
+0.2 ns setup and 50 ps hold uncertainty.
 
-Both ``clk`` and ``reg_clk`` must run for every register access, because
-every access is performed in the core.
+Clock balance inside the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core clock enters at the north centre and is muxed with ``scan_clk`` in
+the middle of the band, where the top's tree starts. The groups' clock pins
+are taken off the core clock net before the top's tree is built, and each is
+then fed from the core clock mux by its own chain of strong buffers along
+the band, at most 400 um apart.
+
+The top balances each group's clock pin so that the group's registers arrive
+with the top's registers. The group's views measure the mean insertion delay
+from its ``clk`` pin to its registers, and the flow writes it beside the
+Liberty views as ``itc_group_CORNER.latency``, one file a corner. Each group
+pin is brought to the mean arrival at the top's registers less that latency,
+at the slow corner. Buffers, not delay cells, make up the difference, so that
+the padding scales with the corners as the trees do. If a group pin cannot
+be reached that early, the top's own tree is delayed at its root until it
+can. The ECO round repeats the balance on
+sign-off's extraction and adds strong buffers in front of any group pin that
+has come out early.
+
+Seen flat, the chip's timing counts from the mean of all registers, nine in
+ten of which are the groups'. The ECO round therefore keeps 0.1 ns of extra
+hold margin on ``det_sample`` and ``scan_out``.
+
+In shift ``scan_clk`` reaches the register tree from the west pins but the
+core tree only from the middle of the die. Delay cells on the scan input of
+the register clock mux bring the register tree to the core tree's mean, and
+the functional and MBIST modes never select this branch.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - assertion
+     - release
+     - resets
+   * - ``rst_n``
+     - asynchronous, active low
+     - two-flop synchronizer on the core clock
+     - core: timebase, groups, lanes, register file, MBIST controller and the
+       core side of the register port
+   * - ``reg_rst_n``
+     - asynchronous, active low
+     - two-flop synchronizer on the register clock
+     - ``reg_clk`` side of the register port
+
+Each synchronizer releases its domain on the second clock edge after the pin
+rises, so the clock of the domain must run for the release. Behind each
+synchronizer a reset mux selects the synchronized reset when ``test_mode``
+is 0 and the pin itself when it is 1.
+
+Each reset may be used alone:
+
+* A core reset clears every register to zero and keeps the context store. In
+  the first canceller block after it the lanes reload the active direction's
+  set into the groups. A register access that arrives during a core reset
+  waits and is performed once the reset ends. An access already acknowledged
+  keeps ``reg_ack`` high until ``reg_req`` falls, and is never performed
+  twice.
+* A register-port reset drops ``reg_ack`` and abandons an access that the
+  core has not yet performed. The first access after the release may follow
+  in the next ``reg_clk`` cycle and never returns the abandoned access's data.
+  The core, its registers and traffic are not disturbed.
+
+The context store also survives a core reset asserted while a lane writes
+it, because the context memories' pins are driven from flops without reset
+(*Design review*, finding C4). A write caught by the reset at most repeats
+with the same address and data. The store needs to be rewritten only after
+MBIST or a scan test.
+
+The reset behaviour at the register port is given in full in *Crosstalk
+canceller interface*, section *Resets*.
 
 Port timing
 -----------
@@ -81,15 +158,18 @@ Port timing
      - 50% (10 ns)
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - west
-     - ``scan_clk``
-     - 40% (16 ns)
+     - ``clk`` in ``func`` and ``mbist``, ``scan_clk`` in ``shift``
+     - 40% (2.58 ns at ``clk``, 16 ns at ``scan_clk``)
 
-In ``shift`` every port is timed against ``scan_clk`` at 40%.
+In ``shift`` every port is timed against ``scan_clk`` at 40%. The minimum
+external delay is 0 at every port. In ``func`` and ``mbist`` the test ports
+are static or idle, and ``scan_out`` is timed against ``clk`` rather than an
+idle ``scan_clk``.
 
 The south delays are large because the detector's add-compare-select uses
 the sample and returns its decision within its own cycle. Our side of each
 south path has about 2 ns, so the port flops sit at the groups' south edges
-and the two valid flops next to their pins.
+and the two valid flops next to their pins in the south strip.
 
 Detector loop
 ~~~~~~~~~~~~~
@@ -108,75 +188,63 @@ Latency and valid
 ~~~~~~~~~~~~~~~~~
 
 Under continuous valid a cleaned sample leaves 134 cycles after its sample
-entered, against the limit of 136. A gap in ``eq_valid`` stalls the whole
-datapath and no symbol is lost. ``det_sample_valid`` follows ``eq_valid`` six
-cycles later, and ``det_sample`` then carries the symbol that entered 128
-symbols earlier. ``det_sample_valid`` stays low until 128 symbols have entered
-after a core reset.
+entered (128 symbols of delay and six pipeline cycles), against the limit of
+136. A gap in ``eq_valid`` stalls the whole datapath and no symbol is lost.
+``det_sample_valid`` follows ``eq_valid`` six cycles later, and
+``det_sample`` then carries the symbol that entered 128 symbols earlier.
+``det_sample_valid`` stays low until 128 symbols have entered after a core
+reset.
 
-Resets
-------
+Modes
+-----
 
 .. list-table::
    :header-rows: 1
 
-   * - reset
-     - assertion
-     - release
-     - resets
-   * - ``rst_n``
-     - asynchronous, active low
-     - two-flop synchronizer on ``clk``
-     - core: timebase, groups, lanes, register file, MBIST controller and the
-       core side of the register port
-   * - ``reg_rst_n``
-     - asynchronous, active low
-     - synchronizer on ``reg_clk``
-     - ``reg_clk`` side of the register port
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks running
+     - domain resets from
+     - timed as
+   * - functional
+     - 0
+     - 0
+     - ``clk``, ``reg_clk``
+     - synchronizers
+     - ``func``
+   * - MBIST
+     - 0
+     - 0
+     - ``clk``, ``reg_clk``
+     - synchronizers
+     - ``mbist``
+   * - scan shift
+     - 1
+     - 1
+     - ``scan_clk``
+     - reset pins, held high
+     - ``shift``
+   * - scan capture
+     - 1
+     - 0
+     - ``scan_clk``
+     - reset pins, held high
+     - no mode of its own
 
-Each reset may be used alone, and the clock of its domain must run for the
-release.
-
-* A core reset clears every register to zero and keeps the context store. In
-  the first canceller block after it the lanes reload the active direction's
-  set into the groups. A register access that arrives during a core reset
-  waits and is performed once the reset ends. An access already acknowledged
-  keeps ``reg_ack`` high until ``reg_req`` falls, and is never performed
-  twice.
-* A register-port reset drops ``reg_ack`` and abandons an access that the
-  core has not yet performed. The first access after the release may follow
-  in the next ``reg_clk`` cycle and never returns the abandoned access's data.
-
-The context store also survives a core reset asserted while a lane writes
-it, because the context memories' pins are driven from flops without reset
-(*Design review*, finding C4). A write caught by the reset at most repeats
-with the same address and data. The store needs to be rewritten only after
-MBIST.
-
-Test pins
----------
-
-``test_mode`` and ``scan_en`` are held at 0 in functional operation and
-during MBIST. With ``test_mode`` at 1, clock-mux wrappers select
-``scan_clk`` into the core and register clock roots, and reset-mux wrappers
-let ``rst_n`` and ``reg_rst_n`` drive the domain resets directly, bypassing
-the synchronizers. Both reset pins must therefore be held high during shift
-and capture.
-
-``scan_en`` selects the shift path of every scan flop and opens every clock
-gate. Shift runs at 25 MHz on 32 chains. Chain ``7g + c`` (``scan_in[7g+c]``
-to ``scan_out[7g+c]``) is chain ``c`` of ``u_group<g>``, and chains 28 to 31
-belong to the top. Each group chain holds 1,034 or 1,035 flops, the same in
-every instance. Chains 28 to 31 hold 821 or 822 flops, and chain 28 has one
-lockup latch.
+The functional mode is entered from reset, and MBIST from the functional
+mode by a register write. A core reset is the only way out of MBIST. The
+scan modes are selected by the two test pins. The register map that the
+steps below use is in *Crosstalk canceller interface*, section *Registers*.
 
 Bring-up
---------
+~~~~~~~~
 
 Normal start after power-up:
 
-#. Start ``clk`` and ``reg_clk``, assert ``rst_n`` and ``reg_rst_n``, and
-   release them, with ``eq_valid`` held low.
+#. Hold ``test_mode`` and ``scan_en`` at 0. Start ``clk`` and ``reg_clk``,
+   assert ``rst_n`` and ``reg_rst_n``, and release them, with ``eq_valid``
+   held low.
 #. Write the context store for both tape directions, still with
    ``eq_valid`` low. Each word is written as ``CTX_ADDR`` (lane in bits 9:8,
    word ``{direction, k, j}`` in bits 7:0) followed by ``CTX_DATA`` (``cR``
@@ -210,18 +278,19 @@ from one block are in use from symbol 3,072 of the next.
 set. A write of 1 to bit 31 clears both.
 
 MBIST
------
+~~~~~
 
 MBIST runs March C- on all 24 macros at once through their BIST ports, on
-``clk``:
+``clk``, with ``test_mode`` and ``scan_en`` at 0:
 
 #. Write 1 to ``MBIST_CTRL.START``. The controller stops traffic (the
    internal valid and ``det_sample_valid`` stay low until a core reset) and
-   sets ``RUNNING``.
-#. Poll ``MBIST_CTRL.DONE``. The test takes about 2,570 cycles (17 us),
-   against the limit of 8,000.
-#. Read ``MBIST_STATUS`` (fail bits 23:0) and ``MBIST_CYCLES`` before the
-   next core reset, which clears them.
+   sets ``MBIST_CTRL.RUNNING``.
+#. Poll ``MBIST_CTRL.DONE`` (also ``MBIST_STATUS`` bit 31). The test is
+   planned at about 2,570 cycles (17 us), against the limit of 8,000, and
+   ``MBIST_CYCLES`` gives the count of the last run.
+#. Read the fail bits in ``MBIST_STATUS`` (bits 23:0, one per macro, 1 for a
+   fail) and ``MBIST_CYCLES`` before the next core reset, which clears them.
 #. Assert and release ``rst_n``, then rewrite the context store with
    ``eq_valid`` low, as in bring-up, because the test overwrites every macro.
 
@@ -239,89 +308,146 @@ MBIST runs March C- on all 24 macros at once through their BIST ports, on
    * - 20 to 23
      - context memories of lanes 0 to 3
 
-During MBIST a ``CTX_DATA`` write is ignored and a read returns zero. A second
-``START`` while the test runs is ignored.
+A macro passes when its bit reads 0 with ``DONE`` set. During MBIST a
+``CTX_DATA`` write is ignored and a read returns zero, and both are
+acknowledged. A second ``START`` while the test runs, or after it is done
+and before a core reset, is ignored.
+
+Scan
+~~~~
+
+With ``test_mode`` at 1, the clock muxes select ``scan_clk`` into the core
+and register clock roots, and the reset muxes let ``rst_n`` and
+``reg_rst_n`` drive the domain resets directly, bypassing the synchronizers.
+Both reset pins must therefore be held high during shift and capture.
+``scan_en`` selects the shift path of every scan flop and opens every clock
+gate.
+
+To enter scan test, stop ``clk`` and ``reg_clk``, set ``test_mode`` to 1 and
+start ``scan_clk``. Shift with ``scan_en`` at 1 and capture with it at 0.
+To leave, stop ``scan_clk``, set ``test_mode`` to 0, and start the
+functional clocks with both resets asserted. The clock and reset muxes are
+plain mux cells, so ``test_mode`` must change only while the clocks it
+selects between are stopped. The macros' enables are not blocked in test
+mode, so the context store is rewritten after a scan test, as after MBIST.
+
+Shift runs at 25 MHz on 32 chains. Chain ``7g + c`` (``scan_in[7g+c]`` to
+``scan_out[7g+c]``) is chain ``c`` of ``u_group<g>``, and chains 28 to 31
+belong to the top. The seven chains of a group are within 2% of each other
+and the same in every instance, and no top chain is longer than a group
+chain. Chain 28 passes from one clock tree to the other through a lockup
+latch (run record *Run 17 and 18: first whole sign-off of both levels*).
+
+Floorplan and keep-outs
+-----------------------
+
+The outline follows from the four groups, the channels between them, the
+band and the south strip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size (um)
+     - made of
+   * - group
+     - 1,085.28 x 1,731.24
+     - 2,261 sites by 458 rows
+   * - channel between groups
+     - 29.76
+     - 62 sites
+   * - side margin, east and west
+     - 10.08
+     - 21 sites
+   * - south strip
+     - 18.90
+     - 5 rows
+   * - band along the north edge
+     - 283.50
+     - 75 rows
+   * - die width
+     - 4,450.56
+     - 2 x 10.08 + 4 x 1,085.28 + 3 x 29.76
+   * - die height
+     - 2,033.64
+     - 18.90 + 1,731.24 + 283.50
+
+The die is 4,450.56 x 2,033.64 um (2.19:1, 9.05 mm2). The groups stand in
+one orientation (R0) with their south edges on the strip at y = 18.90 um.
+Their pitch is 1,115.04 um (group width plus one channel), so their lower
+left corners lie at x = 10.08, 1,125.12, 2,240.16 and 3,355.20 um. The band
+starts at y = 1,750.14 um. Its height is set by routing, because the groups
+are closed to the signal layers and the band carries every route along the
+die. A band of 170 um overflowed in global routing (run record *Run 05: top
+level on a stand-in group abstract*), so the band is at least 280 um, which
+rounds up to 75 rows.
+
+Inside the block:
+
+* The channels and the east and west margins beside the groups take no
+  cells, from the strip up to the band. They carry only the routes between
+  the band and the south strip.
+* Each group holds its five macros in a stack at its west edge. Its north
+  pins lie east of the stack, except the two west edge-track pins, which
+  keep the group's north-west corner.
+* Each context memory sits flush with the north edge above its group's macro
+  stack, west of the group's north pins (20 um clear of the first sample
+  pin), with its pins facing south. A 5 um halo around it takes no cells.
+  The sample and decision buses thus run straight down from the north ports
+  to the group.
+* The register port with its clock mux and reset synchronizer is held in a
+  region 240 um wide at the west end of the band. The core clock mux and
+  reset synchronizer are held in a region 120 um wide at the middle of the
+  band (x = 2,225.28 um, the centre of the middle channel), under ``clk``
+  and ``rst_n``.
+* The south strip holds the port buffers and the two valid flops.
+
+Signals route on Metal1 to Metal5 and the supply grid takes TopMetal1 and
+TopMetal2, so the block leaves no layer free and no chip wiring can cross
+it.
 
 Power
 -----
 
 The block has one supply and one ground for the cells and the SRAM macros,
-at 1.2 V nominal. Each group's grid runs on Metal5 and TopMetal1 with its
-supply pins on TopMetal1, and the top's grid on TopMetal1 and TopMetal2, with
-the block's supply pins on TopMetal2. Signals route on Metal1 to Metal5 at
-both levels, so every layer is taken and no chip wiring can cross the block.
+at 1.2 V nominal. The block's supply pins are the top's TopMetal2 straps,
+8 um wide at a 50 um pitch, which run east to west across the whole die and
+reach both side edges. A narrower pair of TopMetal2 straps (4 um) runs over
+the south strip. Below them the top has TopMetal1 straps 4 um wide at a
+60 um pitch outside the groups, joined to the Metal1 rails. Over the
+context memories Metal5 straps at a 12 um pitch pick up the memories' Metal4
+supply pins.
+
+Each group's grid has Metal1 rails and TopMetal1 straps 4 um wide at a
+120 um pitch, which are its supply pins, with Metal5 straps at a 12 um pitch
+over its SRAMs only. The top's TopMetal2 straps land on the groups'
+TopMetal1 pins through vias where they cross. The group's TopMetal1 pitch is
+twice the 60 um of the first floorplan, because the via stacks under each
+strap close Metal2 to Metal5 and took vertical tracks that global routing
+lacked beside the macro stack.
 
 Static IR drop is limited to 2.5% per rail in ``func`` and in ``mbist``.
 Because the drops of the two levels add, the limit is shared as 1.5% in each
-group and 1.0% in the top. The budget covers the block from its supply pins
-inward, and the drop of the chip's own grid comes on top of it. The
-activity for the functional figure comes from the sustained workload run of
-the testbench, and MBIST runs every macro at once. The group's sign-off
-found a static drop of 0.09% and 100.6 mW.
-
-Hand-off views
---------------
-
-The Makefile builds the views from a clean checkout into the build folder.
-Only the constraints are committed. The corners are slow (1.08 V, 125 C),
-typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - content
-     - make target
-     - status
-   * - GDS
-     - ``itc_top`` from its ECO layout, merged with the four groups and the
-       SRAM macros, and ``itc_group`` alone
-     - ``gds-itc_top``, ``gds-itc_group``
-     - built
-   * - LEF
-     - abstract with outline, pins and routing blockages
-     - ``views-itc_group``
-     - built for ``itc_group``, planned for ``itc_top``
-   * - Liberty
-     - timing model, one per corner
-     - ``views-itc_group``
-     - built for ``itc_group``, planned for ``itc_top``
-   * - netlist
-     - gate-level Verilog of ``itc_top`` (ECO stage) and ``itc_group``
-       (finish stage) with the scan chains stitched
-     - ``eco-itc_top``, ``final-itc_group``
-     - built
-   * - SPEF
-     - parasitics of both levels per corner, from sign-off's extraction
-     - ``signoff``
-     - built
-   * - SDC
-     - one per mode: ``func``, ``mbist`` and ``shift``
-     - in ``constraints/``
-     - committed
-
-The ``mbist`` SDC holds the MBIST state by case analysis, and the ``shift``
-SDC holds ``test_mode`` and ``scan_en`` at 1. The port budgets and the pin
-order go with the views.
-
-Both levels' routed netlists are proved equal to the RTL, the top's with
-glitches and clock crossings left unchecked. Timing across both levels
-(``make flat-timing``) has not yet run on sign-off's parasitics. Until it
-has, the top's sign-off on the group's timing views is the only timing of
-the paths across the group boundary.
+group and 1.0% in the top, and each level's sign-off holds its own share.
+The budget covers the block from its supply pins inward, and the drop of the
+chip's grid comes on top of it. The activity for the functional figure comes
+from the sustained workload run of the testbench, and MBIST runs every macro
+at once.
 
 Pin order
 ---------
 
-The outline is 4,609.92 x 2,158.38 um (2.14:1), fixed at RTL freeze.
-
 * North: ``eq_sample`` and ``eq_decision`` in track order from west to east,
   each track's bits together (``eq_sample[10t+9:10t]`` and
-  ``eq_decision[t]``), so that each group's 88 sample and decision bits lie
-  above it. ``eq_valid``, ``clk`` and ``rst_n`` are at the north center.
+  ``eq_decision[t]``). Every pin lies straight above its pin on the group,
+  on the same layer (Metal2 and Metal4 alternately), so each group's 88
+  sample and decision bits lie above the part of the group east of its macro
+  stack. ``rst_n``, ``clk`` and ``eq_valid`` are at the north centre, over
+  the middle channel.
 * South: ``det_sample[10t+9:10t]`` and ``det_decision[t]`` in track order from
-  west to east, each track's bits together below its own track slice.
-  ``det_sample_valid`` and ``det_decision_valid`` are at the south center.
+  west to east, each track's 11 pins straight below its pins on the group,
+  6.72 um apart and centred in its track slice. ``det_sample_valid`` and
+  ``det_decision_valid`` are at the south centre.
 * West: the register port and the test pins, centred on the band and
   0.84 um apart, alternately on Metal3 and Metal5. From north to south they
   are ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_ack``,
@@ -329,3 +455,186 @@ The outline is 4,609.92 x 2,158.38 um (2.14:1), fixed at RTL freeze.
   ``test_mode``, ``scan_clk`` and ``scan_en``, and then the pairs
   ``scan_in[c]``, ``scan_out[c]`` from chain 31 down to chain 0. Each bus
   runs from its top bit down.
+
+Every pin's side, layer, place in the order and position along its edge are
+given in *Pin order of itc_top*, and those of the group in *Pin order of
+itc_group*. Both are generated from the routed layouts, and the floorplan
+check can hold a layout to them.
+
+Hand-off budgets of the group partition
+---------------------------------------
+
+The group partition is signed off alone, with external delays at its own
+pins. At a pin that faces a top-level port, the group's external delay is
+the specification's budget at the top's port plus the share of the cycle
+that the top takes between its port and the group's pin. At a pin that
+faces a register in the band, the cycle is split evenly between the levels.
+The budgets count from the mean clock arrival at the group's registers, and
+the minimum external delay is 0 at every pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - direction
+     - specification's budget at the top's port (external delay, % of 6.45 ns)
+     - group's external delay at its pin
+     - top's share between port and pin
+   * - ``eq_sample``, ``eq_decision``
+     - input
+     - 45%
+     - 55%
+     - 10% (0.645 ns) across the band
+   * - ``det_decision``
+     - input
+     - 65%
+     - 75%
+     - 10% (0.645 ns) through the south strip
+   * - ``det_sample``
+     - output
+     - 65%
+     - 75%
+     - 10% (0.645 ns) through the south strip
+   * - ``scan_en``, ``scan_in``, ``scan_out`` in ``func`` and ``mbist``
+     - input, output
+     - 40% (tester)
+     - 65%
+     - 25% (1.61 ns) across the band to the west edge
+   * - all ports in ``shift`` (``scan_clk``, 40 ns)
+     - both
+     - 40%
+     - 40%
+     - not split (the top's wires take under 2 ns of the 24 ns)
+   * - band inputs and outputs (top registers in the band)
+     - both
+     - none (inside the block)
+     - 50%
+     - the other 50% in the top
+   * - ``rst_n`` (from the top's reset synchronizer)
+     - input
+     - none
+     - 25%
+     - 25%
+
+The band inputs are ``sym_valid``, ``sym_index``, ``cfg_*``, ``upd_coef_*``,
+``upd_status_clear``, ``edge_west_in``, ``edge_east_in``, the ``bist_*``
+commands and ``det_decision_valid``, which the top registers in the south
+strip and hands on one cycle later. The band outputs are ``upd_acc_*``,
+``upd_status``, ``edge_west_out``, ``edge_east_out`` and ``bist_fail``.
+
+The constraints in ``constraints/itc_group_common.sdc`` apply these
+budgets in every mode of the group, and the port limits in the group's
+sign-off configuration (``signoff/itc_group.toml``) hold sign-off to the
+same figures. The top applies the specification's budgets at its own ports
+in ``constraints/itc_top_func.sdc``, ``constraints/itc_top_mbist.sdc`` and
+``constraints/itc_top_shift.sdc``.
+
+The top's shares were set from its wire and buffer delays between port and
+pin, with a margin. The delays measured on the final layout, with the delay
+cells of the top's hold repair, are in the run record *Runs 21 to 41: the
+fixed outline*, and exceed the shares on some ports (see Known limitations).
+To keep
+the core reset within its share, the last stage of the top's core reset
+synchronizer takes its clock from a net higher up the tree than its leaf,
+and the removal checks at the top's core flops lose as much.
+
+Hand-off views
+--------------
+
+``make views`` builds every view of both levels from a clean checkout into
+``build/views/itc_top`` and ``build/views/itc_group``. Nothing in it is
+committed but the constraints that the SDC views are written from. The
+corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+-40 C).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - content
+   * - database
+     - ``LEVEL.odb``, ``LEVEL.def``
+     - the final layout: ``itc_top`` after its ECO round, ``itc_group`` at
+       finish
+   * - GDS
+     - ``LEVEL.gds``
+     - ``itc_top`` merged with the four groups and the SRAM macros, and
+       ``itc_group`` with its macros
+   * - LEF
+     - ``LEVEL.lef``
+     - abstract with outline, pins and routing blockages
+   * - Liberty
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing model of each corner on sign-off's extraction of the final
+       layout, written with that corner alone and the clock ports ideally
+       driven, and the top's reads the group's model of the same corner
+   * - netlist
+     - ``LEVEL.v``, ``LEVEL_pg.v``
+     - gate-level Verilog of the final layout with the scan chains stitched,
+       without and with supply pins, and the top's holds the groups as
+       instances
+   * - SPEF
+     - ``LEVEL_slow_1p08V_125C.spef`` and so on
+     - sign-off's extraction of the final layout, one file a corner
+   * - SDC
+     - ``LEVEL_func.sdc``, ``LEVEL_mbist.sdc``, ``LEVEL_shift.sdc``
+     - each mode's constraints as read on the final layout with sign-off's
+       parasitics, so that the port budgets name their reference pins
+
+Both levels' Liberty views are written on sign-off's own extraction of the
+final layout (the group's finish stage and the top's ECO stage), not on the
+router's. The group's clock latency files (``itc_group_CORNER.latency``) are
+written in the same run as its Liberty views and stay in the group's build
+folder, where the top's clock stage reads them. They are not among the
+hand-off views.
+
+Each timing view is compared with the netlist it was written from, at every
+corner, for the clock-to-output delays and the setup times at the ports
+(``build/views/accuracy``). The netlist is timed twice for the comparison,
+on sign-off's extraction, from which the views are written, and on the
+router's.
+
+The ``mbist`` SDC holds the MBIST state by case analysis, and the ``shift``
+SDC holds ``test_mode`` and ``scan_en`` at 1. The port budgets and the pin
+order go with the views.
+
+Both levels' routed netlists are proved equal to the RTL, the top's with
+glitches and clock crossings left unchecked (run record *Run 13 to 16: top
+level on the hardened group*). ``make flat-timing`` times both levels flat,
+from the final netlists and sign-off's parasitics of each level, in
+``func``, ``mbist`` and ``shift``. Its result is recorded in the run
+records.
+
+Known limitations
+-----------------
+
+The figures below come from the whole sign-off of both levels in run 39
+(run record *Runs 21 to 41: the fixed outline*), which gave SIGNOFF PASS at
+both levels and passed our flat timing, scan shift, four-state and
+floorplan checks.
+
+* The group's global route leaves 6 gcell edges one track over the reduced
+  capacity beside the history macro's north-east corner, each with free
+  tracks. Detailed routing ends with no violation. The attempts to close it
+  are in runs 21 to 29 of the same record and in ``signoff/pending``.
+* On the north and south ports the top's hold repair adds delay cells of
+  0.6 to 1.0 ns at the slow corner beyond its 10% share, and the scan wires
+  to the west edge take 1.64 ns in and 1.76 ns out against the 1.61 ns share
+  at the core clock. The group keeps +0.09 to +1.23 ns of slack at those
+  pins, which covers it, and flat timing passes with +0.051 ns of setup at
+  the worst (``scan_in[24]``). A chip that gives the group less than the
+  hand-off budget at these pins must take the top's measured delays instead
+  of the shares (same record, section on the delays between the top's ports
+  and the group pins).
+* The flow's extraction reads the top's long wires with less capacitance
+  than sign-off's; the top scales its wire values to sign-off's, measured on
+  its 2,000 largest nets, and the route stage then came within 0.02 ns of
+  sign-off (run 38). A layout with other wire lengths may need the ratio
+  measured again.
+* The group meets the mutant bar on the top bench alone at exactly 26 of
+  30, and survivors that no port shows are listed in the design review
+  (finding L4).
+* The top's and the group's views were compared with their netlists when
+  they were written on the router's extraction. The views are now written
+  on sign-off's extraction, and ``make views`` repeats the comparison.

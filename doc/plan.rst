@@ -536,39 +536,44 @@ Floorplan
 The floorplan follows the data flow: samples enter at the north edge, the
 delay and history macros sit at the north of each group, the track slices
 fill the south under their own output pins, and the update lanes sit in a
-band above their groups. The figures below are the first cut from the
-synthesized areas at 4 taps. The outline is fixed at RTL freeze.
+band above their groups. The outline is the one fixed at RTL freeze (see
+below).
 
-Group partition (1,125.12 x 1,852.20 um):
+Group partition (1,085.28 x 1,731.24 um):
 
-* The core is 1,118.40 x 1,844.64 um (2,330 sites by 488 rows).
-* The five macros form a stack flush with the west core edge, under a
-  39.69 um strip for the north port flops. From the top: sample delay 0
-  facing south, a 60.48 um pin channel, sample delay 1 facing north, an
-  18.90 um gap, sample delay 2 facing south, a 60.48 um pin channel, the
-  history facing north, an 18.90 um gap and the accumulators facing south.
-  The read-data flops sit in the pin channels.
-* The column east of the stack is about 415 um wide and holds the write-side
-  logic. Below about y = 980 um the track slices fill the full width.
-* North pins run in the order of the north ports on Metal2 and Metal4 at
-  about 3.2 um pitch. South pins are grouped by track, each track's 11 pins at
-  6.72 um pitch centred in its 139.8 um slice.
-* The first placement gave a flat utilization of 58.3% (cells and macros
-  over the core).
+* The core is 1,078.56 x 1,723.68 um (2,247 sites by 456 rows).
+* The five macros form a stack flush with the west core edge, under an
+  18.90 um strip. From the top: sample delay 0 facing south, a 90.72 um pin
+  channel, sample delay 1 facing north, an 18.90 um gap, sample delay 2
+  facing south, a 90.72 um pin channel, the history facing north, an
+  18.90 um gap and the accumulators facing south. The read-data flops sit in
+  the pin channels, next to their macro pins.
+* The strip above the stack and the two gaps take no cells. The pin channels
+  take only the read-data flops: other logic there added wires through the
+  channels' east mouths, where global routing overflowed.
+* The column east of the stack is about 370 um wide and holds the write-side
+  logic. Below the stack the track slices fill the full width.
+* The two west edge pins sit at the north-west corner. Every other north
+  pin lies east of the stack, in the order of the north ports on Metal2 and
+  Metal4 at about 0.94 um pitch: pins over the stack sent their wires east
+  along the strip. South pins are grouped by track, each track's 11 pins at
+  6.72 um pitch centred in its 134.8 um slice.
+* Cells and macros cover 65.9% of the core after placement.
 
-Top level (4,609.92 x 2,158.38 um, 2.14:1):
+Top level (4,450.56 x 2,033.64 um, 2.19:1):
 
 * The four groups stand side by side in one orientation, 29.76 um apart,
   10.08 um from the die sides, above a south strip of 18.90 um (5 rows) that
   holds the port buffers and the two valid flops.
 * The band above them is 283.5 um high. A band of 170 um overflowed in
   global routing, because 1,091 nets cross the middle of the die against
-  678 tracks. The band therefore sets the die height of about 2.16 mm.
-* Each context memory sits flush with the north edge, centred over its
-  group's update pins, with its pins facing south. The timebase, register
-  file, MBIST controller, core clock mux and core reset synchronizer sit at
-  the centre under ``clk`` and ``rst_n``. The register port with its clock mux
-  and reset synchronizer sits at the west end next to the west pins.
+  678 tracks.
+* Each context memory sits flush with the north edge above its group's
+  macro stack, west of the group's north pins, with its pins facing south.
+  The timebase, register file, MBIST controller, core clock mux and core
+  reset synchronizer sit at the centre under ``clk`` and ``rst_n``. The
+  register port with its clock mux and reset synchronizer sits at the west
+  end next to the west pins.
 * North and south ports lie directly over the group pins that they feed, in
   track order. The west ports alternate Metal3 and Metal5, 0.84 um apart.
 
@@ -585,10 +590,66 @@ is bounded by skew. The macros' clock pins are to be clocked 0.3 to 0.5 ns
 ahead of their read-data flops, because the macro's clock-to-output of up to
 5.6 ns at the slow corner leaves under 1 ns for wire and setup.
 
+The four group clock pins are fed from the core clock mux by chains of
+strong buffers at most 400 um apart, and each is brought to the top
+registers' mean arrival less the group's own mean insertion delay, so that
+the groups' registers and the top's share one reference for the port
+budgets. The group's view run measures that delay (1.331 ns slow,
+0.603 ns fast, run 38). The ECO round checks the balance again on sign-off's
+extraction.
+
+Port budgets between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's port budgets hold at the top's ports. A group pin that
+meets a port sits behind the top's port buffer and wire, so the group's own
+budget at that pin is the specification's less the top's share of the
+cycle. The shares were set from the top's wire and buffer delay between port
+and pin, with a margin, and are tabled as the hand-off budgets in the
+integration notes. In per cent of the 6.45 ns period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - specification, at the top's port
+     - top's share
+     - group, at its pin
+   * - ``eq_sample``, ``eq_decision`` (input)
+     - 45%
+     - 10%
+     - 55%
+   * - ``det_decision`` (input)
+     - 65%
+     - 10%
+     - 75%
+   * - ``det_sample`` (output)
+     - 65%
+     - 10%
+     - 75%
+   * - ``scan_*`` at the core clock
+     - 40%
+     - 25%
+     - 65%
+   * - band ports, to and from the top's registers
+     - none
+     - 50%
+     - 50%
+
+The minimum external delay is 0 at both levels. In shift every port keeps the
+tester's 40% at both levels, since the top's wires take under 2 ns of the
+24 ns that remain. The run record of the fixed outline gives the measured
+delays between the top's ports and the group pins: the wire and buffer part
+stays within the share on the north and south ports, but the top's hold
+repair adds delay cells there, and the scan wires to the west edge take
+1.64 ns in and 1.76 ns out against a share of 1.61 ns. The group's slack at
+those pins covers both, and flat timing passes, but the scan shares are
+short of the measured delay and are an open item.
+
 Power
 ~~~~~
 
-The group's grid uses Metal1 rails and TopMetal1 straps of 4 um at 60 um
+The group's grid uses Metal1 rails and TopMetal1 straps of 4 um at 120 um
 pitch, which are its supply pins, with Metal5 straps at 12 um pitch over the
 macros, whose supply pins run on Metal4. The top's grid runs on TopMetal1 and
 TopMetal2 and joins the groups' TopMetal1 pins from TopMetal2. The static IR
@@ -623,10 +684,14 @@ RTL and the requirements' 62% flat utilization on a 2.2:1 rectangle:
    * - core at 62%
      - 8,933,355
 
-A 2.2:1 core of that area is 4,433 x 2,015 um. With the present 10 um
-margins the die is about 4,453 x 2,035 um, or 9.06 mm2. The present
-first-cut die of 4,609.92 x 2,158.38 um (9.95 mm2, 2.14:1) runs at about 56%
-flat. In the fixed outline the band keeps its 283.5 um, which global routing
-needs, so each group shrinks to about 1,080 x 1,700 um and runs at about 68%.
-The layout of the fixed outline is the next step, and its routability at that
-group density is not yet shown.
+A 2.2:1 core of that area is 4,433 x 2,015 um. With 10 um margins the die
+is about 4,453 x 2,035 um, or 9.06 mm2, which the specification's limits
+hold as at most 9,070,000 um2 and an aspect of 2.1 to 2.3. The first-cut die
+of 4,609.92 x 2,158.38 um (9.95 mm2, 2.14:1) ran at about 56% flat.
+
+The band keeps its 283.5 um, which global routing needs, and the groups take
+the rest on whole sites and rows. Each group is 1,085.28 x 1,731.24 um
+(2,261 sites wide, a core of 456 rows), so the die is 10.08 + 4 x 1,085.28 +
+3 x 29.76 + 10.08 = 4,450.56 um wide and 18.90 + 1,731.24 + 283.50 =
+2,033.64 um high: 9,050,837 um2 at 2.19:1, 61.2% flat on the areas measured
+at freeze. The group's cells and macros cover 65.9% of its core.

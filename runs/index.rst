@@ -219,3 +219,213 @@ is standard-cell area without fill. Runs of one day are numbered in order.
      - 0 (KLayout DRC and LVS clean)
      - SIGNOFF PASS at both levels; flat timing -0.488 ns
      - `06_first_signoff.rst`
+   * - 21
+     - group
+     - route, fixed outline, first floorplan rules
+     - (stopped)
+     -
+     -
+     - 19 edges over the free tracks
+     -
+     - 65% of the core
+     - `07_fixed_outline.rst`
+   * - 22
+     - group
+     - route, pins east of the stack, gaps blocked
+     - +0.148
+     - 0
+     - +0.100
+     - 20 edges, free tracks left
+     - 0
+     - 66.7%
+     - `07_fixed_outline.rst`
+   * - 23
+     - group
+     - route, pin window further east
+     - +0.029
+     - 0
+     - +0.100
+     - 25 edges
+     - 0
+     - 66.6%
+     - `07_fixed_outline.rst`
+   * - 24
+     - group
+     - route, region adjustment beside the stack (not kept)
+     - -0.001
+     - -0.001
+     - +0.098
+     - 204 edges
+     -
+     -
+     - `07_fixed_outline.rst`
+   * - 25
+     - group
+     - finish, Metal2 at half its tracks
+     - -0.021 (sign-off +0.006)
+     - -0.021
+     - +0.065
+     - 4 edges
+     - 0
+     - 66.6%
+     - `07_fixed_outline.rst`
+   * - 26
+     - group
+     - route, read-data flops kept in the channels
+     - +0.137
+     - 0
+     - +0.097
+     - 12 edges
+     - 0
+     - 67.0%
+     - `07_fixed_outline.rst`
+   * - 27
+     - group
+     - route, corridor west of the stack (not kept)
+     - +0.114
+     - 0
+     - +0.100
+     - 15 edges
+     -
+     -
+     - `07_fixed_outline.rst`
+   * - 28
+     - group
+     - finish, TopMetal1 straps at 120 um
+     - +0.129 (sign-off +0.152)
+     - 0
+     - +0.050 (sign-off +0.055)
+     - 6 edges
+     - 0
+     - 67.8%
+     - `07_fixed_outline.rst`
+   * - 29
+     - group
+     - route, whole global route after repair (not kept)
+     - -0.618
+     - -0.618
+     - +0.049
+     - 0 edges
+     -
+     -
+     - `07_fixed_outline.rst`
+   * - 30
+     - top
+     - ECO, first top on the fixed outline
+     - sign-off fail (group minimum period)
+     -
+     - sign-off +0.069
+     -
+     - 0
+     - flat -0.454 ns
+     - `07_fixed_outline.rst`
+   * - 31
+     - top
+     - clock, group clock feeds, delay cells at the pins
+     - -3.917
+     - -1034.6
+     - -2.552
+     -
+     -
+     -
+     - `07_fixed_outline.rst`
+   * - 32
+     - top
+     - ECO, views on sign-off's extraction, scan split
+     - sign-off +0.117
+     - 0
+     - sign-off +0.069
+     -
+     - 0
+     - flat -0.060 ns
+     - `07_fixed_outline.rst`
+   * - 33
+     - top
+     - ECO, buffers for the clock padding
+     - sign-off +0.252
+     - 0
+     - sign-off +0.068
+     -
+     - 0
+     - flat -0.039 ns
+     - `07_fixed_outline.rst`
+   * - 34
+     - top
+     - ECO, det_sample nets out of the route-stage hold repair
+     - sign-off +0.301
+     - 0
+     - sign-off +0.071
+     -
+     - 0
+     - flat -0.029 ns
+     - `07_fixed_outline.rst`
+   * - 35
+     - top
+     - ECO, and their port buffers
+     - sign-off +0.100
+     - 0
+     - sign-off +0.068
+     -
+     - 0
+     - flat -0.010 ns
+     - `07_fixed_outline.rst`
+   * - 36
+     - top
+     - ECO, group pins balanced on sign-off's extraction
+     - sign-off +0.202
+     - 0
+     - sign-off +0.065
+     -
+     - 0
+     - flat setup +0.041, hold -0.019 ns
+     - `07_fixed_outline.rst`
+   * - 37
+     - top
+     - ECO, 0.1 ns more hold on the top's own outputs
+     - sign-off +0.202
+     - 0
+     - sign-off +0.065
+     -
+     - 0
+     - flat +0.032 ns, hold +0.044 ns
+     - `07_fixed_outline.rst`
+   * - 38
+     - top
+     - ECO, wire capacitance scaled to sign-off's
+     - route +0.001, sign-off +0.197
+     - 0
+     - sign-off +0.062
+     -
+     - 0
+     - flat +0.054 ns
+     - `07_fixed_outline.rst`
+   * - 39
+     - both
+     - whole sign-off of both levels, all modes, commit f74359f
+     - sign-off +0.152 (group), +0.197 (top)
+     - 0
+     - sign-off +0.055 (group), +0.062 (top)
+     - 6 edges in the group
+     - 0 (KLayout DRC and LVS clean)
+     - SIGNOFF PASS at both levels; flat timing passes; die 9,050,837 um2, 2.19:1
+     - `07_fixed_outline.rst`
+   * - 40
+     - top
+     - route, scan split and small hold cells (not kept)
+     - -0.278
+     - -9.223
+     - +0.052
+     -
+     -
+     -
+     - `07_fixed_outline.rst`
+   * - 41
+     - top
+     - ECO, scan split alone (not kept)
+     - sign-off fail (group minimum period -0.001)
+     -
+     - sign-off +0.074
+     -
+     -
+     -
+     - `07_fixed_outline.rst`

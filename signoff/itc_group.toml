@@ -10,11 +10,15 @@ model = "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 model = "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
 
+# The build folder, which make passes as -D build_dir=$(BUILD)
+[vars]
+build_dir = "build"
+
 # LAYOUT
 [files]
-synth = "build/itc_group/synth.v"
-def = "build/itc_group/finish.def"
-gds = "build/itc_group/itc_group.gds"
+synth = "$build_dir/itc_group/synth.v"
+def = "$build_dir/itc_group/finish.def"
+gds = "$build_dir/itc_group/itc_group.gds"
 
 # MODES
 [[mode]]

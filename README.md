@@ -20,57 +20,61 @@ decided something are in [runs/](runs/).
 ## Status
 
 Figures come from the whole sign-off runs of both levels on commit
-`797e664` (runs 17 and 20 in [runs/](runs/index.rst)), recorded in
-`runs/signoff.csv`. Both levels give SIGNOFF PASS: the group partition with
-28 checks passed and the top level with 30, in the modes `func`, `mbist` and
-`shift`. The design is not yet signed off as a whole, because our own flat
-timing check across both levels still fails (see Open).
+`f74359f` (run 39 in [runs/](runs/index.rst), record
+[runs/07_fixed_outline.rst](runs/07_fixed_outline.rst)), recorded in
+`runs/signoff.csv`. Both levels give SIGNOFF PASS in the modes `func`,
+`mbist` and `shift`: the group partition with 28 checks passed and the top
+level with 30, the two outline goals among them. Our own checks pass on the
+same runs' outputs: scan shift through all 32 chains, the four-state run,
+the floorplan checks and flat timing across both levels. A design is signed
+off only where every level gives SIGNOFF PASS and these checks pass; the
+release runs and their verdicts are in the section Release below.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, slow corner 1.08 V 125 C, with OCV | 155 MHz (6.45 ns) | setup slack +0.028 ns (group), +0.037 ns (top) | sign-off slack |
-| hold, fast corner | >= 0 with 50 ps uncertainty | +0.052 ns (group), +0.068 ns (top) | sign-off slack |
-| scan shift | 25 MHz | setup +19.4 ns (group), +16.7 ns (top) | sign-off slack, mode shift |
+| clock, slow corner 1.08 V 125 C, with OCV | 155 MHz (6.45 ns) | setup slack +0.152 ns (group), +0.197 ns (top) | sign-off slack |
+| hold, fast corner | >= 0 with 50 ps uncertainty | +0.055 ns (group), +0.062 ns (top) | sign-off slack |
+| flat timing across both levels | no negative slack | setup +0.054 ns (`func`), +0.051 ns (`mbist`), hold +0.044 ns | our flat timing check, on sign-off's parasitics |
 | throughput | 32 symbols per cycle | 32 | workload run |
 | sample to cleaned-sample latency | at most 136 cycles | 134 | workload run |
 | block end to first use of its coefficients | at most 4,095 symbols | 3,073 | workload run |
 | MBIST, all 24 macros, pass/fail per macro | at most 8,000 cycles | 2,570, each macro's bit seen to fail alone | mbist, mbist_fault, mbist_faults runs |
-| static IR drop, per rail | 1.5% group, 1.0% top | 0.08% (group), 0.04% (top) | sign-off ir |
-| group cells | about 28,000 | 27,876 synthesized at TAPS 4 | synthesis |
-| top cells | about 18,000 | 11,027 synthesized | synthesis |
-| outline | about 2.2:1, 62% flat | 4,609.92 x 2,158.38 um (2.14:1), about 54% flat; the fixed outline for 62% is derived in the plan | floorplan check |
-| channels between groups | at most 30 um | 29.76 um | floorplan |
+| static IR drop, per rail | 1.5% group, 1.0% top | 0.17% (group), 0.06% (top) | sign-off ir |
+| outline | about 2.2:1, 62% utilization, at most 9,070,000 um2 | 4,450.56 x 2,033.64 um, 9,050,837 um2, 2.19:1; 61.2% flat on the areas at freeze | sign-off goals |
+| channels between groups | at most 30 um | 29.76 um | floorplan check |
+| group cells | about 28,000 | 27,759 synthesized at TAPS 4 | synthesis |
+| top cells | about 18,000 | 10,987 synthesized | synthesis |
 | routing layers | Metal1 to Metal5; grids on Metal5/TopMetal1 (group), TopMetal1/TopMetal2 (top) | as specified, 0 router violations, DRC and LVS clean at both levels | sign-off routing, drc, lvs |
 | scan chains | group chains within 2% and identical; top chains no longer | 1,034 to 1,035 flops (0.10%); top 821 to 822 | floorplan check, scan shift simulation |
-| coverage | 90% lines and branches | 99.5% lines, 98.7% branches | sign-off coverage |
-| mutants | 85% of 30, 70% of 20 in control | top 93% and 85%; group 87% and 80% | sign-off mutants |
-| power at the workload | none stated | 411.7 mW (each group 100.7 mW) | sign-off power |
+| scan shift | 25 MHz | met in `shift` at both levels | sign-off slack, mode shift |
+| coverage | 90% lines and branches | 99.5% lines, 98.7% branches (top); 99.1%, 97.8% (group) | sign-off coverage |
+| mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 18 of 20; group 26 of 30 on the top bench alone (27 with its extra bench), 16 of 20 | sign-off mutants |
+| power at the workload | none stated | 405.0 mW (each group 99.0 mW) | sign-off power |
 | equivalence | routed netlist equal to the RTL | proved at both levels | sign-off equiv and rtl, and our own equivalence run |
-| flat timing across both levels | no negative slack | func and mbist setup -0.488 ns (group to `det_sample`); shift met | our flat timing check, on sign-off's parasitics |
 
-The RTL is frozen at commit `58e3284`; the outline that 62% flat
-utilization on a 2.2:1 rectangle gives from the measured areas is derived in
-the plan. `TAPS` is 4, the bottom of its range, because the group synthesized to
-27,918 cells at 4 taps and 62,439 at the planned 12. The sizing table is in
-the plan.
+The RTL is frozen at commit `58e3284`, and the outline that 62% flat
+utilization on a 2.2:1 rectangle gives is derived in the plan. `TAPS` is 4,
+the bottom of its range, because the group synthesized to 27,918 cells at 4
+taps and 62,439 at the planned 12. The sizing table is in the plan.
 
 ### Open
 
-- Flat timing across both levels misses by 0.488 ns of setup from the
-  groups' `det_sample` flops to the top's ports in `func` and `mbist`. Each
-  level's own sign-off passes these paths, so the budget split of the south
-  outputs between the levels is to be reworked.
-- The group's global route reports 28 edges over capacity at the mouths of
-  the macro channels and in the north port strip. Detailed routing clears
-  them with no violation, but the rule of starting detailed routing only
-  with no overflow was not kept there.
-- Setup margins are thin: 0.028 ns in the group (the history macro's write
-  enable) and 0.037 ns in the top.
-- The outline for 62% flat utilization is derived but not yet laid out.
-- Four mutants of the top and four of the group survive: the history read
-  scheduler's in-flight mask (performance only), clock-gate enables (power
-  only) and an unreset hold register that no output shows. On its own bench
-  alone the group catches 25 of 30.
+- The group's global route leaves 6 gcell edges one track over the reduced
+  capacity beside its macro stack, each with free tracks; detailed routing
+  ends with no violation. Four attempts are recorded (`signoff/pending`).
+- The hand-off budgets give the top 10% of the cycle on the north and south
+  ports and 25% on the scan ports at the core clock. Measured on the final
+  layout, the top's hold repair adds delay cells beyond that share on the
+  north and south ports, and its scan wires take 1.64 ns in and 1.76 ns out
+  against 1.61 ns. The group's slack at its pins covers both, and flat
+  timing passes; two attempts at a new split did not land (runs 40 and 41).
+- The group meets its mutant bar on the top bench alone at exactly 26 of 30.
+  The survivors that no port shows are listed with their reasons in the
+  design review (L4).
+- The top's LEF and Liberty views are built by `make views` and checked
+  against the netlist on the router's extraction; on sign-off's extraction
+  the top's view was up to 0.54 ns fast on `scan_out` before the views moved
+  to sign-off's extraction, and that check has not been repeated since.
 
 Open items of the sign-off command stand in `signoff/pending`.
 
@@ -80,10 +84,11 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks and the mutants
-at both levels, the flow at full size through detailed routing at both
-levels, our routing and floorplan checks, the early sign-off of each placed
-level, and the equivalence of each level's routed netlist with the RTL.
+It runs the sign-off command's lock, design, bench and coverage checks and
+the mutants at both levels, the flow at full size through detailed routing at
+both levels, our routing and floorplan checks with their bad cases, the early
+sign-off of each placed level, the equivalence of each level's routed netlist
+with the RTL, and the test of the strict antenna run.
 
 Other targets:
 
@@ -92,7 +97,10 @@ Other targets:
 | `make synth-itc_group` (and the stages `floorplan-`, `place-`, `cts-`, `route-`, `final-`, `eco-`, `gds-`, `views-`) | one stage of one level, redone when the content of its inputs changes |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and our own checks |
 | `make scan-shift`, `make four-state`, `make flat-timing` | our scan shift simulation through all 32 chains, the four-state run after reset, and flat timing across both levels |
-| `make check-floorplan` | our floorplan and scan targets on the placed layouts |
+| `make check-floorplan` | our floorplan and scan targets on the placed layouts, and the pin order against the tables in `doc/` (`PIN_ORDER_CHECK=0` leaves it out) |
+| `make views` | the hand-off views of both levels in `build/views`: database, GDS, LEF, Liberty, netlists, SPEF and SDC, with each timing view compared with its netlist |
+| `make pin-order` | the pin order tables in `doc/`, generated from each level's routed layout |
+| `make antenna-strict` | the kit's antenna rules on the top's GDS with only diodes counted as protection |
 | `make -f tools/bench.mk bench` | the testbench runs in the simulator used by sign-off |
 
 Builds go to `build/`, which may be a link to a cache folder.
