@@ -36,7 +36,8 @@ include tools/views.mk
 PYTHON_EXE ?= python3
 
 # SIGN-OFF EXTRACTION
-$(ECO_INPUTS_itc_top) &: $(BUILD)/itc_top/finish.odb
+# Sign-off times every corner, the typical one too, through the group's views.
+$(ECO_INPUTS_itc_top) &: $(BUILD)/itc_top/finish.odb $(GROUP_VIEWS)_slow.lib $(GROUP_VIEWS)_typ.lib $(GROUP_VIEWS)_fast.lib
 	$(SIGNOFF) run signoff/itc_top.toml $(SIGNOFF_ARGS_itc_top) -D layout=finish --only parasitics \
 	  --out $(BUILD)/signoff_parasitics_itc_top > $(BUILD)/itc_top/logs/parasitics.log 2>&1 \
 	  || { tail -20 $(BUILD)/itc_top/logs/parasitics.log; exit 1; }
@@ -106,7 +107,7 @@ ci-itc_top: check-floorplan-itc_top check-floorplan-test-top early-itc_top check
 
 # Sign-off of both levels, then our own checks that the sign-off command does not make.
 signoff:
-	$(MAKE) final-itc_group eco-itc_top gds-itc_group gds-itc_top
+	$(MAKE) final-itc_group views-itc_group eco-itc_top gds-itc_group gds-itc_top
 	$(MAKE) signoff-itc_group signoff-itc_top
 	$(MAKE) -k scan-shift four-state flat-timing check-floorplan
 
