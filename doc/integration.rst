@@ -635,6 +635,8 @@ floorplan checks.
 * The group meets the mutant bar on the top bench alone at exactly 26 of
   30, and survivors that no port shows are listed in the design review
   (finding L4).
-* The top's and the group's views were compared with their netlists when
-  they were written on the router's extraction. The views are now written
-  on sign-off's extraction, and ``make views`` repeats the comparison.
+* The top's view has no clock arc to ``scan_out[28]``, and its
+  register-port setup arcs are up to 0.013 ns tight, since the view leaves
+  out the crossing exceptions between ``clk`` and ``reg_clk``. Every other
+  arc agrees with the netlist on sign-off's extraction within 0.004 ns
+  (run 39).

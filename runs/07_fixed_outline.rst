@@ -290,6 +290,13 @@ within 0.004 ns. Against sign-off's extraction:
 Not checked: ``scan_out[28]`` has no clock arc in the top's view, and
 ``reg_wdata[30]`` is unread by design.
 
+``make views`` on the layouts of run 39 wrote both levels' views on
+sign-off's extraction and compared them again. Against sign-off's
+extraction every arc of the group's views now agrees within 0.002 ns at
+every corner, and every arc of the top's within 0.004 ns, but the top's
+register-port inputs, whose setup arcs are up to 0.013 ns tight (the view
+leaves out the crossing exceptions between ``clk`` and ``reg_clk``).
+
 Mutants
 -------
 
@@ -416,3 +423,25 @@ the group's view then gave a minimum period 0.001 ns over the cycle at the
 top, and the top's port delays were 0.672 (``eq_*``), 0.451
 (``det_decision``), 1.137 (``det_sample``), 1.726 and 1.872 ns (scan). Both
 were set aside, and the release stands on the files of run 39.
+
+Antennas across the group boundary
+----------------------------------
+
+The groups' abstract carries no antenna figures, so the top's own antenna
+check cannot see a top-level net that ends on gate area inside a group. The
+top places a diode at each group input pin and at each gate that a group
+output drives. ``make antenna-strict`` ran the kit's antenna deck, in a copy
+that counts only diodes as protection, on the merged top GDS of run 39, with
+four threads for 28 minutes:
+
+::
+
+    rule          limit  gates  may stand   over    worst
+    Ant.b metal     200      0          0      0        -
+    Ant.d via        20      0          0      0        -
+    ANTENNA PASS: no gate more than 10% over a ratio limit, no marker of another rule
+
+No gate came over its limit, so the diodes at the group pins are enough on
+this layout and nothing was changed. The target's own test, on three
+inverters with long input wires, lets a ratio of 210 stand and fails one of
+305 (``make antenna-strict-test``, part of CI).

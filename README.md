@@ -71,10 +71,6 @@ taps and 62,439 at the planned 12. The sizing table is in the plan.
 - The group meets its mutant bar on the top bench alone at exactly 26 of 30.
   The survivors that no port shows are listed with their reasons in the
   design review (L4).
-- The top's LEF and Liberty views are built by `make views` and checked
-  against the netlist on the router's extraction; on sign-off's extraction
-  the top's view was up to 0.54 ns fast on `scan_out` before the views moved
-  to sign-off's extraction, and that check has not been repeated since.
 
 Open items of the sign-off command stand in `signoff/pending`.
 
