@@ -531,12 +531,12 @@ in ``constraints/itc_top_func.sdc``, ``constraints/itc_top_mbist.sdc`` and
 
 The top's shares were set from its wire and buffer delays between port and
 pin, with a margin. The delays measured on the final layout, with the delay
-cells of the top's hold repair, are in the run record *Runs 21 to 41: the
-fixed outline*, and exceed the shares on some ports (see Known limitations).
-To keep
-the core reset within its share, the last stage of the top's core reset
-synchronizer takes its clock from a net higher up the tree than its leaf,
-and the removal checks at the top's core flops lose as much.
+cells of the top's hold repair, are in the run record *Runs 21 to 42: the
+fixed outline and release 1.0*, and exceed the shares on some ports (see
+Known limitations). To keep the core reset within its share, the last
+stage of the top's core reset synchronizer takes its clock from a net higher
+up the tree than its leaf, and the removal checks at the top's core flops
+lose as much.
 
 Hand-off views
 --------------
@@ -610,9 +610,10 @@ Known limitations
 -----------------
 
 The figures below come from the whole sign-off of both levels in run 39
-(run record *Runs 21 to 41: the fixed outline*), which gave SIGNOFF PASS at
-both levels and passed our flat timing, scan shift, four-state and
-floorplan checks.
+(run record *Runs 21 to 42: the fixed outline and release 1.0*), which gave
+SIGNOFF PASS at both levels and passed our flat timing, scan shift,
+four-state and floorplan checks. The release runs on commit ``af342d7``
+(tag ``v1.0``) repeated them from a clean checkout with the same results.
 
 * The group's global route leaves 6 gcell edges one track over the reduced
   capacity beside the history macro's north-east corner, each with free

@@ -1,5 +1,5 @@
-Runs 21 to 41: the fixed outline
-================================
+Runs 21 to 42: the fixed outline and release 1.0
+================================================
 
 These runs laid out both levels on the outline fixed at RTL freeze and closed
 timing across the group boundary. The die is 4,450.56 x 2,033.64 um (2.19:1,
@@ -445,3 +445,47 @@ No gate came over its limit, so the diodes at the group pins are enough on
 this layout and nothing was changed. The target's own test, on three
 inverters with long input wires, lets a ratio of 210 stand and fails one of
 305 (``make antenna-strict-test``, part of CI).
+
+Release 1.0
+-----------
+
+Run 42 cloned commit ``af342d7`` into an empty folder, ran ``make signoff``
+there with an empty build folder, and then ``signoff run --release`` at both
+levels. The first attempt, on commit ``e86d6ba``, stopped in the flow: the
+top's sign-off extraction needs the group's typical view, which only a build
+that had run ``make views`` had made. Commit ``af342d7`` makes the extraction
+wait for all three group views.
+
+::
+
+    SIGNOFF PASS itc_group: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS itc_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SCAN PASS
+    FOUR_STATE PASS            (top and group)
+    FLAT PASS func, FLAT PASS mbist, FLAT PASS shift
+    check_floorplan: all targets met on build/itc_group/place.def and build/itc_top/place.def
+
+    --release
+    SIGNOFF PASS itc_group: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS itc_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The routed DEFs of both levels were identical to those of run 39, and the
+record check found every main figure of both levels within 2% of
+``runs/signoff.csv``. At the release the group's mutants, on the top bench
+alone, came to 26 of 30 (86.7%) and 15 of 20 (75%), and the top's to 29 of 30
+and 18 of 20. The kit's extra DRC rules were left out, as in every release of
+over 10,000 cells.
+
+In the same checkout ``make views`` then built every hand-off view of both
+levels in 7 minutes 45 seconds, and its comparison of each timing view with
+its netlist gave the figures of run 39. ``make ci`` in another clean clone,
+of commit ``656840a`` (documents only beyond the release), passed with an
+empty ``HOME`` in 10 minutes 52 seconds.
+
+Left open at the release, none of which fails a check:
+
+* the group's global route, 6 edges one track over the reduced capacity
+  (``signoff/pending``);
+* the hand-off budgets, which the top's measured delays exceed on some ports
+  while the group's slack covers them;
+* the group's mutant count on the top bench alone, at the bar.

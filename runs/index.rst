@@ -429,3 +429,13 @@ is standard-cell area without fill. Runs of one day are numbered in order.
      -
      -
      - `07_fixed_outline.rst`
+   * - 42
+     - both
+     - release 1.0: make signoff from a clean checkout, then --release, commit af342d7
+     - sign-off +0.152 (group), +0.197 (top)
+     - 0
+     - sign-off +0.055 (group), +0.062 (top)
+     - 6 edges in the group
+     - 0 (KLayout DRC and LVS clean)
+     - SIGNOFF PASS at both levels, also with --release; our own checks pass
+     - `07_fixed_outline.rst`

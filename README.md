@@ -22,13 +22,14 @@ decided something are in [runs/](runs/).
 Figures come from the whole sign-off runs of both levels on commit
 `f74359f` (run 39 in [runs/](runs/index.rst), record
 [runs/07_fixed_outline.rst](runs/07_fixed_outline.rst)), recorded in
-`runs/signoff.csv`. Both levels give SIGNOFF PASS in the modes `func`,
+`runs/signoff.csv`. The release runs on commit `af342d7` (tag `v1.0`, run 42)
+rebuilt the same layouts from a clean checkout and gave the same figures. Both levels give SIGNOFF PASS in the modes `func`,
 `mbist` and `shift`: the group partition with 28 checks passed and the top
 level with 30, the two outline goals among them. Our own checks pass on the
 same runs' outputs: scan shift through all 32 chains, the four-state run,
 the floorplan checks and flat timing across both levels. A design is signed
 off only where every level gives SIGNOFF PASS and these checks pass; the
-release runs and their verdicts are in the section Release below.
+release runs and their verdicts are in the section Release 1.0 below.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -73,6 +74,26 @@ taps and 62,439 at the planned 12. The sizing table is in the plan.
   design review (L4).
 
 Open items of the sign-off command stand in `signoff/pending`.
+
+### Release 1.0
+
+Release 1.0 is commit `af342d7`, tagged `v1.0`. From a clean checkout with
+an empty build folder, `make signoff` rebuilt every level to GDS, ECO round
+included, and `signoff run --release` followed at both levels (run 42):
+
+| run | itc_group | itc_top |
+|---|---|---|
+| `make signoff`, the sign-off command | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks |
+| `make signoff`, our own checks | scan shift, four-state, flat timing (`func`, `mbist`, `shift`) and floorplan checks pass | |
+| `signoff run --release` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks |
+
+In the same checkout `make views` built every hand-off view of both levels
+afterwards. The release counts the top bench alone: the group's mutants came to 26 of 30
+and 15 of 20, the top's to 29 of 30 and 18 of 20. The layouts are those of
+run 39: the routed DEFs of both levels came out identical. The design is
+signed off on this commit at both levels and by our own checks. The open
+items above stand beside it: they fail no check, and the release notes in
+the run record list them.
 
 ## Building and testing
 
