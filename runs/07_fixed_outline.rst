@@ -98,6 +98,57 @@ below the mouth of the lower pin channel, each one track over. Detailed
 routing ends with no violation. The item stays in ``signoff/pending`` with
 the attempts above.
 
+Nets across the middle of the die
+---------------------------------
+
+Run 05 counted 1,091 nets across the middle of the die against 678 tracks
+in a band of 170 um, which set the band at 283.5 um. On the routed top of
+run 39, 483 signal nets cross the die's centre line. Traced back through
+buffers and unnamed gates to the register, port or group pin that drives
+them, they fall into these buses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - nets
+   * - register file configuration (``staged_skew``, ``cfg_target``,
+       ``cfg_step``, ``cfg_couple``, ``cfg_skew``, ``cfg_direction``,
+       ``cfg_error_source``, ``staged_couple``)
+     - 129
+   * - register file access (``access_data``, ``access_address``,
+       ``context_select``, ``access_write``, ``state``, ``status_clear``)
+     - 75
+   * - lanes: neighbour coefficients (``coupled_left``, ``coupled_right``,
+       ``low_toward_left``)
+     - 60
+   * - lanes: stages, results and context data
+     - 65
+   * - group readout to the lanes (``upd_acc_*``, ``upd_status``)
+     - 49
+   * - scan chains (``scan_in``, group ``scan_out``)
+     - 24
+   * - timebase (``sym_index``, ``sym_valid``)
+     - 17
+   * - MBIST (``bist_*``, ``mbist_active``) and ``bist_fail`` of groups and lanes
+     - 25
+   * - core reset, edge exchange
+     - 9
+   * - single nets (``cfg_adapt``, ``eq_valid``, the two valids, lane
+       ``context_done`` and ``compare_read``)
+     - 6
+   * - unnamed logic
+     - 24
+
+The register file's configuration is the largest bus, broadcast from the
+centre to all four groups and lanes. A copy of the staged configuration per
+group, or a serial load of it, would take most of its 129 nets out of the
+middle. The fixed outline met the specification's area and aspect with the
+band at 283.5 um, so the band kept its height, the groups took the rest,
+and no change of the architecture or the RTL was made.
+
+Boundary timing
+---------------
 Boundary timing
 ---------------
 
