@@ -22,10 +22,11 @@ decided something are in [runs/](runs/).
 Figures come from the whole sign-off runs of both levels on commit
 `f74359f` (run 39 in [runs/](runs/index.rst), record
 [runs/07_fixed_outline.rst](runs/07_fixed_outline.rst)), recorded in
-`runs/signoff.csv`. The release runs on commit `af342d7` (tag `v1.0`, run 42)
-rebuilt the same layouts from a clean checkout and gave the same figures. Both levels give SIGNOFF PASS in the modes `func`,
-`mbist` and `shift`: the group partition with 28 checks passed and the top
-level with 30, the two outline goals among them. Our own checks pass on the
+`runs/signoff.csv`. The release runs on commit `af342d7` (tag `v1.0`,
+run 42) rebuilt the same layouts from a clean checkout and gave the same
+figures. Both levels give SIGNOFF PASS in the modes `func`, `mbist` and
+`shift`: the group partition with 28 checks passed and the top level with
+30, the two outline goals among them. Our own checks pass on the
 same runs' outputs: scan shift through all 32 chains, the four-state run,
 the floorplan checks and flat timing across both levels. A design is signed
 off only where every level gives SIGNOFF PASS and these checks pass; the
@@ -88,8 +89,8 @@ included, and `signoff run --release` followed at both levels (run 42):
 | `signoff run --release` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks |
 
 In the same checkout `make views` built every hand-off view of both levels
-afterwards. The release counts the top bench alone: the group's mutants came to 26 of 30
-and 15 of 20, the top's to 29 of 30 and 18 of 20. The layouts are those of
+afterwards. The release counts the top bench alone: the group's mutants
+came to 26 of 30 and 15 of 20, the top's to 29 of 30 and 18 of 20. The layouts are those of
 run 39: the routed DEFs of both levels came out identical. The design is
 signed off on this commit at both levels and by our own checks. The open
 items above stand beside it: they fail no check, and the release notes in
