@@ -26,27 +26,28 @@ set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 # PORT BUDGETS
-# Shift times every port against scan_clk at the tester's 40%.
+# The hand-off budgets at the pins with a port of the top behind them. Shift times every port
+# against scan_clk. Pins that face the top's registers split the cycle evenly in func and mbist,
+# and keep the tester's 40% in shift.
+source [file join [file dirname [info script]] itc_port_budgets.tcl]
 if {[get_name $group_clock] eq "scan_clk"} {
-  set input_share(equalizer) 0.40
+  set input_share(equalizer) $shift_group_budget
+  set input_share(detector) $shift_group_budget
+  set output_share(detector) $shift_group_budget
+  set input_share(scan) $shift_group_budget
+  set output_share(scan) $shift_group_budget
   set input_share(band) 0.40
-  set input_share(detector) 0.40
-  set input_share(reset) 0.40
   set output_share(band) 0.40
-  set output_share(detector) 0.40
-  set input_share(scan) 0.40
-  set output_share(scan) 0.40
+  set input_share(reset) 0.40
 } else {
-  # The specification's budgets at the top's ports, less the top's own share of the cycle
-  # between its ports and the group's pins (hand-off budgets in the integration notes).
-  set input_share(equalizer) 0.55
+  set input_share(equalizer) $group_budget(equalizer)
+  set input_share(detector) $group_budget(detector_in)
+  set output_share(detector) $group_budget(detector_out)
+  set input_share(scan) $group_budget(scan_in)
+  set output_share(scan) $group_budget(scan_out)
   set input_share(band) 0.50
-  set input_share(detector) 0.75
-  set input_share(reset) 0.25
   set output_share(band) 0.50
-  set output_share(detector) 0.75
-  set input_share(scan) 0.65
-  set output_share(scan) 0.65
+  set input_share(reset) 0.25
 }
 
 # Equalizer samples and decisions, from the top's north ports across the band
@@ -70,8 +71,7 @@ set_input_delay {*}$outside -min 0.0 $detector_inputs
 set_output_delay {*}$outside -max [expr {$output_share(detector) * $group_period}] $detector_outputs
 set_output_delay {*}$outside -min 0.0 $detector_outputs
 
-# Scan ports, from and to the top's west edge. In shift they keep the tester's 40%. At the
-# core clock the top's wires across the band take a quarter of the cycle.
+# Scan ports, from and to the top's west edge
 set_input_delay {*}$outside -max [expr {$input_share(scan) * $group_period}] $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max [expr {$output_share(scan) * $group_period}] $scan_outputs

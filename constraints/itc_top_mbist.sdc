@@ -15,20 +15,21 @@ if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
 set_case_analysis 1 [get_pins {u_mbist_controller.mbist_active*/Q}]
 
 source [file join [file dirname [info script]] itc_top_common.sdc]
+source [file join [file dirname [info script]] itc_port_budgets.tcl]
 
 # CLK: NORTH
 set core [at_mean_arrival clk]
 set core_period 6.45
 set north [get_ports {eq_sample[*] eq_decision[*] eq_valid}]
-set_input_delay {*}$core -max [expr {0.45 * $core_period}] $north
+set_input_delay {*}$core -max [expr {$top_budget(equalizer) * $core_period}] $north
 set_input_delay {*}$core -min 0.0 $north
 
 # CLK: SOUTH
 set south_in [get_ports {det_decision[*] det_decision_valid}]
-set_input_delay {*}$core -max [expr {0.65 * $core_period}] $south_in
+set_input_delay {*}$core -max [expr {$top_budget(detector_in) * $core_period}] $south_in
 set_input_delay {*}$core -min 0.0 $south_in
 set south_out [get_ports {det_sample[*] det_sample_valid}]
-set_output_delay {*}$core -max [expr {0.65 * $core_period}] $south_out
+set_output_delay {*}$core -max [expr {$top_budget(detector_out) * $core_period}] $south_out
 set_output_delay {*}$core -min 0.0 $south_out
 
 # REG_CLK: REGISTER PORT
@@ -45,9 +46,9 @@ set_output_delay {*}$register -min 0.0 $response
 # The scan ports are static or idle here, and keep the tester's 40% against the core clock.
 # Timing scan_out against an idle scan_clk would make a false crossing from every chain end.
 set test_in [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -max [expr {0.40 * $core_period}] $test_in
+set_input_delay {*}$core -max [expr {$top_budget(scan_in) * $core_period}] $test_in
 set_input_delay {*}$core -min 0.0 $test_in
-set_output_delay {*}$core -max [expr {0.40 * $core_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max [expr {$top_budget(scan_out) * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # SHIFT

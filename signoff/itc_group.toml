@@ -48,6 +48,31 @@ model = "tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
 # PORT BUDGETS
 # The hand-off budgets: the specification's at the top's ports, less the top's own share.
 [[timing.port]]
+name = "eq_*"
+modes = ["shift"]
+input_pct = [0, 45]
+against = "mean"
+
+[[timing.port]]
+name = "det_decision[*"
+modes = ["shift"]
+input_pct = [0, 45]
+against = "mean"
+
+[[timing.port]]
+name = "det_sample*"
+modes = ["shift"]
+output_pct = [0, 45]
+against = "mean"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+against = "mean"
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_pct = [0, 40]
@@ -81,8 +106,8 @@ against = "mean"
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "mbist"]
-input_pct = [0, 65]
-output_pct = [0, 65]
+input_pct = [0, 68]
+output_pct = [0, 70]
 against = "mean"
 
 [[timing.port]]
