@@ -17,7 +17,10 @@ estimate_parasitics -global_routing
 # Sign-off extracts at 1.12 times the nominal capacitance at the slow corner, and long port
 # and read-data nets came out a few fF over the limit with a 20% margin.
 repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -setup_margin 0.03
+# The timing view takes its minimum period from the worst register path on sign-off's extraction,
+# which read 0.08 ns slower than the router's here, and the top checks that period against the
+# cycle without margin.
+repair_timing -setup -setup_margin 0.12
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -start_incremental

@@ -2,6 +2,7 @@ source flow/itc_top/setup.tcl
 read_stage place
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_touch [port_nets]
 set_wire_rc -clock -layer Metal4
 
 # GROUP CLOCK PINS
@@ -42,8 +43,12 @@ estimate_parasitics -placement
 # band, at most 400 um apart. The registers inside a group follow its pin by the mean latency
 # that the group's own views measured, so each pin is brought to the top registers' mean
 # arrival less that latency. A pin that cannot be reached that early sets the target for all,
-# and the top's own tree is delayed at its root to match. Arrivals are the slow corner's.
-set latency_file $::env(BUILD)/itc_group/itc_group_slow.latency
+# and the top's own tree is delayed at its root to match.
+# The balance is made at the fast corner, where hold is timed. Cells and wires scale apart
+# between the corners, so one balance cannot serve both, and the pins keep the residual at the
+# slow corner, where the port paths have setup slack to spare.
+set balance_corner fast
+set latency_file $::env(BUILD)/itc_group/itc_group_$balance_corner.latency
 set handle [open $latency_file]
 set group_latency [string trim [read $handle]]
 close $handle
@@ -93,14 +98,12 @@ puts "clock: $feeds feed buffers for [llength $group_clock_pins] group clock pin
 proc group_arrivals {} {
   set arrivals {}
   foreach entry $::group_clock_pins {
-    lappend arrivals [clock_arrival slow [get_pins [lindex $entry 0]/clk]]
+    lappend arrivals [clock_arrival $::balance_corner [get_pins [lindex $entry 0]/clk]]
   }
   return $arrivals
 }
 
-# Delay cells balanced the slow corner but left the groups 0.23 ns early at the fast one, where
-# the port hold repair then put delay cells into the det_sample outputs that cost 0.8 ns at the
-# slow corner. Buffers scale with the corners as the trees do.
+# Buffers scale with the corners much as the trees do.
 set pad_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8}
 set estimate {estimate_parasitics -placement}
 set top_root_pin ""
@@ -113,29 +116,31 @@ if {$top_root_pin eq ""} {
   error "clock: no root buffer of the top's tree on [$core_clock_net getName]"
 }
 set latest [tcl::mathfunc::max {*}[group_arrivals]]
-set top_mean [mean_clock_arrival clk slow]
+set top_mean [mean_clock_arrival clk $balance_corner]
 set root_cells 0
-if {$latest > $top_mean - $group_latency + 0.05} {
-  set root_cells [pad_clock $top_root_pin [expr {$latest + $group_latency}] {mean_clock_arrival clk slow} top_root \
+if {$latest > $top_mean - $group_latency + 0.02} {
+  set root_cells [pad_clock $top_root_pin [expr {$latest + $group_latency}] [list mean_clock_arrival clk $balance_corner] top_root \
     $pad_cells $estimate]
-  set top_mean [mean_clock_arrival clk slow]
+  set top_mean [mean_clock_arrival clk $balance_corner]
 }
 set target [expr {$top_mean - $group_latency}]
 # The group's clock pin carries 0.4 pF, so the padding goes ahead of the last feed buffer.
 foreach entry $group_clock_pins {
   set name [lindex $entry 0]
-  pad_clock [get_pins [dict get $last_feed $name]/A] $target [list clock_arrival slow [get_pins $name/clk]] ${name}_clock \
+  pad_clock [get_pins [dict get $last_feed $name]/A] $target [list clock_arrival $balance_corner [get_pins $name/clk]] ${name}_clock \
     $pad_cells $estimate
 }
 detailed_placement
 estimate_parasitics -placement
-puts [format "clock: top registers %.3f ns, group latency %.3f ns, %d cells at the top's root, group pins %s ns" \
-  [mean_clock_arrival clk slow] $group_latency $root_cells [lmap value [group_arrivals] {format %.3f $value}]]
-set handle [open $::env(BUILD)/itc_group/itc_group_fast.latency]
-set fast_latency [string trim [read $handle]]
-close $handle
-puts [format "clock: at the fast corner top registers %.3f ns, group latency %.3f ns, group pins %s ns" \
-  [mean_clock_arrival clk fast] $fast_latency [lmap entry $group_clock_pins {format %.3f [clock_arrival fast [get_pins [lindex $entry 0]/clk]]}]]
+foreach corner $corners {
+  set handle [open $::env(BUILD)/itc_group/itc_group_$corner.latency]
+  set latency [string trim [read $handle]]
+  close $handle
+  set top_mean [mean_clock_arrival clk $corner]
+  puts [format "clock: %s corner top registers %.3f ns, group latency %.3f ns, %d cells at the top's root, group pins %s ns against the target" \
+    $corner $top_mean $latency $root_cells \
+    [lmap entry $group_clock_pins {format %+.3f [expr {[clock_arrival $corner [get_pins [lindex $entry 0]/clk]] - $top_mean + $latency}]}]]
+}
 
 # SHIFT CLOCK BALANCE
 # In shift scan_clk reaches the register tree by the west pins, but the core tree only from the
@@ -216,9 +221,13 @@ puts [format "clock: core reset synchronizer clocked from %s, %.3f ns before its
   [expr {$leaf_arrival - [clock_arrival slow [get_pins {u_core_reset_sync.sync_rst_n$_DFF_PN0_/CLK}]]}]]
 
 # REPAIR
+puts "clock: [constrain_port_shares 0.10] port paths held to their share of the cycle"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+set port_paths [port_path_objects]
+set_dont_touch $port_paths
 repair_timing -hold -hold_margin 0.05
+unset_dont_touch $port_paths
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -4,6 +4,7 @@ read_stage finish
 add_shift_mode
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_touch [port_nets]
 
 # PARASITICS
 # Sign-off's own extraction where it exists for every corner (files named by the kit's corner,
@@ -43,36 +44,44 @@ remove_fillers
 global_route -start_incremental
 
 # GROUP CLOCK BALANCE
-# The clock stage balanced the groups' pins on placement estimates. On sign-off's extraction the
-# top's tree arrived 0.15 ns later than the groups' registers at the slow corner, and the port
-# hold repair then put a delay cell of 0.7 ns into det_sample outputs. A group whose pin is early
-# gets strong buffers in front of it, where its 0.4 pF load leaves the feed wires as extracted.
+# The clock stage balanced the groups' pins at the fast corner on placement estimates. A group
+# whose pin is early on sign-off's extraction gets strong buffers in front of it, where its
+# 0.4 pF load leaves the feed wires as extracted.
 if {"" ni $spefs} {
-  set handle [open $::env(BUILD)/itc_group/itc_group_slow.latency]
-  set group_latency [string trim [read $handle]]
-  close $handle
-  set target [expr {[mean_clock_arrival clk slow] - $group_latency}]
+  set balance_corner fast
+  foreach corner $corners {
+    set handle [open $::env(BUILD)/itc_group/itc_group_$corner.latency]
+    dict set group_latency $corner [string trim [read $handle]]
+    close $handle
+  }
+  set target [expr {[mean_clock_arrival clk $balance_corner] - [dict get $group_latency $balance_corner]}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $group_master} continue
     set name [$inst getName]
-    set added [pad_clock [get_pins $name/clk] $target [list clock_arrival slow [get_pins $name/clk]] ${name}_clock_eco \
+    set added [pad_clock [get_pins $name/clk] $target [list clock_arrival $balance_corner [get_pins $name/clk]] ${name}_clock_eco \
       {sg13g2_buf_16 sg13g2_buf_8} {}]
-    puts [format "eco: %s clock pin %.3f ns for %.3f, %d buffers" $name [clock_arrival slow [get_pins $name/clk]] $target $added]
+    puts [format "eco: %s clock pin %s, %d buffers" $name [join [lmap corner $corners {
+      format "%+.3f ns at %s" [expr {[clock_arrival $corner [get_pins $name/clk]] - [mean_clock_arrival clk $corner] + [dict get $group_latency $corner]}] $corner
+    }] ", "] $added]
   }
 }
 
 # PORT HOLD
 # The top's port budgets count from the mean arrival at its own registers, and the chip's flat
-# timing from that of all registers, nine in ten of which are the groups'. At the fast corner
-# these stand up to 0.1 ns later, so the outputs of the core clock keep 0.1 ns more hold here.
+# timing from that of all registers, nine in ten of which are the groups'. With the groups
+# balanced at the fast corner, flat timing read the det_sample outputs' hold 0.012 ns tighter
+# than the top did (run 43), so the outputs of the core clock keep 0.03 ns more hold here.
 set late_outputs [get_ports {det_sample* scan_out*}]
 set_mode shift
-set_output_delay {*}[at_mean_arrival scan_clk] -min -0.10 $late_outputs
+set_output_delay {*}[at_mean_arrival scan_clk] -min -0.03 $late_outputs
 set_mode func
-set_output_delay {*}[at_mean_arrival clk] -min -0.10 $late_outputs
+set_output_delay {*}[at_mean_arrival clk] -min -0.03 $late_outputs
+puts "eco: [constrain_port_shares 0.10] port paths held to their share of the cycle"
 
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap
-repair_timing -hold -hold_margin 0.03
+# Ends that meet the margin get no padding, so that the port paths take only the delay cells
+# that their hold on sign-off's extraction needs.
+repair_timing -hold -hold_margin 0.03 -hold_missed_only
 # By name, since repair may have removed or resized some of these cells.
 set unchanged {}
 dict for {name master} $standing {

@@ -84,12 +84,17 @@ foreach chain $scan_chains {
     set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
   }
 
+  # Sign-off asks for a buffer behind every port.
   set port [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$port getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in_$chain"]
-    $port connect $previous
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_$chain"]
+    $port connect $port_net
   }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] "scan_in_buffer$chain"]
+  [$buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block "scan_in_chain$chain"]
+  [$buffer findITerm X] connect $previous
   set latches 0
   foreach inst $members next [lrange $members 1 end] {
     [$inst findITerm SCD] connect $previous
@@ -118,6 +123,7 @@ puts $report "lengths $lengths"
 close $report
 
 # PLACEMENT
+set_dont_touch [port_nets]
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1 -incremental
 estimate_parasitics -placement
 repair_design

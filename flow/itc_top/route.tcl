@@ -5,6 +5,7 @@ add_shift_mode
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_touch [port_nets]
 # Metal3 and Metal5 carry the band's long horizontal routes, so Metal3 is kept lighter than
 # in the group.
 set_global_routing_layer_adjustment Metal2 0.65
@@ -56,24 +57,15 @@ check_placement
 # GLOBAL ROUTE
 global_route -congestion_report_file $report_dir/route.congestion.rpt
 estimate_parasitics -global_routing
+# The limits count from the port's arrival, which carries the reference register's clock
+# latency, so they are set again whenever the parasitics change.
+puts "route: [constrain_port_shares 0.10] port paths held to their share of the cycle"
 repair_timing -setup -setup_margin 0.03 -skip_pin_swap
 
-# The det_sample outputs read 0.25 ns less hold at the fast corner on global-route estimates
-# than on sign-off's extraction, where they keep 0.18 ns. Delay cells put in here cost them
-# 1 ns of setup at the slow corner, so their nets and port buffers are left to the repair on
-# sign-off's parasitics in the ECO round.
-set sample_path {}
-foreach port [get_ports {det_sample[*]}] {
-  set net [[$block findBTerm [get_name $port]] getNet]
-  lappend sample_path [get_nets [$net getName]]
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    lappend sample_path [get_cells [[$driver getInst] getName]] [get_nets [[[[$driver getInst] findITerm A] getNet] getName]]
-  }
-}
-set_dont_touch $sample_path
+set port_paths [port_path_objects]
+set_dont_touch $port_paths
 repair_timing -hold -hold_margin 0.05
-unset_dont_touch $sample_path
+unset_dont_touch $port_paths
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -94,7 +86,12 @@ detailed_route -output_drc $report_dir/route.drc.rpt -bottom_routing_layer Metal
 # Extracted wires came out 0.39 ns slower than the global routes' estimate on the long band
 # routes, so timing is repaired once more on the extracted design.
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+constrain_port_shares 0.10
+set port_paths [port_path_objects]
+set_dont_touch $port_paths
 repair_routed_timing -setup_margin 0.05 -hold_margin 0.03 -extract_args [list -ext_model_file $extraction_rules]
+unset_dont_touch $port_paths
 check_antennas -report_file $report_dir/route.antenna.rpt
 
 report_stage route

@@ -94,3 +94,137 @@ proc add_shift_mode {} {
 proc shift_hold {} {
   format "shift hold WNS %s" [join [lmap corner $::corners {format "%s %.3f ns" $corner [worst_slack -min -scene shift_$corner]}] ", "]
 }
+
+# PORT PATHS
+# The nets and buffers between the north, south and scan ports and the group pins behind them,
+# as {group_pin port direction objects}.
+proc port_paths {} {
+  set block [ord::get_db_block]
+  set paths {}
+  foreach group [$block getInsts] {
+    if {[[$group getMaster] getName] ne $::group_master} continue
+    foreach iterm [$group getITerms] {
+      if {![regexp {^(eq_sample|eq_decision|det_sample|det_decision|scan_in|scan_out)\[} [[$iterm getMTerm] getName]]} continue
+      set direction [expr {[$iterm isInputSignal] ? "input" : "output"}]
+      set objects {}
+      set port ""
+      set nets [list [$iterm getNet]]
+      while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [get_nets -quiet [$net getName]] eq ""} continue
+        lappend objects [get_nets [$net getName]]
+        foreach bterm [$net getBTerms] {
+          set port [$bterm getName]
+        }
+        foreach pin [$net getITerms] {
+          set inst [$pin getInst]
+          if {$inst eq $group || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+          if {$direction eq "input" && [$pin isOutputSignal]} {
+            lappend objects [get_cells [$inst getName]]
+            lappend nets [[$inst findITerm A] getNet]
+          } elseif {$direction eq "output" && [$pin isInputSignal]} {
+            lappend objects [get_cells [$inst getName]]
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal]} {
+                lappend nets [$output getNet]
+              }
+            }
+          }
+        }
+      }
+      if {$port eq ""} {
+        error "port_paths: no port behind [$group getName]/[[$iterm getMTerm] getName]"
+      }
+      lappend paths [list "[$group getName]/[[$iterm getMTerm] getName]" $port $direction $objects]
+    }
+  }
+  return $paths
+}
+
+# Hold repair on placement and router estimates padded these paths with delay cells that cost
+# them their share of the cycle at the slow corner, so only the ECO round, on sign-off's
+# extraction, repairs their hold. The nets at the ports stay untouched throughout.
+proc port_path_objects {} {
+  set objects {}
+  set port_nets [port_nets]
+  foreach path [port_paths] {
+    foreach object [lindex $path 3] {
+      if {$object ni $port_nets} {
+        lappend objects $object
+      }
+    }
+  }
+  return $objects
+}
+
+# PORT NETS
+# Setup repair once took out the buffer behind eq_valid, and sign-off asks for one at every
+# port, so the nets between the ports and their buffers are never touched.
+proc port_nets {} {
+  set nets {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] in $::clock_ports} continue
+    lappend nets [get_nets [$net getName]]
+  }
+  return $nets
+}
+
+# PORT SHARES
+# The top's share of the cycle between each port and its group pin becomes a maximum delay of
+# that stretch, less MARGIN, so that repair buffers the long scan wires and hold repair stops
+# short of it. The limit is set once, read back, and set again by the slack found, since the
+# path's start includes the port's external delay or the group's clock-to-output arc.
+source constraints/itc_port_budgets.tcl
+proc constrain_port_shares {margin} {
+  set period 6.45
+  set budget_names {eq_sample equalizer eq_decision equalizer det_decision detector_in det_sample detector_out
+    scan_in scan_in scan_out scan_out}
+  set_mode func
+  set paths [port_paths]
+  foreach path $paths {
+    lassign $path group_pin port direction
+    if {$direction eq "input"} {
+      set_max_delay 10.0 -ignore_clock_latency -from [get_ports $port] -to [get_pins $group_pin]
+    } else {
+      set_max_delay 10.0 -ignore_clock_latency -through [get_pins $group_pin] -to [get_ports $port]
+    }
+  }
+  set limits {}
+  foreach path $paths {
+    lassign $path group_pin port direction
+    set budget [dict get $budget_names [lindex [split [lindex [split $group_pin /] 1] {[}] 0]]
+    set share [expr {($::group_budget($budget) - $::top_budget($budget)) * $period - $margin}]
+    if {$direction eq "input"} {
+      set ends [find_timing_paths -from [get_ports $port] -to [get_pins $group_pin] -path_delay max -scene slow]
+    } else {
+      set ends [find_timing_paths -through [get_pins $group_pin] -to [get_ports $port] -path_delay max -scene slow]
+    }
+    set worst ""
+    foreach path_end $ends {
+      set start ""
+      foreach point [get_property $path_end points] {
+        if {$start eq "" && ($direction eq "input" || [get_full_name [get_property $point pin]] eq $group_pin)} {
+          set start [get_property $point arrival]
+        }
+      }
+      set spare [expr {[get_property $path_end slack] - ($share - ([get_property $path_end arrival] - $start))}]
+      if {$worst eq "" || $spare < $worst} {
+        set worst $spare
+      }
+    }
+    if {$worst eq ""} {
+      error "constrain_port_shares: no path between $port and $group_pin"
+    }
+    lappend limits [expr {10.0 - $worst}]
+  }
+  foreach path $paths limit $limits {
+    lassign $path group_pin port direction
+    if {$direction eq "input"} {
+      set_max_delay $limit -ignore_clock_latency -from [get_ports $port] -to [get_pins $group_pin]
+    } else {
+      set_max_delay $limit -ignore_clock_latency -through [get_pins $group_pin] -to [get_ports $port]
+    }
+  }
+  return [llength $paths]
+}
