@@ -140,6 +140,45 @@ flat-timing-test:
 	  echo "flat timing passed without parasitics"; exit 1; fi
 	@grep "^FLAT FAIL" $(CHECKS_DIR)/flat_test/func.log; echo "flat timing rejects the missing parasitics"
 
+# PORT DELAYS
+# The top's delay between each north, south and scan port and the group pin behind it, on
+# sign-off's routed netlist and extraction at the slow corner, against the top's share in the
+# hand-off table (the group's budgets less the specification's, in constraints/itc_port_budgets.tcl). PORT_HOLD adds the hold
+# slack of each port path at the fast corner, with and without its delay cells, for the record.
+PORT_DIR ?= $(CHECKS_DIR)/port_delays
+PORT_SOURCE ?= $(SIGNOFF_OUT_itc_top)
+port_run = PORT_NETLIST=$(PORT_SOURCE)/layout/final.v PORT_SPEF_DIR=$(PORT_SOURCE)/parasitics PORT_GROUP_VIEWS=$(BUILD)/itc_group \
+  timeout $(CHECK_TIMEOUT) $(LAYPNR) -exit scripts/port_delays.tcl
+
+port-delays:
+	$(call require,$(PORT_SOURCE)/layout/final.v $(PORT_SOURCE)/parasitics/slow_1p08V_125C.spef)
+	@mkdir -p $(PORT_DIR)
+	@PORT_REPORT=$(PORT_DIR)/slow.rpt $(port_run) > $(PORT_DIR)/slow.log 2>&1; \
+	  status=$$?; grep -E "^PORTS" $(PORT_DIR)/slow.log || tail -20 $(PORT_DIR)/slow.log; \
+	  test $$status -eq 0 && grep -q "^PORTS PASS" $(PORT_DIR)/slow.log
+
+port-hold:
+	$(call require,$(PORT_SOURCE)/layout/final.v $(PORT_SOURCE)/parasitics/fast_1p32V_m40C.spef)
+	@mkdir -p $(PORT_DIR)
+	@for mode in func shift; do \
+	  PORT_CORNER=fast PORT_HOLD_SDC=constraints/itc_top_$$mode.sdc PORT_REPORT=$(PORT_DIR)/hold_$$mode.rpt $(port_run) \
+	    > $(PORT_DIR)/hold_$$mode.log 2>&1; status=$$?; grep -E "^PORTS" $(PORT_DIR)/hold_$$mode.log || tail -20 $(PORT_DIR)/hold_$$mode.log; \
+	  test $$status -eq 0 && grep -q "^PORTS HOLD" $(PORT_DIR)/hold_$$mode.log || exit 1; \
+	done
+
+# A table that gives the top 1% of the cycle on the det_sample outputs must fail.
+port-delays-test:
+	$(call require,$(PORT_SOURCE)/layout/final.v $(PORT_SOURCE)/parasitics/slow_1p08V_125C.spef)
+	@mkdir -p $(PORT_DIR)
+	sed -e 's/^\(  detector_out *0.65\) [0-9.]*$$/\1 0.66/' constraints/itc_port_budgets.tcl > $(PORT_DIR)/tight_budgets.tcl
+	@grep -q "detector_out *0.65 0.66$$" $(PORT_DIR)/tight_budgets.tcl || { echo "port-delays-test: the tight table was not written"; exit 1; }
+	@if PORT_BUDGETS=$(PORT_DIR)/tight_budgets.tcl PORT_REPORT=$(PORT_DIR)/tight.rpt $(port_run) > $(PORT_DIR)/tight.log 2>&1; then \
+	  grep -E "^PORTS" $(PORT_DIR)/tight.log; echo "port delays passed a share of 0.065 ns on det_sample"; exit 1; fi
+	@grep -E "^PORTS det_sample +func/mbist share +0.065 ns .*OVER" $(PORT_DIR)/tight.log \
+	  && grep -q "^PORTS FAIL a port group is over its share" $(PORT_DIR)/tight.log \
+	  || { tail -20 $(PORT_DIR)/tight.log; echo "port delays failed the tight table for another reason"; exit 1; }
+	@echo "port delays reject the share of 0.065 ns"
+
 # STRICT ANTENNA RUN
 # The kit's antenna deck takes any diffusion on a net as protection, also a driver that only a
 # higher metal joins, so it passes most of the nets that cross a group's edge. A copy of the deck
@@ -180,4 +219,5 @@ antenna-strict-test:
 	  || { cat $(CHECKS_DIR)/antenna_test/make.log; echo "antenna-strict failed the test wires for another reason"; exit 1; }
 	@cat $(CHECKS_DIR)/antenna_test/summary.txt; echo "antenna-strict lets the ratio of 210 stand and rejects the one of 305"
 
-.PHONY: scan-shift scan-shift-group scan-shift-test four-state four-state-test flat-timing flat-timing-test antenna-strict antenna-strict-test
+.PHONY: scan-shift scan-shift-group scan-shift-test four-state four-state-test flat-timing flat-timing-test antenna-strict antenna-strict-test \
+  port-delays port-hold port-delays-test

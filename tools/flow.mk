@@ -17,6 +17,8 @@ RTL_FILES = rtl/itc_pkg.sv $(filter-out rtl/itc_pkg.sv,$(sort $(wildcard rtl/*.s
 # A level's RTL is the file list of its design description, else every RTL file.
 level_rtl = $(or $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))" 2>/dev/null),$(RTL_FILES))
 FLOW_LIB = $(sort $(wildcard flow/lib/*.tcl))
+# Each level's constraints, with the port budgets that both levels read
+level_sdc = $(wildcard constraints/$(1)_*.sdc) constraints/itc_port_budgets.tcl
 LAYOUT_STAGES = floorplan pdn place clock route finish
 VIEW_STAGE ?= finish
 # A level's own view stage (VIEW_STAGE_LEVEL) gives way to VIEW_STAGE from the command line.
@@ -40,7 +42,7 @@ endef
 define level_rules
 $(BUILD)/$(1)/%.hash: private HASH_THREADS = $(call level_threads,$(1))
 
-$(BUILD)/$(1)/synth.hash: tools/synth.tcl $(call level_rtl,$(1)) $(wildcard constraints/$(1)_*.sdc) $(SYNTH_INPUTS_$(1)) FORCE
+$(BUILD)/$(1)/synth.hash: tools/synth.tcl $(call level_rtl,$(1)) $(call level_sdc,$(1)) $(SYNTH_INPUTS_$(1)) FORCE
 	$$(write_hash)
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
@@ -54,19 +56,19 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	  END { printf "cells %d, logic cells without buffers and ties %d\n", total, logic }' $$@ \
 	  | tee $(BUILD)/$(1)/reports/synth_count.txt
 
-$(BUILD)/$(1)/floorplan.hash: flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOW_LIB) $(wildcard constraints/$(1)_*.sdc) $(BUILD)/$(1)/synth.v $(LAYOUT_INPUTS_$(1)) FORCE
+$(BUILD)/$(1)/floorplan.hash: flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOW_LIB) $(call level_sdc,$(1)) $(BUILD)/$(1)/synth.v $(LAYOUT_INPUTS_$(1)) FORCE
 	$$(write_hash)
 $(BUILD)/$(1)/pdn.hash: flow/$(1)/setup.tcl flow/$(1)/pdn.tcl $(FLOW_LIB) $(BUILD)/$(1)/floorplan.odb FORCE
 	$$(write_hash)
-$(BUILD)/$(1)/place.hash: flow/$(1)/setup.tcl flow/$(1)/place.tcl $(FLOW_LIB) $(wildcard constraints/$(1)_*.sdc) $(BUILD)/$(1)/pdn.odb FORCE
+$(BUILD)/$(1)/place.hash: flow/$(1)/setup.tcl flow/$(1)/place.tcl $(FLOW_LIB) $(call level_sdc,$(1)) $(BUILD)/$(1)/pdn.odb FORCE
 	$$(write_hash)
-$(BUILD)/$(1)/clock.hash: flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(FLOW_LIB) $(wildcard constraints/$(1)_*.sdc) $(BUILD)/$(1)/place.odb FORCE
+$(BUILD)/$(1)/clock.hash: flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(FLOW_LIB) $(call level_sdc,$(1)) $(BUILD)/$(1)/place.odb FORCE
 	$$(write_hash)
-$(BUILD)/$(1)/route.hash: flow/$(1)/setup.tcl flow/$(1)/route.tcl $(FLOW_LIB) $(wildcard constraints/$(1)_*.sdc) $(BUILD)/$(1)/clock.odb FORCE
+$(BUILD)/$(1)/route.hash: flow/$(1)/setup.tcl flow/$(1)/route.tcl $(FLOW_LIB) $(call level_sdc,$(1)) $(BUILD)/$(1)/clock.odb FORCE
 	$$(write_hash)
-$(BUILD)/$(1)/finish.hash: flow/$(1)/setup.tcl flow/$(1)/finish.tcl $(FLOW_LIB) $(wildcard constraints/$(1)_*.sdc) $(BUILD)/$(1)/route.odb FORCE
+$(BUILD)/$(1)/finish.hash: flow/$(1)/setup.tcl flow/$(1)/finish.tcl $(FLOW_LIB) $(call level_sdc,$(1)) $(BUILD)/$(1)/route.odb FORCE
 	$$(write_hash)
-$(BUILD)/$(1)/eco.hash: flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(FLOW_LIB) $(wildcard constraints/$(1)_*.sdc) $(BUILD)/$(1)/finish.odb $(ECO_INPUTS_$(1)) FORCE
+$(BUILD)/$(1)/eco.hash: flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(FLOW_LIB) $(call level_sdc,$(1)) $(BUILD)/$(1)/finish.odb $(ECO_INPUTS_$(1)) FORCE
 	$$(write_hash)
 
 $(foreach stage,$(LAYOUT_STAGES) eco,$(BUILD)/$(1)/$(stage).odb): $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.hash

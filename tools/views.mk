@@ -57,7 +57,7 @@ $(VIEWS_DIR)/$(1)/$(1)_%.spef: $(call extraction,$(1))/%.spef
 
 # CONSTRAINTS
 # Each mode's SDC as read on the final layout with sign-off's slow and fast parasitics
-$(VIEWS_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $(call final_odb,$(1)) scripts/write_mode_sdc.tcl $(wildcard constraints/$(1)_common.sdc) \
+$(VIEWS_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $(call final_odb,$(1)) scripts/write_mode_sdc.tcl $(wildcard constraints/$(1)_common.sdc) constraints/itc_port_budgets.tcl \
   $(call extraction,$(1))/slow_1p08V_125C.spef $(call extraction,$(1))/fast_1p32V_m40C.spef $(filter %.lib,$(LAYOUT_INPUTS_$(1)))
 	@mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_DIR)/logs
 	THREADS=$(call view_threads,$(1)) LEVEL=$(1) VIEW_MODE=$$* VIEW_STAGE=$(call final_stage,$(1)) \
