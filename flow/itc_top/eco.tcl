@@ -67,15 +67,30 @@ if {"" ni $spefs} {
 }
 
 # PORT HOLD
-# The top's port budgets count from the mean arrival at its own registers, and the chip's flat
-# timing from that of all registers, nine in ten of which are the groups'. With the groups
-# balanced at the fast corner, flat timing read the det_sample outputs' hold 0.012 ns tighter
-# than the top did (run 43), so the outputs of the core clock keep 0.03 ns more hold here.
-set late_outputs [get_ports {det_sample* scan_out*}]
-set_mode shift
-set_output_delay {*}[at_mean_arrival scan_clk] -min -0.03 $late_outputs
-set_mode func
-set_output_delay {*}[at_mean_arrival clk] -min -0.03 $late_outputs
+# The top's port budgets count from its own reference register, and the chip's flat timing from
+# one among all registers, nine in ten of which are the groups'. An output launched by a top
+# register shares most of its clock path with the top's reference but hardly any with the flat
+# one, and lost up to 0.1 ns of reconvergence credit there (det_sample_valid, run 46), so these
+# keep 0.1 ns more hold here. The groups' outputs read within 0.012 ns of flat timing (run 43)
+# and keep 0.03 ns more.
+set group_outputs {}
+foreach path [port_paths] {
+  if {[lindex $path 2] eq "output"} {
+    lappend group_outputs [lindex $path 1]
+  }
+}
+set top_outputs {}
+foreach port [get_ports {det_sample* scan_out*}] {
+  if {[get_full_name $port] ni $group_outputs} {
+    lappend top_outputs $port
+  }
+}
+foreach {extra outputs} [list 0.10 $top_outputs 0.03 [get_ports $group_outputs]] {
+  set_mode shift
+  set_output_delay {*}[at_mean_arrival scan_clk] -min -$extra $outputs
+  set_mode func
+  set_output_delay {*}[at_mean_arrival clk] -min -$extra $outputs
+}
 puts "eco: [constrain_port_shares 0.10] port paths held to their share of the cycle"
 
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap
