@@ -869,6 +869,339 @@ module itc_tb;
     end
   endtask
 
+  // CORE RESET IN THE MIDDLE OF A CONTEXT WRITE
+  // The context store keeps its contents across a core reset (interface notes, resets), and the
+  // flops that drive the context memories' pins have no reset, so a write that the reset meets
+  // at most repeats itself with the same address and data (specification, top level). rst_n
+  // falls at a series of core clock cycles around a context write, each at a phase away from the
+  // edges: 0.1 ns after an edge, mid-cycle, or 0.1 ns before the next edge. The first and the
+  // last lie inside the setup and hold window that the context memory model judges, where a pin
+  // moved by the reset would leave unknown data.
+
+  // Core reset from this moment, wherever it falls in the cycle; the bench and model follow it
+  task automatic core_reset_now();
+    rst_n = 1'b0;
+    traffic = 0;
+    expected.delete();
+    stimulus_base += model.in_count + 1000;
+    model.reset();
+  endtask
+
+  task automatic core_reset_release();
+    repeat (2) @(posedge core_clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    repeat (10) @(posedge core_clk);
+  endtask
+
+  task automatic context_read(int lane, int address, output bit [31:0] value);
+    plain_write(ADDR_CTX_ADDR, {22'h0, 2'(lane), 8'(address)});
+    reg_access(0, ADDR_CTX_DATA, 0, value);
+  endtask
+
+  function automatic real reset_phase(int index);
+    case (index % 3)
+      0: return 0.1;
+      1: return period_ns / 2.0;
+      default: return period_ns - 0.1;
+    endcase
+  endfunction
+
+  // Raises a CTX_DATA write once the port is idle, and returns at the first core clock edge after
+  // the port passes it on, which the core performs a fixed number of core cycles later
+  task automatic context_request(bit [31:0] data);
+    repeat (4) @(posedge port_clk);
+    #1;
+    reg_addr = ADDR_CTX_DATA;
+    reg_write = 1'b1;
+    reg_wdata = data;
+    @(posedge port_clk);
+    #1;
+    reg_req = 1'b1;
+    repeat (2) @(posedge port_clk);
+    @(posedge core_clk);
+  endtask
+
+  // Register write of CTX_DATA with rst_n falling CYCLES core edges after the port passes the
+  // request on, then PHASE ns. A request that the reset catches before its acknowledge is
+  // performed after the reset, where CTX_ADDR has its reset value: into word 0 of lane 0
+  // (interface notes, resets). One of three outcomes is allowed: written before the reset and
+  // acknowledged once, written after it into word 0 of lane 0, or both. The target's neighbors,
+  // the same word of the next lane and word 0 of its lane keep their values.
+  int port_outcomes[3];                        // before, after, both
+
+  task automatic reset_port_write_case(int lane, int cycles, real phase, output bit early);
+    bit [7:0]  address;
+    bit [31:0] data;
+    bit [31:0] written;
+    bit [31:0] old_target;
+    bit [31:0] old_first;
+    bit [31:0] target;
+    bit [31:0] first;
+    bit [31:0] value;
+    int        check_lane[$];
+    int        check_address[$];
+    bit        acked;
+    int        waited;
+    string     place;
+    address = {1'b1, 3'(2 + lane), 4'd2};
+    old_target = model.context_store[lane][address];
+    old_first = model.context_store[0][0];
+    do
+      data = {8'ha5, 24'($urandom())};
+    while (data[23:0] == old_target[23:0] || data[23:0] == old_first[23:0]
+           || data[23:0] == ~old_target[23:0] || data[23:0] == ~old_first[23:0]);
+    written = {8'h0, data[23:0]};
+    check_lane = '{lane, lane, (lane + 1) % 4};
+    check_address = '{address - 1, address + 1, address};
+    if (lane != 0) begin
+      check_lane.push_back(lane);
+      check_address.push_back(0);
+    end
+
+    plain_write(ADDR_CTX_ADDR, {22'h0, 2'(lane), address});
+    context_request(data);
+    repeat (cycles) @(posedge core_clk);
+    #(phase);
+    acked = reg_ack === 1'b1;
+    core_reset_now();
+    core_reset_release();
+    waited = 0;
+    while (reg_ack !== 1'b1) begin
+      @(posedge port_clk);
+      waited++;
+      if (waited > 4000) begin
+        $display("BENCH FAIL CTX_DATA write caught by a core reset never acknowledged");
+        $finish;
+      end
+    end
+    #1;
+    reg_req = 1'b0;
+    reg_addr = $urandom();
+    reg_wdata = $urandom();
+
+    place = $sformatf("core reset %0d cycles and %0.2f ns into a CTX_DATA write of context %0d/%02x",
+                      cycles, phase, lane, address);
+    context_read(lane, address, target);
+    context_read(0, 0, first);
+    if (acked) begin
+      if (target !== written || first !== old_first)
+        fail($sformatf("%s after its acknowledge: context %0d/%02x 0x%08x, 0/00 0x%08x, expected 0x%08x, 0x%08x",
+                       place, lane, address, target, first, written, old_first));
+    end else if (!((target === written && first === old_first)
+                   || (first === written && (target === old_target || target === written)))) begin
+      fail($sformatf("%s: context %0d/%02x 0x%08x (was 0x%08x), context 0/00 0x%08x (was 0x%08x), written 0x%08x",
+                     place, lane, address, target, old_target, first, old_first, written));
+    end
+    if (target === written && first === old_first)
+      port_outcomes[0]++;
+    else if (target === old_target && first === written)
+      port_outcomes[1]++;
+    else if (target === written && first === written)
+      port_outcomes[2]++;
+    early = target === written;
+    model.context_store[lane][address] = target;
+    model.context_store[0][0] = first;
+    foreach (check_lane[i]) begin
+      context_read(check_lane[i], check_address[i], value);
+      if (value !== model.context_store[check_lane[i]][check_address[i]])
+        fail($sformatf("%s: context %0d/%02x changed to 0x%08x from 0x%08x", place, check_lane[i],
+                       check_address[i], value, model.context_store[check_lane[i]][check_address[i]]));
+      model.context_store[check_lane[i]][check_address[i]] = value;
+    end
+  endtask
+
+  // Core reset in the step block's readout, while the lanes read and write back their context
+  // words in lockstep, a word every 2P symbols. Each word then holds its old value or exactly
+  // its stepped one, the stepped words are the first ones in readout order, the same number in
+  // every lane, and the other direction's words are untouched. Lane FULL is read whole, the
+  // others at word 0, at the last word and around the boundary that lane FULL shows; their
+  // other words, like every word, are then checked on det_sample once reloaded.
+  int lane_boundaries[$];
+
+  task automatic reset_lane_write_case(int skews[$], int full, int word, int cycles, real phase);
+    bit [31:0] old_word[GROUPS][WORDS];
+    bit [31:0] stepped[GROUPS][WORDS];
+    bit [31:0] seen[GROUPS][WORDS];
+    bit        read[GROUPS][WORDS];
+    bit [31:0] value;
+    int        low;
+    int        high;
+    string     place;
+    write_settings(0, 1, 5, 0, 0);
+    write_skews(skews);
+    traffic = 1;
+    wait_input(2 * BLOCK_SYMBOLS + DELAY_SYMBOLS + 1);
+    if (model.block_action != LANE_STEP) begin
+      fail("the lanes do not step in the third block after a core reset");
+      return;
+    end
+    for (int lane = 0; lane < GROUPS; lane++)
+      for (int w = 0; w < WORDS; w++) begin
+        bit [7:0] address;
+        address = {1'b0, 3'(w / TAPS), 4'(w % TAPS)};
+        read[lane][w] = 1'b0;
+        old_word[lane][w] = model.context_store[lane][address];
+        stepped[lane][w] = model.step_preview(lane, address, old_word[lane][w]);
+        if (lane == GROUPS - 1 && w / TAPS == 7)
+          stepped[lane][w] = 32'h0;
+      end
+    wait_input(2 * BLOCK_SYMBOLS + DELAY_SYMBOLS + readout_index(word));
+    repeat (cycles) @(posedge core_clk);
+    #(phase);
+    core_reset_now();
+    core_reset_release();
+
+    place = $sformatf("core reset %0d cycles and %0.2f ns after readout word %0d of a step block",
+                      cycles, phase, word);
+    low = 0;
+    high = WORDS;
+    for (int pass = 0; pass < GROUPS; pass++) begin
+      int lane;
+      int first;
+      int last;
+      lane = (full + pass) % GROUPS;
+      first = pass == 0 ? 0 : (low > 0 ? low - 1 : 0);
+      last = pass == 0 ? WORDS - 1 : (high < WORDS ? high : WORDS - 1);
+      for (int w = 0; w < WORDS; w++)
+        if (w == 0 || w == WORDS - 1 || (w >= first && w <= last)) begin
+          bit [7:0] address;
+          address = {1'b0, 3'(w / TAPS), 4'(w % TAPS)};
+          context_read(lane, address, value);
+          seen[lane][w] = value;
+          read[lane][w] = 1'b1;
+          if (value !== old_word[lane][w] && value !== stepped[lane][w]) begin
+            fail($sformatf("%s: context %0d/%02x 0x%08x, neither its old 0x%08x nor its stepped 0x%08x",
+                           place, lane, address, value, old_word[lane][w], stepped[lane][w]));
+          end else begin
+            if (value !== old_word[lane][w] && w + 1 > low)
+              low = w + 1;
+            if (value !== stepped[lane][w] && w < high)
+              high = w;
+          end
+        end
+    end
+    if (low > high) begin
+      fail($sformatf("%s: the stepped words are not the first in readout order, as many in every lane", place));
+      high = low;
+    end
+    lane_boundaries.push_back(low);
+    for (int lane = 0; lane < GROUPS; lane++)
+      for (int w = 0; w < WORDS; w++) begin
+        bit [7:0] address;
+        address = {1'b0, 3'(w / TAPS), 4'(w % TAPS)};
+        if (read[lane][w])
+          model.context_store[lane][address] = seen[lane][w];
+        else
+          model.context_store[lane][address] = w < low ? stepped[lane][w] : old_word[lane][w];
+      end
+    for (int lane = 0; lane < GROUPS; lane++)
+      foreach (stepped[0][w])
+        if (w == 0 || w == low) begin
+          bit [7:0] address;
+          address = {1'b1, 3'(w / TAPS), 4'(w % TAPS)};
+          context_read(lane, address, value);
+          if (value !== model.context_store[lane][address])
+            fail($sformatf("%s: context %0d/%02x of the other direction changed to 0x%08x from 0x%08x",
+                           place, lane, address, value, model.context_store[lane][address]));
+          model.context_store[lane][address] = value;
+        end
+  endtask
+
+  task automatic reset_write_sweep(int skews[$]);
+    int latency;
+    int start;
+    int trials;
+    int first_written;
+    bit early;
+
+    // Known words at and around each lane's target, and at word 0 of every lane
+    for (int lane = 0; lane < GROUPS; lane++) begin
+      bit [7:0] address;
+      address = {1'b1, 3'(2 + lane), 4'd2};
+      context_write(lane, 0, {12'($urandom_range(900) - 450), 12'($urandom_range(900) - 450)}, 0);
+      for (int offset = -1; offset <= 1; offset++)
+        context_write(lane, address + offset, {12'($urandom_range(900) - 450), 12'($urandom_range(900) - 450)}, 0);
+    end
+
+    // Core clock cycles from a CTX_DATA request to its acknowledge, without a reset
+    plain_write(ADDR_CTX_ADDR, {22'h0, 2'd1, 8'h31});
+    context_request(32'h0012_3456);
+    start = cycle;
+    while (reg_ack !== 1'b1)
+      @(posedge core_clk);
+    latency = cycle - start;
+    #1;
+    reg_req = 1'b0;
+    model.ctx_write(32'h0012_3456, 0);
+
+    // Register writes. Mid-cycle resets from the request on find the first cycle in which the
+    // write is made before the reset; the two cycles either side of it are then swept 0.1 ns
+    // after and 0.1 ns before each edge, and two resets follow the acknowledge.
+    port_outcomes = '{0, 0, 0};
+    trials = 0;
+    first_written = -1;
+    for (int cycles = 0; cycles <= latency + 1 && first_written < 0; cycles++) begin
+      reset_port_write_case(trials % GROUPS, cycles, reset_phase(1), early);
+      trials++;
+      if (early)
+        first_written = cycles;
+    end
+    if (first_written < 0) begin
+      fail("no core reset came after the context write");
+      first_written = latency;
+    end
+    for (int cycles = first_written - 2; cycles <= first_written + 1; cycles++)
+      for (int p = 0; p < 3; p += 2)
+        if (cycles >= 0) begin
+          reset_port_write_case(trials % GROUPS, cycles, reset_phase(p), early);
+          trials++;
+        end
+    for (int cycles = latency; cycles <= latency + 1; cycles++) begin
+      reset_port_write_case(trials % GROUPS, cycles, reset_phase(1), early);
+      trials++;
+    end
+    $display("NOTE core reset in a CTX_DATA write: %0d trials, acknowledge %0d cycles after the request,",
+             trials, latency);
+    $display("NOTE   first written before the reset in cycle %0d", first_written);
+    $display("NOTE   written before the reset %0d, after it into context 0/00 %0d, both %0d",
+             port_outcomes[0], port_outcomes[1], port_outcomes[2]);
+    if (port_outcomes[1] == 0 || port_outcomes[2] == 0)
+      fail("the core resets did not straddle the context write");
+
+    // Lane write-backs: four words of the readout, on four successive edges of its rhythm of a
+    // word every 2P cycles, which is 4 at TAPS 4
+    if (readout_index(1) - readout_index(0) != 4)
+      fail("the lane trials take readout words 4 cycles apart");
+    lane_boundaries.delete();
+    reset_lane_write_case(skews, 0, 9, 0, 0.1);
+    reset_lane_write_case(skews, 1, 15, 0, period_ns - 0.1);
+    reset_lane_write_case(skews, 2, 21, 2, 0.1);
+    reset_lane_write_case(skews, 3, 27, 2, period_ns - 0.1);
+    $display("NOTE core reset in a step block's readout: stepped words before the reset %p", lane_boundaries);
+    foreach (lane_boundaries[i])
+      if (lane_boundaries[i] == 0 || lane_boundaries[i] == WORDS)
+        fail("a core reset in the readout found it not started or already over");
+
+    // The contexts reloaded after the last reset, checked on det_sample against the model
+    write_settings(0, 1, 5, 0, 0);
+    write_skews(skews);
+    traffic = 1;
+    wait_input(DELAY_SYMBOLS + SWAP_INDEX + 300);
+    traffic = 0;
+    repeat (200) @(posedge core_clk);
+    final_status_check();
+  endtask
+
+  task automatic reset_write_run();
+    int skews[$] = '{16, 0, -16, 40};
+    realistic_crosstalk(skews);
+    clear_contexts();
+    seed_contexts(0);
+    seed_contexts(1);
+    reset_write_sweep(skews);
+  endtask
+
   task automatic reset_run();
     int skews[$] = '{16, 0, -16, 40};
     bit [31:0] value;
@@ -948,6 +1281,9 @@ module itc_tb;
     reg_read_check(12'h00c, "an unmapped address after a write");
     context_check(1, {1'b0, 3'd2, 4'd0});
     final_status_check();
+
+    // Core resets in the middle of context writes, by the register port and by the lanes
+    reset_write_sweep(skews);
   endtask
 
   // TARGET and ERROR_SOURCE changed in mid-traffic while the lanes step
@@ -1203,6 +1539,7 @@ module itc_tb;
       "crosstalk": converge_run();
       "context_access": context_run();
       "resets": reset_run();
+      "reset_write": reset_write_run();
       "target_change": target_run();
       "windows": window_run();
       "test_mode": test_mode_run();

@@ -104,6 +104,60 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   wire [31:0]   a_bm = A_BIST_EN ? A_BIST_BM : A_BM;
   wire          a_unused_dly = A_DLY;
 
+  // SETUP AND HOLD OF THE FUNCTIONAL PINS
+  // The kit's model checks A_MEN, A_WEN and A_REN against the rising edge of A_CLK while A_MEN is
+  // high, A_ADDR during a read or write and A_DIN during a write. At the typical corner and the
+  // sharpest transition its timing library asks 0.20 to 0.30 ns of setup on the enables and 0.24
+  // to 0.55 ns of hold on all five pins. In this zero-delay model a pin driven from a flop on the
+  // clock changes at the edge's own time, which stands for a change one flop delay later and is
+  // left to timing analysis. A change at any other time comes from an asynchronous source, such
+  // as a reset, and is judged against a window from SETUP_WINDOW before to HOLD_WINDOW after each
+  // edge, narrower than the library's. An access that such a change violates is undefined: a
+  // write leaves unknown data in the word that it addressed before the change and in the one
+  // that it addresses at the next edge, and a read leaves unknown data on A_DOUT. Unknown data is
+  // given as the word inverted, so that a two-state simulation sees the change.
+  localparam realtime SETUP_WINDOW = 0.2ns;
+  localparam realtime HOLD_WINDOW = 0.4ns;
+
+  reg        pin_men = 1'b0;                 // functional pins as they last stood
+  reg        pin_wen = 1'b0;
+  reg        pin_ren = 1'b0;
+  reg [7:0]  pin_addr = 8'd0;
+  reg [31:0] pin_din = 32'd0;
+  realtime   edge_time = -1.0;               // the last rising edge of A_CLK
+  reg        edge_men = 1'b0;                // functional pins at that edge
+  reg        edge_access = 1'b0;
+  reg        edge_write = 1'b0;
+  reg [7:0]  edge_addr = 8'd0;
+  realtime   change_time = -1.0;             // the last pin change away from an edge
+  reg        change_access = 1'b0;           // the access set up just before it
+  reg        change_write = 1'b0;
+  reg [7:0]  change_addr = 8'd0;
+  reg        hold_violation = 1'b0;          // the access of the last edge violated
+  reg        setup_violation;
+  reg        violated_write;
+  reg [7:0]  violated_addr;
+
+  always @(A_MEN or A_WEN or A_REN or A_ADDR or A_DIN) begin
+    if (A_BIST_EN === 1'b0 && $realtime != edge_time) begin
+      if ($realtime != change_time) begin
+        change_time = $realtime;
+        change_access = pin_men === 1'b1 && (pin_wen === 1'b1 || pin_ren === 1'b1);
+        change_write = pin_men === 1'b1 && pin_wen === 1'b1;
+        change_addr = pin_addr;
+      end
+      if ($realtime - edge_time < HOLD_WINDOW
+          && ((edge_men && (A_MEN !== pin_men || A_WEN !== pin_wen || A_REN !== pin_ren))
+              || (edge_access && A_ADDR !== pin_addr) || (edge_write && A_DIN !== pin_din)))
+        hold_violation = 1'b1;
+    end
+    pin_men = A_MEN;
+    pin_wen = A_WEN;
+    pin_ren = A_REN;
+    pin_addr = A_ADDR;
+    pin_din = A_DIN;
+  end
+
   always @(posedge a_clk) begin
     if (a_men && a_wen) begin
       memory[a_addr] <= merged(a_addr, a_din, a_bm);
@@ -112,6 +166,33 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     end else if (a_men && a_ren) begin
       A_DOUT <= memory[a_addr];
     end
+
+    // A violation of the last edge's access (hold) or of this one (setup) overrides the access
+    setup_violation = A_BIST_EN === 1'b0 && change_time > edge_time && $realtime - change_time < SETUP_WINDOW
+                      && (change_access || (A_MEN === 1'b1 && (A_WEN === 1'b1 || A_REN === 1'b1)));
+    if (hold_violation || setup_violation) begin
+      violated_write = hold_violation ? edge_write : change_write || (A_MEN === 1'b1 && A_WEN === 1'b1);
+      violated_addr = hold_violation ? edge_addr : change_addr;
+      if (hold_violation)
+        $display("SRAM %m: a pin moved at %0.3f ns, inside the hold window of the clock edge at %0.3f ns",
+                 change_time, edge_time);
+      else
+        $display("SRAM %m: a pin moved at %0.3f ns, inside the setup window of the clock edge at %0.3f ns",
+                 change_time, $realtime);
+      if (violated_write) begin
+        memory[violated_addr] <= ~memory[violated_addr];
+        memory[A_ADDR] <= ~memory[A_ADDR];
+        $display("SRAM %m: write violated, words %0d and %0d left unknown", violated_addr, A_ADDR);
+      end else begin
+        A_DOUT <= ~A_DOUT;
+      end
+    end
+    hold_violation = 1'b0;
+    edge_time = $realtime;
+    edge_men = A_BIST_EN === 1'b0 && A_MEN === 1'b1;
+    edge_access = edge_men && (A_WEN === 1'b1 || A_REN === 1'b1);
+    edge_write = edge_men && A_WEN === 1'b1;
+    edge_addr = A_ADDR;
   end
 
   // BIST_EN CHANGES
