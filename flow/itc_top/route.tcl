@@ -71,7 +71,11 @@ global_route -start_incremental
 global_route -end_incremental
 
 # ANTENNAS
+# The port nets take diodes like any other: the reg_addr nets from the west pins broke the rule
+# with their nets untouchable (run 48).
+unset_dont_touch [port_nets]
 repair_antennas -ratio_margin 30 -iterations 5
+set_dont_touch [port_nets]
 
 # FILL
 # Filler only: the kit's decap cells break rule M1.b beside some cells.

@@ -116,8 +116,9 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
   // write leaves unknown data in the word that it addressed before the change and in the one
   // that it addresses at the next edge, and a read leaves unknown data on A_DOUT. Unknown data is
   // given as the word inverted, so that a two-state simulation sees the change.
-  localparam realtime SETUP_WINDOW = 0.2ns;
-  localparam realtime HOLD_WINDOW = 0.4ns;
+  // In ns: sign-off's stub of this model keeps the parameters and cannot read a time literal there
+  localparam real SETUP_WINDOW = 0.2;
+  localparam real HOLD_WINDOW = 0.4;
 
   reg        pin_men = 1'b0;                 // functional pins as they last stood
   reg        pin_wen = 1'b0;
@@ -146,7 +147,7 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
         change_write = pin_men === 1'b1 && pin_wen === 1'b1;
         change_addr = pin_addr;
       end
-      if ($realtime - edge_time < HOLD_WINDOW
+      if ($realtime - edge_time < HOLD_WINDOW * 1ns
           && ((edge_men && (A_MEN !== pin_men || A_WEN !== pin_wen || A_REN !== pin_ren))
               || (edge_access && A_ADDR !== pin_addr) || (edge_write && A_DIN !== pin_din)))
         hold_violation = 1'b1;
@@ -168,7 +169,7 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     end
 
     // A violation of the last edge's access (hold) or of this one (setup) overrides the access
-    setup_violation = A_BIST_EN === 1'b0 && change_time > edge_time && $realtime - change_time < SETUP_WINDOW
+    setup_violation = A_BIST_EN === 1'b0 && change_time > edge_time && $realtime - change_time < SETUP_WINDOW * 1ns
                       && (change_access || (A_MEN === 1'b1 && (A_WEN === 1'b1 || A_REN === 1'b1)));
     if (hold_violation || setup_violation) begin
       violated_write = hold_violation ? edge_write : change_write || (A_MEN === 1'b1 && A_WEN === 1'b1);
