@@ -110,13 +110,15 @@ foreach group $groups {
     fail "no clock arrival at $group/clk"
   }
   set arrival [expr {($early + $late) / 2}]
+  dict set residual $group [expr {$arrival - $target}]
   puts $out [format "clock pin %s %.3f ns, %+.3f ns against the target" $group $arrival [expr {$arrival - $target}]]
 }
 
 # DELAYS
 # The worst of the rising and falling edge, from the input delay at the port to the group pin,
-# or from the group pin to the output port. Hold delay cells on that stretch (named by the
-# repair, or delay gates) are counted apart.
+# or from the group pin to the output port. The budgets count from the mean register arrival at
+# each level, so a group pin off its target adds its residual where it works against the path.
+# Hold delay cells on that stretch (named by the repair, or delay gates) are counted apart.
 proc port_delay {direction port group_pin {check max}} {
   set worst ""
   foreach edge {rise fall} {
@@ -179,6 +181,7 @@ proc group_pin_ports {direction group_pin top_ports} {
 }
 
 set status 0
+set listing [open $report.ports w]
 foreach entry $table {
   lassign $entry name direction top_ports group_pins share shift_share
   set worst ""
@@ -200,6 +203,11 @@ foreach entry $table {
         fail "no timed path between $port and $group_pin"
       }
       lassign $measured delay held slack
+      # A group clocked early takes time from its inputs, one clocked late from its outputs
+      set skew [dict get $residual $group]
+      set taken [expr {$delay + max(0.0, $direction eq "input" ? -$skew : $skew)}]
+      puts $listing [format "%-12s %-14s %-22s delay %6.3f  with the clock %6.3f  delay cells %6.3f  slack %6.3f" \
+        $name $port $group_pin $delay $taken $held $slack]
       incr count
       if {$held > 0} {
         incr held_ports
@@ -214,14 +222,14 @@ foreach entry $table {
       }
       if {$hold_sdc ne ""} {
         if {$worst eq "" || $slack < [lindex $worst 4]} {
-          set worst [list $delay $held $port $group_pin $slack]
+          set worst [list $delay $held $port $group_pin $slack $taken]
         }
-      } elseif {$worst eq "" || $delay > [lindex $worst 0]} {
-        set worst [list $delay $held $port $group_pin $slack]
+      } elseif {$worst eq "" || $taken > [lindex $worst 5]} {
+        set worst [list $delay $held $port $group_pin $slack $taken]
       }
     }
   }
-  lassign $worst delay held port group_pin slack
+  lassign $worst delay held port group_pin slack taken
   if {$hold_sdc ne ""} {
     puts $out [format "%-12s hold slack worst %6.3f ns (%s to %s, delay cells %.3f ns), without delay cells worst %6.3f ns" \
       $name $slack $port $group_pin $held $worst_bare]
@@ -230,16 +238,17 @@ foreach entry $table {
     continue
   }
   foreach {mode limit} [list func/mbist $share shift $shift_share] {
-    set verdict [expr {$delay <= $limit ? "within" : "OVER"}]
+    set verdict [expr {$taken <= $limit ? "within" : "OVER"}]
     if {$verdict eq "OVER"} {
       set status 1
     }
-    puts $out [format "%-12s %-10s share %6.3f ns  worst %6.3f ns (%s to %s, delay cells %.3f ns)  %s" \
-      $name $mode $limit $delay $port $group_pin $held $verdict]
+    puts $out [format "%-12s %-10s share %6.3f ns  worst %6.3f ns with the clock, %6.3f ns delay (%s to %s, delay cells %.3f ns)  %s" \
+      $name $mode $limit $taken $delay $port $group_pin $held $verdict]
   }
   puts $out [format "%-12s %d ports, %d with hold delay cells, %.3f ns of delay cells in all" $name $count $held_ports $held_total]
 }
 close $out
+close $listing
 
 set handle [open $report]
 foreach line [split [string trim [read $handle]] \n] {
