@@ -14,7 +14,10 @@ specification against the same requirements. All sixteen are fixed in the
 specification and in the RTL. Findings L1 to L4 came from the review of the
 first whole sign-off of the frozen RTL, and concern the layout, the views and
 the tests rather than the function. The fix of C4 changed the lanes, whose context
-memory pins are now driven from flops without reset.
+memory pins are now driven from flops without reset. For release 1.1, L5 came
+from measuring the hand-off budgets on the layout, and C5 from the run that
+keeps the hazard of C4. C5 is not fixed, since the RTL stays frozen for that
+release.
 
 Each finding has a cover, a testbench run (named by its plusarg, for example
 ``+test=resets``) or a flow run. A cover stays *planned* until it has run, and
@@ -244,10 +247,22 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
        access logic. A core reset can no longer move these pins part way
        through a write, and a write caught by it at most repeats with the same
        address and data.
-     - ``resets``: contexts kept across a core reset in traffic. This run
-       does not reproduce the mid-write hazard itself. A directed test showed
-       the pins moving mid-cycle with the write enabled on the old RTL and
-       not on the new, but it was not kept in the repository.
+     - ``resets``: core resets in ``CTX_DATA`` writes, mid-cycle at each
+       cycle after the request until the word is found written, then 0.1 ns
+       after and 0.1 ns before the edges around that cycle, and after the
+       acknowledge; and core resets at four successive edges of a step
+       block's readout. A register write is made before the reset, or after
+       it into word 0 of lane 0, where ``CTX_ADDR`` resets, or both, and its
+       neighbors, the same word of the next lane and word 0 of its lane keep
+       their values. After a write-back caught by the reset each word holds
+       its old or exactly its stepped value, the stepped words are the first
+       in readout order, as many in every lane, and the other direction's
+       words that are read keep theirs; the reloaded sets are then checked
+       on ``det_sample``. The context memory model leaves unknown data where
+       a pin moves away from a clock edge, within 0.2 ns before or 0.4 ns
+       after it. With the pin flops given their reset again, and with the
+       lane as it stood before the fix, the run fails: two register writes
+       and one write-back leave unknown words.
      - passing
    * - L1
      - Each level gave itself the whole port budget of the specification at
@@ -274,8 +289,9 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
        the stack and the gaps between macros take no cells, the pin channels
        take only their read-data flops, and the group's TopMetal1 straps
        stand at a 120 um pitch. The band keeps 283.5 um.
-     - group global route after repair: 6 edges one track over the reduced
-       capacity, each with free tracks (runs 21 to 29); detailed routing
+     - group global route after repair: 7 edges one track over the reduced
+       capacity, each with free tracks (runs 21 to 29, and 44 for release
+       1.1); detailed routing
        with 0 violations
      - failing, listed in ``signoff/pending``
    * - L3
@@ -307,3 +323,37 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
      - ``mutants`` at both levels on the top bench alone: group 26 of 30 and
        15 of 20, top 29 of 30 and 18 of 20
      - passing
+   * - L5
+     - The hand-off budgets gave the top 10% of the cycle between each north
+       and south port and the group pin behind it, and 25% on the scan ports
+       at the core clock. On the layout of release 1.0 the top took 0.87 ns
+       (``eq_*``), 0.73 ns (``det_decision``) and 1.05 ns (``det_sample``)
+       against 0.645 ns, mostly in hold delay cells, and 1.64 and 1.76 ns on
+       the scan ports against 1.61 ns.
+     - high
+     - The group pins are balanced at the fast corner, the port paths' hold
+       is repaired only on sign-off's extraction and only where it misses,
+       each port path is held to its share in the flow, and the scan shares
+       are restated from the measured wire delay (28% in, 30% out), with 5%
+       for the top's wires in shift. The budgets are one table that both
+       levels' constraints read.
+     - ``make port-delays`` on sign-off's extraction of the final top (its
+       own failing case in ``make port-delays-test``), and flat timing (run
+       record *Runs 43 to 50: hand-off budgets that the top meets*)
+     - passing
+   * - C5
+     - A ``CTX_DATA`` write that a core reset catches before its acknowledge
+       is performed after the reset, as the interface notes say of every
+       access, but ``CTX_ADDR`` has reset to zero by then, so the data goes
+       to word 0 of lane 0. In the ``resets`` run this happened in 13 of 15
+       such trials, 5 times as well as the write to the intended word. A
+       core reset can so change a context word, although the context sets
+       are meant to survive it.
+     - medium
+     - Not fixed. Software that resets the core while it writes the context
+       store must write word 0 of lane 0 again (integration notes, resets).
+       A fix in the RTL would keep ``CTX_ADDR`` across a core reset or drop
+       a context access that the reset catches.
+     - ``resets``: the allowed outcomes are checked as the interface notes
+       give them, word 0 of lane 0 included
+     - open

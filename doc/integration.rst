@@ -67,16 +67,23 @@ with the top's registers. The group's views measure the mean insertion delay
 from its ``clk`` pin to its registers, and the flow writes it beside the
 Liberty views as ``itc_group_CORNER.latency``, one file a corner. Each group
 pin is brought to the mean arrival at the top's registers less that latency,
-at the slow corner. Buffers, not delay cells, make up the difference, so that
-the padding scales with the corners as the trees do. If a group pin cannot
-be reached that early, the top's own tree is delayed at its root until it
-can. The ECO round repeats the balance on
-sign-off's extraction and adds strong buffers in front of any group pin that
-has come out early.
+at the fast corner, where hold is timed. Buffers make up the difference. If a
+group pin cannot be reached that early, the top's own tree is delayed at its
+root until it can. The ECO round repeats the balance on sign-off's
+extraction and adds strong buffers in front of any group pin that has come
+out early.
 
-Seen flat, the chip's timing counts from the mean of all registers, nine in
-ten of which are the groups'. The ECO round therefore keeps 0.1 ns of extra
-hold margin on ``det_sample`` and ``scan_out``.
+The top's tree scales more between the corners than the group's own tree
+and the feed chains do, so one balance cannot serve both corners. At the
+slow corner the groups' registers run 0.08 to 0.21 ns ahead of the top's
+(run 48), and the fast corner is within 0.04 ns. This costs setup only on
+paths from the top into a group, and the top keeps +0.100 ns of setup.
+
+Seen flat, the chip's timing counts from a register among all, nine in ten
+of which are the groups'. The ECO round keeps 0.1 ns of extra hold on the
+outputs that the top's registers launch (``det_sample_valid``,
+``scan_out[31:28]``), which lose their reconvergence credit in flat timing,
+and 0.03 ns on the groups' outputs.
 
 In shift ``scan_clk`` reaches the register tree from the west pins but the
 core tree only from the middle of the die. Delay cells on the scan input of
@@ -124,8 +131,13 @@ Each reset may be used alone:
 The context store also survives a core reset asserted while a lane writes
 it, because the context memories' pins are driven from flops without reset
 (*Design review*, finding C4). A write caught by the reset at most repeats
-with the same address and data. The store needs to be rewritten only after
-MBIST or a scan test.
+with the same address and data. A ``CTX_DATA`` write that a core reset
+catches before its acknowledge is performed after the reset like any other
+access, but ``CTX_ADDR`` has reset to zero by then, so the data may go to
+word 0 of lane 0 as well as, or instead of, the intended word (finding C5).
+Software that resets the core during context writes must write both words
+again. Otherwise the store needs to be rewritten only after MBIST or a scan
+test.
 
 The reset behaviour at the register port is given in full in *Crosstalk
 canceller interface*, section *Resets*.
@@ -495,16 +507,26 @@ the minimum external delay is 0 at every pin.
      - 65%
      - 75%
      - 10% (0.645 ns) through the south strip
-   * - ``scan_en``, ``scan_in``, ``scan_out`` in ``func`` and ``mbist``
-     - input, output
+   * - ``scan_en``, ``scan_in`` in ``func`` and ``mbist``
+     - input
      - 40% (tester)
-     - 65%
-     - 25% (1.61 ns) across the band to the west edge
-   * - all ports in ``shift`` (``scan_clk``, 40 ns)
+     - 68%
+     - 28% (1.806 ns) across the band to the west edge
+   * - ``scan_out`` in ``func`` and ``mbist``
+     - output
+     - 40% (tester)
+     - 70%
+     - 30% (1.935 ns) across the band to the west edge
+   * - the ports above in ``shift`` (``scan_clk``, 40 ns)
      - both
      - 40%
+     - 45%
+     - 5% (2.0 ns)
+   * - other ports in ``shift``
+     - both
+     - none (inside the block)
      - 40%
-     - not split (the top's wires take under 2 ns of the 24 ns)
+     - 60%
    * - band inputs and outputs (top registers in the band)
      - both
      - none (inside the block)
@@ -522,21 +544,60 @@ commands and ``det_decision_valid``, which the top registers in the south
 strip and hands on one cycle later. The band outputs are ``upd_acc_*``,
 ``upd_status``, ``edge_west_out``, ``edge_east_out`` and ``bist_fail``.
 
-The constraints in ``constraints/itc_group_common.sdc`` apply these
-budgets in every mode of the group, and the port limits in the group's
-sign-off configuration (``signoff/itc_group.toml``) hold sign-off to the
-same figures. The top applies the specification's budgets at its own ports
-in ``constraints/itc_top_func.sdc``, ``constraints/itc_top_mbist.sdc`` and
-``constraints/itc_top_shift.sdc``.
+The budgets at the ports are one table, ``constraints/itc_port_budgets.tcl``,
+which ``constraints/itc_group_common.sdc`` applies in every mode of the group
+and the top's constraints (``constraints/itc_top_func.sdc``,
+``constraints/itc_top_mbist.sdc``, ``constraints/itc_top_shift.sdc``) at its
+own ports. The port limits in the group's sign-off configuration
+(``signoff/itc_group.toml``) hold sign-off to the same figures.
 
-The top's shares were set from its wire and buffer delays between port and
-pin, with a margin. The delays measured on the final layout, with the delay
-cells of the top's hold repair, are in the run record *Runs 21 to 42: the
-fixed outline and release 1.0*, and exceed the shares on some ports (see
-Known limitations). To keep the core reset within its share, the last
-stage of the top's core reset synchronizer takes its clock from a net higher
-up the tree than its leaf, and the removal checks at the top's core flops
-lose as much.
+The scan shares come from the scan wires' measured delays (1.644 ns in and
+1.759 ns out on release 1.0's layout) with a margin, since the scan ports are
+static in ``func`` and ``mbist``. ``make port-delays`` measures the top's
+delay between each port and the group pin behind it on sign-off's extraction
+of the final layout, at the slow corner. A group pin that is clocked early
+adds its residual against the mean (see Clocks) to its inputs, and one
+clocked late to its outputs. The check fails when a port group is over its
+share. On the layout of release 1.1 (run 48) it gave, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - top's share
+     - worst port, with the clock residual
+     - its delay
+     - of which hold delay cells
+   * - ``eq_*``
+     - 0.645
+     - 0.489
+     - 0.280
+     - none
+   * - ``det_decision``
+     - 0.645
+     - 0.333
+     - 0.220
+     - 0.111
+   * - ``det_sample``
+     - 0.645
+     - 0.523
+     - 0.523
+     - 0.354
+   * - ``scan_in``
+     - 1.806
+     - 1.728
+     - 1.647
+     - none
+   * - ``scan_out``
+     - 1.935
+     - 1.723
+     - 1.723
+     - none
+
+In ``shift`` the same delays stand against 2.0 ns. To keep the core reset
+within its share, the last stage of the top's core reset synchronizer takes
+its clock from a net higher up the tree than its leaf, and the removal checks
+at the top's core flops lose as much.
 
 Hand-off views
 --------------
@@ -609,25 +670,21 @@ records.
 Known limitations
 -----------------
 
-The figures below come from the whole sign-off of both levels in run 39
-(run record *Runs 21 to 42: the fixed outline and release 1.0*), which gave
-SIGNOFF PASS at both levels and passed our flat timing, scan shift,
-four-state and floorplan checks. The release runs on commit ``af342d7``
-(tag ``v1.0``) repeated them from a clean checkout with the same results.
+The figures below come from the whole sign-off of both levels in runs 48
+and 49 (run record *Runs 43 to 50: hand-off budgets that the top meets*),
+which gave SIGNOFF PASS at both levels and passed our flat timing, scan
+shift, four-state, floorplan and port delay checks.
 
-* The group's global route leaves 6 gcell edges one track over the reduced
+* The group's global route leaves 7 gcell edges one track over the reduced
   capacity beside the history macro's north-east corner, each with free
   tracks. Detailed routing ends with no violation. The attempts to close it
   are in runs 21 to 29 of the same record and in ``signoff/pending``.
-* On the north and south ports the top's hold repair adds delay cells of
-  0.6 to 1.0 ns at the slow corner beyond its 10% share, and the scan wires
-  to the west edge take 1.64 ns in and 1.76 ns out against the 1.61 ns share
-  at the core clock. The group keeps +0.09 to +1.23 ns of slack at those
-  pins, which covers it, and flat timing passes with +0.051 ns of setup at
-  the worst (``scan_in[24]``). A chip that gives the group less than the
-  hand-off budget at these pins must take the top's measured delays instead
-  of the shares (same record, section on the delays between the top's ports
-  and the group pins).
+* The groups' registers run 0.08 to 0.21 ns ahead of the top's at the slow
+  corner (see Clocks). Counted against the inputs' shares, it leaves
+  ``scan_in`` 0.078 ns inside its 1.806 ns share, the least margin of any
+  port group.
+* A ``CTX_DATA`` write caught by a core reset before its acknowledge may
+  land in word 0 of lane 0 (design review, finding C5, not fixed).
 * The flow's extraction reads the top's long wires with less capacitance
   than sign-off's; the top scales its wire values to sign-off's, measured on
   its 2,000 largest nets, and the route stage then came within 0.02 ns of

@@ -594,9 +594,13 @@ The four group clock pins are fed from the core clock mux by chains of
 strong buffers at most 400 um apart, and each is brought to the top
 registers' mean arrival less the group's own mean insertion delay, so that
 the groups' registers and the top's share one reference for the port
-budgets. The group's view run measures that delay (1.331 ns slow,
-0.603 ns fast, run 38). The ECO round checks the balance again on sign-off's
-extraction.
+budgets. The group's view run measures that delay (1.422 ns slow,
+0.637 ns fast, run 44). The balance is made at the fast corner, where hold is
+timed, and the ECO round checks it again on sign-off's extraction. The top's
+tree scales by 2.43 between the corners and the group's by 2.23, while the
+kit's buffers and delay cells scale by 2.0 to 2.4, so the feed chains cannot
+meet both corners. At the slow corner the groups' registers run 0.08 to
+0.21 ns ahead of the top's (run 48).
 
 Port budgets between the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -606,7 +610,9 @@ meets a port sits behind the top's port buffer and wire, so the group's own
 budget at that pin is the specification's less the top's share of the
 cycle. The shares were set from the top's wire and buffer delay between port
 and pin, with a margin, and are tabled as the hand-off budgets in the
-integration notes. In per cent of the 6.45 ns period:
+integration notes. The scan shares come from the delays measured on release
+1.0's layout, 1.644 ns in and 1.759 ns out, since the scan wires cross the
+band to the west edge. In per cent of the 6.45 ns period:
 
 .. list-table::
    :header-rows: 1
@@ -627,24 +633,27 @@ integration notes. In per cent of the 6.45 ns period:
      - 65%
      - 10%
      - 75%
-   * - ``scan_*`` at the core clock
+   * - ``scan_en``, ``scan_in`` at the core clock
      - 40%
-     - 25%
-     - 65%
+     - 28%
+     - 68%
+   * - ``scan_out`` at the core clock
+     - 40%
+     - 30%
+     - 70%
    * - band ports, to and from the top's registers
      - none
      - 50%
      - 50%
 
 The minimum external delay is 0 at both levels. In shift every port keeps the
-tester's 40% at both levels, since the top's wires take under 2 ns of the
-24 ns that remain. The run record of the fixed outline gives the measured
-delays between the top's ports and the group pins: the wire and buffer part
-stays within the share on the north and south ports, but the top's hold
-repair adds delay cells there, and the scan wires to the west edge take
-1.64 ns in and 1.76 ns out against a share of 1.61 ns. The group's slack at
-those pins covers both, and flat timing passes, but the scan shares are
-short of the measured delay and are an open item.
+tester's 40% at the top's ports, and the group pins behind them take 45%,
+which leaves the top's wires 2 ns of the 40 ns cycle. The budgets are one
+table, ``constraints/itc_port_budgets.tcl``, read by the constraints of both
+levels and by the flow, which holds each port path to its share less
+0.1 ns. ``make port-delays`` checks the final layout against the table on
+sign-off's extraction (run record *Runs 43 to 50: hand-off budgets that the
+top meets*).
 
 Power
 ~~~~~

@@ -439,3 +439,54 @@ is standard-cell area without fill. Runs of one day are numbered in order.
      - 0 (KLayout DRC and LVS clean)
      - SIGNOFF PASS at both levels, also with --release; our own checks pass
      - `07_fixed_outline.rst`
+   * - 43
+     - both
+     - ECO; scan and shift shares, group pins balanced at the fast corner,
+       port paths out of hold repair until the ECO round
+     - sign-off fail (group minimum period -0.001)
+     -
+     - sign-off +0.047 (top)
+     -
+     -
+     - port delays: det_sample 0.736, scan_out 2.119 over their shares
+     - `08_handoff_budgets.rst`
+   * - 44
+     - both
+     - ECO; group repair 0.12 ns beyond, port paths held to their shares
+     - sign-off +0.172 (top)
+     -
+     - sign-off +0.056 (top)
+     - 7 edges in the group
+     -
+     - every share met; eq_valid without a port buffer
+     - `08_handoff_budgets.rst`
+   * - 45
+     - top
+     - ECO; port nets never touched
+     - sign-off +0.154
+     -
+     - sign-off -0.112 (scan_in[30])
+     -
+     -
+     - top chains' scan inputs without a buffer
+     - `08_handoff_budgets.rst`
+   * - 46
+     - top
+     - ECO; buffer behind each top chain's scan input
+     - sign-off +0.100
+     - 0
+     - sign-off +0.040
+     -
+     -
+     - every share met; flat hold -0.019 (det_sample_valid)
+     - `08_handoff_budgets.rst`
+   * - 47
+     - top
+     - ECO; more hold on outputs of the top's registers
+     - sign-off +0.100
+     - 0
+     - sign-off +0.040
+     -
+     -
+     - flat timing passes in every mode
+     - `08_handoff_budgets.rst`

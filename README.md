@@ -19,39 +19,39 @@ decided something are in [runs/](runs/).
 
 ## Status
 
-Figures come from the whole sign-off runs of both levels on commit
-`f74359f` (run 39 in [runs/](runs/index.rst), record
-[runs/07_fixed_outline.rst](runs/07_fixed_outline.rst)), recorded in
-`runs/signoff.csv`. The release runs on commit `af342d7` (tag `v1.0`,
-run 42) rebuilt the same layouts from a clean checkout and gave the same
-figures. Both levels give SIGNOFF PASS in the modes `func`, `mbist` and
-`shift`: the group partition with 28 checks passed and the top level with
-30, the two outline goals among them. Our own checks pass on the
+Figures come from the whole sign-off runs of release 1.1's layouts, run 48
+for the group and run 49 for the top in [runs/](runs/index.rst) (record
+[runs/08_handoff_budgets.rst](runs/08_handoff_budgets.rst)), recorded in
+`runs/signoff.csv`. Both levels give SIGNOFF PASS in the modes `func`,
+`mbist` and `shift`: the group partition with 28 checks passed and the top
+level with 30, the two outline goals among them. Our own checks pass on the
 same runs' outputs: scan shift through all 32 chains, the four-state run,
-the floorplan checks and flat timing across both levels. A design is signed
-off only where every level gives SIGNOFF PASS and these checks pass; the
-release runs and their verdicts are in the section Release 1.0 below.
+the floorplan checks, flat timing across both levels, and the top's port
+delays against the hand-off budgets. A design is signed off only where
+every level gives SIGNOFF PASS and these checks pass; the release runs and
+their verdicts are in the section Releases below.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| clock, slow corner 1.08 V 125 C, with OCV | 155 MHz (6.45 ns) | setup slack +0.152 ns (group), +0.197 ns (top) | sign-off slack |
-| hold, fast corner | >= 0 with 50 ps uncertainty | +0.055 ns (group), +0.062 ns (top) | sign-off slack |
-| flat timing across both levels | no negative slack | setup +0.054 ns (`func`), +0.051 ns (`mbist`), hold +0.044 ns | our flat timing check, on sign-off's parasitics |
+| clock, slow corner 1.08 V 125 C, with OCV | 155 MHz (6.45 ns) | setup slack +0.104 ns (group), +0.085 ns (top) | sign-off slack |
+| hold, fast corner | >= 0 with 50 ps uncertainty | +0.059 ns (group), +0.037 ns (top) | sign-off slack |
+| flat timing across both levels | no negative slack | setup +0.060 ns (`func` and `mbist`), hold +0.031 ns (`func`), +0.014 ns (`shift`) | our flat timing check, on sign-off's parasitics |
+| hand-off budgets | the top within its share between each port and its group pin | `eq_*` 0.517 of 0.645 ns, `det_decision` 0.331 of 0.645, `det_sample` 0.523 of 0.645, `scan_in` 1.650 of 1.806, `scan_out` 1.778 of 1.935, clock residual included | our port delay check, on sign-off's parasitics |
 | throughput | 32 symbols per cycle | 32 | workload run |
 | sample to cleaned-sample latency | at most 136 cycles | 134 | workload run |
 | block end to first use of its coefficients | at most 4,095 symbols | 3,073 | workload run |
 | MBIST, all 24 macros, pass/fail per macro | at most 8,000 cycles | 2,570, each macro's bit seen to fail alone | mbist, mbist_fault, mbist_faults runs |
-| static IR drop, per rail | 1.5% group, 1.0% top | 0.17% (group), 0.06% (top) | sign-off ir |
+| static IR drop, per rail | 1.5% group, 1.0% top | 0.14% (group), 0.06% (top) | sign-off ir |
 | outline | about 2.2:1, 62% utilization, at most 9,070,000 um2 | 4,450.56 x 2,033.64 um, 9,050,837 um2, 2.19:1; 61.2% flat on the areas at freeze | sign-off goals |
 | channels between groups | at most 30 um | 29.76 um | floorplan check |
 | group cells | about 28,000 | 27,759 synthesized at TAPS 4 | synthesis |
-| top cells | about 18,000 | 10,987 synthesized | synthesis |
+| top cells | about 18,000 | 11,010 synthesized | synthesis |
 | routing layers | Metal1 to Metal5; grids on Metal5/TopMetal1 (group), TopMetal1/TopMetal2 (top) | as specified, 0 router violations, DRC and LVS clean at both levels | sign-off routing, drc, lvs |
 | scan chains | group chains within 2% and identical; top chains no longer | 1,034 to 1,035 flops (0.10%); top 821 to 822 | floorplan check, scan shift simulation |
 | scan shift | 25 MHz | met in `shift` at both levels | sign-off slack, mode shift |
 | coverage | 90% lines and branches | 99.5% lines, 98.7% branches (top); 99.1%, 97.8% (group) | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 in control | top 29 of 30, 18 of 20; group 26 of 30 on the top bench alone (27 with its extra bench), 16 of 20 | sign-off mutants |
-| power at the workload | none stated | 405.0 mW (each group 99.0 mW) | sign-off power |
+| power at the workload | none stated | 402.4 mW (each group 98.5 mW) | sign-off power |
 | equivalence | routed netlist equal to the RTL | proved at both levels | sign-off equiv and rtl, and our own equivalence run |
 
 The RTL is frozen at commit `58e3284`, and the outline that 62% flat
@@ -61,15 +61,18 @@ taps and 62,439 at the planned 12. The sizing table is in the plan.
 
 ### Open
 
-- The group's global route leaves 6 gcell edges one track over the reduced
+- The group's global route leaves 7 gcell edges one track over the reduced
   capacity beside its macro stack, each with free tracks; detailed routing
   ends with no violation. Four attempts are recorded (`signoff/pending`).
-- The hand-off budgets give the top 10% of the cycle on the north and south
-  ports and 25% on the scan ports at the core clock. Measured on the final
-  layout, the top's hold repair adds delay cells beyond that share on the
-  north and south ports, and its scan wires take 1.64 ns in and 1.76 ns out
-  against 1.61 ns. The group's slack at its pins covers both, and flat
-  timing passes; two attempts at a new split did not land (runs 40 and 41).
+- The group clock pins are balanced at the fast corner. At the slow corner
+  the groups' registers run 0.08 to 0.21 ns ahead of the top's, since the
+  top's tree scales more between the corners than the group's own tree and
+  the feed chains. The port delay check counts this residual against the
+  shares, and every port group stays within its share with it.
+- A `CTX_DATA` write that a core reset catches before its acknowledge may
+  land in word 0 of lane 0 after the reset (design review, finding C5). The
+  RTL stays frozen, so it is not fixed, and the integration notes tell
+  software to write both words again.
 - The group meets its mutant bar on the top bench alone at exactly 26 of 30.
   The survivors that no port shows are listed with their reasons in the
   design review (L4).
