@@ -80,6 +80,14 @@ $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/layout.png): $(BUILD)/%/repo
 
 image-%: $(BUILD)/%/reports/layout.png ;
 
+# The README's pictures, scaled down from the layout pictures
+doc/images/itc_top.png: $(BUILD)/itc_top/reports/layout.png
+	convert $< -resize 900x -colors 256 $@
+doc/images/itc_group.png: $(BUILD)/itc_group/reports/layout.png
+	convert $< -resize 300x -colors 256 $@
+
+images: doc/images/itc_top.png doc/images/itc_group.png
+
 # CHECKS
 check-floorplan: check-floorplan-itc_group check-floorplan-itc_top check-floorplan-test check-floorplan-test-top
 
@@ -116,4 +124,4 @@ signoff:
 	$(MAKE) signoff-itc_group signoff-itc_top
 	$(MAKE) -k scan-shift four-state flat-timing check-floorplan port-delays
 
-.PHONY: all ci ci-function ci-itc_group ci-itc_top signoff check-floorplan gds-itc_group gds-itc_top pin-order
+.PHONY: all ci ci-function ci-itc_group ci-itc_top signoff check-floorplan gds-itc_group gds-itc_top pin-order images
