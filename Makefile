@@ -112,11 +112,12 @@ ci-itc_group: check-floorplan-itc_group check-floorplan-test early-itc_group \
   check-route-itc_group check-route-test equiv-itc_group views-itc_group
 
 ci-itc_top: check-floorplan-itc_top check-floorplan-test-top early-itc_top check-route-itc_top equiv-itc_top antenna-strict-test \
-  port-delays-test
+  ci-port-delays-test
 
 # The check of the port delays is tried in CI on sign-off's extraction of the finished top,
 # which the ECO round reads.
-ci-itc_top: PORT_SOURCE = $(BUILD)/signoff_parasitics_itc_top
+ci-port-delays-test: $(ECO_INPUTS_itc_top)
+	$(MAKE) port-delays-test PORT_SOURCE=$(BUILD)/signoff_parasitics_itc_top
 
 # Sign-off of both levels, then our own checks that the sign-off command does not make.
 signoff:
@@ -124,4 +125,4 @@ signoff:
 	$(MAKE) signoff-itc_group signoff-itc_top
 	$(MAKE) -k scan-shift four-state flat-timing check-floorplan port-delays
 
-.PHONY: all ci ci-function ci-itc_group ci-itc_top signoff check-floorplan gds-itc_group gds-itc_top pin-order images
+.PHONY: all ci ci-function ci-itc_group ci-itc_top ci-port-delays-test signoff check-floorplan gds-itc_group gds-itc_top pin-order images
