@@ -693,8 +693,10 @@ shift, four-state, floorplan and port delay checks.
 * The group meets the mutant bar on the top bench alone at exactly 26 of
   30, and survivors that no port shows are listed in the design review
   (finding L4).
-* The top's view has no clock arc to ``scan_out[28]``, and its
-  register-port setup arcs are up to 0.013 ns tight, since the view leaves
-  out the crossing exceptions between ``clk`` and ``reg_clk``. Every other
-  arc agrees with the netlist on sign-off's extraction within 0.004 ns
-  (run 39).
+* The top's view has no clock arc to ``scan_out[28]`` or from
+  ``reg_wdata[30]``, and neither has its netlist. Its register-port setup
+  arcs are up to 0.013 ns tight, since the view leaves out the crossing
+  exceptions between ``clk`` and ``reg_clk``, and its equalizer input arcs
+  up to 0.009 ns at the slow corner. Every other arc agrees with the netlist
+  on sign-off's extraction within 0.004 ns, and the group's within 0.003 ns
+  (views of release 1.1, run 50).

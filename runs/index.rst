@@ -490,3 +490,33 @@ is standard-cell area without fill. Runs of one day are numbered in order.
      -
      - flat timing passes in every mode
      - `08_handoff_budgets.rst`
+   * - 48
+     - both
+     - whole sign-off with --record on the layouts of runs 44 and 47
+     - sign-off +0.104 (group), +0.100 (top)
+     - 0
+     - sign-off +0.059 (group), +0.040 (top)
+     - 7 edges in the group
+     - 0 (KLayout DRC and LVS clean)
+     - group SIGNOFF PASS; top failed antenna (13 port nets) and mutants (model stub)
+     - `08_handoff_budgets.rst`
+   * - 49
+     - top
+     - port nets open to antenna repair; whole sign-off with --record
+     - sign-off +0.085
+     - 0
+     - sign-off +0.037
+     -
+     - 0 (KLayout DRC and LVS clean)
+     - SIGNOFF PASS at both levels; our own checks and the port delay check pass
+     - `08_handoff_budgets.rst`
+   * - 50
+     - both
+     - release 1.1: make signoff from a clean checkout, then --release, commit b6fc24a
+     - sign-off +0.104 (group), +0.085 (top)
+     - 0
+     - sign-off +0.059 (group), +0.037 (top)
+     - 7 edges in the group
+     - 0 (KLayout DRC and LVS clean)
+     - SIGNOFF PASS at both levels, also with --release; our own checks pass; DEFs identical to runs 48 and 49
+     - `08_handoff_budgets.rst`

@@ -79,25 +79,34 @@ taps and 62,439 at the planned 12. The sizing table is in the plan.
 
 Open items of the sign-off command stand in `signoff/pending`.
 
-### Release 1.0
+### Releases
 
-Release 1.0 is commit `af342d7`, tagged `v1.0`. From a clean checkout with
-an empty build folder, `make signoff` rebuilt every level to GDS, ECO round
-included, and `signoff run --release` followed at both levels (run 42):
+| release | commit | what it is |
+|---|---|---|
+| 1.1 | `b6fc24a` | hand-off budgets that the top's layout meets: group clock pins balanced at the fast corner, port paths without needless hold cells, scan shares restated, the port delay check, and the C4 test kept |
+| 1.0 | `af342d7` (tag `v1.0`) | the fixed outline, flat timing closed, hand-off views |
+
+Each release stays buildable from its own commit. For release 1.1, from a
+clean checkout of `b6fc24a` with an empty build folder, `make signoff`
+rebuilt every level to GDS, ECO round included, and `signoff run
+--release` followed at both levels (run 50):
 
 | run | itc_group | itc_top |
 |---|---|---|
 | `make signoff`, the sign-off command | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks |
-| `make signoff`, our own checks | scan shift, four-state, flat timing (`func`, `mbist`, `shift`) and floorplan checks pass | |
+| `make signoff`, our own checks | scan shift, four-state, flat timing (`func`, `mbist`, `shift`), floorplan and port delay checks pass | |
 | `signoff run --release` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks |
 
-In the same checkout `make views` built every hand-off view of both levels
-afterwards. The release counts the top bench alone: the group's mutants
-came to 26 of 30 and 15 of 20, the top's to 29 of 30 and 18 of 20. The layouts are those of
-run 39: the routed DEFs of both levels came out identical. The design is
-signed off on this commit at both levels and by our own checks. The open
-items above stand beside it: they fail no check, and the release notes in
-the run record list them.
+The routed DEFs of both levels came out identical to those of runs 48 and
+49 in the working build. In the same checkout `make views` then built every
+hand-off view of both levels. The release counts the top bench alone:
+the group's mutants came to 26 of 30 and 15 of 20, the top's to 29 of 30
+and 18 of 20. The design is signed off on this commit at both levels and by
+our own checks. The open items above stand beside it: they fail no check.
+
+For release 1.0 the same sequence gave SIGNOFF PASS at both levels with 29
+and 31 checks, in `make signoff` and with `--release` (run 42), and its
+figures are in [runs/07_fixed_outline.rst](runs/07_fixed_outline.rst).
 
 ## Building and testing
 
@@ -109,7 +118,8 @@ It runs the sign-off command's lock, design, bench and coverage checks and
 the mutants at both levels, the flow at full size through detailed routing at
 both levels, our routing and floorplan checks with their bad cases, the early
 sign-off of each placed level, the equivalence of each level's routed netlist
-with the RTL, and the test of the strict antenna run.
+with the RTL, the test of the strict antenna run, and the port delay
+check's failing case on sign-off's extraction of the finished top.
 
 Other targets:
 
@@ -117,6 +127,7 @@ Other targets:
 |---|---|
 | `make synth-itc_group` (and the stages `floorplan-`, `place-`, `cts-`, `route-`, `final-`, `eco-`, `gds-`, `views-`) | one stage of one level, redone when the content of its inputs changes |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and our own checks |
+| `make port-delays`, `make port-hold` | the top's delays between its ports and the group pins against the hand-off budgets, and the hold of those paths for the record |
 | `make scan-shift`, `make four-state`, `make flat-timing` | our scan shift simulation through all 32 chains, the four-state run after reset, and flat timing across both levels |
 | `make check-floorplan` | our floorplan and scan targets on the placed layouts, and the pin order against the tables in `doc/` (`PIN_ORDER_CHECK=0` leaves it out) |
 | `make views` | the hand-off views of both levels in `build/views`: database, GDS, LEF, Liberty, netlists, SPEF and SDC, with each timing view compared with its netlist |
