@@ -262,7 +262,10 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
        a pin moves away from a clock edge, within 0.2 ns before or 0.4 ns
        after it. With the pin flops given their reset again, and with the
        lane as it stood before the fix, the run fails: two register writes
-       and one write-back leave unknown words.
+       and one write-back leave unknown words. With the original model the
+       old pin flops pass, so the run rests on this window, which is
+       narrower than the kit's setup and hold times and is modelled for the
+       context memory alone.
      - passing
    * - L1
      - Each level gave itself the whole port budget of the specification at
