@@ -279,7 +279,7 @@ read as zero, and an unmapped address reads as zero and ignores writes.
      - core cycles from the start to ``DONE`` of the last run
    * - 0x008
      - ``CTX_ADDR``
-     - RW
+     - RW, no reset
      - bits 7:0 context word ``{direction, k, j}``, bits 9:8 lane
    * - 0x009
      - ``CTX_DATA``
@@ -352,8 +352,9 @@ Resets
   MBIST controller and the core side of the register port. The context
   store keeps its contents, and the lanes reload the active direction's set
   into the shadows in the first canceller block after reset. Registers return
-  to their reset values (all zero). A request that the ``reg_clk`` side has
-  passed to the core and that the core has not performed waits, and is
+  to their reset values (all zero), except ``CTX_ADDR``, which has no reset
+  and keeps the value last written. A request that the ``reg_clk`` side has
+  passed to the core and that the core has not acknowledged waits, and is
   performed after the reset ends. An acknowledged access keeps ``reg_ack``
   high until ``reg_req`` falls, and is never performed twice. No register
   access is performed while the core is in reset.
@@ -367,3 +368,25 @@ Resets
   the data of the abandoned one.
 * ``test_mode`` makes ``rst_n`` and ``reg_rst_n`` drive the domain resets
   directly, bypassing the synchronizers.
+
+Context accesses and core resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CTX_ADDR`` is not changed by either reset. After power-up it is unknown
+until software writes it, so software writes it before the first
+``CTX_DATA`` access.
+
+A context access that a core reset catches before its acknowledge has
+exactly one outcome. A ``CTX_DATA`` write lands in the word that
+``CTX_ADDR`` named when the write was issued, with the data written, and
+no other word of any lane changes. The reset may stop the write before or
+after the lane has stored it. Either way the core performs it again once
+the reset has ended, on the same word with the same data, and ``reg_ack``
+rises once, after the reset. A ``CTX_DATA`` read caught in the same way
+returns that word, and a ``CTX_ADDR`` read returns the address last
+written.
+
+A context access issued in the first core cycle after a core reset ends is
+performed like any other. The request reaches the core through its
+synchronizer, and the access takes the first cycle in which the addressed
+lane has no word in flight.
