@@ -305,11 +305,14 @@ if {[info exists ::env(PIN_ORDER_TABLE)]} {
 # ROUTING LAYERS
 set top_level [[[$block getTech] findLayer $top_signal_layer] getRoutingLevel]
 set high_wires 0
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [odb::getWireShapes $wire] {
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
     if {[$shape isVia]} continue
     if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high_wires }
   }

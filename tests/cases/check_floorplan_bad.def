@@ -29,7 +29,8 @@ PINS 3 ;
         + PLACED ( 510240 1851840 ) N ;
 END PINS
 NETS 3 ;
-    - det_sample[0] ( PIN det_sample[0] ) ;
+    - det_sample[0] ( PIN det_sample[0] )
+      + ROUTED TopMetal1 ( 73440 1700000 ) ( * 1851840 ) ;
     - scan_in[0] ( PIN scan_in[0] ) ;
     - scan_out[0] ( PIN scan_out[0] ) ;
 END NETS
