@@ -130,6 +130,8 @@ check-floorplan-test:
 	  > $(BUILD)/tests/check_floorplan_bad.log 2>&1; then \
 	  echo "check_floorplan passed a bad layout"; exit 1; \
 	else grep -E "^FAIL" $(BUILD)/tests/check_floorplan_bad.log; echo "check_floorplan rejects the bad case"; fi
+	@grep -q "^FAIL routing layers  *1 signal wire shapes above" $(BUILD)/tests/check_floorplan_bad.log \
+	  || { echo "check_floorplan missed the wire on TopMetal1"; exit 1; }
 	@python3 scripts/pin_order.py tests/cases/pin_order.def $(BUILD)/tests/pin_order.rst
 	@CHECK_DEF=tests/cases/pin_order.def PIN_ORDER_TABLE=$(BUILD)/tests/pin_order.rst $(PIN_ORDER_TEST) \
 	  > $(BUILD)/tests/pin_order_good.log 2>&1; \
