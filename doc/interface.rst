@@ -380,11 +380,13 @@ A context access that a core reset catches before its acknowledge has
 exactly one outcome. A ``CTX_DATA`` write lands in the word that
 ``CTX_ADDR`` named when the write was issued, with the data written, and
 no other word of any lane changes. The reset may stop the write before or
-after the lane has stored it. Either way the core performs it again once
-the reset has ended, on the same word with the same data, and ``reg_ack``
-rises once, after the reset. A ``CTX_DATA`` read caught in the same way
-returns that word, and a ``CTX_ADDR`` read returns the address last
-written.
+after the lane has stored it. Either way, unless the register port has
+already seen it done, the core performs it again once the reset has ended,
+on the same word with the same data. ``reg_ack`` rises exactly once. It can
+rise during the reset for an access that the core finished before the
+reset. A ``CTX_DATA`` read caught in the same way returns that word, and a
+``CTX_ADDR`` read returns the address last written, also when the reset
+falls between the core's read and the acknowledge.
 
 A context access issued in the first core cycle after a core reset ends is
 performed like any other. The request reaches the core through its
