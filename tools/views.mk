@@ -7,35 +7,37 @@ VIEW_MODES = func mbist shift
 SPEF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 final_stage = $(or $(NETLIST_STAGE_$(1)),finish)
 final_odb = $(BUILD)/$(1)/$(call final_stage,$(1)).odb
+# A level's files carry its design's name, which VIEW_NAME_LEVEL gives where the two differ.
+view_name = $(or $(VIEW_NAME_$(1)),$(1))
 extraction = $(VIEWS_DIR)/extraction/$(1)/parasitics
 
 # views_rules LEVEL: the views of one level, from its final stage
 define views_rules
 # DATABASE AND GDS
-$(VIEWS_DIR)/$(1)/$(1).odb $(VIEWS_DIR)/$(1)/$(1).def &: $(call final_odb,$(1))
+$(VIEWS_DIR)/$(1)/$(call view_name,$(1)).odb $(VIEWS_DIR)/$(1)/$(call view_name,$(1)).def &: $(call final_odb,$(1))
 	@mkdir -p $(VIEWS_DIR)/$(1)
-	cp -f $(call final_odb,$(1)) $(VIEWS_DIR)/$(1)/$(1).odb
-	cp -f $(BUILD)/$(1)/$(call final_stage,$(1)).def $(VIEWS_DIR)/$(1)/$(1).def
+	cp -f $(call final_odb,$(1)) $(VIEWS_DIR)/$(1)/$(call view_name,$(1)).odb
+	cp -f $(BUILD)/$(1)/$(call final_stage,$(1)).def $(VIEWS_DIR)/$(1)/$(call view_name,$(1)).def
 
-$(VIEWS_DIR)/$(1)/$(1).gds: $(BUILD)/$(1)/$(1).gds
+$(VIEWS_DIR)/$(1)/$(call view_name,$(1)).gds: $(BUILD)/$(1)/$(call view_name,$(1)).gds
 	@mkdir -p $(VIEWS_DIR)/$(1)
 	cp -f $$< $$@
 
 # ABSTRACT AND TIMING VIEWS
 # Written by the level's own view rule, from its final stage unless VIEW_STAGE says otherwise.
 # The abstract comes out of the same run as the slow view, just ahead of it.
-$(VIEWS_DIR)/$(1)/$(1).lef: $(BUILD)/$(1)/$(1)_slow.lib
+$(VIEWS_DIR)/$(1)/$(call view_name,$(1)).lef: $(BUILD)/$(1)/$(call view_name,$(1))_slow.lib
 	@mkdir -p $(VIEWS_DIR)/$(1)
-	cp -f $(BUILD)/$(1)/$(1).lef $$@
+	cp -f $(BUILD)/$(1)/$(call view_name,$(1)).lef $$@
 
-$(VIEWS_DIR)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/$(1)_%.lib
+$(VIEWS_DIR)/$(1)/$(call view_name,$(1))_%.lib: $(BUILD)/$(1)/$(call view_name,$(1))_%.lib
 	@mkdir -p $(VIEWS_DIR)/$(1)
 	cp -f $$< $$@
 
 # NETLISTS
-$(VIEWS_DIR)/$(1)/$(1).v $(VIEWS_DIR)/$(1)/$(1)_pg.v &: $(call final_odb,$(1)) scripts/write_netlist.tcl
+$(VIEWS_DIR)/$(1)/$(call view_name,$(1)).v $(VIEWS_DIR)/$(1)/$(call view_name,$(1))_pg.v &: $(call final_odb,$(1)) scripts/write_netlist.tcl
 	@mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_DIR)/logs
-	CHECK_ODB=$(call final_odb,$(1)) CHECK_NETLIST=$(VIEWS_DIR)/$(1)/$(1).v CHECK_SUPPLY_NETLIST=$(VIEWS_DIR)/$(1)/$(1)_pg.v \
+	CHECK_ODB=$(call final_odb,$(1)) CHECK_NETLIST=$(VIEWS_DIR)/$(1)/$(call view_name,$(1)).v CHECK_SUPPLY_NETLIST=$(VIEWS_DIR)/$(1)/$(call view_name,$(1))_pg.v \
 	  $(LAYPNR) -exit scripts/write_netlist.tcl > $(VIEWS_DIR)/logs/$(1)_netlist.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/logs/$(1)_netlist.log; exit 1; }
 
@@ -51,13 +53,13 @@ $(foreach corner,$(SPEF_CORNERS),$(call extraction,$(1))/$(corner).spef) &: $(ca
 	  test -s $(call extraction,$(1))/$$$$corner.spef || { echo "missing $(call extraction,$(1))/$$$$corner.spef"; exit 1; }; \
 	done
 
-$(VIEWS_DIR)/$(1)/$(1)_%.spef: $(call extraction,$(1))/%.spef
+$(VIEWS_DIR)/$(1)/$(call view_name,$(1))_%.spef: $(call extraction,$(1))/%.spef
 	@mkdir -p $(VIEWS_DIR)/$(1)
 	cp -f $$< $$@
 
 # CONSTRAINTS
 # Each mode's SDC as read on the final layout with sign-off's slow and fast parasitics
-$(VIEWS_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $(call final_odb,$(1)) scripts/write_mode_sdc.tcl $(wildcard constraints/$(1)_common.sdc) constraints/itc_port_budgets.tcl \
+$(VIEWS_DIR)/$(1)/$(call view_name,$(1))_%.sdc: constraints/$(call view_name,$(1))_%.sdc $(call final_odb,$(1)) scripts/write_mode_sdc.tcl $(wildcard constraints/$(call view_name,$(1))_common.sdc) constraints/itc_port_budgets.tcl \
   $(call extraction,$(1))/slow_1p08V_125C.spef $(call extraction,$(1))/fast_1p32V_m40C.spef $(filter %.lib,$(LAYOUT_INPUTS_$(1)))
 	@mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_DIR)/logs
 	THREADS=$(call view_threads,$(1)) LEVEL=$(1) VIEW_MODE=$$* VIEW_STAGE=$(call final_stage,$(1)) \
@@ -66,18 +68,18 @@ $(VIEWS_DIR)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $(call final_odb,$(1)) scri
 
 # ACCURACY
 # Each timing view against the netlist that it was written from, at one corner
-$(VIEWS_DIR)/accuracy/$(1)_%.rpt: $(VIEWS_DIR)/$(1)/$(1)_%.lib $(call final_odb,$(1)) scripts/view_accuracy.tcl scripts/view_constraints.tcl \
+$(VIEWS_DIR)/accuracy/$(1)_%.rpt: $(VIEWS_DIR)/$(1)/$(call view_name,$(1))_%.lib $(call final_odb,$(1)) scripts/view_accuracy.tcl scripts/view_constraints.tcl \
   $(foreach corner,$(SPEF_CORNERS),$(call extraction,$(1))/$(corner).spef) $(VIEW_INPUTS_$(1))
 	@mkdir -p $(VIEWS_DIR)/accuracy $(VIEWS_DIR)/logs
 	@for step in netlist model; do \
 	  THREADS=$(call view_threads,$(1)) LEVEL=$(1) CORNER=$$* VIEW_STAGE=$(call final_stage,$(1)) ACCURACY_STEP=$$$$step \
-	    ACCURACY_VIEW=$(VIEWS_DIR)/$(1)/$(1)_$$*.lib ACCURACY_SPEF_DIR=$(call extraction,$(1)) ACCURACY_REPORT=$$@ \
+	    ACCURACY_VIEW=$(VIEWS_DIR)/$(1)/$(call view_name,$(1))_$$*.lib ACCURACY_SPEF_DIR=$(call extraction,$(1)) ACCURACY_REPORT=$$@ \
 	    $(LAYPNR) -exit scripts/view_accuracy.tcl > $(VIEWS_DIR)/logs/$(1)_accuracy_$$*_$$$$step.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/logs/$(1)_accuracy_$$*_$$$$step.log; exit 1; }; \
 	done
 	@test -s $$@ && grep "^ACCURACY" $(VIEWS_DIR)/logs/$(1)_accuracy_$$*_model.log
 
-VIEW_FILES_$(1) = $(addprefix $(VIEWS_DIR)/$(1)/$(1),.odb .def .gds .lef .v _pg.v \
+VIEW_FILES_$(1) = $(addprefix $(VIEWS_DIR)/$(1)/$(call view_name,$(1)),.odb .def .gds .lef .v _pg.v \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) $(foreach corner,$(SPEF_CORNERS),_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
 
@@ -87,8 +89,11 @@ view-accuracy-$(1): $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/accuracy/$(1)_
 .PHONY: handoff-$(1) view-accuracy-$(1)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call views_rules,$(level))))
+# Every level's views can be built; the hand-off takes HANDOFF_LEVELS.
+VIEW_LEVELS ?= $(LEVELS)
+HANDOFF_LEVELS ?= $(LEVELS)
+$(foreach level,$(VIEW_LEVELS),$(eval $(call views_rules,$(level))))
 
-views: $(addprefix handoff-,$(LEVELS))
+views: $(addprefix handoff-,$(HANDOFF_LEVELS))
 
 .PHONY: views
