@@ -152,7 +152,7 @@ check-floorplan-$(ECO1): check-floorplan-itc_group
 	  status=$$?; grep -E "^(PASS|FAIL|check)" $(ECO1_DIR)/logs/check_floorplan.log; exit $$status
 
 checks-$(ECO1):
-	$(MAKE) -k scan-shift-$(ECO1) four-state-$(ECO1) flat-timing-$(ECO1) check-floorplan-$(ECO1) port-delays-$(ECO1)
+	$(MAKE) -k scan-shift-$(ECO1) four-state-$(ECO1) flat-timing-$(ECO1) check-floorplan-$(ECO1) port-delays-$(ECO1) eco1-bench-frozen
 
 .PHONY: equiv-$(ECO1) scan-shift-$(ECO1) four-state-$(ECO1) flat-timing-$(ECO1) port-delays-$(ECO1) check-floorplan-$(ECO1) checks-$(ECO1)
 
