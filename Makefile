@@ -124,7 +124,7 @@ ci-itc_top: check-floorplan-itc_top check-floorplan-test-top early-itc_top check
 ci-itc_top_eco1: $(BUILD)/itc_top_eco1/sources.done
 	$(SIGNOFF) run signoff/itc_top_eco1.toml $(SIGNOFF_ARGS_itc_top_eco1) --only lock,design,bench --out $(BUILD)/signoff_ci_eco1
 	$(SIGNOFF) run signoff/itc_top_eco1.toml $(SIGNOFF_ARGS_itc_top_eco1) --only mutants --out $(BUILD)/signoff_ci_eco1_mutants
-	$(MAKE) --no-print-directory equiv-itc_top_eco1 eco1-edits-test
+	$(MAKE) --no-print-directory equiv-itc_top_eco1 eco1-edits-test eco1-bench-frozen
 
 # The check of the port delays is tried in CI on sign-off's extraction of the finished top,
 # which the ECO round reads.
