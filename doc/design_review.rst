@@ -16,8 +16,9 @@ first whole sign-off of the frozen RTL, and concern the layout, the views and
 the tests rather than the function. The fix of C4 changed the lanes, whose context
 memory pins are now driven from flops without reset. For release 1.1, L5 came
 from measuring the hand-off budgets on the layout, and C5 from the run that
-keeps the hazard of C4. C5 is not fixed, since the RTL stays frozen for that
-release.
+keeps the hazard of C4. C5 was not fixed in release 1.1, since the RTL stays
+frozen. ECO 1 at the top fixes it for release 1.2, with C6, which the patched
+bench found on the way, and L6 stays open from the review of release 1.1.
 
 Each finding has a cover, a testbench run (named by its plusarg, for example
 ``+test=resets``) or a flow run. A cover stays *planned* until it has run, and
@@ -351,12 +352,43 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
        to word 0 of lane 0. In the ``resets`` run this happened in 13 of 15
        such trials, 5 times as well as the write to the intended word. A
        core reset can so change a context word, although the context sets
-       are meant to survive it.
+       are meant to survive it. Release 1.1 ships with it, and its bench
+       accepted that outcome.
      - medium
-     - Not fixed. Software that resets the core while it writes the context
-       store must write word 0 of lane 0 again (integration notes, resets).
-       A fix in the RTL would keep ``CTX_ADDR`` across a core reset or drop
-       a context access that the reset catches.
-     - ``resets``: the allowed outcomes are checked as the interface notes
-       give them, word 0 of lane 0 included
+     - Fixed by ECO 1 at the top: ``CTX_ADDR`` has no reset, so the access
+       that is performed again after the reset finds the word that it was
+       issued for. The interface notes give the one outcome. Release 1.1
+       keeps the fault, and its integration notes keep the workaround.
+     - ``resets`` of the patched bench: core resets at three phases in every
+       cycle of ``CTX_DATA`` writes, ``CTX_DATA`` reads and ``CTX_ADDR``
+       reads, one acknowledge, the whole context store against the model,
+       and each access raised as a core reset ends. It fails on the frozen
+       RTL (``make eco1-bench-frozen``, 32 of 51 writes into word 0 of lane
+       0) and passes on the patched RTL and in sign-off's gate simulation of
+       the ECO'd netlist (run record *ECO 1: the context address across a
+       core reset*)
+     - passing
+   * - C6
+     - A register read that a core reset catches after the core has
+       performed it and before the register port has taken its data returns
+       zero, because the reset clears the core's read data while the done
+       flag is still crossing. Found by the patched ``resets`` run with only
+       ``CTX_ADDR`` changed: 20 of 54 ``CTX_DATA`` reads and 19 of 42
+       ``CTX_ADDR`` reads came back as zero. Release 1.1 has it for every
+       register.
+     - medium
+     - Fixed by ECO 1: the read data flops have no reset, so a reset in that
+       window leaves the data that the port takes.
+     - ``resets`` of the patched bench, as for C5
+     - passing
+   * - L6
+     - The group clock pins are balanced at the fast corner, so at the slow
+       corner the groups' registers run 0.08 to 0.21 ns ahead of the top's,
+       which costs setup on every path from the top into a group.
+     - low
+     - Not fixed. The port delay check counts the residual against each
+       input's share, and the integration notes state it. A derivative or a
+       faster grade must measure it again.
+     - ``make port-delays`` and flat timing on the released and the ECO'd
+       top
      - open

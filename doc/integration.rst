@@ -117,7 +117,8 @@ is 0 and the pin itself when it is 1.
 
 Each reset may be used alone:
 
-* A core reset clears every register to zero and keeps the context store. In
+* A core reset clears every register to zero, except ``CTX_ADDR`` in release
+  1.2, and keeps the context store. In
   the first canceller block after it the lanes reload the active direction's
   set into the groups. A register access that arrives during a core reset
   waits and is performed once the reset ends. An access already acknowledged
@@ -131,13 +132,39 @@ Each reset may be used alone:
 The context store also survives a core reset asserted while a lane writes
 it, because the context memories' pins are driven from flops without reset
 (*Design review*, finding C4). A write caught by the reset at most repeats
-with the same address and data. A ``CTX_DATA`` write that a core reset
-catches before its acknowledge is performed after the reset like any other
-access, but ``CTX_ADDR`` has reset to zero by then, so the data may go to
-word 0 of lane 0 as well as, or instead of, the intended word (finding C5).
-Software that resets the core during context writes must write both words
-again. Otherwise the store needs to be rewritten only after MBIST or a scan
-test.
+with the same address and data. In the ECO'd top of release 1.2,
+``CTX_ADDR`` and the register file's read data have no reset. A context
+access that a core reset catches before its acknowledge is performed again
+after the reset on the word that it was issued for, and a read caught after
+the core has performed it returns its data. No other context word changes,
+so software needs no workaround. ``CTX_ADDR`` is unknown after power-up, so
+software writes it before the first ``CTX_DATA`` access. The store needs to
+be rewritten only after MBIST or a scan test.
+
+The two releases differ here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 1.1 (``itc_top`` of b6fc24a)
+     - release 1.2 (ECO 1)
+   * - ``CTX_DATA`` write caught by a core reset before its acknowledge
+     - may land in word 0 of lane 0 as well as, or instead of, the intended
+       word (finding C5)
+     - lands in the intended word only
+   * - read caught by a core reset before its acknowledge
+     - may return zero (finding C6)
+     - returns the register or context word
+   * - ``CTX_ADDR`` after a core reset
+     - zero
+     - the value last written
+   * - ``CTX_ADDR`` after power-up
+     - zero once ``rst_n`` has been asserted
+     - unknown until written
+   * - software after a core reset during context writes
+     - writes the intended word and word 0 of lane 0 again
+     - nothing
 
 The reset behaviour at the register port is given in full in *Crosstalk
 canceller interface*, section *Resets*.
@@ -602,9 +629,13 @@ at the top's core flops lose as much.
 Hand-off views
 --------------
 
-``make views`` builds every view of both levels from a clean checkout into
-``build/views/itc_top`` and ``build/views/itc_group``. Nothing in it is
-committed but the constraints that the SDC views are written from. The
+``make views`` builds every view of the group and of the ECO'd top of
+release 1.2 from a clean checkout into ``build/views/itc_group`` and
+``build/views/itc_top_eco1``. The top's files keep the design's name,
+``itc_top``. Release 1.1's top views come from ``make views`` at its commit
+b6fc24a (tag ``v1.1``), and ``make handoff-itc_top`` still builds them here
+into ``build/views/itc_top``. Nothing in them is committed but the
+constraints that the SDC views are written from. The
 corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 -40 C).
 
@@ -616,8 +647,7 @@ corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
      - content
    * - database
      - ``LEVEL.odb``, ``LEVEL.def``
-     - the final layout: ``itc_top`` after its ECO round, ``itc_group`` at
-       finish
+     - the final layout: ``itc_top`` after ECO 1, ``itc_group`` at finish
    * - GDS
      - ``LEVEL.gds``
      - ``itc_top`` merged with the four groups and the SRAM macros, and
@@ -644,7 +674,7 @@ corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
        parasitics, so that the port budgets name their reference pins
 
 Both levels' Liberty views are written on sign-off's own extraction of the
-final layout (the group's finish stage and the top's ECO stage), not on the
+final layout (the group's finish stage and the top's ECO 1 stage), not on the
 router's. The group's clock latency files (``itc_group_CORNER.latency``) are
 written in the same run as its Liberty views and stay in the group's build
 folder, where the top's clock stage reads them. They are not among the
@@ -673,7 +703,9 @@ Known limitations
 The figures below come from the whole sign-off of both levels in runs 48
 and 49 (run record *Runs 43 to 50: hand-off budgets that the top meets*),
 which gave SIGNOFF PASS at both levels and passed our flat timing, scan
-shift, four-state, floorplan and port delay checks.
+shift, four-state, floorplan and port delay checks. The ECO'd top of run 54
+(run record *Runs 51 to 55: ECO 1, the context address across a core
+reset*) gave the same timing, port delay and power figures.
 
 * The group's global route leaves 7 gcell edges one track over the reduced
   capacity beside the history macro's north-east corner, each with free
@@ -683,8 +715,10 @@ shift, four-state, floorplan and port delay checks.
   corner (see Clocks). Counted against the inputs' shares, it leaves
   ``scan_in`` 0.078 ns inside its 1.806 ns share, the least margin of any
   port group.
-* A ``CTX_DATA`` write caught by a core reset before its acknowledge may
-  land in word 0 of lane 0 (design review, finding C5, not fixed).
+* In release 1.1 only, a ``CTX_DATA`` write caught by a core reset before
+  its acknowledge may land in word 0 of lane 0, and a read so caught may
+  return zero (design review, findings C5 and C6). ECO 1 fixes both for
+  release 1.2.
 * The flow's extraction reads the top's long wires with less capacitance
   than sign-off's; the top scales its wire values to sign-off's, measured on
   its 2,000 largest nets, and the route stage then came within 0.02 ns of

@@ -520,3 +520,43 @@ is standard-cell area without fill. Runs of one day are numbered in order.
      - 0 (KLayout DRC and LVS clean)
      - SIGNOFF PASS at both levels, also with --release; our own checks pass; DEFs identical to runs 48 and 49
      - `08_handoff_budgets.rst`
+   * - 51
+     - top
+     - ECO 1 with ``CTX_ADDR`` alone: stage and sign-off without the bench
+     - sign-off +0.085
+     - 0
+     - sign-off +0.037
+     -
+     - failed on a stale group run (levels, DRC inside the group)
+     - 10 ties added; ``frozen`` first failed an unused ``except`` name
+     - `09_eco1_context_address.rst`
+   * - 52
+     - top
+     - patched bench on the frozen RTL and on ``CTX_ADDR`` alone
+     -
+     -
+     -
+     -
+     -
+     - resets fails on both (142 and 39 errors): reads return zero (C6)
+     - `09_eco1_context_address.rst`
+   * - 53
+     - group
+     - whole sign-off on the group GDS that make wrote again
+     - sign-off +0.104
+     - 0
+     - sign-off +0.059
+     - 7 edges
+     - 0 (KLayout DRC and LVS clean)
+     - SIGNOFF PASS, 29 checks
+     - `09_eco1_context_address.rst`
+   * - 54
+     - top
+     - ECO 1 with the read data: whole sign-off of ``itc_top_eco1`` with --record
+     - sign-off +0.085
+     - 0
+     - sign-off +0.037
+     -
+     - 0 (KLayout DRC and LVS clean)
+     - SIGNOFF PASS, 31 checks; 42 ties, 82 nets rerouted; our own checks pass
+     - `09_eco1_context_address.rst`
