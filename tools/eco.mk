@@ -158,11 +158,11 @@ checks-$(ECO1):
 
 # PICTURES
 # The changed area: new cells, changed flops and the nets routed anew over the standing cells
-ECO1_AREA = 1450 1825 1700 1880
+ECO1_AREA = 1380 1820 1690 1895
 doc/images/itc_top_eco1_area.png: $(ECO1_DIR)/eco1.odb scripts/eco_picture.py
 	python3 scripts/eco_picture.py $(ECO1_DIR)/eco1.def $(ECO1_DIR)/reports/eco1_area.svg \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --area $(ECO1_AREA) \
-	  --changed 'u_register_file.context_select*' --new 'eco1_*' --net $$(cat $(ECO1_DIR)/reports/eco1.rerouted)
+	  --changed 'u_register_file.context_select*' 'u_register_file.read_data*' --new 'eco1_*' --net $$(cat $(ECO1_DIR)/reports/eco1.rerouted)
 	convert $(ECO1_DIR)/reports/eco1_area.svg -colors 64 $@
 
 $(ECO1_DIR)/reports/layout.png: $(ECO1_DIR)/eco1.odb scripts/layout_image.tcl
