@@ -95,7 +95,7 @@ Open items of the sign-off command stand in `signoff/pending`.
 
 | release | commit | what it is |
 |---|---|---|
-| 1.2 | RELEASE12 | ECO 1 at the top: `CTX_ADDR` and the register file's read data without reset, so a context access that a core reset catches has one outcome (C5, C6); the group and its views are release 1.1's |
+| 1.2 | tag `v1.2` | ECO 1 at the top: `CTX_ADDR` and the register file's read data without reset, so a context access that a core reset catches has one outcome (C5, C6); the group and its views are release 1.1's |
 | 1.1 | `b6fc24a` | hand-off budgets that the top's layout meets: group clock pins balanced at the fast corner, port paths without needless hold cells, scan shares restated, the port delay check, and the C4 test kept |
 | 1.0 | `af342d7` (tag `v1.0`) | the fixed outline, flat timing closed, hand-off views |
 
