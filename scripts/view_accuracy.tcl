@@ -19,7 +19,8 @@ switch $level {
       {det_decision input clk {det_decision[*]}}
     }
   }
-  itc_top {
+  itc_top -
+  itc_top_eco1 {
     set groups {
       {det_sample output clk {det_sample[*] det_sample_valid}}
       {register_outputs output reg_clk {reg_ack reg_rdata[*]}}
@@ -156,7 +157,10 @@ foreach port $ports {
   lassign $port name direction range
   puts $handle "  $direction $range $name;"
 }
-puts $handle "  $level view ([join [lmap port $ports {format {.%s(%s)} [lindex $port 0] [lindex $port 0]}] {, }]);"
+if {![regexp {\n  cell\s*\(\s*"?([^")\s]+)"?\s*\)} $text -> cell_name]} {
+  error "view_accuracy: no cell found in $view"
+}
+puts $handle "  $cell_name view ([join [lmap port $ports {format {.%s(%s)} [lindex $port 0] [lindex $port 0]}] {, }]);"
 puts $handle "endmodule"
 close $handle
 
