@@ -229,6 +229,48 @@ macro's write data, as in release 1.1. The read data flops start paths to
 maximum delay as before. The 42 tie nets run on Metal1 to Metal3, the
 longest 31.6 um of wire.
 
+The strict antenna run (``make antenna-strict`` on the ECO'd top's GDS,
+24 minutes at four threads) found no gate over a ratio limit::
+
+    rule          limit  gates  may stand   over    worst
+    Ant.b metal     200      0          0      0        -
+    Ant.d via        20      0          0      0        -
+    ANTENNA PASS: no gate more than 10% over a ratio limit, no marker of another rule
+
+Release 1.2 (run 55)
+--------------------
+
+From a clean checkout of ``v1.2`` with an empty build folder, ``make
+signoff`` rebuilt the group, release 1.1's top with its ECO round, and ECO
+1, then ran the sign-off command on the three configurations and our own
+checks on both tops, in 41 minutes. The DEFs of the group and of release
+1.1's top came out identical to runs 48 and 49 (SHA-256 ``6ab6fbd1...`` and
+``2f0bed17...``), and the ECO'd top's to run 54's. ``signoff run
+--release`` followed on each configuration. CI (``make ci`` through
+``.ci/run``, empty HOME) passed in a clean clone of ``v1.2`` in 15 min
+21 s, the ECO stage through detailed routing included, and its ECO'd DEF
+was the same again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``itc_group``
+     - ``itc_top``
+     - ``itc_top_eco1``
+   * - ``make signoff``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 32 checks
+   * - ``--release``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 32 checks
+   * - our own checks
+     - pass
+     - pass
+     - pass, and ``eco1-bench-frozen`` fails the frozen RTL as it must
+
 What failed on the way
 ----------------------
 
@@ -240,8 +282,11 @@ What failed on the way
   judged the older file, so the top's run checked inside the group and
   flagged the kit's memory cells. The group was signed off again on the new
   file (run 53); a clean build makes both in order.
+* ``make views`` on the first ``v1.2`` stopped at the ECO'd top's view
+  accuracy: the script knew no port groups for ``itc_top_eco1`` and named
+  the view's cell after the level, not the design. It now reads the cell's
+  name from the view. The tag moved to the fixed commit, and the release
+  runs were made again on it from a clean checkout.
 * The floorplan check stopped on the routed DEF: laypnr has no
   ``odb::getWireShapes``. It now walks wires with ``odb::dbWireShapeItr``,
   and its failing case gained a wire on TopMetal1, which it rejects.
-* Not run: the strict antenna run on the ECO'd top's GDS. The tie nets carry
-  at most 31.6 um of wire, and sign-off's antenna check passed.

@@ -560,3 +560,13 @@ is standard-cell area without fill. Runs of one day are numbered in order.
      - 0 (KLayout DRC and LVS clean)
      - SIGNOFF PASS, 31 checks; 42 ties, 82 nets rerouted; our own checks pass
      - `09_eco1_context_address.rst`
+   * - 55
+     - all
+     - release 1.2: make signoff from a clean checkout of v1.2, then --release on the three configurations
+     - sign-off +0.104 (group), +0.085 (top, ECO'd top)
+     - 0
+     - sign-off +0.059 (group), +0.037 (top, ECO'd top)
+     - 7 edges in the group
+     - 0 (KLayout DRC and LVS clean)
+     - SIGNOFF PASS at every configuration, also with --release; our own checks pass; DEFs identical to runs 48, 49 and 54
+     - `09_eco1_context_address.rst`

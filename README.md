@@ -32,8 +32,9 @@ top's from run 54, both in [runs/](runs/index.rst) and recorded in
 `runs/signoff.csv`; the group's layout is that of release 1.1 (runs 48 and
 50). Both give SIGNOFF PASS in the modes `func`, `mbist` and `shift`: the
 group with 29 checks passed, the ECO'd top (`signoff/itc_top_eco1.toml`)
-with 31, its `[frozen]` check on release 1.1's routed top and the ECO's own
-goals among them. Our own checks pass on the same runs' outputs: scan shift
+with 31 (32 in the release run 55, which also compares the figures that run
+54 recorded), its `[frozen]` check on release 1.1's routed top and the ECO's
+own goals among them. Our own checks pass on the same runs' outputs: scan shift
 through all 32 chains, the four-state run, the floorplan checks, flat timing
 across both levels, and the top's port delays against the hand-off budgets.
 A design is signed off only where every level gives SIGNOFF PASS and these
@@ -82,9 +83,6 @@ taps and 62,439 at the planned 12. The sizing table is in the plan.
   reset catches before its acknowledge may land in word 0 of lane 0, and a
   read so caught may return zero. ECO 1 fixes both in release 1.2; the
   integration notes keep the workaround for a chip that uses release 1.1.
-- The strict antenna run (`make antenna-strict`) was not run on the ECO'd
-  top's GDS. Sign-off's antenna check passes, and the 42 new tie nets carry
-  at most 31.6 um of wire.
 - The group meets its mutant bar on the top bench alone at exactly 26 of 30.
   The survivors that no port shows are listed with their reasons in the
   design review (L4).
@@ -99,7 +97,27 @@ Open items of the sign-off command stand in `signoff/pending`.
 | 1.1 | `b6fc24a` | hand-off budgets that the top's layout meets: group clock pins balanced at the fast corner, port paths without needless hold cells, scan shares restated, the port delay check, and the C4 test kept |
 | 1.0 | `af342d7` (tag `v1.0`) | the fixed outline, flat timing closed, hand-off views |
 
-Each release stays buildable from its own commit. For release 1.1, from a
+Each release stays buildable from its own commit. For release 1.2, from a
+clean checkout of `v1.2` with an empty build folder, `make signoff` rebuilt
+both levels to GDS, release 1.1's ECO round and ECO 1 included, in 41
+minutes, and `signoff run --release` followed on all three configurations
+(run 55):
+
+| run | itc_group | itc_top (release 1.1) | itc_top_eco1 (release 1.2) |
+|---|---|---|---|
+| `make signoff`, the sign-off command | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks, `frozen` and the ECO's goals among them |
+| `make signoff`, our own checks | scan shift, four-state, flat timing (`func`, `mbist`, `shift`), floorplan and port delay checks pass | the same on the released top | the same on the ECO'd top, and the patched bench fails on the frozen RTL as it must |
+| `signoff run --release` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 32 checks |
+
+The routed DEFs of the group and the released top came out identical to
+those of runs 48 and 49, and the ECO'd top's to run 54's. In the same
+checkout `make views` then built the hand-off views of the group and the
+ECO'd top. The release counts the top bench alone: the group's mutants came
+to 26 of 30 and 15 of 20, the ECO'd top's to 29 of 30 and 18 of 20. The
+design is signed off on this commit at both levels, the ECO'd top included,
+and by our own checks.
+
+For release 1.1, from a
 clean checkout of `b6fc24a` with an empty build folder, `make signoff`
 rebuilt every level to GDS, ECO round included, and `signoff run
 --release` followed at both levels (run 50):
@@ -136,7 +154,10 @@ check's failing case on sign-off's extraction of the finished top. For ECO 1
 it runs the lock, design, bench and mutant checks of `itc_top_eco1`, the ECO
 stage through detailed routing on the released top with the equivalence of
 its netlist and the patched RTL, the edit script's failing case, and the
-patched bench on the frozen RTL, which must fail.
+patched bench on the frozen RTL, which must fail. In a clean clone of
+`v1.2` with an empty HOME it passed in 15 min 21 s, the ECO stage through
+detailed routing included, inside the aim of 30 minutes. Its ECO'd DEF came
+out identical to run 54's.
 
 Other targets:
 
