@@ -733,4 +733,5 @@ reset*) gave the same timing, port delay and power figures.
   exceptions between ``clk`` and ``reg_clk``, and its equalizer input arcs
   up to 0.009 ns at the slow corner. Every other arc agrees with the netlist
   on sign-off's extraction within 0.004 ns, and the group's within 0.003 ns
-  (views of release 1.1, run 50).
+  (views of release 1.1, run 50). The ECO'd top's views of release 1.2 read
+  the same against its netlist (run 55).

@@ -243,12 +243,12 @@ Release 1.2 (run 55)
 From a clean checkout of ``v1.2`` with an empty build folder, ``make
 signoff`` rebuilt the group, release 1.1's top with its ECO round, and ECO
 1, then ran the sign-off command on the three configurations and our own
-checks on both tops, in 41 minutes. The DEFs of the group and of release
+checks on both tops, in 36 minutes. The DEFs of the group and of release
 1.1's top came out identical to runs 48 and 49 (SHA-256 ``6ab6fbd1...`` and
 ``2f0bed17...``), and the ECO'd top's to run 54's. ``signoff run
 --release`` followed on each configuration. CI (``make ci`` through
-``.ci/run``, empty HOME) passed in a clean clone of ``v1.2`` in 15 min
-21 s, the ECO stage through detailed routing included, and its ECO'd DEF
+``.ci/run``, empty HOME) passed in a clean clone of ``v1.2`` in 14 min
+7 s, the ECO stage through detailed routing included, and its ECO'd DEF
 was the same again.
 
 .. list-table::
@@ -270,6 +270,13 @@ was the same again.
      - pass
      - pass
      - pass, and ``eco1-bench-frozen`` fails the frozen RTL as it must
+
+``make views`` then built the hand-off views of the group and the ECO'd top
+in the same checkout in 3 minutes. The ECO'd top's timing views read
+against its netlist as release 1.1's did: the register-port setup arcs up
+to 0.013 ns tight and the equalizer input arcs up to 0.009 ns at the slow
+corner, with the same two arcs that neither view nor netlist has. The tag
+``v1.2`` stands on commit 5c8145d.
 
 What failed on the way
 ----------------------

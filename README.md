@@ -83,6 +83,11 @@ taps and 62,439 at the planned 12. The sizing table is in the plan.
   reset catches before its acknowledge may land in word 0 of lane 0, and a
   read so caught may return zero. ECO 1 fixes both in release 1.2; the
   integration notes keep the workaround for a chip that uses release 1.1.
+- The bench's `windows` run passes in Verilator, which sign-off uses, and
+  fails in the simulator Poppy (1,200 errors from symbol 32,640 on). There
+  the bench reads its `drive_cycle` array (32,768 entries) past its end,
+  at the symbol plus the delay line's depth. Found while the ECO 1 bench was
+  written; the bench is release 1.1's and is not fixed.
 - The group meets its mutant bar on the top bench alone at exactly 26 of 30.
   The survivors that no port shows are listed with their reasons in the
   design review (L4).
@@ -93,13 +98,13 @@ Open items of the sign-off command stand in `signoff/pending`.
 
 | release | commit | what it is |
 |---|---|---|
-| 1.2 | tag `v1.2` | ECO 1 at the top: `CTX_ADDR` and the register file's read data without reset, so a context access that a core reset catches has one outcome (C5, C6); the group and its views are release 1.1's |
+| 1.2 | `5c8145d` (tag `v1.2`) | ECO 1 at the top: `CTX_ADDR` and the register file's read data without reset, so a context access that a core reset catches has one outcome (C5, C6); the group and its views are release 1.1's |
 | 1.1 | `b6fc24a` | hand-off budgets that the top's layout meets: group clock pins balanced at the fast corner, port paths without needless hold cells, scan shares restated, the port delay check, and the C4 test kept |
 | 1.0 | `af342d7` (tag `v1.0`) | the fixed outline, flat timing closed, hand-off views |
 
 Each release stays buildable from its own commit. For release 1.2, from a
 clean checkout of `v1.2` with an empty build folder, `make signoff` rebuilt
-both levels to GDS, release 1.1's ECO round and ECO 1 included, in 41
+both levels to GDS, release 1.1's ECO round and ECO 1 included, in 36
 minutes, and `signoff run --release` followed on all three configurations
 (run 55):
 
@@ -155,7 +160,7 @@ it runs the lock, design, bench and mutant checks of `itc_top_eco1`, the ECO
 stage through detailed routing on the released top with the equivalence of
 its netlist and the patched RTL, the edit script's failing case, and the
 patched bench on the frozen RTL, which must fail. In a clean clone of
-`v1.2` with an empty HOME it passed in 15 min 21 s, the ECO stage through
+`v1.2` with an empty HOME it passed in 14 min 7 s, the ECO stage through
 detailed routing included, inside the aim of 30 minutes. Its ECO'd DEF came
 out identical to run 54's.
 
