@@ -272,7 +272,8 @@ was the same again.
      - pass, and ``eco1-bench-frozen`` fails the frozen RTL as it must
 
 ``make views`` then built the hand-off views of the group and the ECO'd top
-in the same checkout in 3 minutes. The ECO'd top's timing views read
+in the same checkout in 3 minutes, and ``make handoff-itc_top`` those of
+release 1.1's top in 1.5 minutes. The ECO'd top's timing views read
 against its netlist as release 1.1's did: the register-port setup arcs up
 to 0.013 ns tight and the equalizer input arcs up to 0.009 ns at the slow
 corner, with the same two arcs that neither view nor netlist has. The tag
