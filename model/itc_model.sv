@@ -98,7 +98,9 @@ package itc_model_pkg;
     config_t active;
     config_t staged;
     staged_t pending[$];
-    bit [31:0] ctx_addr;
+    bit [31:0] ctx_addr;                       // no reset, unknown until written
+    bit ctx_addr_known;
+    int blind_accesses;                        // CTX_DATA accesses before CTX_ADDR was written
 
     // CONTEXT STORE
     bit [31:0] context_store[GROUPS][256];
@@ -149,10 +151,13 @@ package itc_model_pkg;
         acc_low[g][b][w] = 0;
         acc_high[g][b][w] = 0;
       end
+      ctx_addr = 0;
+      ctx_addr_known = 0;
+      blind_accesses = 0;
       reset();
     endfunction
 
-    // Core reset: everything but the context store and the accumulator macros
+    // Core reset: everything but the context store, CTX_ADDR and the accumulator macros
     function void reset();
       config_t zero;
       zero.direction = 0;
@@ -167,7 +172,6 @@ package itc_model_pkg;
       active = zero;
       staged = zero;
       pending.delete();
-      ctx_addr = 0;
       in_count = 0;
       out_count = 0;
       foreach (fill_start[p])
@@ -233,6 +237,7 @@ package itc_model_pkg;
         ADDR_CTX_ADDR: begin
           staged_field = 0;
           ctx_addr = data & 32'h3ff;
+          ctx_addr_known = 1;
         end
         default: begin
           staged_field = 0;
@@ -257,6 +262,8 @@ package itc_model_pkg;
 
     // A context write; late means that it landed after the lane's access of that word in this block
     function void ctx_write(bit [31:0] data, bit late);
+      if (!ctx_addr_known)
+        blind_accesses++;
       if (late && !lanes_done) begin
         context_late.push_back(ctx_addr);
         context_late_data.push_back({8'h0, data[23:0]});
@@ -266,7 +273,14 @@ package itc_model_pkg;
     endfunction
 
     function bit [31:0] ctx_read();
+      if (!ctx_addr_known)
+        blind_accesses++;
       return context_store[ctx_addr[9:8]][ctx_addr[7:0]];
+    endfunction
+
+    // CTX_ADDR and CTX_DATA have no expected value before the first write of CTX_ADDR
+    function bit reg_known(int addr);
+      return ctx_addr_known || (addr != ADDR_CTX_ADDR && addr != ADDR_CTX_DATA);
     endfunction
 
     function bit [31:0] reg_read(int addr);
