@@ -145,7 +145,6 @@ module itc_register_file
       core_idle <= 1'b1;
       abandoned <= 1'b0;
       context_start <= '0;
-      read_data <= '0;
     end else begin
       context_start <= '0;
       case (state)
@@ -162,9 +161,6 @@ module itc_register_file
             context_start[context_lane] <= 1'b1;
             state <= CONTEXT;
           end else begin
-            if (!access_write) begin
-              read_data <= register_value;
-            end
             core_idle <= 1'b0;
             state <= DONE;
           end
@@ -175,9 +171,6 @@ module itc_register_file
             abandoned <= 1'b1;
           end
           if (context_done[context_lane]) begin
-            if (!access_write) begin
-              read_data <= mbist_active ? 32'd0 : {8'd0, lane_value};
-            end
             abandoned <= 1'b0;
             if (abandoned || !alive_sync) begin
               state <= IDLE;
@@ -195,6 +188,17 @@ module itc_register_file
           end
         end
       endcase
+    end
+  end
+
+  // READ DATA
+  // No reset: a core reset between a read and the register port taking its data must not
+  // change them.
+  always_ff @(posedge clk) begin
+    if (state == PERFORM && alive_sync && !(is_context && !mbist_active) && !access_write) begin
+      read_data <= register_value;
+    end else if (state == CONTEXT && context_done[context_lane] && !access_write) begin
+      read_data <= mbist_active ? 32'd0 : {8'd0, lane_value};
     end
   end
 
@@ -238,7 +242,6 @@ module itc_register_file
       staged_couple <= '0;
       staged_target <= '0;
       staged_skew <= '0;
-      context_select <= '0;
     end else begin
       if (access_address == ADDRESS_CTRL) begin
         staged_direction <= access_data[0];
@@ -252,14 +255,20 @@ module itc_register_file
       if (access_address == ADDRESS_TARGET) begin
         staged_target <= access_data[29:0];
       end
-      if (access_address == ADDRESS_CTX_ADDR) begin
-        context_select <= access_data[9:0];
-      end
       for (int p = 0; p < PAIRS; p++) begin
         if (access_address == ADDRESS_SKEW + 10'(p)) begin
           staged_skew[p] <= clamped_skew;
         end
       end
+    end
+  end
+
+  // CONTEXT ADDRESS
+  // CTX_ADDR has no reset. A context access that a core reset catches is performed again after
+  // the reset, and must find the word that CTX_ADDR named when the access was issued.
+  always_ff @(posedge staging_clk) begin
+    if (access_address == ADDRESS_CTX_ADDR) begin
+      context_select <= access_data[9:0];
     end
   end
 
