@@ -1,7 +1,7 @@
 LEVELS = itc_group itc_top
-# Views can be built of every layout; the hand-off is the group and the top after ECO 1.
-VIEW_LEVELS = itc_group itc_top itc_top_eco1
-HANDOFF_LEVELS = itc_group itc_top_eco1
+# The hand-off views are those of both levels.
+VIEW_LEVELS = itc_group itc_top
+HANDOFF_LEVELS = itc_group itc_top
 
 # The top reads the group as a hardened block, through its abstract and timing views.
 GROUP_VIEWS = $(BUILD)/itc_group/itc_group
@@ -12,7 +12,6 @@ SYNTH_BLACKBOX_itc_top = itc_group
 LAYOUT_INPUTS_itc_top = $(GROUP_VIEWS).lef $(GROUP_VIEWS)_slow.lib $(GROUP_VIEWS)_fast.lib $(GROUP_VIEWS)_slow.latency $(GROUP_VIEWS)_fast.latency
 SIGNOFF_ARGS_itc_top = -D build_dir=$(BUILD)
 SIGNOFF_ARGS_itc_group = -D build_dir=$(BUILD)
-SIGNOFF_ARGS_itc_top_eco1 = -D build_dir=$(BUILD)
 # The top's stages run beside the group's, so they leave it most of the cores.
 THREADS_itc_top = 4
 # The top ends on a repair round on sign-off's own extraction of the finished layout.
@@ -31,10 +30,9 @@ VIEW_INPUTS_itc_top = $(GROUP_VIEWS).lef $(GROUP_VIEWS)_%.lib \
 VIEW_SIGNOFF_ARGS_itc_top = $(SIGNOFF_ARGS_itc_top) -D layout=$(NETLIST_STAGE_itc_top)
 VIEW_SIGNOFF_ARGS_itc_group = $(SIGNOFF_ARGS_itc_group)
 
-all: final-itc_group eco-itc_top eco1
+all: final-itc_group eco-itc_top
 
 include tools/flow.mk
-include tools/eco.mk
 include tools/checks.mk
 include tools/views.mk
 
@@ -105,7 +103,7 @@ check-floorplan-itc_top: check-floorplan-itc_group
 # after routing (our routing check) and after finish (equivalence with the RTL). The strict
 # antenna run is tried on its own small layout.
 ci:
-	$(MAKE) -j 4 ci-function ci-itc_group ci-itc_top ci-itc_top_eco1
+	$(MAKE) -j 4 ci-function ci-itc_group ci-itc_top
 
 ci-function:
 	$(SIGNOFF) run signoff/itc_top.toml $(SIGNOFF_ARGS_itc_top) --only lock,design,bench,coverage --out $(BUILD)/signoff_ci_top
@@ -119,13 +117,6 @@ ci-itc_group: check-floorplan-itc_group check-floorplan-test early-itc_group \
 ci-itc_top: check-floorplan-itc_top check-floorplan-test-top early-itc_top check-route-itc_top equiv-itc_top antenna-strict-test \
   ci-port-delays-test
 
-# ECO 1: its bench and mutants on the patched copy, the edit script's failing case, and the ECO
-# stage through detailed routing with the equivalence of its netlist and the patched RTL.
-ci-itc_top_eco1: $(BUILD)/itc_top_eco1/sources.done
-	$(SIGNOFF) run signoff/itc_top_eco1.toml $(SIGNOFF_ARGS_itc_top_eco1) --only lock,design,bench --out $(BUILD)/signoff_ci_eco1
-	$(SIGNOFF) run signoff/itc_top_eco1.toml $(SIGNOFF_ARGS_itc_top_eco1) --only mutants --out $(BUILD)/signoff_ci_eco1_mutants
-	$(MAKE) --no-print-directory equiv-itc_top_eco1 eco1-edits-test eco1-bench-frozen
-
 # The check of the port delays is tried in CI on sign-off's extraction of the finished top,
 # which the ECO round reads.
 ci-port-delays-test: $(ECO_INPUTS_itc_top)
@@ -133,8 +124,8 @@ ci-port-delays-test: $(ECO_INPUTS_itc_top)
 
 # Sign-off of both levels, then our own checks that the sign-off command does not make.
 signoff:
-	$(MAKE) final-itc_group views-itc_group eco-itc_top gds-itc_group gds-itc_top eco1 gds-itc_top_eco1
-	$(MAKE) signoff-itc_group signoff-itc_top signoff-itc_top_eco1
-	$(MAKE) -k scan-shift four-state flat-timing check-floorplan port-delays checks-itc_top_eco1
+	$(MAKE) final-itc_group views-itc_group eco-itc_top gds-itc_group gds-itc_top
+	$(MAKE) signoff-itc_group signoff-itc_top
+	$(MAKE) -k scan-shift four-state flat-timing check-floorplan port-delays
 
-.PHONY: all ci ci-function ci-itc_group ci-itc_top ci-itc_top_eco1 ci-port-delays-test signoff check-floorplan gds-itc_group gds-itc_top pin-order images
+.PHONY: all ci ci-function ci-itc_group ci-itc_top ci-port-delays-test signoff check-floorplan gds-itc_group gds-itc_top pin-order images

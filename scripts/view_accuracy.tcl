@@ -19,8 +19,7 @@ switch $level {
       {det_decision input clk {det_decision[*]}}
     }
   }
-  itc_top -
-  itc_top_eco1 {
+  itc_top {
     set groups {
       {det_sample output clk {det_sample[*] det_sample_valid}}
       {register_outputs output reg_clk {reg_ack reg_rdata[*]}}
