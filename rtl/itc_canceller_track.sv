@@ -1,4 +1,5 @@
-// Crosstalk estimate and subtraction for one track, over two carry-save stages.
+// Crosstalk estimate and subtraction for one track. Stage 1 registers the tree's inputs,
+// stage 2 sums the whole carry-save tree, adds and saturates, stage 3 is the output flop.
 module itc_canceller_track
   import itc_pkg::*;
 (
@@ -9,7 +10,7 @@ module itc_canceller_track
   input  logic [TAPS-1:0]             left_bits,
   input  logic                        right_fill,
   input  logic                        left_fill,
-  input  logic [TAPS*COEF_BITS-1:0]   coef_right,
+  input  logic [TAPS*COEF_BITS-1:0]   coef_right,    // the set of the symbol in stage 2
   input  logic [TAPS*COEF_BITS-1:0]   coef_left,
   output logic [SAMPLE_BITS-1:0]      det_sample
 );
@@ -48,11 +49,32 @@ module itc_canceller_track
   endfunction
 
   localparam int LEVELS = level_count();
-  localparam int SPLIT = LEVELS / 2;                 // levels in stage 1
-  localparam int SPLIT_SIZE = level_size(SPLIT);
-  localparam int FIRST_ADDERS = adders_before(SPLIT);
-  localparam int LATE = 2 * TAPS - 1 - FIRST_ADDERS; // corrections used in stage 2
   localparam int CORRECTIONS = 2 * TAPS;
+
+  // STAGE 1 REGISTERS
+  // Twenty inputs a track are held here in place of the five partial vectors of the tree's
+  // middle (90 bits) that release 1.2 held; the coefficient sets follow one cycle later.
+  logic [SAMPLE_BITS-1:0] sample_q;
+  logic [TAPS-1:0]        right_bits_q;
+  logic [TAPS-1:0]        left_bits_q;
+  logic                   right_fill_q;
+  logic                   left_fill_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_q     <= '0;
+      right_bits_q <= '0;
+      left_bits_q  <= '0;
+      right_fill_q <= 1'b0;
+      left_fill_q  <= 1'b0;
+    end else begin
+      sample_q     <= sample;
+      right_bits_q <= right_bits;
+      left_bits_q  <= left_bits;
+      right_fill_q <= right_fill;
+      left_fill_q  <= left_fill;
+    end
+  end
 
   // TERMS
   logic [WIDTH-1:0]  terms [TERMS];
@@ -61,21 +83,17 @@ module itc_canceller_track
   for (genvar j = 0; j < TAPS; j++) begin : g_term
     logic [COEF_BITS-1:0] right_term;
     logic [COEF_BITS-1:0] left_term;
-    assign right_term = {COEF_BITS{right_fill}} & (coef_right[j*COEF_BITS +: COEF_BITS] ^ {COEF_BITS{right_bits[j]}});
-    assign left_term = {COEF_BITS{left_fill}} & (coef_left[j*COEF_BITS +: COEF_BITS] ^ {COEF_BITS{left_bits[j]}});
+    assign right_term = {COEF_BITS{right_fill_q}} & (coef_right[j*COEF_BITS +: COEF_BITS] ^ {COEF_BITS{right_bits_q[j]}});
+    assign left_term = {COEF_BITS{left_fill_q}} & (coef_left[j*COEF_BITS +: COEF_BITS] ^ {COEF_BITS{left_bits_q[j]}});
     assign terms[j] = {{(WIDTH-COEF_BITS){right_term[COEF_BITS-1]}}, right_term};
     assign terms[TAPS+j] = {{(WIDTH-COEF_BITS){left_term[COEF_BITS-1]}}, left_term};
-    assign negative[j] = right_fill & right_bits[j];
-    assign negative[TAPS+j] = left_fill & left_bits[j];
+    assign negative[j] = right_fill_q & right_bits_q[j];
+    assign negative[TAPS+j] = left_fill_q & left_bits_q[j];
   end
   assign terms[2*TAPS] = {{(WIDTH-1){1'b0}}, negative[0]};
-  assign terms[2*TAPS+1] = {{(WIDTH-SAMPLE_BITS-6){sample[SAMPLE_BITS-1]}}, sample, 6'd31};
+  assign terms[2*TAPS+1] = {{(WIDTH-SAMPLE_BITS-6){sample_q[SAMPLE_BITS-1]}}, sample_q, 6'd31};
 
   // CARRY-SAVE LEVELS
-  // Level SPLIT takes its inputs from the stage-1 registers.
-  logic [WIDTH-1:0] split_d [SPLIT_SIZE];
-  logic [WIDTH-1:0] split_q [SPLIT_SIZE];
-  logic [LATE-1:0]  late_q;
   logic [WIDTH-1:0] tree_sum;
   logic [WIDTH-1:0] tree_carry;
 
@@ -89,8 +107,6 @@ module itc_canceller_track
     for (genvar i = 0; i < SIZE; i++) begin : g_input
       if (l == 0) begin : g_terms
         assign inputs[i] = terms[i];
-      end else if (l == SPLIT) begin : g_registered
-        assign inputs[i] = split_q[i];
       end else begin : g_previous
         assign inputs[i] = g_level[l-1].result[i];
       end
@@ -109,10 +125,8 @@ module itc_canceller_track
       assign majority = (x[WIDTH-2:0] & y[WIDTH-2:0]) | (x[WIDTH-2:0] & z[WIDTH-2:0]) | (y[WIDTH-2:0] & z[WIDTH-2:0]);
       if (INDEX >= CORRECTIONS) begin : g_spare
         assign correction = 1'b0;
-      end else if (INDEX <= FIRST_ADDERS) begin : g_early
+      end else begin : g_used
         assign correction = negative[INDEX];
-      end else begin : g_late
-        assign correction = late_q[INDEX-FIRST_ADDERS-1];
       end
       assign result[2*a] = x ^ y ^ z;
       assign result[2*a+1] = {majority, correction};
@@ -122,45 +136,18 @@ module itc_canceller_track
       assign result[2*ADDERS+p] = inputs[3*ADDERS+p];
     end
 
-    if (l + 1 == SPLIT) begin : g_split
-      for (genvar i = 0; i < SPLIT_SIZE; i++) begin : g_bit
-        assign split_d[i] = result[i];
-      end
-    end
-
     if (l + 1 == LEVELS) begin : g_last
       assign tree_sum = result[0];
       assign tree_carry = result[1];
     end
   end
 
-  // STAGE 1 AND 2 REGISTERS
-  logic [WIDTH-1:0]       sum_q;
-  logic [WIDTH-1:0]       carry_q;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < SPLIT_SIZE; i++) begin
-        split_q[i] <= '0;
-      end
-      late_q <= '0;
-      sum_q <= '0;
-      carry_q <= '0;
-    end else begin
-      for (int i = 0; i < SPLIT_SIZE; i++) begin
-        split_q[i] <= split_d[i];
-      end
-      late_q <= negative[2*TAPS-1 -: LATE];
-      sum_q <= tree_sum;
-      carry_q <= tree_carry;
-    end
-  end
-
-  // OUTPUT STAGE
+  // STAGE 2: SUM, SHIFT AND SATURATION
   logic signed [11:0]     difference;
   logic [SAMPLE_BITS-1:0] saturated;
+  logic [SAMPLE_BITS-1:0] saturated_q;
 
-  assign difference = 12'((sum_q + carry_q) >> 6);
+  assign difference = 12'((tree_sum + tree_carry) >> 6);
 
   always_comb begin
     if (difference > 12'sd511) begin
@@ -172,11 +159,14 @@ module itc_canceller_track
     end
   end
 
+  // STAGE 2 AND OUTPUT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      saturated_q <= '0;
       det_sample <= '0;
     end else begin
-      det_sample <= saturated;
+      saturated_q <= saturated;
+      det_sample <= saturated_q;
     end
   end
 

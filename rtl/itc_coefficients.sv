@@ -1,4 +1,6 @@
-// Active and shadow coefficient sets of one group.
+// Active and shadow coefficient sets of one group. Both sets change one cycle after the
+// update port's registers and the swap point, since the canceller forms its terms in its
+// second stage.
 module itc_coefficients
   import itc_pkg::*;
 (
@@ -38,6 +40,48 @@ module itc_coefficients
     end
   end
 
+  // SET STAGE
+  // The update port's fields one cycle later, loaded only behind a valid write, and the swap
+  // one cycle later.
+  logic        write_valid_r;
+  logic [2:0]  write_pair_r;
+  logic [3:0]  write_lag_r;
+  logic [1:0]  write_enable_r;
+  logic [23:0] write_data_r;
+  logic        swap_r;
+  logic        write_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid_r <= 1'b0;
+      swap_r        <= 1'b0;
+    end else begin
+      write_valid_r <= write_valid_q;
+      swap_r        <= coef_swap;
+    end
+  end
+
+  itc_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pair_r   <= '0;
+      write_lag_r    <= '0;
+      write_enable_r <= '0;
+      write_data_r   <= '0;
+    end else begin
+      write_pair_r   <= write_pair_q;
+      write_lag_r    <= write_lag_q;
+      write_enable_r <= write_enable_q;
+      write_data_r   <= write_data_q;
+    end
+  end
+
   // Shadow word (k, j) is laid out as the accumulator word: the low half is
   // right lag j of track k, the high half left lag TAPS-1-j of track k+1.
   for (genvar k = 0; k < 8; k++) begin : g_pair
@@ -53,19 +97,19 @@ module itc_coefficients
       logic [COEF_BITS-1:0] active_right;
       logic [COEF_BITS-1:0] active_left;
 
-      assign word_hit = write_valid_q && write_pair_q == 3'(k) && write_lag_q == 4'(j);
+      assign word_hit = write_valid_r && write_pair_r == 3'(k) && write_lag_r == 4'(j);
 
       // SHADOW WORD
       itc_clock_gate u_low_gate (
         .clk         (clk),
-        .enable      (word_hit & write_enable_q[0]),
+        .enable      (word_hit & write_enable_r[0]),
         .test_enable (scan_en),
         .gated_clk   (low_clk)
       );
 
       itc_clock_gate u_high_gate (
         .clk         (clk),
-        .enable      (word_hit & write_enable_q[1]),
+        .enable      (word_hit & write_enable_r[1]),
         .test_enable (scan_en),
         .gated_clk   (high_clk)
       );
@@ -74,7 +118,7 @@ module itc_coefficients
         if (!rst_n) begin
           shadow_low <= '0;
         end else begin
-          shadow_low <= write_data_q[11:0];
+          shadow_low <= write_data_r[11:0];
         end
       end
 
@@ -82,7 +126,7 @@ module itc_coefficients
         if (!rst_n) begin
           shadow_high <= '0;
         end else begin
-          shadow_high <= write_data_q[23:12];
+          shadow_high <= write_data_r[23:12];
         end
       end
 
@@ -116,14 +160,14 @@ module itc_coefficients
 
     itc_clock_gate u_right_gate (
       .clk         (clk),
-      .enable      (coef_swap),
+      .enable      (swap_r),
       .test_enable (scan_en),
       .gated_clk   (right_clk)
     );
 
     itc_clock_gate u_left_gate (
       .clk         (clk),
-      .enable      (coef_swap),
+      .enable      (swap_r),
       .test_enable (scan_en),
       .gated_clk   (left_clk)
     );
