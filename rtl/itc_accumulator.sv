@@ -4,6 +4,7 @@ module itc_accumulator
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
 
   // SYMBOL AT THE CORRELATOR
   input  logic                      corr_valid,
@@ -183,11 +184,23 @@ module itc_accumulator
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_q <= '{default: '0};
-    end else if (take_c) begin
-      held_q[take_odd_c] <= take_sum;
+  // Each held word has its own clock gate, open in the cycle that takes it.
+  for (genvar h = 0; h < 2; h++) begin : g_held
+    logic held_clk;
+
+    itc_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (take_c & (take_odd_c == 1'(h))),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_q[h] <= '0;
+      end else begin
+        held_q[h] <= take_sum;
+      end
     end
   end
 
@@ -238,10 +251,21 @@ module itc_accumulator
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The read-data flops load in every cycle after a read by the rotation, the readout or
+  // the BIST compare (read_c covers all three).
+  logic read_clk;
+
+  itc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_c),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_read_data <= '0;
-    end else if (read_c) begin
+    end else begin
       acc_read_data <= macro_read_data;
     end
   end
@@ -254,11 +278,22 @@ module itc_accumulator
   logic [2*PARTIAL_BITS-1:0] held;
   logic [47:0] write_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      base_q <= '{default: '0};
-    end else if (rotation_read_d) begin
-      base_q[rotation_odd_d] <= acc_read_data;
+  for (genvar b = 0; b < 2; b++) begin : g_base
+    logic base_clk;
+
+    itc_clock_gate u_base_gate (
+      .clk         (clk),
+      .enable      (rotation_read_d & (rotation_odd_d == 1'(b))),
+      .test_enable (scan_en),
+      .gated_clk   (base_clk)
+    );
+
+    always_ff @(posedge base_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        base_q[b] <= '0;
+      end else begin
+        base_q[b] <= acc_read_data;
+      end
     end
   end
 
@@ -301,19 +336,32 @@ module itc_accumulator
   );
 
   // READOUT PORT
+  logic out_clk;
+
+  itc_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_read_d),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       upd_acc_valid <= 1'b0;
+    end else begin
+      upd_acc_valid <= out_read_d;
+    end
+  end
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
       upd_acc_pair  <= '0;
       upd_acc_lag   <= '0;
       upd_acc_data  <= '0;
     end else begin
-      upd_acc_valid <= out_read_d;
-      if (out_read_d) begin
-        upd_acc_pair <= out_pair_d;
-        upd_acc_lag  <= out_lag_d;
-        upd_acc_data <= acc_read_data;
-      end
+      upd_acc_pair <= out_pair_d;
+      upd_acc_lag  <= out_lag_d;
+      upd_acc_data <= acc_read_data;
     end
   end
 

@@ -76,14 +76,30 @@ module itc_correlator
       started_q <= 1'b0;
       target_port_q <= '0;
       source_port_q <= 1'b0;
-      target_q  <= '0;
-      source_q  <= 1'b0;
     end else begin
       started_q <= started_q | corr_valid;
       target_port_q <= cfg_target;
       source_port_q <= cfg_error_source;
-      target_q  <= target_next;
-      source_q  <= source_next;
+    end
+  end
+
+  // The taps in use change only where the configuration is loaded.
+  logic config_clk;
+
+  itc_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (load_config),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target_q  <= '0;
+      source_q  <= 1'b0;
+    end else begin
+      target_q  <= target_port_q;
+      source_q  <= source_port_q;
     end
   end
 

@@ -238,6 +238,7 @@ module itc_group
   itc_accumulator u_accumulator (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .corr_valid    (corr_valid),
     .corr_index    (corr_index),
     .take_valid    (take_valid),

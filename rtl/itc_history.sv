@@ -78,15 +78,26 @@ module itc_history
     assign changed[f] = skew_q[8*f +: 8] != skew_active[8*f +: 8];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The skews in use and the fresh flags change only before the first symbol and at a
+  // block's last symbol.
+  logic skew_clk;
+
+  itc_clock_gate u_skew_gate (
+    .clk         (clk),
+    .enable      (idle_init | (read_valid & block_end)),
+    .test_enable (scan_en),
+    .gated_clk   (skew_clk)
+  );
+
+  always_ff @(posedge skew_clk or negedge rst_n) begin
     if (!rst_n) begin
       skew_active <= '0;
       fresh <= '1;
-    end else if (idle_init) begin
+    end else begin
       skew_active <= skew_q;
-    end else if (read_valid & block_end) begin
-      skew_active <= skew_q;
-      fresh <= changed;
+      if (!idle_init) begin
+        fresh <= changed;
+      end
     end
   end
 
