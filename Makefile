@@ -35,6 +35,7 @@ all: final-itc_group eco-itc_top
 include tools/flow.mk
 include tools/checks.mk
 include tools/views.mk
+include tools/bench.mk
 
 PYTHON_EXE ?= python3
 
