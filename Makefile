@@ -98,13 +98,34 @@ check-floorplan: check-floorplan-itc_group check-floorplan-itc_top check-floorpl
 # The top's flat utilization counts each group with the content that the group's own check measured.
 check-floorplan-itc_top: check-floorplan-itc_group
 
+# LEF ABSTRACT
+# Release 1.3 of the group must drop into release 1.2's place, so its abstract keeps the footprint,
+# pins and blockages recorded in the table.
+LEF_TABLE = doc/abstract_itc_group.txt
+LEF_TEST_DIR = $(CHECKS_DIR)/lef_compare
+
+lef-compare:
+	$(PYTHON_EXE) scripts/compare_lef.py --table $(LEF_TABLE) $(GROUP_VIEWS).lef
+
+# A copy with det_sample[0] moved by 0.48 um must fail on that pin, and the LEF itself must pass.
+lef-compare-test:
+	@mkdir -p $(LEF_TEST_DIR)
+	$(PYTHON_EXE) scripts/compare_lef.py --move-pin 'det_sample[0]' 0.48 $(LEF_TEST_DIR)/moved.lef $(GROUP_VIEWS).lef
+	@$(PYTHON_EXE) scripts/compare_lef.py --table $(LEF_TABLE) $(LEF_TEST_DIR)/moved.lef > $(LEF_TEST_DIR)/moved.log 2>&1; \
+	  status=$$?; cat $(LEF_TEST_DIR)/moved.log; \
+	  test $$status -eq 1 || { echo "lef-compare passed or broke on the moved pin (exit $$status)"; exit 1; }
+	@grep -q '^pin det_sample\[0\] .* moved by 0.48 0 ' $(LEF_TEST_DIR)/moved.log && grep -q '^FAIL lef: ' $(LEF_TEST_DIR)/moved.log \
+	  || { echo "lef-compare failed the moved pin for another reason"; exit 1; }
+	$(PYTHON_EXE) scripts/compare_lef.py --table $(LEF_TABLE) $(GROUP_VIEWS).lef
+	@echo "lef-compare rejects det_sample[0] moved by 0.48 um and passes the unmoved LEF"
+
 # CI
 # The bench and the mutants run beside the layout. The group is laid out through finish and
 # its views, then the top. Each level is checked after placement (floorplan, early sign-off),
 # after routing (our routing check) and after finish (equivalence with the RTL). The strict
 # antenna run is tried on its own small layout.
 ci:
-	$(MAKE) -j 4 ci-function ci-itc_group ci-itc_top
+	$(MAKE) -j 4 ci-function ci-activity ci-itc_group ci-itc_top
 
 ci-function:
 	$(SIGNOFF) run signoff/itc_top.toml $(SIGNOFF_ARGS_itc_top) --only lock,design,bench,coverage --out $(BUILD)/signoff_ci_top
@@ -112,8 +133,16 @@ ci-function:
 	$(SIGNOFF) run signoff/itc_top.toml $(SIGNOFF_ARGS_itc_top) --only mutants --out $(BUILD)/signoff_ci_mutants
 	$(SIGNOFF) run signoff/itc_group.toml $(SIGNOFF_ARGS_itc_group) --only mutants --out $(BUILD)/signoff_ci_group_mutants
 
+# The activity checks on every run but windows, and their failing case
+ci-activity:
+	$(MAKE) --no-print-directory activity activity-test
+
+# The group's abstract against release 1.2's, and the comparison's failing case
+ci-lef-compare: views-itc_group
+	$(MAKE) --no-print-directory lef-compare lef-compare-test
+
 ci-itc_group: check-floorplan-itc_group check-floorplan-test early-itc_group \
-  check-route-itc_group check-route-test equiv-itc_group views-itc_group
+  check-route-itc_group check-route-test equiv-itc_group views-itc_group ci-lef-compare
 
 ci-itc_top: check-floorplan-itc_top check-floorplan-test-top early-itc_top check-route-itc_top equiv-itc_top antenna-strict-test \
   ci-port-delays-test
@@ -127,6 +156,7 @@ ci-port-delays-test: $(ECO_INPUTS_itc_top)
 signoff:
 	$(MAKE) final-itc_group views-itc_group eco-itc_top gds-itc_group gds-itc_top
 	$(MAKE) signoff-itc_group signoff-itc_top
-	$(MAKE) -k scan-shift four-state flat-timing check-floorplan port-delays
+	$(MAKE) -k scan-shift four-state flat-timing check-floorplan port-delays lef-compare activity
 
-.PHONY: all ci ci-function ci-itc_group ci-itc_top ci-port-delays-test signoff check-floorplan gds-itc_group gds-itc_top pin-order images
+.PHONY: all ci ci-function ci-itc_group ci-itc_top ci-port-delays-test signoff check-floorplan gds-itc_group gds-itc_top pin-order images \
+  lef-compare lef-compare-test ci-activity ci-lef-compare
