@@ -134,3 +134,10 @@ extra_rules = false
 top = "itc_group_tb"
 files = ["tests/itc_group_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# POWER GOAL
+# Release 1.3 draws at most 362 mW at the top, 10% under release 1.2's 402.4 mW. The top's
+# figure is four times this group's own run plus the top's own 8.4 mW, so (362 - 8.4) / 4.
+[[goal]]
+figure = "power_mw"
+max = 88.4

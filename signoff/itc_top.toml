@@ -112,3 +112,9 @@ lib = { slow = "$build_dir/itc_group/itc_group_slow.lib", typical = "$build_dir/
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# Release 1.3: 10% under release 1.2's 402.4 mW at the workload, with each group at most
+# 88.4 mW by its own run and the top's own logic and macros at 8.4 mW.
+[[goal]]
+figure = "power_mw"
+max = 362
