@@ -82,3 +82,74 @@ activity-test:
 	else echo "activity checks passed the gate held open"; exit 1; fi
 
 .PHONY: activity activity-test
+
+# RELEASE COMPARISON
+# The group against release 1.2's, taken from git at COMPARE_RELEASE with every module and package
+# renamed r12_*, both on the same macro and cell models. Seeds 1 to 3, each must end on BENCH PASS.
+# Release 1.2 is commit 5c8145d, tag v1.2 where the clone has its tags.
+COMPARE_RELEASE ?= 5c8145d
+COMPARE_DIR = $(BUILD)/release_compare
+COMPARE_OLD = $(COMPARE_DIR)/v1.2
+COMPARE_BENCH = tests/itc_group_release_compare_tb.sv
+COMPARE_SEEDS = 1 2 3
+GROUP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/itc_group.json'))['files']))")
+
+# compare_run RTL_DIR LOG SEED: one run in Poppy
+define compare_run
+poppy sim $(addprefix $(1)/,$(notdir $(GROUP_RTL))) -f $(COMPARE_OLD)/files.f $(BENCH_MODELS) $(COMPARE_BENCH) \
+  --top itc_group_release_compare_tb --seed $(3) +seed=$(3) > $(2) 2>&1
+endef
+
+# The macro models and kit cells are shared by both copies, so their names must come through the
+# renaming unchanged.
+release-compare-copy:
+	@git rev-parse -q --verify '$(COMPARE_RELEASE)^{commit}' > /dev/null \
+	  || { echo "release-compare: $(COMPARE_RELEASE) is not in this clone (fetch its tag, or give COMPARE_RELEASE=COMMIT)"; exit 1; }
+	@rm -rf $(COMPARE_OLD) && mkdir -p $(COMPARE_OLD)
+	@for file in $$(git show '$(COMPARE_RELEASE):designs/itc_group.json' \
+	    | python3 -c "import json, sys; print(' '.join(json.load(sys.stdin)['files']))"); do \
+	  git show '$(COMPARE_RELEASE):'$$file > $(COMPARE_OLD)/$$(basename $$file) || exit 1; \
+	  echo $(COMPARE_OLD)/$$(basename $$file) >> $(COMPARE_OLD)/files.f; \
+	done
+	@cd $(COMPARE_OLD) && sed -n -E 's/^\s*(module|package)\s+(\w+).*/\2/p' *.sv | sort -u > names.txt \
+	  && sed -E 's/.*/s\/\\b&\\b\/r12_&\/g/' names.txt > rename.sed \
+	  && grep -ohE '\b(RM_IHPSG13_|sg13g2_)\w+' *.sv | sort -u > cells.txt \
+	  && sed -i -E -f rename.sed *.sv
+	@cd $(COMPARE_OLD) && ! grep -nE '^\s*(module|package)\s+' *.sv | grep -vE '(module|package)\s+r12_' \
+	  || { echo "release-compare: a module or package kept its name"; exit 1; }
+	@cd $(COMPARE_OLD) && ! grep -nwF -f names.txt *.sv || { echo "release-compare: a reference kept its old name"; exit 1; }
+	@cd $(COMPARE_OLD) && grep -ohE '\b(RM_IHPSG13_|sg13g2_)\w+' *.sv | sort -u | diff cells.txt - \
+	  || { echo "release-compare: the renaming touched a macro or kit cell"; exit 1; }
+	@for cell in $$(cat $(COMPARE_OLD)/cells.txt); do \
+	  grep -qE "^module $$cell\b" $(BENCH_MODELS) || { echo "release-compare: no model of $$cell"; exit 1; }; \
+	done
+	@echo "release-compare: $$(wc -l < $(COMPARE_OLD)/files.f) files of $(COMPARE_RELEASE), $$(wc -l < $(COMPARE_OLD)/names.txt) modules and packages renamed r12_*, kept $$(paste -sd ' ' $(COMPARE_OLD)/cells.txt)"
+
+release-compare: release-compare-copy
+	@status=0; for seed in $(COMPARE_SEEDS); do \
+	  log=$(COMPARE_DIR)/seed$$seed.log; \
+	  start=$$(date +%s.%N); \
+	  $(call compare_run,rtl,$$log,$$seed); \
+	  end=$$(date +%s.%N); \
+	  last=$$(tail -n 1 $$log); \
+	  printf 'seed %s %6.1f s  %s\n' $$seed $$(echo "$$end - $$start" | bc) "$$last"; \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q "^ERROR" $$log; then grep -E "^(MISMATCH|ERROR)" $$log; status=1; fi; \
+	done; \
+	exit $$status
+
+# The comparison must fail on a copy of release 1.3 whose active sets load on coef_swap itself,
+# one cycle early.
+release-compare-test: release-compare-copy
+	@rm -rf $(COMPARE_DIR)/early_swap && mkdir -p $(COMPARE_DIR)/early_swap
+	@cp $(GROUP_RTL) $(COMPARE_DIR)/early_swap/
+	@sed -i 's/\.enable      (swap_r),/.enable      (coef_swap),/' $(COMPARE_DIR)/early_swap/itc_coefficients.sv
+	@test $$(grep -c '\.enable      (coef_swap),' $(COMPARE_DIR)/early_swap/itc_coefficients.sv) -eq 2 \
+	  || { echo "release-compare-test: the active sets' gates were not found"; exit 1; }
+	@log=$(COMPARE_DIR)/early_swap.log; \
+	$(call compare_run,$(COMPARE_DIR)/early_swap,$$log,1); \
+	grep -m 3 "^MISMATCH" $$log; tail -n 1 $$log; \
+	if tail -n 1 $$log | grep -q "^BENCH FAIL" && grep -q "^MISMATCH .* det_sample:" $$log; then \
+	  echo "the comparison rejects the active sets swapped one cycle early"; \
+	else echo "the comparison passed the active sets swapped one cycle early"; exit 1; fi
+
+.PHONY: release-compare-copy release-compare release-compare-test
