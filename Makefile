@@ -156,7 +156,7 @@ ci-port-delays-test: $(ECO_INPUTS_itc_top)
 signoff:
 	$(MAKE) final-itc_group views-itc_group eco-itc_top gds-itc_group gds-itc_top
 	$(MAKE) signoff-itc_group signoff-itc_top
-	$(MAKE) -k scan-shift four-state flat-timing check-floorplan port-delays lef-compare activity
+	$(MAKE) -k scan-shift four-state flat-timing check-floorplan port-delays lef-compare activity release-compare
 
 .PHONY: all ci ci-function ci-itc_group ci-itc_top ci-port-delays-test signoff check-floorplan gds-itc_group gds-itc_top pin-order images \
   lef-compare lef-compare-test ci-activity ci-lef-compare
