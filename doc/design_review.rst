@@ -19,6 +19,11 @@ from measuring the hand-off budgets on the layout, and C5 from the run that
 keeps the hazard of C4. C5 was not fixed in release 1.1, since the RTL stays
 frozen. ECO 1 at the top fixes it for release 1.2, with C6, which the patched
 bench found on the way, and L6 stays open from the review of release 1.1.
+From release 1.3 the fixes of C5 and C6 are in the RTL. Findings X1 to X3
+came from the review of release 1.2, and P1 to P4 from the review of the
+plan's power recovery for release 1.3. P5 to P9 came from reading the
+canceller's new pipeline against the specification alone, and from the
+sign-off of release 1.3.
 
 Each finding has a cover, a testbench run (named by its plusarg, for example
 ``+test=resets``) or a flow run. A cover stays *planned* until it has run, and
@@ -358,7 +363,8 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
      - Fixed by ECO 1 at the top: ``CTX_ADDR`` has no reset, so the access
        that is performed again after the reset finds the word that it was
        issued for. The interface notes give the one outcome. Release 1.1
-       keeps the fault, and its integration notes keep the workaround.
+       keeps the fault, and its integration notes keep the workaround. The
+       fix is in the RTL from release 1.3 on.
      - ``resets`` of the patched bench: core resets at three phases in every
        cycle of ``CTX_DATA`` writes, ``CTX_DATA`` reads and ``CTX_ADDR``
        reads, one acknowledge, the whole context store against the model,
@@ -378,8 +384,10 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
        register.
      - medium
      - Fixed by ECO 1: the read data flops have no reset, so a reset in that
-       window leaves the data that the port takes.
-     - ``resets`` of the patched bench, as for C5
+       window leaves the data that the port takes. The fix is in the RTL
+       from release 1.3 on.
+     - ``resets`` of the patched bench, as for C5, which is the bench of
+       release 1.3
      - passing
    * - L6
      - The group clock pins are balanced at the fast corner, so at the slow

@@ -132,8 +132,9 @@ Each reset may be used alone:
 The context store also survives a core reset asserted while a lane writes
 it, because the context memories' pins are driven from flops without reset
 (*Design review*, finding C4). A write caught by the reset at most repeats
-with the same address and data. In the ECO'd top of release 1.2,
-``CTX_ADDR`` and the register file's read data have no reset. A context
+with the same address and data. In the ECO'd top of release 1.2, and in
+the RTL from release 1.3 on, ``CTX_ADDR`` and the register file's read data
+have no reset. A context
 access that a core reset catches before its acknowledge is performed again
 after the reset on the word that it was issued for, and a read caught after
 the core has performed it returns its data. No other context word changes,
@@ -141,14 +142,14 @@ so software needs no workaround. ``CTX_ADDR`` is unknown after power-up, so
 software writes it before the first ``CTX_DATA`` access. The store needs to
 be rewritten only after MBIST or a scan test.
 
-The two releases differ here:
+Release 1.1 differs here from releases 1.2 and 1.3, which behave alike:
 
 .. list-table::
    :header-rows: 1
 
    * - case
      - release 1.1 (``itc_top`` of b6fc24a)
-     - release 1.2 (ECO 1)
+     - releases 1.2 (ECO 1) and 1.3 (RTL)
    * - ``CTX_DATA`` write caught by a core reset before its acknowledge
      - may land in word 0 of lane 0 as well as, or instead of, the intended
        word (finding C5)

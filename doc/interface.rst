@@ -376,6 +376,10 @@ Context accesses and core resets
 until software writes it, so software writes it before the first
 ``CTX_DATA`` access.
 
+This behaviour holds for release 1.2, where ECO 1 made it at the top, and
+is in the RTL from release 1.3 on (design review, findings C5 and C6).
+Release 1.1 differs, as the integration notes say.
+
 A context access that a core reset catches before its acknowledge has
 exactly one outcome. A ``CTX_DATA`` write lands in the word that
 ``CTX_ADDR`` named when the write was issued, with the data written, and

@@ -315,13 +315,15 @@ Edge ``E`` is the clock edge at which the port flops capture a symbol.
    * - E+2
      - read data registered (all 32 bits of each macro)
    * - E+3
-     - canceller stage 1: window selection of the coefficients and the first
-       half of the carry-save levels, registered
+     - canceller stage 1: the tree's inputs registered (the delayed sample, the
+       window bits and the fill flags, 20 bits a track)
    * - E+4
-     - canceller stage 2: the rest of the carry-save tree, registered
+     - canceller stage 2: the coefficient terms, the whole carry-save tree, the
+       carry-propagate add, rounding, subtraction and saturation, registered
+       in 10 bits a track
    * - E+5
-     - carry-propagate add, rounding, subtraction and saturation into the south
-       output flop (``det_sample`` launched)
+     - the saturated sample into the south output flop (``det_sample``
+       launched)
    * - E+7
      - detector decision captured in the group's port flop (the detector
        registers the sample at E+6 and returns its decision within the next
@@ -336,7 +338,11 @@ The tree sums ``64 x + 31 - X`` directly, so that bits 17:6 of the sum
 plus its carry give ``x - ((X + 32) >>> 6)`` before saturation. The +1 of
 each subtracted term goes into a free low bit of a carry vector. The swap of
 the coefficient sets is issued in the cycle in which symbol 3,071 sits in
-the read-data flops, so symbol 3,072 is the first to use the new set.
+the read-data flops. The coefficient block makes the new set active one cycle
+later, as symbol 3,071 moves from the canceller's first stage to its second,
+so symbol 3,072 is the first to use the new set. Shadow writes reach the
+shadow one cycle later too, so writes and the swap keep their order exactly
+as before release 1.3.
 Skews, target and error source are taken into the group's own registers with
 the canceller symbol of index 4,095 (and in every cycle before the first
 canceller symbol after reset).
@@ -420,7 +426,7 @@ never slips the lag.
 ::
 
     edge     E+3      E+4      E+5      E+6      E+7      E+8
-    sym n    select   tree     launch   det reg  det cap  error, correlate
+    sym n    inputs   tree     launch   det reg  det cap  error, correlate
     window   bits[j]  shift?   shift?   shift?   shift?   bits[j + count]
 
 Top level
@@ -485,7 +491,14 @@ in every instance, and four chains in the top, none longer than a group
 chain. Top scan chain ``7g + c`` is chain ``c`` of ``u_group<g>``, and chains
 28 to 31 are the top's. Clock gates are ``sg13g2_slgcp_1`` behind a wrapper,
 with the test enable on ``scan_en``. The coefficient sets, partial sums and
-windows are gated by their enables.
+windows are gated by their enables. From release 1.3 the accumulator's
+read-data, base, held and readout registers, the correlator's taps in use,
+the history's skews in use and the coefficient block's delayed update fields
+are gated too. Each is gated by exactly the load condition that it had, which
+comes from a few registered signals beside the gate, so it loads in the same
+cycles as in release 1.2, the first cycle after a core reset and after MBIST
+exit included. The accumulator's read-data flops load after every read of the
+macro, by the rotation, the readout or the BIST compare.
 
 Sizing
 ~~~~~~
@@ -670,7 +683,9 @@ RTL freeze and the fixed outline
 
 The RTL is frozen at commit ``58e3284``. After it, an RTL change needs a
 reason from a report, a review or a failing test, and is recorded in the run
-records.
+records. Release 1.3 changes the canceller's pipeline and adds clock gates for
+power, with the reasons in the run record *Release 1.3: power recovery*. The
+outline and the macro placement stay as frozen.
 
 The outline follows from the measured areas of the finished layouts of that
 RTL and the requirements' 62% flat utilization on a 2.2:1 rectangle:

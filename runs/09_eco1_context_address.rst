@@ -102,7 +102,7 @@ cycle after a core reset ends. The run takes 11 s in Verilator, against
      - BENCH FAIL, 39 errors
      - PASS
 
-``make eco1-bench-frozen`` repeats the first column in the simulator Poppy
+``make eco1-bench-frozen`` repeats the first column in the team's simulator
 on every build and passes only when the run fails there on a write that
 changed word 0 of lane 0::
 
@@ -184,7 +184,7 @@ simulation ran the patched bench on the ECO'd netlist (``gatesim``, 24
 items). Our own checks pass on it: scan shift through all 32 chains, the
 four-state run on the patched RTL, flat timing in ``func``, ``mbist`` and
 ``shift``, the floorplan checks on the ECO'd DEF, and the port delays
-against the hand-off budgets. eqcheck proves the ECO'd netlist equal to the
+against the hand-off budgets. The equivalence checker proves the ECO'd netlist equal to the
 patched RTL.
 
 .. list-table::
@@ -295,6 +295,6 @@ What failed on the way
   the view's cell after the level, not the design. It now reads the cell's
   name from the view. The tag moved to the fixed commit, and the release
   runs were made again on it from a clean checkout.
-* The floorplan check stopped on the routed DEF: laypnr has no
+* The floorplan check stopped on the routed DEF: the router has no
   ``odb::getWireShapes``. It now walks wires with ``odb::dbWireShapeItr``,
   and its failing case gained a wire on TopMetal1, which it rejects.
