@@ -15,7 +15,8 @@ module itc_activity_count #(
   parameter int WINDOW = 256,       // symbols in a window: 256 a frame, 4096 a block
   parameter int FIRST_FRAME = 0,    // frame windows checked: frames FIRST_FRAME to LAST_FRAME of a block
   parameter int LAST_FRAME = 15,
-  parameter int EXPECTED = 0        // events in each checked window
+  parameter int EXPECTED = 0,       // events in each checked window
+  parameter bit COUNTED = 1         // 0: only events that no symbol accounts for are errors
 ) (
   input logic        clk,
   input logic        rst_n,
@@ -72,7 +73,7 @@ module itc_activity_count #(
         $error("activity: %s opened in a cycle that no symbol accounts for (index %0d)", NAME, symbol_index);
       end
       if (symbol && last) begin
-        if (!spoilt && !hold && symbols + 1 == WINDOW && judged
+        if (COUNTED && !spoilt && !hold && symbols + 1 == WINDOW && judged
             && events + int'(event_i) != EXPECTED) begin
           $error("activity: %s opened %0d times in the %s ending at symbol %0d, the plan gives %0d",
                  NAME, events + int'(event_i), WINDOW == 256 ? "frame" : "block", symbol_index, EXPECTED);
@@ -104,6 +105,8 @@ module itc_accumulator_activity
   input logic [11:0] corr_index,
   input logic        bist_mode_q,
   input logic        macro_enable,
+  input logic        macro_read,
+  input logic        macro_write,
   input logic        read_c,
   input logic        take_even,
   input logic        take_odd,
@@ -119,6 +122,14 @@ module itc_accumulator_activity
   itc_activity_count #(.NAME("accumulator macro enable, block"), .DELAY(1), .WINDOW(4096),
     .EXPECTED(16 * 2 * 8 * TAPS)) u_macro_block (
     .clk, .rst_n, .valid(corr_valid), .index(corr_index), .event_i(macro_enable), .hold(bist_mode_q));
+
+  itc_activity_count #(.NAME("accumulator macro read, frames 2 to 15"), .DELAY(1),
+    .FIRST_FRAME(2), .EXPECTED(8 * TAPS)) u_macro_read (
+    .clk, .rst_n, .valid(corr_valid), .index(corr_index), .event_i(macro_read), .hold(bist_mode_q));
+
+  itc_activity_count #(.NAME("accumulator macro write"), .DELAY(1),
+    .EXPECTED(8 * TAPS)) u_macro_write (
+    .clk, .rst_n, .valid(corr_valid), .index(corr_index), .event_i(macro_write), .hold(bist_mode_q));
 
   itc_activity_count #(.NAME("accumulator read-data gate, frames 2 to 15"), .DELAY(2),
     .FIRST_FRAME(2), .EXPECTED(8 * TAPS)) u_read_frame (
@@ -154,15 +165,24 @@ module itc_accumulator_activity
 
 endmodule
 
-// Correlator: the taps in use are loaded once a block, with its last symbol.
+// Correlator: the taps in use are loaded once a block, with its last symbol, and the
+// partial sums of a track and side are clocked only for a symbol that adds to them or
+// takes them.
 module itc_correlator_activity (
   input logic        clk,
   input logic        rst_n,
   input logic        corr_valid,
   input logic [11:0] corr_index,
   input logic        started_q,
-  input logic        load_config
+  input logic        load_config,
+  input logic [15:0] partial_open    // right gates of tracks 0 to 7, then left gates
 );
+
+  for (genvar g = 0; g < 16; g++) begin : g_partial
+    itc_activity_count #(.NAME($sformatf("correlator partial-sum gate %0d", g)), .DELAY(1),
+      .COUNTED(0)) u_partial (
+      .clk, .rst_n, .valid(corr_valid), .index(corr_index), .event_i(partial_open[g]), .hold(1'b0));
+  end
 
   itc_activity_count #(.NAME("correlator configuration gate"), .WINDOW(4096), .EXPECTED(1)) u_config (
     .clk, .rst_n, .valid(corr_valid), .index(corr_index), .event_i(load_config), .hold(!started_q));
@@ -218,6 +238,8 @@ bind itc_accumulator itc_accumulator_activity u_activity (
   .corr_index      (corr_index),
   .bist_mode_q     (bist_mode_q),
   .macro_enable    (u_macro.enable),
+  .macro_read      (u_macro.u_macro.A_REN),
+  .macro_write     (u_macro.u_macro.A_WEN),
   .read_c          (u_read_gate.enable),
   .take_even       (g_held[0].u_held_gate.enable),
   .take_odd        (g_held[1].u_held_gate.enable),
@@ -227,12 +249,20 @@ bind itc_accumulator itc_accumulator_activity u_activity (
 );
 
 bind itc_correlator itc_correlator_activity u_activity (
-  .clk         (clk),
-  .rst_n       (rst_n),
-  .corr_valid  (corr_valid),
-  .corr_index  (corr_index),
-  .started_q   (started_q),
-  .load_config (u_config_gate.enable)
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .corr_valid   (corr_valid),
+  .corr_index   (corr_index),
+  .started_q    (started_q),
+  .load_config  (u_config_gate.enable),
+  .partial_open ({g_track[7].u_left_gate.enable, g_track[6].u_left_gate.enable,
+                  g_track[5].u_left_gate.enable, g_track[4].u_left_gate.enable,
+                  g_track[3].u_left_gate.enable, g_track[2].u_left_gate.enable,
+                  g_track[1].u_left_gate.enable, g_track[0].u_left_gate.enable,
+                  g_track[7].u_right_gate.enable, g_track[6].u_right_gate.enable,
+                  g_track[5].u_right_gate.enable, g_track[4].u_right_gate.enable,
+                  g_track[3].u_right_gate.enable, g_track[2].u_right_gate.enable,
+                  g_track[1].u_right_gate.enable, g_track[0].u_right_gate.enable})
 );
 
 bind itc_history itc_history_activity u_activity (
