@@ -70,16 +70,27 @@ activity:
 	  grep "^ACTIVITY .* judged 0 windows" $(ACTIVITY_DIR)/test=workload.log; echo "activity: a checker judged nothing in the workload"; status=1; fi; \
 	exit $$status
 
-# The checks must fail on the workload with the accumulator's read-data gate held open.
+# The checks must fail on three enables held at 1: the accumulator's read-data gate, its
+# macro's read enable (a mutant that sign-off's functional runs leave alive), and the left
+# partial-sum gates of the correlator (another such mutant, seen only with gaps in the traffic).
+# Each case: file, sed expression, run and the checker's name in the expected error, split by ~.
+ACTIVITY_CASES = \
+  "itc_accumulator.sv~s/\.enable      (read_c),/.enable      (1'b1),/~+test=workload~accumulator read-data gate" \
+  "itc_sram_1p_256x48.sv~s/(enable \& .write)/(1'b1)/~+test=workload~accumulator macro read" \
+  "itc_correlator.sv~s/\.enable      (left_add | (|left_clear)),/.enable      (1'b1),/~+test=gaps@+seed=3~correlator partial-sum gate"
+
 activity-test:
-	@rm -rf $(ACTIVITY_DIR)/stuck && mkdir -p $(ACTIVITY_DIR)/stuck
-	@cp rtl/*.sv $(ACTIVITY_DIR)/stuck/
-	@sed -i "s/\.enable      (read_c),/.enable      (1'b1),/" $(ACTIVITY_DIR)/stuck/itc_accumulator.sv
-	@grep -q "(1'b1)," $(ACTIVITY_DIR)/stuck/itc_accumulator.sv || { echo "activity-test: the read-data gate was not found"; exit 1; }
-	@$(call activity_run,$(ACTIVITY_DIR)/stuck,$(ACTIVITY_DIR)/stuck.log,+test=workload); \
-	if grep -q "activity: accumulator read-data gate" $(ACTIVITY_DIR)/stuck.log; then \
-	  grep -m 2 "activity:" $(ACTIVITY_DIR)/stuck.log; echo "activity checks reject the gate held open"; \
-	else echo "activity checks passed the gate held open"; exit 1; fi
+	@status=0; for case in $(ACTIVITY_CASES); do \
+	  file=$$(echo "$$case" | cut -d'~' -f1); edit=$$(echo "$$case" | cut -d'~' -f2); \
+	  run=$$(echo "$$case" | cut -d'~' -f3); name=$$(echo "$$case" | cut -d'~' -f4); \
+	  dir=$(ACTIVITY_DIR)/stuck_$${file%.sv}; rm -rf $$dir && mkdir -p $$dir && cp rtl/*.sv $$dir/; \
+	  sed -i "$$edit" $$dir/$$file; \
+	  if cmp -s rtl/$$file $$dir/$$file; then echo "activity-test: $$file was not changed"; status=1; continue; fi; \
+	  $(call activity_run,$$dir,$$dir.log,$$run); \
+	  if grep -q "activity: $$name" $$dir.log; then \
+	    grep -m 1 "activity: $$name" $$dir.log; echo "activity checks reject $$file with an enable held at 1"; \
+	  else echo "activity checks passed $$file with an enable held at 1"; status=1; fi; \
+	done; exit $$status
 
 .PHONY: activity activity-test
 
