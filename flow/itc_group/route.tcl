@@ -19,8 +19,9 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 30
 # The timing view takes its minimum period from the worst register path on sign-off's extraction,
 # which read 0.08 ns slower than the router's here, and the top checks that period against the
-# cycle without margin.
-repair_timing -setup -setup_margin 0.12
+# cycle without margin. In release 1.3 the accumulator's write data into its macro read 0.19 ns
+# slower there than on the router's extraction, and the top missed the period by 0.075 ns.
+repair_timing -setup -setup_margin 0.22
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -start_incremental

@@ -88,6 +88,8 @@ foreach port [get_ports {det_sample* scan_out*}] {
 foreach {extra outputs} [list 0.10 $top_outputs 0.03 [get_ports $group_outputs]] {
   set_mode shift
   set_output_delay {*}[at_mean_arrival scan_clk] -min -$extra $outputs
+  set_mode mbist
+  set_output_delay {*}[at_mean_arrival clk] -min -$extra $outputs
   set_mode func
   set_output_delay {*}[at_mean_arrival clk] -min -$extra $outputs
 }

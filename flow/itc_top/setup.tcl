@@ -72,11 +72,11 @@ set tie_low {sg13g2_tielo L_LO}
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdf* sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_*lpflow*}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
 
-# SHIFT MODE
+# SHIFT AND MBIST MODES
 # The flow times the functional constraints, in which the core and register trees are
 # unrelated. In shift scan_clk drives both, and hold from the short register tree into the
-# core tree failed by up to 2.7 ns, so repair also sees the shift constraints, loaded as a
-# second mode with a scene for each corner. Call it once the tree is built.
+# core tree failed by up to 2.7 ns, so repair also sees the shift and MBIST constraints,
+# loaded as further modes with a scene for each corner. Call it once the tree is built.
 proc add_shift_mode {} {
   set_mode func
   set ::flow_scan_free 1
@@ -87,6 +87,16 @@ proc add_shift_mode {} {
     define_scene shift_$corner -mode shift -liberty [lmap library [get_libs *_$corner*] {get_name $library}]
   }
   read_sdc -mode shift constraints/itc_top_shift.sdc
+  set_propagated_clock [all_clocks]
+
+  # MBIST MODE
+  # With the controller active the register port reads its status through another select, and
+  # that path is timed in no other mode: release 1.3's first top missed it by 1.01 ns.
+  set_mode mbist
+  foreach corner $::corners {
+    define_scene mbist_$corner -mode mbist -liberty [lmap library [get_libs *_$corner*] {get_name $library}]
+  }
+  read_sdc -mode mbist constraints/itc_top_mbist.sdc
   set_propagated_clock [all_clocks]
   set_mode func
 }
