@@ -9,7 +9,7 @@ set_wire_rc -clock -layer Metal4
 # The SRAMs' read data comes 5.6 ns after their clock at the slow corner, which leaves no room
 # for the wire to the read-data flops if the macros are clocked with them. Their clock pins
 # are taken off the clock net before the tree is built and hung on an earlier point of it
-# after, so that they are clocked about 0.4 ns before the registers. Their address and data
+# after, so that they are clocked 0.2 to 0.5 ns before the registers. Their address and data
 # inputs have over 4 ns to spare.
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -47,8 +47,14 @@ estimate_parasitics -placement
 # corrected by the measured arrival for a few rounds. Arrivals are the slow corner's.
 # The history macro leads by less: its write enable comes through a dozen gates from the
 # input valid and missed at sign-off with the full lead, while its read data had 0.46 ns left.
-set sram_clock_lead 0.4
+# So does the accumulator macro, whose write data comes through the add and saturation of a
+# 24-bit word: its group's timing view read that path 0.07 ns late in release 1.3 with the full
+# lead, and the top missed the group's minimum period by as much. The sample delay macros lead
+# by 0.5 ns: with 0.4 their read data reached the read-data flops 0.02 ns late in that view,
+# and their inputs have over 4 ns to spare.
+set sram_clock_lead 0.5
 set history_clock_lead 0.2
+set accumulator_clock_lead 0.2
 set sram_clock_reach 600.0
 
 proc mean_register_arrival {} {
@@ -159,7 +165,14 @@ foreach entry $sram_clock_pins {
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   puts "sram clock: [$inst getName] has [llength $nearby] tree nets within reach"
-  lappend branches [list $buffer $branch_net $nearby [expr {[string match *history* [$inst getName]] ? $history_clock_lead : $sram_clock_lead}]]
+  if {[string match *history* [$inst getName]]} {
+    set lead $history_clock_lead
+  } elseif {[string match *accumulator* [$inst getName]]} {
+    set lead $accumulator_clock_lead
+  } else {
+    set lead $sram_clock_lead
+  }
+  lappend branches [list $buffer $branch_net $nearby $lead]
   incr index
 }
 detailed_placement

@@ -11,6 +11,12 @@ set_global_routing_layer_adjustment Metal2 0.50
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
+# SCAN ENABLE
+# scan_en changes only in shift, where sign-off times it against the shift clock, as the top's
+# flow constraints do. Its setup at the functional clock was the worst path here and stopped the
+# repair short of the register paths that the timing view is written from.
+set_false_path -setup -from [get_ports scan_en]
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $report_dir/route.congestion.rpt
 estimate_parasitics -global_routing
@@ -19,8 +25,8 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 30 -cap_margin 30
 # The timing view takes its minimum period from the worst register path on sign-off's extraction,
 # which read 0.08 ns slower than the router's here, and the top checks that period against the
-# cycle without margin. In release 1.3 the accumulator's write data into its macro read 0.19 ns
-# slower there than on the router's extraction, and the top missed the period by 0.075 ns.
+# cycle without margin. In release 1.3 the view read the worst paths up to 0.19 ns slower than
+# the router, so the repair aims 0.22 ns beyond the cycle.
 repair_timing -setup -setup_margin 0.22
 repair_timing -hold -hold_margin 0.1
 detailed_placement
