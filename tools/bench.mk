@@ -60,7 +60,7 @@ activity:
 	@status=0; for run in $(activity_runs); do \
 	  log=$(ACTIVITY_DIR)/$$(echo $$run | cut -d@ -f1 | tr -d +).log; \
 	  $(call activity_run,rtl,$$log,$$run); \
-	  errors=$$(grep -c -E "activity:|BENCH FAIL" $$log); \
+	  errors=$$(grep -c -E "activity:|BENCH FAIL|^ERROR" $$log); \
 	  last=$$(grep -E "^BENCH" $$log | tail -n 1); \
 	  judged=$$(awk '/^ACTIVITY / { total += $$(NF-1) } END { print total + 0 }' $$log); \
 	  printf '%-28s %s, %d activity errors, %d windows judged\n' "$$(echo $$run | cut -c1-28)" "$${last:-no verdict}" $$errors $$judged; \
