@@ -96,7 +96,10 @@ proc add_shift_mode {} {
   foreach corner $::corners {
     define_scene mbist_$corner -mode mbist -liberty [lmap library [get_libs *_$corner*] {get_name $library}]
   }
+  # Scan is timed in shift alone, so this mode holds scan_en at 0 as sign-off does.
+  set ::flow_scan_free 0
   read_sdc -mode mbist constraints/itc_top_mbist.sdc
+  set ::flow_scan_free 1
   set_propagated_clock [all_clocks]
   set_mode func
 }
