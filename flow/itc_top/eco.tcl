@@ -18,6 +18,7 @@ if {"" in $spefs} {
   foreach corner $corners spef $spefs {
     read_spef -corner $corner $spef
     read_spef -corner shift_$corner $spef
+    read_spef -corner mbist_$corner $spef
   }
 }
 
