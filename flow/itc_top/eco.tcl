@@ -96,6 +96,13 @@ foreach {extra outputs} [list 0.10 $top_outputs 0.03 [get_ports $group_outputs]]
 }
 puts "eco: [constrain_port_shares 0.10] port paths held to their share of the cycle"
 
+# Seen flat in shift, the register port's inputs count from a register among all, which the
+# scan clock reaches earlier than the top's own: hold there missed by 0.043 ns, so the round
+# pads them for 0.08 ns more.
+set_mode shift
+set_input_delay {*}[at_mean_arrival scan_clk] -min -0.08 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_mode func
+
 repair_timing -setup -setup_margin 0.02 -skip_pin_swap
 # Ends that meet the margin get no padding, so that the port paths take only the delay cells
 # that their hold on sign-off's extraction needs.

@@ -208,6 +208,11 @@ proc constrain_port_shares {margin} {
     lassign $path group_pin port direction
     set budget [dict get $budget_names [lindex [split [lindex [split $group_pin /] 1] {[}] 0]]
     set share [expr {($::group_budget($budget) - $::top_budget($budget)) * $period - $margin}]
+    # The scan wires are the longest, and the group clock pins run up to 0.2 ns early at the slow
+    # corner, which the port delay check counts against the share: release 1.3 missed by 0.09 ns.
+    if {$budget eq "scan_in"} {
+      set share [expr {$share - 0.15}]
+    }
     if {$direction eq "input"} {
       set ends [find_timing_paths -from [get_ports $port] -to [get_pins $group_pin] -path_delay max -scene slow]
     } else {
