@@ -100,9 +100,6 @@ proc add_shift_mode {} {
   set ::flow_scan_free 0
   read_sdc -mode mbist constraints/itc_top_mbist.sdc
   set ::flow_scan_free 1
-  # Hold is repaired in func and shift alone. Repairing it here as well padded up to 179
-  # equalizer inputs that met hold in both, and took them over their share of the cycle.
-  set_false_path -hold -from [all_clocks]
   set_propagated_clock [all_clocks]
   set_mode func
 }
