@@ -125,28 +125,6 @@ close $report
 # PLACEMENT
 set_dont_touch [port_nets]
 global_placement -timing_driven -density 0.62 -pad_left 1 -pad_right 1 -incremental
-
-# SCAN INPUT BUFFERS
-# The scan inputs come in on the west edge and run up to 2.2 mm to their group pins. Global
-# placement put their port buffers anywhere on the way, and the wire ahead of a buffer, which
-# no repair may touch, then took up to 1.2 ns. Each buffer goes beside its pin, so that the
-# long wire lies behind it, where repair can buffer it.
-set core_box [$block getCoreArea]
-set micron [$block getDbUnitsPerMicron]
-set moved 0
-foreach port [$block getBTerms] {
-  if {![string match {scan_in*} [$port getName]]} continue
-  set loads [[$port getNet] getITerms]
-  if {[llength $loads] != 1} continue
-  set buffer [[lindex $loads 0] getInst]
-  set pin_box [$port getBBox]
-  set x [expr {max([$pin_box xMin], [$core_box xMin]) + 5 * $micron}]
-  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  $buffer setLocation $x $y
-  incr moved
-}
-puts "place: $moved scan input buffers moved beside their pins"
-detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
