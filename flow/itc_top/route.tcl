@@ -12,13 +12,40 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
+# SCAN INPUT BUFFERS
+# The scan inputs come in on the west edge and run up to 2.2 mm to their group pins, and
+# placement left some of their port buffers far from the pin, where the wire ahead of the
+# buffer, which no repair may touch, took up to 1.2 ns. A new buffer beside such a pin takes
+# the port, and the long wire behind it is repaired with the other port paths.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core_box [$block getCoreArea]
+set scan_buffers 0
+foreach port [$block getBTerms] {
+  if {![string match {scan_in*} [$port getName]]} continue
+  set net [$port getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} continue
+  set pin_box [$port getBBox]
+  set x [expr {max([$pin_box xMin], [$core_box xMin]) + 5 * $micron}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  lassign [[[lindex $loads 0] getInst] getLocation] load_x load_y
+  if {abs($load_x - $x) + abs($load_y - $y) < 300 * $micron} continue
+  unset_dont_touch [get_nets [$net getName]]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name scan_in_port_buffer$scan_buffers -net_name scan_in_port_buffered$scan_buffers
+  set_dont_touch [get_nets [$net getName]]
+  incr scan_buffers
+}
+detailed_placement
+puts "route: $scan_buffers scan inputs buffered again beside their pins"
+
 # GROUP ANTENNAS
 # The groups' abstract carries no antenna figures, so a long net into a group input, or from
 # a group output into a gate, can break the rule in the GDS while the router's check passes.
 # A diode goes next to each group input pin, on the top's side, and next to each gate that
 # a group output drives.
-set block [ord::get_db_block]
-set micron [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y} {
