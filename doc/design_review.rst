@@ -21,9 +21,9 @@ frozen. ECO 1 at the top fixes it for release 1.2, with C6, which the patched
 bench found on the way, and L6 stays open from the review of release 1.1.
 From release 1.3 the fixes of C5 and C6 are in the RTL. Findings X1 to X3
 came from the review of release 1.2, and P1 to P4 from the review of the
-plan's power recovery for release 1.3. P5 to P9 came from reading the
-canceller's new pipeline against the specification alone, and from the
-sign-off of release 1.3.
+plan's power recovery for release 1.3. P5 to P8 came from reading the
+canceller's new pipeline against the specification alone, and P9 and P10
+from the sign-off of release 1.3.
 
 Each finding has a cover, a testbench run (named by its plusarg, for example
 ``+test=resets``) or a flow run. A cover stays *planned* until it has run, and
@@ -400,3 +400,161 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
      - ``make port-delays`` and flat timing on the released and the ECO'd
        top
      - open
+   * - X1
+     - The README's open list named the team's simulator by its product
+       name, the ECO 1 run record named the simulator, the equivalence
+       checker and the router's shell, and release 1.2's commit message named
+       the simulator, where the requirements keep those names in ``tools/``.
+     - low
+     - The README and the run records speak of the simulator, the
+       equivalence checker and the router; tool-specific notes stay in
+       ``tools/README.rst``. Commit messages of release 1.3 name none of
+       them. Release 1.2's commit message stays as it was written.
+     - read at each review, by a search for the four names outside
+       ``tools/``
+     - passing
+   * - X2
+     - The README opened with two pictures and carried three releases' run
+       tables, where the requirements ask for a short README with one small
+       layout picture.
+     - low
+     - One picture, one row per release, and each release run's detail in
+       ``runs/``.
+     - read at each release
+     - passing
+   * - X3
+     - The ``windows`` run drives more symbols than ``drive_cycle`` holds
+       (32,768), so its output check reads past the array's end from symbol
+       32,640 on. The open simulator that sign-off uses wraps the index and
+       passes, the team's simulator returns an unknown and reports 1,200
+       errors.
+     - low
+     - Not fixed: the bench is held by the lock for release 1.3. When the
+       bench is next opened, the array is sized for the longest run or
+       indexed modulo its length. Our activity checks leave the run out.
+     - the ``windows`` run in both simulators
+     - open
+   * - P1
+     - A clock gate on a macro's read-data flops that opens only for the
+       function leaves stale data for the register port's context reads and
+       for the BIST compare, so a ``CTX_DATA`` read after the readout
+       returns the lane's last pair and every March compare of the gated
+       macros fails.
+     - high
+     - The only read-data flops gated in release 1.3 are the accumulator's,
+       whose gate opens in the cycle after every read of its macro, by the
+       rotation, the readout or the BIST compare. The sample delay's, the
+       history's and the context macros' read-data flops load in every cycle
+       as before. Every new gate opens on exactly the load condition that its
+       register had.
+     - the ``mbist``, ``mbist_fault`` and ``mbist_faults`` runs on every
+       macro, and the ``context_access`` and ``resets`` runs, which read the
+       whole store through the register port; ``make release-compare``, which
+       runs an MBIST pass and compares the group with release 1.2's in every
+       cycle
+     - passing
+   * - P2
+     - The top's figure is its own logic plus four times the group's own
+       run, so a group goal of 90 mW would pass at the group and leave the
+       top at 368.4 mW.
+     - high
+     - The group's goal is 88.4 mW, (362 - 8.4) / 4, and the top's 362 mW,
+       each in its own sign-off configuration with its derivation.
+     - sign-off ``goals`` at both levels
+     - passing (group 87.1 mW, top 356.7 mW)
+   * - P3
+     - A power-saving enable stuck at 1 changes no output, so its mutant
+       survives every functional run and the locked bench cannot gain a test.
+     - medium
+     - Each new enable is the register's own load condition, formed from a
+       few registered signals beside its gate, so that the mutant check's
+       proof can finish. The plan's activity figures are checked by
+       ``tb/itc_activity_checks.sv``, bound into the group's units. Sign-off's
+       design check does not take a bind in a bench file, so these checks run
+       as our own (``make activity``) and do not count in sign-off's mutants.
+       They fail on the two enables that sign-off's functional runs left
+       alive in release 1.3 (the accumulator macro's read enable and a
+       correlator partial-sum gate) and on a held read-data gate
+       (``make activity-test``).
+     - sign-off ``mutants`` at both levels with ``--release``; ``make
+       activity`` and ``make activity-test``
+     - passing; the bind in sign-off's bench is open (``tb/pending``)
+   * - P4
+     - Any resized cell or new gate changes the netlist, the parasitics, the
+       GDS and the Liberty values, so views that change only in their
+       figures cannot be promised.
+     - low
+     - The outline, macro placement, pins, pin order, SDC, port budgets and
+       the group's abstract stay as in release 1.2; the other views are
+       issued again, and the integration notes ask for LVS and flat timing
+       again.
+     - ``make lef-compare`` against a table of release 1.2's abstract, with
+       a pin moved by 0.48 um as its failing case; the floorplan check's pin
+       order tables; the port delay check and flat timing
+     - passing
+   * - P5
+     - The plan described the canceller's stages and the swap with the
+       registers of release 1.2 (selection and half the tree, then the rest,
+       then the add), after the pipeline had changed.
+     - medium
+     - The pipeline table, the swap paragraph, the correlator alignment and
+       the scan and clock gating section describe release 1.3.
+     - read against the RTL
+     - passing
+   * - P6
+     - Stage 2 of the canceller now holds the coefficient terms, the whole
+       carry-save tree, the 18-bit add and the saturation in one cycle. At
+       ``TAPS`` 4 this is ten terms in five levels; a larger ``TAPS`` adds
+       levels.
+     - medium
+     - Timed at every corner by sign-off. A release at a larger ``TAPS``
+       must time this stage again and may need a register inside the tree.
+     - sign-off ``slack`` at both levels
+     - passing at ``TAPS`` 4
+   * - P7
+     - The canceller's and the coefficients' flops changed, so the scan
+       chains are stitched anew and their patterns must be generated again.
+     - low
+     - The chains are stitched by placement as before: seven a group within
+       2% and identical in every instance, the top's no longer than a
+       group's. The integration notes say the scan views are issued again.
+     - ``make check-floorplan`` and ``make scan-shift``
+     - passing
+   * - P8
+     - The claim that the group's outputs are unchanged in every cycle rests
+       on an argument (no enable in the canceller's stage registers, writes
+       and swap both one cycle later, gates on the old load conditions), not
+       on a proof of sequential equivalence with release 1.2.
+     - medium
+     - A comparison bench runs release 1.2's group, taken from git, beside
+       release 1.3's on the same inputs and compares every output but
+       ``scan_out`` in every cycle, with coefficient writes around the swap,
+       core resets in mid-block and an MBIST pass. It fails on the active
+       sets swapped one cycle early.
+     - ``make release-compare`` (seeds 1 to 3) and ``make
+       release-compare-test``
+     - passing
+   * - P9
+     - The top's flow timed ``func`` and ``shift`` only. With the MBIST
+       controller active, the register port reads its status through
+       another select, and on release 1.3's first top that path missed setup
+       by 1.01 ns, found only by sign-off. Release 1.2's top met it by
+       chance.
+     - high
+     - The top's flow also repairs in ``mbist``, with scan held off and
+       sign-off's extraction read for its scenes in the repair round.
+     - sign-off ``slack`` of the top in ``mbist``
+     - passing
+   * - P10
+     - Sign-off's mutants leave three enables of release 1.3 alive on the top
+       bench: the accumulator macro's read enable held at 1, a correlator
+       left partial-sum gate held open, and the coefficient write gate's
+       clock inverted. The first two change only power. The third moves the
+       delayed update fields' load by half a cycle, which a simulation
+       without delays does not show.
+     - low
+     - The first two are caught by our activity checks (``make
+       activity-test``), which do not count in sign-off's mutants (P3). The
+       third is left to the equivalence and timing checks of the netlist.
+     - ``make activity-test``; sign-off ``equiv`` and ``slack``
+     - open for sign-off's mutants; the bars are met (26 of 30, 14 of 20)

@@ -630,13 +630,11 @@ at the top's core flops lose as much.
 Hand-off views
 --------------
 
-``make views`` builds every view of the group and of the ECO'd top of
-release 1.2 from a clean checkout into ``build/views/itc_group`` and
-``build/views/itc_top_eco1``. The top's files keep the design's name,
-``itc_top``. Release 1.1's top views come from ``make views`` at its commit
-b6fc24a (tag ``v1.1``), and ``make handoff-itc_top`` still builds them here
-into ``build/views/itc_top``. Nothing in them is committed but the
-constraints that the SDC views are written from. The
+``make views`` builds every view of the group and of the top from a clean
+checkout into ``build/views/itc_group`` and ``build/views/itc_top``. The
+views of releases 1.0 to 1.2 come from ``make views`` at their tags.
+Nothing in them is committed but the constraints that the SDC views are
+written from. The
 corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
 -40 C).
 
@@ -648,7 +646,8 @@ corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
      - content
    * - database
      - ``LEVEL.odb``, ``LEVEL.def``
-     - the final layout: ``itc_top`` after ECO 1, ``itc_group`` at finish
+     - the final layout: ``itc_top`` after its repair round, ``itc_group`` at
+       finish
    * - GDS
      - ``LEVEL.gds``
      - ``itc_top`` merged with the four groups and the SRAM macros, and
@@ -675,11 +674,22 @@ corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
        parasitics, so that the port budgets name their reference pins
 
 Both levels' Liberty views are written on sign-off's own extraction of the
-final layout (the group's finish stage and the top's ECO 1 stage), not on the
-router's. The group's clock latency files (``itc_group_CORNER.latency``) are
+final layout (the group's finish stage and the top's repair round), not on
+the router's. The group's clock latency files (``itc_group_CORNER.latency``) are
 written in the same run as its Liberty views and stay in the group's build
 folder, where the top's clock stage reads them. They are not among the
 hand-off views.
+
+Release 1.3 replaces release 1.2 in place. These stay as in release 1.2:
+the outline of both levels, the macro placement, the pins and the pin order
+(``doc/pin_order_*.rst``), the SDC of every mode, the port budgets, and the
+group's abstract, whose footprint, pins and blockages ``make lef-compare``
+holds against a table of release 1.2's. The Liberty views keep their pins
+and arcs. The netlists, the parasitics, the GDS and the Liberty values are
+issued again, since the canceller's pipeline, new clock gates and the
+layout changed. The scan chains are stitched anew, so scan patterns are
+generated again. Integration must run LVS on the new GDS and flat timing on
+the new netlists and parasitics again.
 
 Each timing view is compared with the netlist it was written from, at every
 corner, for the clock-to-output delays and the setup times at the ports
@@ -701,17 +711,17 @@ records.
 Known limitations
 -----------------
 
-The figures below come from the whole sign-off of both levels in runs 48
-and 49 (run record *Runs 43 to 50: hand-off budgets that the top meets*),
-which gave SIGNOFF PASS at both levels and passed our flat timing, scan
-shift, four-state, floorplan and port delay checks. The ECO'd top of run 54
-(run record *Runs 51 to 55: ECO 1, the context address across a core
-reset*) gave the same timing, port delay and power figures.
+The figures below come from the whole sign-off of both levels of release
+1.3 in runs 66 and 68 (run record *Runs 56 to 69: release 1.3, power
+recovery at the sustained workload*), which gave SIGNOFF PASS at both levels
+and passed our flat timing, scan shift, four-state, floorplan, port delay,
+abstract and activity checks.
 
-* The group's global route leaves 7 gcell edges one track over the reduced
-  capacity beside the history macro's north-east corner, each with free
-  tracks. Detailed routing ends with no violation. The attempts to close it
-  are in runs 21 to 29 of the same record and in ``signoff/pending``.
+* The group's global route leaves 13 gcell edges over the reduced capacity
+  beside the history macro's north-east corner and west of the stack, each
+  with free tracks. Detailed routing ends with no violation. The attempts to
+  close it are in runs 21 to 29 of the run record *Runs 21 to 42: the fixed
+  outline and release 1.0* and in ``tb/pending``.
 * The groups' registers run 0.08 to 0.21 ns ahead of the top's at the slow
   corner (see Clocks). Counted against the inputs' shares, it leaves
   ``scan_in`` 0.078 ns inside its 1.806 ns share, the least margin of any
@@ -719,15 +729,18 @@ reset*) gave the same timing, port delay and power figures.
 * In release 1.1 only, a ``CTX_DATA`` write caught by a core reset before
   its acknowledge may land in word 0 of lane 0, and a read so caught may
   return zero (design review, findings C5 and C6). ECO 1 fixes both for
-  release 1.2.
+  release 1.2, and the RTL from release 1.3 on.
+* The group's setup slack is +0.044 ns at sign-off, flat setup +0.007 ns, and the group's timing view gives a minimum period of 6.443 ns
+  against the cycle of 6.45 ns. A change of the group's layout must close
+  the view's period again (run record of release 1.3).
 * The flow's extraction reads the top's long wires with less capacitance
   than sign-off's; the top scales its wire values to sign-off's, measured on
   its 2,000 largest nets, and the route stage then came within 0.02 ns of
   sign-off (run 38). A layout with other wire lengths may need the ratio
   measured again.
-* The group meets the mutant bar on the top bench alone at exactly 26 of
-  30, and survivors that no port shows are listed in the design review
-  (finding L4).
+* The group meets the mutant bars on the top bench alone at 26 of 30 and
+  14 of 20, and survivors that no port shows are listed in the design review
+  (findings L4 and P10).
 * The top's view has no clock arc to ``scan_out[28]`` or from
   ``reg_wdata[30]``, and neither has its netlist. Its register-port setup
   arcs are up to 0.013 ns tight, since the view leaves out the crossing

@@ -678,6 +678,73 @@ TopMetal2 and joins the groups' TopMetal1 pins from TopMetal2. The static IR
 drop limit of 2.5% per rail is shared as 1.5% in each group and 1.0% in the
 top, because the drops of the two levels add.
 
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Power is sign-off's, at the typical corner, over the traffic of the bench's
+workload run. The top's figure is its own cells plus four times the group's
+own run. Release 1.2 drew 402.4 mW, each group 98.5 mW and the top's own
+cells 8.3 mW. Release 1.3 is held to 10% less: at most 362 mW at the top, and
+at most (362 - 8.4) / 4 = 88.4 mW for the group, both as goals of the levels'
+sign-off configurations.
+
+Half of release 1.2's group power was in its 7,244 flops. A scan flop with
+reset draws 4.4 uW at 155 MHz with its data still, and the clock tree about
+2 uW more to reach it, so a flop clocked in every cycle costs about 6 uW
+whether it changes or not. The three sample delay macros (22.7 mW) are read
+and written in every cycle by their function. The group's split by unit and
+cell class, and each lever's measurement, are in the run record *Runs 56 to
+69: release 1.3, power recovery at the sustained workload*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - release 1.2 power it acts on
+     - expected saving a group
+   * - canceller stage 1 on the tree's 20 inputs a track, stage 2 to the
+       saturated sample (1,024 flops become 240)
+     - 11.2 mW of the canceller's 15.7 mW of flops
+     - 10.0 mW
+   * - clock gates on the accumulator's read-data, base, held and readout
+       registers, the correlator's taps in use and the history's skews in
+       use (379 flops)
+     - 2.1 mW of flops that load rarely, and their leaf clock
+     - 2.6 mW
+
+The workload keeps ``eq_valid`` high, so gating on the valid saves nothing.
+The accumulator macro is enabled only in the cycles of its rotation and
+readout, and its Liberty gives an enabled cycle without an access no energy.
+
+The activity checks compare the workload's gate openings and macro enables
+with these figures, for a symbol stream without reset or MBIST:
+
+.. list-table::
+   :header-rows: 1
+
+   * - enable
+     - figure
+   * - accumulator macro enable
+     - 2 x 8 x TAPS cycles in each frame of 256 symbols from the third of a
+       block on, and 16 x 2 x 8 x TAPS in each block (the rotation's reads and
+       writes, and 8 x TAPS readout reads)
+   * - accumulator macro reads and writes
+     - 8 x TAPS reads a frame from the third on, 8 x TAPS writes every frame
+   * - accumulator read-data gate
+     - 8 x TAPS a frame from the third on, 16 x 8 x TAPS a block
+   * - accumulator held-word gates
+     - 4 x TAPS each, every frame
+   * - accumulator base-word gates
+     - 4 x TAPS each, every frame but a block's first, where they stay shut
+   * - accumulator readout gate
+     - 8 x TAPS a block
+   * - correlator taps-in-use gate, history skew gate
+     - once a block, with its last symbol
+   * - correlator partial-sum gates
+     - only for a symbol that adds to the sums or takes them
+   * - coefficient swap gate
+     - once a block, at least 4,096 cycles apart
+
 RTL freeze and the fixed outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -148,7 +148,7 @@ came out identical to run 49's), synthesizes the patched copy, and runs
 The stage takes about a minute at four threads. The scan chains are
 unchanged: the 42 flops were scan flops in the top's chains and stay there
 (821 and 822 flops a chain, against the group's 1,034 and 1,035).
-``doc/images/itc_top_eco1_area.png`` shows the changed area of the register
+The picture of release 1.2 (``doc/images/itc_top_eco1_area.png`` at tag v1.2) shows the changed area of the register
 file: ties in red beside the changed flops in blue, and the rerouted nets by
 layer. The worst setup path is the one of release 1.1, which the ECO does
 not touch.

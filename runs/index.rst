@@ -570,3 +570,143 @@ is standard-cell area without fill. Runs of one day are numbered in order.
      - 0 (KLayout DRC and LVS clean)
      - SIGNOFF PASS at every configuration, also with --release; our own checks pass; DEFs identical to runs 48, 49 and 54
      - `09_eco1_context_address.rst`
+   * - 56
+     - both
+     - baseline: make signoff with ECO 1 in the RTL and the bench of the lock
+     - sign-off +0.104 (group), +0.149 (top)
+     - 0
+     - sign-off +0.059 (group), +0.046 (top)
+     - 7 edges in the group
+     - 0 (KLayout DRC and LVS clean)
+     - group SIGNOFF PASS, 29 checks, 98.53 mW; top passes all but record (wire length 2.2% under run 49's), 402.44 mW
+     - `10_power_recovery.rst`
+   * - 57
+     - group
+     - canceller pipeline alone, sign-off power, ir and slack
+     - sign-off -0.063
+     - -0.063
+     - sign-off +0.063
+     -
+     -
+     - 89.22 mW
+     - `10_power_recovery.rst`
+   * - 58
+     - group
+     - clock gates on rarely loaded registers alone, sign-off power, ir and slack
+     - sign-off +0.105
+     - 0
+     - sign-off +0.064
+     -
+     -
+     - 96.74 mW
+     - `10_power_recovery.rst`
+   * - 59
+     - group
+     - inverters at the clock tree's leaves alone, sign-off power, ir and slack
+     - sign-off +0.085
+     - 0
+     - sign-off +0.040
+     -
+     -
+     - 98.62 mW, not kept
+     - `10_power_recovery.rst`
+   * - 60
+     - group
+     - power recovery after the route stage's setup repair alone, sign-off power, ir and slack
+     - sign-off +0.078
+     - 0
+     - sign-off +0.035
+     -
+     -
+     - 98.56 mW, not kept
+     - `10_power_recovery.rst`
+   * - 61
+     - group
+     - both RTL levers: whole sign-off
+     - sign-off +0.114
+     - 0
+     - sign-off +0.078
+     - 13 edges
+     - 0 (KLayout DRC and LVS clean)
+     - all but record pass, 87.05 mW; timing view's minimum period 6.525 ns
+     - `10_power_recovery.rst`
+   * - 62
+     - top
+     - on run 61's group: sign-off, stopped after power
+     - sign-off -1.012 (mbist), period -0.075
+     - -1.3
+     -
+     -
+     -
+     - 356.4 mW (own cells 8.22)
+     - `10_power_recovery.rst`
+   * - 63
+     - group
+     - timing view's period: route margin 0.22, accumulator lead 0.2, scan_en out of the repair, sample delay lead 0.5
+     - view 6.623, 6.576, 6.472, 6.443 ns
+     -
+     -
+     -
+     -
+     - the last kept
+     - `10_power_recovery.rst`
+   * - 64
+     - group
+     - release 1.3 layout: whole sign-off
+     - sign-off +0.044
+     - 0
+     - sign-off +0.063
+     - 13 edges
+     - 0 (KLayout DRC and LVS clean)
+     - all but record pass, 87.14 mW
+     - `10_power_recovery.rst`
+   * - 65
+     - top
+     - on run 64's group, with the MBIST mode in the flow: whole sign-off, then again with --record
+     - sign-off +0.124
+     - 0
+     - sign-off +0.024
+     -
+     - 0 (KLayout DRC and LVS clean)
+     - passes all but levels and record, then SIGNOFF PASS with --record, 357.27 mW; our port delay check fails (eq_* padded in the MBIST scenes without parasitics)
+     - `10_power_recovery.rst`
+   * - 66
+     - group
+     - run 64's layout signed off with --record
+     - sign-off +0.044
+     - 0
+     - sign-off +0.063
+     - 13 edges
+     - 0 (KLayout DRC and LVS clean)
+     - SIGNOFF PASS, 87.14 mW
+     - `10_power_recovery.rst`
+   * - 67
+     - top
+     - repair round reads sign-off's extraction in the MBIST scenes: signed off with --record
+     - sign-off +0.124
+     - 0
+     - sign-off +0.023
+     -
+     - 0 (KLayout DRC and LVS clean)
+     - SIGNOFF PASS, 356.83 mW; our checks fail on scan_in (0.09 ns over its share) and flat shift hold (-0.043 ns)
+     - `10_power_recovery.rst`
+   * - 68
+     - top
+     - register port inputs padded for flat hold in shift, scan inputs buffered again beside their pins in the route stage: signed off with --record
+     - sign-off +0.135
+     - 0
+     - sign-off +0.043
+     -
+     - 0 (KLayout DRC and LVS clean)
+     - SIGNOFF PASS, 356.73 mW; our own checks pass (flat setup +0.007, shift hold +0.018)
+     - `10_power_recovery.rst`
+   * - 69
+     - both
+     - release 1.3: make signoff from a clean checkout, --release at both levels, make views, CI in a clean clone
+     - REL_SETUP
+     - 0
+     - REL_HOLD
+     - 13 edges in the group
+     - 0 (KLayout DRC and LVS clean)
+     - REL_RESULT
+     - `10_power_recovery.rst`
