@@ -433,6 +433,11 @@ What failed on the way
   taken back. The route stage now gives each scan input whose buffer lies
   more than 300 um from its pin a new buffer beside the pin (31 of 32),
   which leaves placement and the clock tree as they were (run 68).
+* Our routing check of the group (``make check-route-itc_group``, in CI)
+  reads the route stage's own slack, which is -0.068 ns on the sample
+  delay's read-data paths, on global-route estimates. Sign-off's extraction
+  gives +0.044 ns. The row ``itc_group_flow_slack`` of ``tb/pending`` lists
+  it, and the first CI run of release 1.3 stopped on it.
 * The top's margins are thin: flat setup in ``func`` is +0.007 ns, and the
   group's view period is 6.443 ns against 6.45. Both hold, but a change of
   either layout must close them again.
