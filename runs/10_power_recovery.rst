@@ -437,7 +437,10 @@ What failed on the way
   reads the route stage's own slack, which is -0.068 ns on the sample
   delay's read-data paths, on global-route estimates. Sign-off's extraction
   gives +0.044 ns. The row ``itc_group_flow_slack`` of ``tb/pending`` lists
-  it, and the first CI run of release 1.3 stopped on it.
+  it, and the first CI run of release 1.3 stopped on it. The top's routing
+  check reads two scan outputs 0.77 ns over their port-share limits on the
+  route stage's estimates, which the repair round meets on sign-off's
+  extraction (``itc_top_flow_slack``).
 * The top's margins are thin: flat setup in ``func`` is +0.007 ns, and the
   group's view period is 6.443 ns against 6.45. Both hold, but a change of
   either layout must close them again.

@@ -58,9 +58,11 @@ off only where every level gives SIGNOFF PASS and our own checks pass.
 - The group's global route leaves 13 gcell edges over the reduced capacity
   beside its macro stack, each with free tracks; detailed routing ends with
   no violation (`tb/pending`).
-- The group's route stage reads the sample delay's read-data paths up to
-  0.068 ns short on its own estimates, where sign-off's extraction gives
-  +0.044 ns; our routing check lists it as open (`tb/pending`).
+- The route stages read some paths short on their own estimates: the
+  group's sample delay read data by up to 0.068 ns (+0.044 ns at sign-off)
+  and two of the top's scan outputs against their port shares by up to
+  0.77 ns (within their shares after the repair round). Our routing check
+  lists both as open (`tb/pending`).
 - The group clock pins are balanced at the fast corner, so at the slow corner
   the groups' registers run 0.08 to 0.21 ns ahead of the top's. The port
   delay check counts this residual against the shares (design review, L6).
