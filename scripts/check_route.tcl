@@ -4,7 +4,7 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "route"}]
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
 set reports [expr {[info exists ::env(CHECK_REPORTS)] ? $::env(CHECK_REPORTS) : "$build/$level/reports"}]
 set stage_log [expr {[info exists ::env(CHECK_LOG)] ? $::env(CHECK_LOG) : "$build/$level/logs/$stage.log"}]
-set pending_file tb/pending
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "tb/pending"}]
 
 source flow/$level/setup.tcl
 read_stage $stage
