@@ -162,10 +162,10 @@ check-floorplan-test-top: $(BUILD)/itc_group/itc_group.lef
 	else echo "check_floorplan failed the bad top for another reason"; exit 1; fi
 
 # Our own routing check on reports with an unmatched constraint, a router violation and negative
-# slack must fail on each of the three.
+# slack must fail on each of the three. It reads no pending list, whose rows would excuse them.
 check-route-test: $(BUILD)/itc_group/route.odb
 	@mkdir -p $(BUILD)/tests
-	@if THREADS=$(call level_threads,itc_group) LEVEL=itc_group CHECK_REPORTS=tests/cases/check_route_bad \
+	@if THREADS=$(call level_threads,itc_group) LEVEL=itc_group CHECK_REPORTS=tests/cases/check_route_bad CHECK_PENDING=/dev/null \
 	  CHECK_LOG=tests/cases/check_route_bad/route.log $(LAYPNR) -exit scripts/check_route.tcl \
 	  > $(BUILD)/tests/check_route_bad.log 2>&1; then \
 	  echo "check_route passed a bad layout"; exit 1; fi
