@@ -688,6 +688,36 @@ cells 8.3 mW. Release 1.3 is held to 10% less: at most 362 mW at the top, and
 at most (362 - 8.4) / 4 = 88.4 mW for the group, both as goals of the levels'
 sign-off configurations.
 
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure, release 1.2 (mW)
+     - group
+     - top's own cells
+   * - ``clock_power_mw``
+     - 13.68
+     - 3.08
+   * - ``sequential_power_mw``
+     - 49.43
+     - 3.46
+   * - ``combinational_power_mw``
+     - 11.04
+     - 1.77
+   * - ``macro_power_mw``
+     - 24.38
+     - 0.01
+   * - ``leakage_power_mw``
+     - 0.01
+     - 0.01
+   * - ``power_mw``
+     - 98.53
+     - 8.32
+
+By unit, the sample delay drew 25.4 mW (22.7 mW in its macros), the
+canceller 21.1 mW, the history and windows 20.7 mW, the correlator and
+partial sums 17.9 mW, the shared upper clock tree 5.8 mW, and the
+accumulators 3.1 mW.
+
 Half of release 1.2's group power was in its 7,244 flops. A scan flop with
 reset draws 4.4 uW at 155 MHz with its data still, and the clock tree about
 2 uW more to reach it, so a flop clocked in every cycle costs about 6 uW

@@ -384,6 +384,24 @@ Our own checks on runs 66 and 68:
      - seeds 1 to 3 equal in every cycle; the early swap fails
 
 
+The release run
+~~~~~~~~~~~~~~~
+
+Run 69 is the release, at commit ``c02243f`` (tag ``v1.3``). From a clean
+checkout with an empty build folder, ``make signoff`` took 33 minutes and
+gave SIGNOFF PASS for ``itc_group`` (30 checks) and ``itc_top`` (31), the
+lock, the record against runs 66 and 68 and the power goals among them. The
+routed DEFs came out identical to those of runs 66 and 68. Our own checks
+passed in the same run, with the figures of runs 66 and 68. ``signoff run
+--release`` then gave SIGNOFF PASS at both levels (group 30 checks, top 31;
+on the top bench alone the group's mutants came to 26 of 30 and 14 of 20,
+the top's to 29 of 30 and 18 of 20). ``make views`` built every hand-off
+view of both levels in 3 min 35 s; each timing view agrees with its netlist
+on sign-off's extraction within 0.002 ns (group) and 0.005 ns (top), apart
+from the top's register-port setup arcs (up to 0.013 ns tight) and two arcs
+that neither has. CI (``make ci`` through ``.ci/run``, empty HOME) passed in
+a clean clone of the tag in 14 min 51 s.
+
 What failed on the way
 ----------------------
 

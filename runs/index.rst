@@ -703,10 +703,10 @@ is standard-cell area without fill. Runs of one day are numbered in order.
    * - 69
      - both
      - release 1.3: make signoff from a clean checkout, --release at both levels, make views, CI in a clean clone
-     - REL_SETUP
+     - sign-off +0.044 (group), +0.135 (top)
      - 0
-     - REL_HOLD
+     - sign-off +0.063 (group), +0.043 (top)
      - 13 edges in the group
      - 0 (KLayout DRC and LVS clean)
-     - REL_RESULT
+     - make signoff SIGNOFF PASS at both levels (33 min), our own checks pass, DEFs identical to runs 66 and 68; --release SIGNOFF PASS at both levels; make views 3 min 35 s; CI 14 min 51 s
      - `10_power_recovery.rst`

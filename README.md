@@ -19,16 +19,22 @@ something are in [runs/](runs/index.rst).
 
 ## Status
 
-Release 1.3 lowers the power at the sustained workload by 11%, to
-356.7 mW, and drops into release 1.2's place: the same outline, macro
-placement, pins, pin order, SDC and group abstract. The canceller registers
-its adder tree's inputs instead of its middle, rarely loaded registers sit
-behind clock gates, and the fixes of C5 and C6 are in the RTL. The figures
-below are those of the whole sign-off runs 66 (group) and 68 (top), recorded
-in `runs/signoff.csv`, and of our own checks on the same build; the release
-runs are in [runs/10_power_recovery.rst](runs/10_power_recovery.rst). Both
-levels give SIGNOFF PASS in `func`, `mbist` and `shift`. A design is signed
-off only where every level gives SIGNOFF PASS and our own checks pass.
+Release 1.3 lowers the power at the sustained workload by 11%, to 356.7 mW,
+and drops into release 1.2's place: the same outline, macro placement, pins,
+pin order, SDC and group abstract. The canceller registers its adder tree's
+inputs instead of its middle, rarely loaded registers sit behind clock
+gates, and the fixes of C5 and C6 are in the RTL. The figures below are
+those of the whole sign-off runs 66 (group) and 68 (top), recorded in
+`runs/signoff.csv`, and of our own checks on the same build. From a clean
+checkout of `v1.3` with an empty build folder, `make signoff` gave SIGNOFF
+PASS at both levels in `func`, `mbist` and `shift` with the same routed
+DEFs, and our own checks passed; `signoff run --release` then gave SIGNOFF
+PASS at both levels (group 30 checks, top 31; on the top bench alone the
+group's mutants came to 26 of 30 and 14 of 20, the top's to 29 of 30 and 18
+of 20), and `make views` built the hand-off views of both levels (run 69, in
+[runs/10_power_recovery.rst](runs/10_power_recovery.rst)). A design is
+signed off only where every level gives SIGNOFF PASS and our own checks
+pass.
 
 | target | limit | measured | source | run |
 |---|---|---|---|---|
@@ -81,7 +87,7 @@ off only where every level gives SIGNOFF PASS and our own checks pass.
 
 | release | commit | what it is | how it is rebuilt |
 |---|---|---|---|
-| 1.3 | tag `v1.3` | power recovery: 10% under release 1.2 at the workload, a drop-in with release 1.2's outline, pins, abstract and SDC; C5 and C6 fixed in the RTL | `make signoff` and `make views` at the tag ([runs/10_power_recovery.rst](runs/10_power_recovery.rst)) |
+| 1.3 | `c02243f` (tag `v1.3`) | power recovery: 10% under release 1.2 at the workload, a drop-in with release 1.2's outline, pins, abstract and SDC; C5 and C6 fixed in the RTL | `make signoff` and `make views` at the tag ([runs/10_power_recovery.rst](runs/10_power_recovery.rst)) |
 | 1.2 | `5c8145d` (tag `v1.2`) | ECO 1 at the top, which fixes C5 and C6; the group of release 1.1 | `make signoff` and `make views` at the tag, which apply ECO 1 to release 1.1's top ([runs/09_eco1_context_address.rst](runs/09_eco1_context_address.rst)) |
 | 1.1 | `b6fc24a` (tag `v1.1`) | hand-off budgets that the top's layout meets | `make signoff` at the tag ([runs/08_handoff_budgets.rst](runs/08_handoff_budgets.rst)) |
 | 1.0 | `af342d7` (tag `v1.0`) | the fixed outline, flat timing closed, hand-off views | `make signoff` at the tag ([runs/07_fixed_outline.rst](runs/07_fixed_outline.rst)) |
@@ -99,7 +105,8 @@ and floorplan checks with their bad cases, the early sign-off of each
 placed level, the equivalence of each routed netlist with the RTL, the
 comparison of the group's abstract with release 1.2's and its failing case,
 the test of the strict antenna run, and the port delay check's failing
-case.
+case. In a clean clone of `v1.3` with an empty HOME it passed in 14 min
+51 s.
 
 | target | what it does |
 |---|---|
