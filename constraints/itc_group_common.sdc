@@ -43,8 +43,8 @@ if {[get_name $group_clock] eq "scan_clk"} {
   set input_share(equalizer) $group_budget(equalizer)
   set input_share(detector) $group_budget(detector_in)
   set output_share(detector) $group_budget(detector_out)
-  set input_share(scan) $group_budget(scan_in)
-  set output_share(scan) $group_budget(scan_out)
+  set input_share(scan) [expr {$top_budget(scan_in) + [scan_share_ns scan_in] / $group_period}]
+  set output_share(scan) [expr {$top_budget(scan_out) + [scan_share_ns scan_out] / $group_period}]
   set input_share(band) 0.50
   set output_share(band) 0.50
   set input_share(reset) 0.25

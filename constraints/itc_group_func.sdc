@@ -1,5 +1,8 @@
 # CLOCKS
-create_clock -name clk -period 6.45 [get_ports clk]
+# The core clock's period: the specification's 155 MHz, or the grade's period where a grade's
+# constraints set grade_period and source this file.
+set core_period [expr {[info exists grade_period] ? $grade_period : 6.45}]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

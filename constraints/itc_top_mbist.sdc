@@ -1,5 +1,8 @@
 # CLOCKS
-create_clock -name clk -period 6.45 [get_ports clk]
+# The core clock's period: the specification's 155 MHz, or the grade's period where a grade's
+# constraints set grade_period and source this file.
+set core_period [expr {[info exists grade_period] ? $grade_period : 6.45}]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 20.0 [get_ports reg_clk]
 
 # MODE
@@ -19,7 +22,6 @@ source [file join [file dirname [info script]] itc_port_budgets.tcl]
 
 # CLK: NORTH
 set core [at_mean_arrival clk]
-set core_period 6.45
 set north [get_ports {eq_sample[*] eq_decision[*] eq_valid}]
 set_input_delay {*}$core -max [expr {$top_budget(equalizer) * $core_period}] $north
 set_input_delay {*}$core -min 0.0 $north
@@ -60,9 +62,9 @@ if {[info exists ::flow_scan_free] && $::flow_scan_free} {
 
 # CROSSINGS
 # Register port requests cross from reg_clk through a synchronizer, bounded to one core period.
-set_max_delay 6.45 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # Done flags and read data return from clk through a synchronizer, bounded to one core period.
-set_max_delay 6.45 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # No hold check between asynchronous clocks: the synchronizers take any arrival.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # No hold check between asynchronous clocks, in the other direction alike.
@@ -70,6 +72,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # RESETS
 # Both resets assert asynchronously and are released through synchronizers, bounded alike.
-set_max_delay 6.45 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # Asynchronous reset inputs have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

@@ -6,7 +6,10 @@ set top_spef_dir $::env(FLAT_TOP_SPEF_DIR)
 set group_spef_dir $::env(FLAT_GROUP_SPEF_DIR)
 set parasitics $::env(FLAT_PARASITICS)
 set report_dir $::env(FLAT_REPORT_DIR)
-set sdc constraints/itc_top_$mode.sdc
+# The top's constraints of the mode, at the specification's period or, with FLAT_CONFIG=itc_top_170,
+# at the grade's
+set config [expr {[info exists ::env(FLAT_CONFIG)] ? $::env(FLAT_CONFIG) : "itc_top"}]
+set sdc constraints/${config}_$mode.sdc
 set corners {slow fast}
 set groups {u_group0 u_group1 u_group2 u_group3}
 file mkdir $report_dir

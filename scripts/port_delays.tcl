@@ -5,7 +5,8 @@ set group_views $::env(PORT_GROUP_VIEWS)
 set corner [expr {[info exists ::env(PORT_CORNER)] ? $::env(PORT_CORNER) : "slow"}]
 set budgets [expr {[info exists ::env(PORT_BUDGETS)] ? $::env(PORT_BUDGETS) : "constraints/itc_port_budgets.tcl"}]
 set report $::env(PORT_REPORT)
-set period 6.45
+# The core clock period: the specification's 155 MHz unless PORT_PERIOD gives a grade's.
+set period [expr {[info exists ::env(PORT_PERIOD)] ? $::env(PORT_PERIOD) : 6.45}]
 set shift_period 40.0
 set groups {u_group0 u_group1 u_group2 u_group3}
 file mkdir [file dirname $report]
@@ -36,11 +37,16 @@ source $budgets
 set table {}
 foreach entry $port_groups {
   lassign $entry name direction top_ports group_pins budget
-  if {![info exists top_budget($budget)] || ![info exists group_budget($budget)]} {
+  if {$budget in {scan_in scan_out}} {
+    if {[catch {scan_share_ns $budget} share]} {
+      fail "no scan share of $budget in $budgets"
+    }
+  } elseif {![info exists top_budget($budget)] || ![info exists group_budget($budget)]} {
     fail "no budgets of $budget in $budgets"
+  } else {
+    set share [expr {($group_budget($budget) - $top_budget($budget)) * $period}]
   }
-  lappend table [list $name $direction $top_ports $group_pins \
-    [expr {($group_budget($budget) - $top_budget($budget)) * $period}] \
+  lappend table [list $name $direction $top_ports $group_pins $share \
     [expr {($shift_group_budget - $shift_top_budget) * $shift_period}]]
 }
 

@@ -207,7 +207,11 @@ proc constrain_port_shares {margin} {
   foreach path $paths {
     lassign $path group_pin port direction
     set budget [dict get $budget_names [lindex [split [lindex [split $group_pin /] 1] {[}] 0]]
-    set share [expr {($::group_budget($budget) - $::top_budget($budget)) * $period - $margin}]
+    if {$budget in {scan_in scan_out}} {
+      set share [expr {[scan_share_ns $budget] - $margin}]
+    } else {
+      set share [expr {($::group_budget($budget) - $::top_budget($budget)) * $period - $margin}]
+    }
     # The scan wires are the longest, and the group clock pins run up to 0.2 ns early at the slow
     # corner, which the port delay check counts against the share: release 1.3 missed by 0.09 ns.
     if {$budget eq "scan_in"} {
