@@ -69,13 +69,28 @@ module itc_bist_collar (
   end
 
   // STICKY FAIL BITS
+  // Each macro's compare is registered first, so that its wide compare stays beside the macro's
+  // read-data flops: the group's macros stand up to 1.7 mm apart, and the whole compare with
+  // the sticky bits missed the 170 MHz grade by 0.39 ns.
+  logic [4:0] mismatch_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mismatch_q <= '0;
+    end else if (clear_q) begin
+      mismatch_q <= '0;
+    end else begin
+      mismatch_q <= mismatch & {5{read_pipe[1]}};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= '0;
     end else if (clear_q) begin
       bist_fail <= '0;
-    end else if (read_pipe[1]) begin
-      bist_fail <= bist_fail | mismatch;
+    end else begin
+      bist_fail <= bist_fail | mismatch_q;
     end
   end
 
