@@ -3,7 +3,7 @@ set level itc_group
 set build_dir $::env(BUILD)/$level
 set report_dir $build_dir/reports
 file mkdir $report_dir
-set flow_sdc constraints/itc_group_func.sdc
+set flow_sdc constraints/itc_group_170_func.sdc
 set_thread_count $::env(THREADS)
 
 foreach script [lsort [glob flow/lib/*.tcl]] {

@@ -24,6 +24,15 @@ foreach inst [$block getInsts] {
 }
 set group_clock_pins [lsort -dictionary -index 0 $group_clock_pins]
 
+# CONTEXT MACRO CLOCK PINS
+# The context macros' read data reach the lanes' context registers 5.9 ns after the macros'
+# clock at the slow corner, over the grade's 5.88 ns, so they are clocked ahead of the core
+# registers on their own branches of the tree.
+set context_clock_pins [detach_macro_clocks $core_clock_net]
+if {[llength $context_clock_pins] != 4} {
+  error "clock: [llength $context_clock_pins] context macros on the core clock net, not 4"
+}
+
 # CLOCK TREES
 # The core tree starts at its clock mux in the middle of the band, the register tree at its
 # own at the west end. The kit's fanout limit of 8 binds clock nets too, so leaf clusters hold
@@ -32,11 +41,21 @@ clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
 repair_clock_nets
 detailed_placement
 
+# CONTEXT MACRO BRANCHES
+# A lead of 0.8 ns: the macros' read data missed by 0.32 ns at the grade without one, and their
+# address, data and BIST inputs had 2.8 ns to spare. Arrivals are taken in the functional mode
+# alone, before shift adds its own clock to the same pins.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set core_registers_mean [mean_pin_arrival [all_registers -clock clk -clock_pins]]
+attach_macro_clocks $context_clock_pins $core_clock_net {* 0.8} $core_registers_mean $report_dir/clock.sram.rpt
+
 # PORT BUDGETS
 # The port budgets count from the mean arrival at the registers, which exists only now.
 set ::clock_tree_built 1
 add_shift_mode
 estimate_parasitics -placement
+
 
 # GROUP CLOCK FEEDS
 # Each group's pin is driven from the core clock mux by a chain of strong buffers along the
@@ -222,6 +241,7 @@ puts [format "clock: core reset synchronizer clocked from %s, %.3f ns before its
 
 # REPAIR
 puts "clock: [constrain_port_shares 0.10] port paths held to their share of the cycle"
+puts "clock: [constrain_band_outputs]"
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 set port_paths [port_path_objects]

@@ -95,6 +95,7 @@ foreach {extra outputs} [list 0.10 $top_outputs 0.03 [get_ports $group_outputs]]
   set_output_delay {*}[at_mean_arrival clk] -min -$extra $outputs
 }
 puts "eco: [constrain_port_shares 0.10] port paths held to their share of the cycle"
+puts "eco: [constrain_band_outputs]"
 
 # Seen flat in shift, the register port's inputs count from a register among all, which the
 # scan clock reaches earlier than the top's own: hold there missed by 0.043 ns, so the round

@@ -87,6 +87,7 @@ estimate_parasitics -global_routing
 # The limits count from the port's arrival, which carries the reference register's clock
 # latency, so they are set again whenever the parasitics change.
 puts "route: [constrain_port_shares 0.10] port paths held to their share of the cycle"
+puts "route: [constrain_band_outputs]"
 repair_timing -setup -setup_margin 0.03 -skip_pin_swap
 
 set port_paths [port_path_objects]
@@ -119,6 +120,7 @@ detailed_route -output_drc $report_dir/route.drc.rpt -bottom_routing_layer Metal
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 extract_parasitics -for_timing -ext_model_file $extraction_rules
 constrain_port_shares 0.10
+constrain_band_outputs
 set port_paths [port_path_objects]
 set_dont_touch $port_paths
 repair_routed_timing -setup_margin 0.05 -hold_margin 0.03 -extract_args [list -ext_model_file $extraction_rules]

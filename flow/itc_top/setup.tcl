@@ -3,7 +3,7 @@ set level itc_top
 set build_dir $::env(BUILD)/$level
 set report_dir $build_dir/reports
 file mkdir $report_dir
-set flow_sdc constraints/itc_top_func.sdc
+set flow_sdc constraints/itc_top_170_func.sdc
 set_thread_count $::env(THREADS)
 
 foreach script [lsort [glob flow/lib/*.tcl]] {
@@ -86,7 +86,7 @@ proc add_shift_mode {} {
   foreach corner $::corners {
     define_scene shift_$corner -mode shift -liberty [lmap library [get_libs *_$corner*] {get_name $library}]
   }
-  read_sdc -mode shift constraints/itc_top_shift.sdc
+  read_sdc -mode shift constraints/itc_top_170_shift.sdc
   set_propagated_clock [all_clocks]
 
   # MBIST MODE
@@ -98,7 +98,7 @@ proc add_shift_mode {} {
   }
   # Scan is timed in shift alone, so this mode holds scan_en at 0 as sign-off does.
   set ::flow_scan_free 0
-  read_sdc -mode mbist constraints/itc_top_mbist.sdc
+  read_sdc -mode mbist constraints/itc_top_170_mbist.sdc
   set ::flow_scan_free 1
   set_propagated_clock [all_clocks]
   set_mode func
@@ -190,10 +190,10 @@ proc port_nets {} {
 # path's start includes the port's external delay or the group's clock-to-output arc.
 source constraints/itc_port_budgets.tcl
 proc constrain_port_shares {margin} {
-  set period 6.45
+  set_mode func
+  set period [get_property [get_clocks clk] period]
   set budget_names {eq_sample equalizer eq_decision equalizer det_decision detector_in det_sample detector_out
     scan_in scan_in scan_out scan_out}
-  set_mode func
   set paths [port_paths]
   foreach path $paths {
     lassign $path group_pin port direction
@@ -249,4 +249,24 @@ proc constrain_port_shares {margin} {
     }
   }
   return [llength $paths]
+}
+
+# BAND OUTPUTS
+# The group clock pins are balanced at the fast corner and reach the groups' registers up to
+# 0.21 ns ahead of the top's at the slow corner. The top's paths from its core registers into
+# the groups' band pins are therefore held to half the cycle, which the group's constraints
+# leave them, less that residual.
+proc constrain_band_outputs {} {
+  set_mode func
+  set limit [expr {0.5 * [get_property [get_clocks clk] period] - 0.21}]
+  set pins {}
+  foreach group [get_cells -filter "ref_name == $::group_master"] {
+    foreach pin [get_pins -of_objects $group -filter "direction == input"] {
+      if {![regexp {/(clk|rst_n|scan_en|eq_sample|eq_decision|det_decision|scan_in)(\[|$)} [get_full_name $pin]]} {
+        lappend pins $pin
+      }
+    }
+  }
+  set_max_delay $limit -ignore_clock_latency -from [all_registers -clock clk] -to $pins
+  return [format "%d band pins held to %.2f ns" [llength $pins] $limit]
 }
