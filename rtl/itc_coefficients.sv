@@ -30,13 +30,30 @@ module itc_coefficients
       write_pair_q   <= '0;
       write_lag_q    <= '0;
       write_enable_q <= '0;
-      write_data_q   <= '0;
     end else begin
       write_valid_q  <= upd_coef_valid;
       write_pair_q   <= upd_coef_pair;
       write_lag_q    <= upd_coef_lag;
       write_enable_q <= upd_coef_enable;
-      write_data_q   <= upd_coef_data;
+    end
+  end
+
+  // The update word changes only with an update, so its port flops are clocked only when the
+  // port differs from them.
+  logic data_port_clk;
+
+  itc_clock_gate u_data_port_gate (
+    .clk         (clk),
+    .enable      (upd_coef_data != write_data_q),
+    .test_enable (scan_en),
+    .gated_clk   (data_port_clk)
+  );
+
+  always_ff @(posedge data_port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data_q <= '0;
+    end else begin
+      write_data_q <= upd_coef_data;
     end
   end
 

@@ -74,12 +74,29 @@ module itc_correlator
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started_q <= 1'b0;
-      target_port_q <= '0;
       source_port_q <= 1'b0;
     end else begin
       started_q <= started_q | corr_valid;
-      target_port_q <= cfg_target;
       source_port_q <= cfg_error_source;
+    end
+  end
+
+  // The target changes only on a register write, so its port flops are clocked only when the
+  // port differs from them.
+  logic target_port_clk;
+
+  itc_clock_gate u_target_port_gate (
+    .clk         (clk),
+    .enable      (cfg_target != target_port_q),
+    .test_enable (scan_en),
+    .gated_clk   (target_port_clk)
+  );
+
+  always_ff @(posedge target_port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target_port_q <= '0;
+    end else begin
+      target_port_q <= cfg_target;
     end
   end
 

@@ -89,6 +89,7 @@ module itc_group
   itc_group_input u_input (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .eq_sample     (eq_sample),
     .eq_decision   (eq_decision),
     .sym_valid     (sym_valid),

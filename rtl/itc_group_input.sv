@@ -4,6 +4,7 @@ module itc_group_input
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [79:0] eq_sample,
   input  logic [7:0]  eq_decision,
   input  logic        sym_valid,
@@ -25,7 +26,6 @@ module itc_group_input
       decision_q <= '0;
       valid_q <= 1'b0;
       index_q <= '0;
-      skew_q <= '0;
       edge_west_out <= 1'b0;
       edge_east_out <= 1'b0;
     end else begin
@@ -33,9 +33,28 @@ module itc_group_input
       decision_q <= eq_decision;
       valid_q <= sym_valid;
       index_q <= sym_index;
-      skew_q <= cfg_skew;
       edge_west_out <= eq_decision[0];
       edge_east_out <= eq_decision[7];
+    end
+  end
+
+  // SKEW FLOPS
+  // The skews change only on a register write, so their flops are clocked only when the port
+  // differs from them.
+  logic skew_clk;
+
+  itc_clock_gate u_skew_gate (
+    .clk         (clk),
+    .enable      (cfg_skew != skew_q),
+    .test_enable (scan_en),
+    .gated_clk   (skew_clk)
+  );
+
+  always_ff @(posedge skew_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skew_q <= '0;
+    end else begin
+      skew_q <= cfg_skew;
     end
   end
 
