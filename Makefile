@@ -12,6 +12,19 @@ SYNTH_BLACKBOX_itc_top = itc_group
 LAYOUT_INPUTS_itc_top = $(GROUP_VIEWS).lef $(GROUP_VIEWS)_slow.lib $(GROUP_VIEWS)_fast.lib $(GROUP_VIEWS)_slow.latency $(GROUP_VIEWS)_fast.latency
 SIGNOFF_ARGS_itc_top = -D build_dir=$(BUILD)
 SIGNOFF_ARGS_itc_group = -D build_dir=$(BUILD)
+
+# SPEED GRADES
+# Each level has one layout, signed off at the specification's 155 MHz by signoff/LEVEL.toml
+# and at 170 MHz by signoff/LEVEL_170.toml. GRADE picks the grade of our own timing checks.
+GRADES = 155 170
+GRADE ?= 155
+GRADE_PERIOD_155 = 6.45
+GRADE_PERIOD_170 = 5.88
+grade_config = $(1)$(if $(filter-out 155,$(2)),_$(2))
+SIGNOFF_CONFIGS = $(foreach grade,$(GRADES),$(foreach level,$(LEVELS),$(call grade_config,$(level),$(grade))))
+SIGNOFF_ARGS_itc_top_170 = $(SIGNOFF_ARGS_itc_top)
+SIGNOFF_ARGS_itc_group_170 = $(SIGNOFF_ARGS_itc_group)
+
 # The top's stages run beside the group's, so they leave it most of the cores.
 THREADS_itc_top = 4
 # The top ends on a repair round on sign-off's own extraction of the finished layout.
@@ -152,11 +165,23 @@ ci-itc_top: check-floorplan-itc_top check-floorplan-test-top early-itc_top check
 ci-port-delays-test: $(ECO_INPUTS_itc_top)
 	$(MAKE) port-delays-test PORT_SOURCE=$(BUILD)/signoff_parasitics_itc_top
 
-# Sign-off of both levels, then our own checks that the sign-off command does not make.
+# Sign-off of both levels at both grades, one whole run at a time, then our own checks that the
+# sign-off command does not make, those of timing at each grade. A failing sign-off run does
+# not stop the others or the checks, and fails the target at the end.
 signoff:
 	$(MAKE) final-itc_group views-itc_group eco-itc_top gds-itc_group gds-itc_top
-	$(MAKE) signoff-itc_group signoff-itc_top
-	$(MAKE) -k scan-shift four-state flat-timing check-floorplan port-delays lef-compare activity release-compare
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory signoff-$$config || status=1; done; \
+	$(MAKE) -k scan-shift four-state $(addprefix flat-timing-,$(GRADES)) check-floorplan $(addprefix port-delays-,$(GRADES)) \
+	  lef-compare activity release-compare || status=1; \
+	exit $$status
+
+# Our own timing checks at one grade
+$(addprefix flat-timing-,$(GRADES)): flat-timing-%:
+	$(MAKE) --no-print-directory flat-timing GRADE=$*
+
+$(addprefix port-delays-,$(GRADES)): port-delays-%:
+	$(MAKE) --no-print-directory port-delays GRADE=$*
 
 .PHONY: all ci ci-function ci-itc_group ci-itc_top ci-port-delays-test signoff check-floorplan gds-itc_group gds-itc_top pin-order images \
-  lef-compare lef-compare-test ci-activity ci-lef-compare
+  lef-compare lef-compare-test ci-activity ci-lef-compare $(addprefix flat-timing-,$(GRADES)) $(addprefix port-delays-,$(GRADES))
