@@ -97,14 +97,15 @@ four-state-test:
 	$(call four_state_reject,itc_group)
 
 # FLAT TIMING
-# Netlists and parasitics from sign-off's out folder of each level. FLAT_PARASITICS=estimated
-# takes both from the databases of FLAT_STAGE instead, which is never a pass. Before the
-# clock tree the clock nets' estimates are far off, so the stage is clock or later.
+# Netlists and parasitics from sign-off's out folder of each level at GRADE, timed against the
+# grade's constraints. FLAT_PARASITICS=estimated takes both from the databases of FLAT_STAGE
+# instead, which is never a pass. Before the clock tree the clock nets' estimates are far off,
+# so the stage is clock or later.
 FLAT_PARASITICS ?= extracted
 FLAT_MODES ?= func mbist shift
-FLAT_DIR = $(CHECKS_DIR)/flat_$(FLAT_PARASITICS)
-SIGNOFF_OUT_itc_group ?= $(BUILD)/signoff/itc_group
-SIGNOFF_OUT_itc_top ?= $(BUILD)/signoff/itc_top
+FLAT_DIR = $(CHECKS_DIR)/flat_$(FLAT_PARASITICS)_$(GRADE)
+SIGNOFF_OUT_itc_group ?= $(BUILD)/signoff/$(call grade_config,itc_group,$(GRADE))
+SIGNOFF_OUT_itc_top ?= $(BUILD)/signoff/$(call grade_config,itc_top,$(GRADE))
 FLAT_STAGE ?= finish
 flat_source = $(if $(filter estimated,$(FLAT_PARASITICS)),$(FLAT_DIR)/$(1),$(SIGNOFF_OUT_$(1)))
 flat_netlist = $(if $(filter estimated,$(FLAT_PARASITICS)),$(FLAT_DIR)/$(1)/netlist.v,$(SIGNOFF_OUT_$(1))/layout/final.v)
@@ -121,7 +122,7 @@ ifeq ($(FLAT_PARASITICS),estimated)
 	done
 endif
 	@status=0; for mode in $(FLAT_MODES); do \
-	  FLAT_MODE=$$mode FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_REPORT_DIR=$(FLAT_DIR)/$$mode \
+	  FLAT_CONFIG=$(call grade_config,itc_top,$(GRADE)) FLAT_MODE=$$mode FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_REPORT_DIR=$(FLAT_DIR)/$$mode \
 	    FLAT_TOP_NETLIST=$(call flat_netlist,itc_top) FLAT_GROUP_NETLIST=$(call flat_netlist,itc_group) \
 	    FLAT_TOP_SPEF_DIR=$(call flat_source,itc_top)/parasitics FLAT_GROUP_SPEF_DIR=$(call flat_source,itc_group)/parasitics \
 	    timeout $(CHECK_TIMEOUT) $(LAYPNR) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/logs/$$mode.log 2>&1; \
@@ -143,12 +144,13 @@ flat-timing-test:
 # PORT DELAYS
 # The top's delay between each north, south and scan port and the group pin behind it, on
 # sign-off's routed netlist and extraction at the slow corner, against the top's share in the
-# hand-off table (the group's budgets less the specification's, in constraints/itc_port_budgets.tcl). PORT_HOLD adds the hold
-# slack of each port path at the fast corner, with and without its delay cells, for the record.
-PORT_DIR ?= $(CHECKS_DIR)/port_delays
+# hand-off table (the group's budgets less the specification's, in constraints/itc_port_budgets.tcl)
+# at GRADE's period. port-hold adds the hold slack of each port path at the fast corner, with
+# and without its delay cells, for the record.
+PORT_DIR ?= $(CHECKS_DIR)/port_delays_$(GRADE)
 PORT_SOURCE ?= $(SIGNOFF_OUT_itc_top)
 port_run = PORT_NETLIST=$(PORT_SOURCE)/layout/final.v PORT_SPEF_DIR=$(PORT_SOURCE)/parasitics PORT_GROUP_VIEWS=$(BUILD)/itc_group \
-  timeout $(CHECK_TIMEOUT) $(LAYPNR) -exit scripts/port_delays.tcl
+  PORT_PERIOD=$(GRADE_PERIOD_$(GRADE)) timeout $(CHECK_TIMEOUT) $(LAYPNR) -exit scripts/port_delays.tcl
 
 port-delays:
 	$(call require,$(PORT_SOURCE)/layout/final.v $(PORT_SOURCE)/parasitics/slow_1p08V_125C.spef)
@@ -161,7 +163,7 @@ port-hold:
 	$(call require,$(PORT_SOURCE)/layout/final.v $(PORT_SOURCE)/parasitics/fast_1p32V_m40C.spef)
 	@mkdir -p $(PORT_DIR)
 	@for mode in func shift; do \
-	  PORT_CORNER=fast PORT_HOLD_SDC=constraints/itc_top_$$mode.sdc PORT_REPORT=$(PORT_DIR)/hold_$$mode.rpt $(port_run) \
+	  PORT_CORNER=fast PORT_HOLD_SDC=constraints/$(call grade_config,itc_top,$(GRADE))_$$mode.sdc PORT_REPORT=$(PORT_DIR)/hold_$$mode.rpt $(port_run) \
 	    > $(PORT_DIR)/hold_$$mode.log 2>&1; status=$$?; grep -E "^PORTS" $(PORT_DIR)/hold_$$mode.log || tail -20 $(PORT_DIR)/hold_$$mode.log; \
 	  test $$status -eq 0 && grep -q "^PORTS HOLD" $(PORT_DIR)/hold_$$mode.log || exit 1; \
 	done
@@ -173,11 +175,11 @@ port-delays-test:
 	sed -e 's/^\(  detector_out *0.65\) [0-9.]*$$/\1 0.66/' constraints/itc_port_budgets.tcl > $(PORT_DIR)/tight_budgets.tcl
 	@grep -q "detector_out *0.65 0.66$$" $(PORT_DIR)/tight_budgets.tcl || { echo "port-delays-test: the tight table was not written"; exit 1; }
 	@if PORT_BUDGETS=$(PORT_DIR)/tight_budgets.tcl PORT_REPORT=$(PORT_DIR)/tight.rpt $(port_run) > $(PORT_DIR)/tight.log 2>&1; then \
-	  grep -E "^PORTS" $(PORT_DIR)/tight.log; echo "port delays passed a share of 0.065 ns on det_sample"; exit 1; fi
-	@grep -E "^PORTS det_sample +func/mbist share +0.065 ns .*OVER" $(PORT_DIR)/tight.log \
+	  grep -E "^PORTS" $(PORT_DIR)/tight.log; echo "port delays passed a share of 1% of $(GRADE_PERIOD_$(GRADE)) ns on det_sample"; exit 1; fi
+	@grep -E "^PORTS det_sample +func/mbist share +0\.0[56][0-9] ns .*OVER" $(PORT_DIR)/tight.log \
 	  && grep -q "^PORTS FAIL a port group is over its share" $(PORT_DIR)/tight.log \
 	  || { tail -20 $(PORT_DIR)/tight.log; echo "port delays failed the tight table for another reason"; exit 1; }
-	@echo "port delays reject the share of 0.065 ns"
+	@echo "port delays reject the share of 1% of $(GRADE_PERIOD_$(GRADE)) ns"
 
 # STRICT ANTENNA RUN
 # The kit's antenna deck takes any diffusion on a net as protection, also a driver that only a
