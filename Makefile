@@ -112,25 +112,51 @@ check-floorplan: check-floorplan-itc_group check-floorplan-itc_top check-floorpl
 check-floorplan-itc_top: check-floorplan-itc_group
 
 # LEF ABSTRACT
-# Release 1.3 of the group must drop into release 1.2's place, so its abstract keeps the footprint,
-# pins and blockages recorded in the table.
+# Release 1.4 of the group must drop into release 1.3's place, so its abstract keeps the footprint,
+# pins and blockages, and its layout the macro placement, that the table records. A pin or macro
+# may move only where the list of moves gives it with its reason.
 LEF_TABLE = doc/abstract_itc_group.txt
+LEF_MOVES = doc/abstract_moves_itc_group.txt
+GROUP_DEF = $(BUILD)/itc_group/finish.def
 LEF_TEST_DIR = $(CHECKS_DIR)/lef_compare
+COMPARE_LEF = $(PYTHON_EXE) scripts/compare_lef.py
 
 lef-compare:
-	$(PYTHON_EXE) scripts/compare_lef.py --table $(LEF_TABLE) $(GROUP_VIEWS).lef
+	$(COMPARE_LEF) --table $(LEF_TABLE) --moves $(LEF_MOVES) --def $(GROUP_DEF) $(GROUP_VIEWS).lef
 
-# A copy with det_sample[0] moved by 0.48 um must fail on that pin, and the LEF itself must pass.
+# The table of a release, from the group's abstract and routed DEF as built (LEF_RELEASE=1.4)
+lef-table:
+	@test -n "$(LEF_RELEASE)" || { echo "lef-table: give the release whose group is built, as LEF_RELEASE=NUMBER"; exit 1; }
+	$(COMPARE_LEF) --write-table $(LEF_TABLE) --release $(LEF_RELEASE) --def $(GROUP_DEF) $(GROUP_VIEWS).lef
+
+# lef_case NAME LEF DEF MOVES STATUS PATTERN: one comparison, which must exit with STATUS and print PATTERN
+define lef_case
+	@$(COMPARE_LEF) --table $(LEF_TABLE) --moves $(4) --def $(3) $(2) > $(LEF_TEST_DIR)/$(1).log 2>&1; \
+	  status=$$?; cat $(LEF_TEST_DIR)/$(1).log; \
+	  test $$status -eq $(5) && grep -q '$(6)' $(LEF_TEST_DIR)/$(1).log \
+	  || { echo "lef-compare-test: $(1) exited with $$status, not $(5) with a line $(6)"; exit 1; }
+endef
+
+# det_sample[0] moved by 0.48 um and the history macro by 4.8 um must each fail with the list of
+# moves empty, and pass with a list that gives the move. A listed move that is not in the layout
+# must fail, and the group as built must pass.
 lef-compare-test:
 	@mkdir -p $(LEF_TEST_DIR)
-	$(PYTHON_EXE) scripts/compare_lef.py --move-pin 'det_sample[0]' 0.48 $(LEF_TEST_DIR)/moved.lef $(GROUP_VIEWS).lef
-	@$(PYTHON_EXE) scripts/compare_lef.py --table $(LEF_TABLE) $(LEF_TEST_DIR)/moved.lef > $(LEF_TEST_DIR)/moved.log 2>&1; \
-	  status=$$?; cat $(LEF_TEST_DIR)/moved.log; \
-	  test $$status -eq 1 || { echo "lef-compare passed or broke on the moved pin (exit $$status)"; exit 1; }
-	@grep -q '^pin det_sample\[0\] .* moved by 0.48 0 ' $(LEF_TEST_DIR)/moved.log && grep -q '^FAIL lef: ' $(LEF_TEST_DIR)/moved.log \
-	  || { echo "lef-compare failed the moved pin for another reason"; exit 1; }
-	$(PYTHON_EXE) scripts/compare_lef.py --table $(LEF_TABLE) $(GROUP_VIEWS).lef
-	@echo "lef-compare rejects det_sample[0] moved by 0.48 um and passes the unmoved LEF"
+	$(COMPARE_LEF) --move-pin 'det_sample[0]' 0.48 $(LEF_TEST_DIR)/moved.lef $(GROUP_VIEWS).lef
+	$(COMPARE_LEF) --move-macro u_history.u_sram.u_macro 4.8 $(LEF_TEST_DIR)/moved.def --def $(GROUP_DEF) $(GROUP_VIEWS).lef
+	@awk '$$1 == "pin" && $$2 == "det_sample[0]" { getline; printf "pin %s %s %s %.2f %s moved for the test\n", "det_sample[0]", $$2, $$3, $$2 + 0.48, $$3 }' \
+	  $(LEF_TABLE) > $(LEF_TEST_DIR)/pin_moves.txt
+	@awk '$$1 == "placed" && $$2 == "u_history.u_sram.u_macro" { printf "macro %s %s %s %.2f %s moved for the test\n", $$2, $$4, $$5, $$4 + 4.8, $$5 }' \
+	  $(LEF_TABLE) > $(LEF_TEST_DIR)/macro_moves.txt
+	@test -s $(LEF_TEST_DIR)/pin_moves.txt && test -s $(LEF_TEST_DIR)/macro_moves.txt \
+	  || { echo "lef-compare-test: det_sample[0] or the history macro is not in $(LEF_TABLE)"; exit 1; }
+	$(call lef_case,pin_unlisted,$(LEF_TEST_DIR)/moved.lef,$(GROUP_DEF),$(LEF_MOVES),1,^pin det_sample\[0\] .* moved by 0.48 0 )
+	$(call lef_case,pin_listed,$(LEF_TEST_DIR)/moved.lef,$(GROUP_DEF),$(LEF_TEST_DIR)/pin_moves.txt,0,^listed pin det_sample\[0\] .* moved by 0.48 0 )
+	$(call lef_case,macro_unlisted,$(GROUP_VIEWS).lef,$(LEF_TEST_DIR)/moved.def,$(LEF_MOVES),1,^macro u_history.u_sram.u_macro moved by 4.8 0 )
+	$(call lef_case,macro_listed,$(GROUP_VIEWS).lef,$(LEF_TEST_DIR)/moved.def,$(LEF_TEST_DIR)/macro_moves.txt,0,^listed macro u_history.u_sram.u_macro moved by 4.8 0 )
+	$(call lef_case,not_moved,$(GROUP_VIEWS).lef,$(GROUP_DEF),$(LEF_TEST_DIR)/pin_moves.txt,1,^listed move of pin det_sample\[0\] .* not found)
+	$(call lef_case,built,$(GROUP_VIEWS).lef,$(GROUP_DEF),$(LEF_MOVES),0,^PASS lef: )
+	@echo "lef-compare rejects a pin and a macro moved without a listed reason, passes them listed, and passes the group as built"
 
 # CI
 # The bench and the mutants run beside the layout. The group is laid out through finish and
@@ -184,4 +210,4 @@ $(addprefix port-delays-,$(GRADES)): port-delays-%:
 	$(MAKE) --no-print-directory port-delays GRADE=$*
 
 .PHONY: all ci ci-function ci-itc_group ci-itc_top ci-port-delays-test signoff check-floorplan gds-itc_group gds-itc_top pin-order images \
-  lef-compare lef-compare-test ci-activity ci-lef-compare $(addprefix flat-timing-,$(GRADES)) $(addprefix port-delays-,$(GRADES))
+  lef-compare lef-table lef-compare-test ci-activity ci-lef-compare $(addprefix flat-timing-,$(GRADES)) $(addprefix port-delays-,$(GRADES))
