@@ -7,6 +7,7 @@ module itc_group_release_compare_tb;
   localparam int SWAP_INPUT = SWAP_INDEX - 1 + DELAY_SYMBOLS;   // its arrival reads canceller symbol 3071
   localparam int NEAR_SWAP = 3;                 // cycles either side of a swap
   localparam int BURST_LIMIT = 100;             // cycles of a write burst that never reaches symbol 3199
+  localparam int MAX_OFFSET = 4;                // cycles of det_sample kept from release 1.2
 
   // SHARED INPUTS
   logic        clk = 1'b0;
@@ -38,7 +39,7 @@ module itc_group_release_compare_tb;
   logic        det_decision_valid = 1'b0;
   logic [7:0]  det_decision = '0;
 
-  // RELEASE 1.3 OUTPUTS
+  // THIS RELEASE'S OUTPUTS
   logic        new_upd_acc_valid;
   logic [2:0]  new_upd_acc_pair;
   logic [3:0]  new_upd_acc_lag;
@@ -109,7 +110,7 @@ module itc_group_release_compare_tb;
   // MACRO CONTENTS
   // The macro models fill themselves with $urandom words at time 0, and the canceller passes
   // unwritten words to det_sample before the delay is primed. Release 1.2's macros take the
-  // words of release 1.3's, so that the result does not hang on how a simulator seeds each
+  // words of this release's, so that the result does not hang on how a simulator seeds each
   // instance.
   initial begin
     #1;
@@ -133,7 +134,7 @@ module itc_group_release_compare_tb;
       first_mismatch = cycle;
     mismatches++;
     if (mismatches <= SHOWN_MISMATCHES)
-      $display("MISMATCH cycle %0d %s: release 1.3 %0h, release 1.2 %0h (rst_n %b, sym_valid %b, sym_index %0d, canceller index %0d, bist_mode %b, upd_coef_valid %b)",
+      $display("MISMATCH cycle %0d %s: this release %0h, release 1.2 %0h (rst_n %b, sym_valid %b, sym_index %0d, canceller index %0d, bist_mode %b, upd_coef_valid %b)",
                cycle, name, new_value, old_value, rst_n, sym_valid, sym_index, u_new.u_history.index_q, bist_mode,
                upd_coef_valid);
   endtask
@@ -141,7 +142,29 @@ module itc_group_release_compare_tb;
   always @(posedge rst_n)
     comparing = 1'b1;
 
+  // SAMPLE PATH OFFSET
+  // Each stage added to the sample path delays this release's det_sample by a cycle against
+  // release 1.2's, so +sample_offset=N compares it with release 1.2's of N cycles before. A
+  // reset clears the added stages at once, so with an offset the cycles up to N after the reset
+  // was last low are left out.
+  int          sample_offset;
+  logic [79:0] old_samples [MAX_OFFSET + 1];    // release 1.2's det_sample, this cycle's at 0
+  int          since_reset;                     // cycles since rst_n was last seen low
+
+  initial begin
+    if (!$value$plusargs("sample_offset=%d", sample_offset))
+      sample_offset = 0;
+    if (sample_offset < 0 || sample_offset > MAX_OFFSET) begin
+      $display("BENCH FAIL sample_offset %0d outside 0 to %0d", sample_offset, MAX_OFFSET);
+      $finish;
+    end
+  end
+
   always @(negedge clk) begin
+    for (int age = MAX_OFFSET; age > 0; age--)
+      old_samples[age] = old_samples[age - 1];
+    old_samples[0] = old_det_sample;
+    since_reset = rst_n ? since_reset + 1 : 0;
     if (comparing) begin
       compare("upd_acc_valid", new_upd_acc_valid, old_upd_acc_valid);
       compare("upd_acc_pair", new_upd_acc_pair, old_upd_acc_pair);
@@ -151,7 +174,8 @@ module itc_group_release_compare_tb;
       compare("edge_west_out", new_edge_west_out, old_edge_west_out);
       compare("edge_east_out", new_edge_east_out, old_edge_east_out);
       compare("bist_fail", new_bist_fail, old_bist_fail);
-      compare("det_sample", new_det_sample, old_det_sample);
+      if (sample_offset == 0 || since_reset > sample_offset)
+        compare("det_sample", new_det_sample, old_samples[sample_offset]);
       if ($isunknown({new_upd_acc_valid, new_upd_acc_pair, new_upd_acc_lag, new_upd_acc_data, new_upd_status,
                       new_edge_west_out, new_edge_east_out, new_bist_fail, new_det_sample}))
         unknown_cycles++;
@@ -359,6 +383,7 @@ module itc_group_release_compare_tb;
 
     $display("NOTE seed %0d: %0d cycles, %0d core resets, %0d swaps, %0d coefficient writes near a swap, %0d readout words",
              seed, cycle, resets, swaps, near_writes, readout_words);
+    $display("NOTE det_sample compared with release 1.2's of %0d cycles before", sample_offset);
     $display("NOTE %0d mismatches, %0d cycles with unknown outputs", mismatches, unknown_cycles);
     if (swaps < BLOCKS || near_writes == 0)
       $display("BENCH FAIL too few swaps or writes near them");
