@@ -97,18 +97,21 @@ activity-test:
 # RELEASE COMPARISON
 # The group against release 1.2's, taken from git at COMPARE_RELEASE with every module and package
 # renamed r12_*, both on the same macro and cell models. Seeds 1 to 3, each must end on BENCH PASS.
-# Release 1.2 is commit 5c8145d, tag v1.2 where the clone has its tags.
+# Release 1.2 is commit 5c8145d, tag v1.2 where the clone has its tags. COMPARE_OFFSET is the
+# number of stages that this release adds to the sample path, by which its det_sample follows
+# release 1.2's.
 COMPARE_RELEASE ?= 5c8145d
+COMPARE_OFFSET ?= 0
 COMPARE_DIR = $(BUILD)/release_compare
 COMPARE_OLD = $(COMPARE_DIR)/v1.2
 COMPARE_BENCH = tests/itc_group_release_compare_tb.sv
 COMPARE_SEEDS = 1 2 3
 GROUP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/itc_group.json'))['files']))")
 
-# compare_run RTL_DIR LOG SEED: one run in Poppy
+# compare_run RTL_DIR LOG SEED OFFSET: one run in Poppy
 define compare_run
 poppy sim $(addprefix $(1)/,$(notdir $(GROUP_RTL))) -f $(COMPARE_OLD)/files.f $(BENCH_MODELS) $(COMPARE_BENCH) \
-  --top itc_group_release_compare_tb --seed $(3) +seed=$(3) > $(2) 2>&1
+  --top itc_group_release_compare_tb --seed $(3) +seed=$(3) +sample_offset=$(4) > $(2) 2>&1
 endef
 
 # The macro models and kit cells are shared by both copies, so their names must come through the
@@ -140,7 +143,7 @@ release-compare: release-compare-copy
 	@status=0; for seed in $(COMPARE_SEEDS); do \
 	  log=$(COMPARE_DIR)/seed$$seed.log; \
 	  start=$$(date +%s.%N); \
-	  $(call compare_run,rtl,$$log,$$seed); \
+	  $(call compare_run,rtl,$$log,$$seed,$(COMPARE_OFFSET)); \
 	  end=$$(date +%s.%N); \
 	  last=$$(tail -n 1 $$log); \
 	  printf 'seed %s %6.1f s  %s\n' $$seed $$(echo "$$end - $$start" | bc) "$$last"; \
@@ -148,8 +151,9 @@ release-compare: release-compare-copy
 	done; \
 	exit $$status
 
-# The comparison must fail on a copy of release 1.3 whose active sets load on coef_swap itself,
-# one cycle early.
+# The comparison must fail on a copy of this release whose active sets load on coef_swap itself,
+# one cycle early, and on this release taken one cycle later than it is. A copy with one more
+# register on det_sample must pass at that later offset and fail at its own.
 release-compare-test: release-compare-copy
 	@rm -rf $(COMPARE_DIR)/early_swap && mkdir -p $(COMPARE_DIR)/early_swap
 	@cp $(GROUP_RTL) $(COMPARE_DIR)/early_swap/
@@ -157,10 +161,35 @@ release-compare-test: release-compare-copy
 	@test $$(grep -c '\.enable      (coef_swap),' $(COMPARE_DIR)/early_swap/itc_coefficients.sv) -eq 2 \
 	  || { echo "release-compare-test: the active sets' gates were not found"; exit 1; }
 	@log=$(COMPARE_DIR)/early_swap.log; \
-	$(call compare_run,$(COMPARE_DIR)/early_swap,$$log,1); \
+	$(call compare_run,$(COMPARE_DIR)/early_swap,$$log,1,$(COMPARE_OFFSET)); \
 	grep -m 3 "^MISMATCH" $$log; tail -n 1 $$log; \
 	if tail -n 1 $$log | grep -q "^BENCH FAIL" && grep -q "^MISMATCH .* det_sample:" $$log; then \
 	  echo "the comparison rejects the active sets swapped one cycle early"; \
 	else echo "the comparison passed the active sets swapped one cycle early"; exit 1; fi
+	@log=$(COMPARE_DIR)/wrong_offset.log; \
+	$(call compare_run,rtl,$$log,1,$$(($(COMPARE_OFFSET) + 1))); \
+	grep -m 3 "^MISMATCH" $$log; tail -n 1 $$log; \
+	if tail -n 1 $$log | grep -q "^BENCH FAIL" && grep -q "^MISMATCH .* det_sample:" $$log; then \
+	  echo "the comparison rejects an offset of $$(($(COMPARE_OFFSET) + 1)) on a sample path of offset $(COMPARE_OFFSET)"; \
+	else echo "the comparison passed an offset of $$(($(COMPARE_OFFSET) + 1)) on a sample path of offset $(COMPARE_OFFSET)"; exit 1; fi
+	@rm -rf $(COMPARE_DIR)/added_stage && mkdir -p $(COMPARE_DIR)/added_stage
+	@cp $(GROUP_RTL) $(COMPARE_DIR)/added_stage/
+	@sed -i -e 's/^\(    \.det_sample *\)(det_sample),/\1(det_sample_early),/' \
+	  -e 's|^  // CANCELLER$$|&\n  logic [79:0] det_sample_early;\n  always_ff @(posedge clk or negedge rst_n)\n    if (!rst_n) det_sample <= '"'0;"'\n    else det_sample <= det_sample_early;\n|' \
+	  $(COMPARE_DIR)/added_stage/itc_group.sv
+	@test $$(grep -c 'det_sample_early' $(COMPARE_DIR)/added_stage/itc_group.sv) -eq 3 \
+	  || { echo "release-compare-test: the register on det_sample was not added"; exit 1; }
+	@log=$(COMPARE_DIR)/added_stage.log; \
+	$(call compare_run,$(COMPARE_DIR)/added_stage,$$log,1,$$(($(COMPARE_OFFSET) + 1))); \
+	tail -n 1 $$log; \
+	if tail -n 1 $$log | grep -q "^BENCH PASS" && ! grep -q "^ERROR" $$log; then \
+	  echo "the comparison takes one added register on det_sample as an offset of $$(($(COMPARE_OFFSET) + 1))"; \
+	else grep -m 3 -E "^(MISMATCH|ERROR)" $$log; echo "the comparison failed one added register at an offset of $$(($(COMPARE_OFFSET) + 1))"; exit 1; fi
+	@log=$(COMPARE_DIR)/added_stage_no_offset.log; \
+	$(call compare_run,$(COMPARE_DIR)/added_stage,$$log,1,$(COMPARE_OFFSET)); \
+	grep -m 3 "^MISMATCH" $$log; tail -n 1 $$log; \
+	if tail -n 1 $$log | grep -q "^BENCH FAIL" && grep -q "^MISMATCH .* det_sample:" $$log; then \
+	  echo "the comparison rejects one added register at an offset of $(COMPARE_OFFSET)"; \
+	else echo "the comparison passed one added register at an offset of $(COMPARE_OFFSET)"; exit 1; fi
 
 .PHONY: release-compare-copy release-compare release-compare-test
