@@ -158,6 +158,14 @@ lef-compare-test:
 	$(call lef_case,built,$(GROUP_VIEWS).lef,$(GROUP_DEF),$(LEF_MOVES),0,^PASS lef: )
 	@echo "lef-compare rejects a pin and a macro moved without a listed reason, passes them listed, and passes the group as built"
 
+# PORT BUDGET TABLE
+# The hand-off budgets at both grades, among the views
+$(VIEWS_DIR)/port_budgets.txt: constraints/itc_port_budgets.tcl scripts/port_budget_table.tcl
+	@mkdir -p $(VIEWS_DIR)
+	tclsh scripts/port_budget_table.tcl constraints/itc_port_budgets.tcl $@ $(foreach grade,$(GRADES),$(GRADE_PERIOD_$(grade)))
+
+views: $(VIEWS_DIR)/port_budgets.txt
+
 # CI
 # The bench and the mutants run beside the layout. The group is laid out through finish and
 # its views, then the top. Each level is checked after placement (floorplan, early sign-off),

@@ -17,5 +17,16 @@ foreach corner $corners {
 # Read with the tree taken as built, so that the port budgets take their reference pins from this
 # layout's clock arrivals, and written back with those pins, so that the file stands alone.
 set ::clock_tree_built 1
-read_sdc constraints/${level}_$mode.sdc
+set constraints constraints/${level}_$mode.sdc
+read_sdc $constraints
 write_sdc -digits 4 $::env(VIEW_SDC)
+
+# SOURCE
+set handle [open $::env(VIEW_SDC)]
+set text [read $handle]
+close $handle
+set handle [open $::env(VIEW_SDC) w]
+puts $handle "# Written by scripts/write_mode_sdc.tcl from $constraints on the $::env(VIEW_STAGE) layout of $level\
+  with sign-off's parasitics"
+puts -nonewline $handle $text
+close $handle
