@@ -58,8 +58,10 @@ $(VIEWS_DIR)/$(1)/$(call view_name,$(1))_%.spef: $(call extraction,$(1))/%.spef
 	cp -f $$< $$@
 
 # CONSTRAINTS
-# Each mode's SDC as read on the final layout with sign-off's slow and fast parasitics
-$(VIEWS_DIR)/$(1)/$(call view_name,$(1))_%.sdc: constraints/$(call view_name,$(1))_%.sdc $(call final_odb,$(1)) scripts/write_mode_sdc.tcl $(wildcard constraints/$(call view_name,$(1))_common.sdc) constraints/itc_port_budgets.tcl \
+# Each mode's SDC at each grade as read on the final layout with sign-off's slow and fast
+# parasitics. A grade's mode is named with its grade (170_func), and its constraints source the
+# specification's, so every SDC of the level is an input.
+$(VIEWS_DIR)/$(1)/$(call view_name,$(1))_%.sdc: constraints/$(call view_name,$(1))_%.sdc $(call final_odb,$(1)) scripts/write_mode_sdc.tcl $(wildcard constraints/$(call view_name,$(1))_*.sdc) constraints/itc_port_budgets.tcl \
   $(call extraction,$(1))/slow_1p08V_125C.spef $(call extraction,$(1))/fast_1p32V_m40C.spef $(filter %.lib,$(LAYOUT_INPUTS_$(1)))
 	@mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_DIR)/logs
 	THREADS=$(call view_threads,$(1)) LEVEL=$(1) VIEW_MODE=$$* VIEW_STAGE=$(call final_stage,$(1)) \
@@ -81,7 +83,7 @@ $(VIEWS_DIR)/accuracy/$(1)_%.rpt: $(VIEWS_DIR)/$(1)/$(call view_name,$(1))_%.lib
 
 VIEW_FILES_$(1) = $(addprefix $(VIEWS_DIR)/$(1)/$(call view_name,$(1)),.odb .def .gds .lef .v _pg.v \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) $(foreach corner,$(SPEF_CORNERS),_$(corner).spef) \
-  $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+  $(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES),$(call grade_config,,$(grade))_$(mode).sdc)))
 
 handoff-$(1): $$(VIEW_FILES_$(1)) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/accuracy/$(1)_$(corner).rpt)
 view-accuracy-$(1): $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/accuracy/$(1)_$(corner).rpt)
