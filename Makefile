@@ -167,12 +167,12 @@ $(VIEWS_DIR)/port_budgets.txt: constraints/itc_port_budgets.tcl scripts/port_bud
 views: $(VIEWS_DIR)/port_budgets.txt
 
 # CI
-# The bench and the mutants run beside the layout. The group is laid out through finish and
-# its views, then the top. Each level is checked after placement (floorplan, early sign-off),
-# after routing (our routing check) and after finish (equivalence with the RTL). The strict
-# antenna run is tried on its own small layout.
+# The bench and the mutants, and the 170 MHz grade's bench, run beside the layout. The group is
+# laid out through finish and its views, then the top. Each level is checked after placement
+# (floorplan, early sign-off), after routing (our routing check) and after finish (equivalence
+# with the RTL). The strict antenna run is tried on its own small layout.
 ci:
-	$(MAKE) -j 4 ci-function ci-activity ci-itc_group ci-itc_top
+	$(MAKE) -j 4 ci-function ci-activity ci-grade ci-itc_group ci-itc_top
 
 ci-function:
 	$(SIGNOFF) run signoff/itc_top.toml $(SIGNOFF_ARGS_itc_top) --only lock,design,bench,coverage --out $(BUILD)/signoff_ci_top
@@ -180,11 +180,18 @@ ci-function:
 	$(SIGNOFF) run signoff/itc_top.toml $(SIGNOFF_ARGS_itc_top) --only mutants --out $(BUILD)/signoff_ci_mutants
 	$(SIGNOFF) run signoff/itc_group.toml $(SIGNOFF_ARGS_itc_group) --only mutants --out $(BUILD)/signoff_ci_group_mutants
 
-# The activity checks on every run but windows, and their failing case
+# The activity checks on every run but windows, and their failing case; the release
+# comparison's failing cases
 ci-activity:
-	$(MAKE) --no-print-directory activity activity-test
+	$(MAKE) --no-print-directory activity activity-test release-compare-test
 
-# The group's abstract against release 1.2's, and the comparison's failing case
+# The 170 MHz configurations' lock, design and bench checks. Mutants and coverage do not depend
+# on the period, so they run at 155 MHz alone.
+ci-grade:
+	$(SIGNOFF) run signoff/itc_top_170.toml $(SIGNOFF_ARGS_itc_top_170) -j 4 --only lock,design,bench --out $(BUILD)/signoff_ci_top_170
+	$(SIGNOFF) run signoff/itc_group_170.toml $(SIGNOFF_ARGS_itc_group_170) -j 4 --only lock,design,bench --out $(BUILD)/signoff_ci_group_170
+
+# The group's abstract against release 1.3's, and the comparison's failing cases
 ci-lef-compare: views-itc_group
 	$(MAKE) --no-print-directory lef-compare lef-compare-test
 
@@ -218,4 +225,4 @@ $(addprefix port-delays-,$(GRADES)): port-delays-%:
 	$(MAKE) --no-print-directory port-delays GRADE=$*
 
 .PHONY: all ci ci-function ci-itc_group ci-itc_top ci-port-delays-test signoff check-floorplan gds-itc_group gds-itc_top pin-order images \
-  lef-compare lef-table lef-compare-test ci-activity ci-lef-compare $(addprefix flat-timing-,$(GRADES)) $(addprefix port-delays-,$(GRADES))
+  lef-compare lef-table lef-compare-test ci-activity ci-grade ci-lef-compare $(addprefix flat-timing-,$(GRADES)) $(addprefix port-delays-,$(GRADES))
