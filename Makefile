@@ -12,6 +12,19 @@ SYNTH_BLACKBOX_itc_top = itc_group
 LAYOUT_INPUTS_itc_top = $(GROUP_VIEWS).lef $(GROUP_VIEWS)_slow.lib $(GROUP_VIEWS)_fast.lib $(GROUP_VIEWS)_slow.latency $(GROUP_VIEWS)_fast.latency
 SIGNOFF_ARGS_itc_top = -D build_dir=$(BUILD)
 SIGNOFF_ARGS_itc_group = -D build_dir=$(BUILD)
+
+# SPEED GRADES
+# Each level has one layout, signed off at the specification's 155 MHz by signoff/LEVEL.toml
+# and at 170 MHz by signoff/LEVEL_170.toml. GRADE picks the grade of our own timing checks.
+GRADES = 155 170
+GRADE ?= 155
+GRADE_PERIOD_155 = 6.45
+GRADE_PERIOD_170 = 5.88
+grade_config = $(1)$(if $(filter-out 155,$(2)),_$(2))
+SIGNOFF_CONFIGS = $(foreach grade,$(GRADES),$(foreach level,$(LEVELS),$(call grade_config,$(level),$(grade))))
+SIGNOFF_ARGS_itc_top_170 = $(SIGNOFF_ARGS_itc_top)
+SIGNOFF_ARGS_itc_group_170 = $(SIGNOFF_ARGS_itc_group)
+
 # The top's stages run beside the group's, so they leave it most of the cores.
 THREADS_itc_top = 4
 # The top ends on a repair round on sign-off's own extraction of the finished layout.
@@ -99,33 +112,67 @@ check-floorplan: check-floorplan-itc_group check-floorplan-itc_top check-floorpl
 check-floorplan-itc_top: check-floorplan-itc_group
 
 # LEF ABSTRACT
-# Release 1.3 of the group must drop into release 1.2's place, so its abstract keeps the footprint,
-# pins and blockages recorded in the table.
+# Release 1.4 of the group must drop into release 1.3's place, so its abstract keeps the footprint,
+# pins and blockages, and its layout the macro placement, that the table records. A pin or macro
+# may move only where the list of moves gives it with its reason.
 LEF_TABLE = doc/abstract_itc_group.txt
+LEF_MOVES = doc/abstract_moves_itc_group.txt
+GROUP_DEF = $(BUILD)/itc_group/finish.def
 LEF_TEST_DIR = $(CHECKS_DIR)/lef_compare
+COMPARE_LEF = $(PYTHON_EXE) scripts/compare_lef.py
 
 lef-compare:
-	$(PYTHON_EXE) scripts/compare_lef.py --table $(LEF_TABLE) $(GROUP_VIEWS).lef
+	$(COMPARE_LEF) --table $(LEF_TABLE) --moves $(LEF_MOVES) --def $(GROUP_DEF) $(GROUP_VIEWS).lef
 
-# A copy with det_sample[0] moved by 0.48 um must fail on that pin, and the LEF itself must pass.
+# The table of a release, from the group's abstract and routed DEF as built (LEF_RELEASE=1.4)
+lef-table:
+	@test -n "$(LEF_RELEASE)" || { echo "lef-table: give the release whose group is built, as LEF_RELEASE=NUMBER"; exit 1; }
+	$(COMPARE_LEF) --write-table $(LEF_TABLE) --release $(LEF_RELEASE) --def $(GROUP_DEF) $(GROUP_VIEWS).lef
+
+# lef_case NAME LEF DEF MOVES STATUS PATTERN: one comparison, which must exit with STATUS and print PATTERN
+define lef_case
+	@$(COMPARE_LEF) --table $(LEF_TABLE) --moves $(4) --def $(3) $(2) > $(LEF_TEST_DIR)/$(1).log 2>&1; \
+	  status=$$?; cat $(LEF_TEST_DIR)/$(1).log; \
+	  test $$status -eq $(5) && grep -q '$(6)' $(LEF_TEST_DIR)/$(1).log \
+	  || { echo "lef-compare-test: $(1) exited with $$status, not $(5) with a line $(6)"; exit 1; }
+endef
+
+# det_sample[0] moved by 0.48 um and the history macro by 4.8 um must each fail with the list of
+# moves empty, and pass with a list that gives the move. A listed move that is not in the layout
+# must fail, and the group as built must pass.
 lef-compare-test:
 	@mkdir -p $(LEF_TEST_DIR)
-	$(PYTHON_EXE) scripts/compare_lef.py --move-pin 'det_sample[0]' 0.48 $(LEF_TEST_DIR)/moved.lef $(GROUP_VIEWS).lef
-	@$(PYTHON_EXE) scripts/compare_lef.py --table $(LEF_TABLE) $(LEF_TEST_DIR)/moved.lef > $(LEF_TEST_DIR)/moved.log 2>&1; \
-	  status=$$?; cat $(LEF_TEST_DIR)/moved.log; \
-	  test $$status -eq 1 || { echo "lef-compare passed or broke on the moved pin (exit $$status)"; exit 1; }
-	@grep -q '^pin det_sample\[0\] .* moved by 0.48 0 ' $(LEF_TEST_DIR)/moved.log && grep -q '^FAIL lef: ' $(LEF_TEST_DIR)/moved.log \
-	  || { echo "lef-compare failed the moved pin for another reason"; exit 1; }
-	$(PYTHON_EXE) scripts/compare_lef.py --table $(LEF_TABLE) $(GROUP_VIEWS).lef
-	@echo "lef-compare rejects det_sample[0] moved by 0.48 um and passes the unmoved LEF"
+	$(COMPARE_LEF) --move-pin 'det_sample[0]' 0.48 $(LEF_TEST_DIR)/moved.lef $(GROUP_VIEWS).lef
+	$(COMPARE_LEF) --move-macro u_history.u_sram.u_macro 4.8 $(LEF_TEST_DIR)/moved.def --def $(GROUP_DEF) $(GROUP_VIEWS).lef
+	@awk '$$1 == "pin" && $$2 == "det_sample[0]" { getline; printf "pin %s %s %s %.2f %s moved for the test\n", "det_sample[0]", $$2, $$3, $$2 + 0.48, $$3 }' \
+	  $(LEF_TABLE) > $(LEF_TEST_DIR)/pin_moves.txt
+	@awk '$$1 == "placed" && $$2 == "u_history.u_sram.u_macro" { printf "macro %s %s %s %.2f %s moved for the test\n", $$2, $$4, $$5, $$4 + 4.8, $$5 }' \
+	  $(LEF_TABLE) > $(LEF_TEST_DIR)/macro_moves.txt
+	@test -s $(LEF_TEST_DIR)/pin_moves.txt && test -s $(LEF_TEST_DIR)/macro_moves.txt \
+	  || { echo "lef-compare-test: det_sample[0] or the history macro is not in $(LEF_TABLE)"; exit 1; }
+	$(call lef_case,pin_unlisted,$(LEF_TEST_DIR)/moved.lef,$(GROUP_DEF),$(LEF_MOVES),1,^pin det_sample\[0\] .* moved by 0.48 0 )
+	$(call lef_case,pin_listed,$(LEF_TEST_DIR)/moved.lef,$(GROUP_DEF),$(LEF_TEST_DIR)/pin_moves.txt,0,^listed pin det_sample\[0\] .* moved by 0.48 0 )
+	$(call lef_case,macro_unlisted,$(GROUP_VIEWS).lef,$(LEF_TEST_DIR)/moved.def,$(LEF_MOVES),1,^macro u_history.u_sram.u_macro moved by 4.8 0 )
+	$(call lef_case,macro_listed,$(GROUP_VIEWS).lef,$(LEF_TEST_DIR)/moved.def,$(LEF_TEST_DIR)/macro_moves.txt,0,^listed macro u_history.u_sram.u_macro moved by 4.8 0 )
+	$(call lef_case,not_moved,$(GROUP_VIEWS).lef,$(GROUP_DEF),$(LEF_TEST_DIR)/pin_moves.txt,1,^listed move of pin det_sample\[0\] .* not found)
+	$(call lef_case,built,$(GROUP_VIEWS).lef,$(GROUP_DEF),$(LEF_MOVES),0,^PASS lef: )
+	@echo "lef-compare rejects a pin and a macro moved without a listed reason, passes them listed, and passes the group as built"
+
+# PORT BUDGET TABLE
+# The hand-off budgets at both grades, among the views
+$(VIEWS_DIR)/port_budgets.txt: constraints/itc_port_budgets.tcl scripts/port_budget_table.tcl
+	@mkdir -p $(VIEWS_DIR)
+	tclsh scripts/port_budget_table.tcl constraints/itc_port_budgets.tcl $@ $(foreach grade,$(GRADES),$(GRADE_PERIOD_$(grade)))
+
+views: $(VIEWS_DIR)/port_budgets.txt
 
 # CI
-# The bench and the mutants run beside the layout. The group is laid out through finish and
-# its views, then the top. Each level is checked after placement (floorplan, early sign-off),
-# after routing (our routing check) and after finish (equivalence with the RTL). The strict
-# antenna run is tried on its own small layout.
+# The bench and the mutants, and the 170 MHz grade's bench, run beside the layout. The group is
+# laid out through finish and its views, then the top. Each level is checked after placement
+# (floorplan, early sign-off), after routing (our routing check) and after finish (equivalence
+# with the RTL). The strict antenna run is tried on its own small layout.
 ci:
-	$(MAKE) -j 4 ci-function ci-activity ci-itc_group ci-itc_top
+	$(MAKE) -j 4 ci-function ci-activity ci-grade ci-itc_group ci-itc_top
 
 ci-function:
 	$(SIGNOFF) run signoff/itc_top.toml $(SIGNOFF_ARGS_itc_top) --only lock,design,bench,coverage --out $(BUILD)/signoff_ci_top
@@ -133,11 +180,18 @@ ci-function:
 	$(SIGNOFF) run signoff/itc_top.toml $(SIGNOFF_ARGS_itc_top) --only mutants --out $(BUILD)/signoff_ci_mutants
 	$(SIGNOFF) run signoff/itc_group.toml $(SIGNOFF_ARGS_itc_group) --only mutants --out $(BUILD)/signoff_ci_group_mutants
 
-# The activity checks on every run but windows, and their failing case
+# The activity checks on every run but windows, and their failing case; the release
+# comparison's failing cases
 ci-activity:
-	$(MAKE) --no-print-directory activity activity-test
+	$(MAKE) --no-print-directory activity activity-test release-compare-test
 
-# The group's abstract against release 1.2's, and the comparison's failing case
+# The 170 MHz configurations' lock, design and bench checks. Mutants and coverage do not depend
+# on the period, so they run at 155 MHz alone.
+ci-grade:
+	$(SIGNOFF) run signoff/itc_top_170.toml $(SIGNOFF_ARGS_itc_top_170) -j 4 --only lock,design,bench --out $(BUILD)/signoff_ci_top_170
+	$(SIGNOFF) run signoff/itc_group_170.toml $(SIGNOFF_ARGS_itc_group_170) -j 4 --only lock,design,bench --out $(BUILD)/signoff_ci_group_170
+
+# The group's abstract against release 1.3's, and the comparison's failing cases
 ci-lef-compare: views-itc_group
 	$(MAKE) --no-print-directory lef-compare lef-compare-test
 
@@ -152,11 +206,23 @@ ci-itc_top: check-floorplan-itc_top check-floorplan-test-top early-itc_top check
 ci-port-delays-test: $(ECO_INPUTS_itc_top)
 	$(MAKE) port-delays-test PORT_SOURCE=$(BUILD)/signoff_parasitics_itc_top
 
-# Sign-off of both levels, then our own checks that the sign-off command does not make.
+# Sign-off of both levels at both grades, one whole run at a time, then our own checks that the
+# sign-off command does not make, those of timing at each grade. A failing sign-off run does
+# not stop the others or the checks, and fails the target at the end.
 signoff:
 	$(MAKE) final-itc_group views-itc_group eco-itc_top gds-itc_group gds-itc_top
-	$(MAKE) signoff-itc_group signoff-itc_top
-	$(MAKE) -k scan-shift four-state flat-timing check-floorplan port-delays lef-compare activity release-compare
+	@status=0; \
+	for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory signoff-$$config || status=1; done; \
+	$(MAKE) -k scan-shift four-state $(addprefix flat-timing-,$(GRADES)) check-floorplan $(addprefix port-delays-,$(GRADES)) \
+	  lef-compare activity release-compare || status=1; \
+	exit $$status
+
+# Our own timing checks at one grade
+$(addprefix flat-timing-,$(GRADES)): flat-timing-%:
+	$(MAKE) --no-print-directory flat-timing GRADE=$*
+
+$(addprefix port-delays-,$(GRADES)): port-delays-%:
+	$(MAKE) --no-print-directory port-delays GRADE=$*
 
 .PHONY: all ci ci-function ci-itc_group ci-itc_top ci-port-delays-test signoff check-floorplan gds-itc_group gds-itc_top pin-order images \
-  lef-compare lef-compare-test ci-activity ci-lef-compare
+  lef-compare lef-table lef-compare-test ci-activity ci-grade ci-lef-compare $(addprefix flat-timing-,$(GRADES)) $(addprefix port-delays-,$(GRADES))
