@@ -23,7 +23,8 @@ module itc_bist_collar (
 
   logic       clear_q;
   logic [1:0] read_pipe;
-  logic [1:0] data_pipe;
+  logic       data_pipe;
+  logic [4:0] expected_q;               // one copy of the expected bit beside each macro
   logic [4:0] mismatch;
 
   // COMMAND REGISTERS
@@ -48,30 +49,32 @@ module itc_bist_collar (
   end
 
   // EXPECTED WORD
-  // The macro captures the read at the next edge and the read-data flops one edge later.
+  // The macro captures the read at the next edge and the read-data flops one edge later. The
+  // group's macros stand up to 1.7 mm apart, and the whole compare with the sticky bits missed
+  // the 170 MHz grade by 0.39 ns, so each macro's compare takes its own copy of the expected
+  // bit and is registered beside the macro's read-data flops.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pipe <= '0;
-      data_pipe <= '0;
+      data_pipe <= 1'b0;
+      expected_q <= '0;
     end else begin
       read_pipe <= {read_pipe[0], bist_read_q};
-      data_pipe <= {data_pipe[0], bist_data_q};
+      data_pipe <= bist_data_q;
+      expected_q <= {5{data_pipe}};
     end
   end
 
   // COMPARE
   always_comb begin
     for (int m = 0; m < 3; m++) begin
-      mismatch[m] = delay_read_data[32*m +: 32] != {32{data_pipe[1]}};
+      mismatch[m] = delay_read_data[32*m +: 32] != {32{expected_q[m]}};
     end
-    mismatch[3] = history_read_data != {32{data_pipe[1]}};
-    mismatch[4] = acc_read_data != {48{data_pipe[1]}};
+    mismatch[3] = history_read_data != {32{expected_q[3]}};
+    mismatch[4] = acc_read_data != {48{expected_q[4]}};
   end
 
   // STICKY FAIL BITS
-  // Each macro's compare is registered first, so that its wide compare stays beside the macro's
-  // read-data flops: the group's macros stand up to 1.7 mm apart, and the whole compare with
-  // the sticky bits missed the 170 MHz grade by 0.39 ns.
   logic [4:0] mismatch_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
