@@ -1,7 +1,8 @@
-# The 170 MHz grade of itc_group: the same design, layout, modes, crossings and inserted items as
-# signoff/itc_group.toml, timed against the grade's limits and each mode's constraints at 5.88 ns.
+# The 170 MHz grade of itc_group: the same RTL, bench, layout, modes, crossings and inserted items as
+# signoff/itc_group.toml. Its design description differs only in the core clock's period, so that the
+# bench and the power workload run at 5.88 ns, and each mode's constraints are at 5.88 ns.
 include = "signoff/itc_group_170.limits.toml"
-design = "designs/itc_group.json"
+design = "designs/itc_group_170.json"
 
 # MACROS
 [[macro]]

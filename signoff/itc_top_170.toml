@@ -1,7 +1,8 @@
-# The 170 MHz grade of itc_top: the same design, layout, modes, crossings and inserted items as
-# signoff/itc_top.toml, timed against the grade's limits and each mode's constraints at 5.88 ns.
+# The 170 MHz grade of itc_top: the same RTL, bench, layout, modes, crossings and inserted items as
+# signoff/itc_top.toml. Its design description differs only in the core clock's period, so that the
+# bench and the power workload run at 5.88 ns, and each mode's constraints are at 5.88 ns.
 include = "signoff/itc_top_170.limits.toml"
-design = "designs/itc_top.json"
+design = "designs/itc_top_170.json"
 
 # The build folder, which make passes as -D build_dir=$(BUILD), and the last layout stage. The
 # ECO round reads sign-off's extraction of the finish stage, taken with -D layout=finish.
