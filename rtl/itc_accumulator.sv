@@ -32,7 +32,6 @@ module itc_accumulator
 );
 
   typedef logic signed [ACC_BITS-1:0] acc_t;
-  typedef logic signed [PARTIAL_BITS-1:0] partial_t;
 
   // SCHEDULE
   // Every slot of a frame is decoded from a constant table: periodic free
@@ -134,8 +133,6 @@ module itc_accumulator
   logic       macro_enable_q;
   logic       macro_write_q;
   logic [7:0] macro_addr_q;
-  logic       write_odd_q;
-  logic       write_clear_q;
   logic       rotation_read_b;
   logic       out_read_b;
   logic [2:0] out_pair_b;
@@ -148,8 +145,6 @@ module itc_accumulator
       macro_enable_q  <= 1'b0;
       macro_write_q   <= 1'b0;
       macro_addr_q    <= '0;
-      write_odd_q     <= 1'b0;
-      write_clear_q   <= 1'b0;
       rotation_read_b <= 1'b0;
       out_read_b      <= 1'b0;
       out_pair_b      <= '0;
@@ -160,8 +155,6 @@ module itc_accumulator
       macro_enable_q  <= corr_valid & ((slot_op & (slot_write | ~first_frame)) | out_read);
       macro_write_q   <= slot_op & slot_write;
       macro_addr_q    <= out_read ? {~bank_q, out_word_q} : {bank_q, slot_word};
-      write_odd_q     <= slot_word[0];
-      write_clear_q   <= first_frame;
       rotation_read_b <= corr_valid & slot_op & ~slot_write & ~first_frame;
       out_read_b      <= corr_valid & out_read;
       out_pair_b      <= out_pair_q;
@@ -270,14 +263,43 @@ module itc_accumulator
     end
   end
 
-  // BASE WORDS
-  // A word is written back two or more cycles after its read. The read data
-  // flops still hold it at two, later it comes from the base register.
-  logic [47:0] base_q [2];
-  logic [47:0] base;
-  logic [2*PARTIAL_BITS-1:0] held;
-  logic [47:0] write_data;
+  // SUMS
+  // The write word is registered beside the macro a cycle ahead of its write. To make room,
+  // the low bits of each held sum are added as the read word enters its sum register, and the
+  // high bits and the saturation follow it. The sum register loads four cycles after the read,
+  // in time only where every operation slot is followed by a free one (P = 2, TAPS 4 to 8).
+  if (SLOT_PERIOD != 2) begin : g_slot_period
+    $error("itc_accumulator: the write word is registered a cycle early, which needs SLOT_PERIOD 2, not %0d", SLOT_PERIOD);
+  end
 
+  localparam int HIGH_BITS = ACC_BITS - PARTIAL_BITS;
+  localparam int PART_BITS = ACC_BITS + 1;    // base bits above the held sum, carry, low sum
+
+  typedef logic [PART_BITS-1:0] part_t;
+
+  function automatic part_t add_low(input logic [ACC_BITS-1:0] base_half, input logic [PARTIAL_BITS-1:0] held_half);
+    return {base_half[ACC_BITS-1:PARTIAL_BITS], {1'b0, base_half[PARTIAL_BITS-1:0]} + {1'b0, held_half}};
+  endfunction
+
+  // The held sum's sign extension counts as -1 in the high bits.
+  function automatic acc_t add_high(input part_t part, input logic held_negative);
+    logic [HIGH_BITS:0] high;
+    logic [ACC_BITS:0]  total;
+    high = {part[PART_BITS-1], part[PART_BITS-1:PARTIAL_BITS+1]} + (HIGH_BITS + 1)'(part[PARTIAL_BITS])
+         - (HIGH_BITS + 1)'(held_negative);
+    total = {high, part[PARTIAL_BITS-1:0]};
+    if (total[ACC_BITS] != total[ACC_BITS-1]) begin
+      return total[ACC_BITS] ? {1'b1, {(ACC_BITS - 1){1'b0}}} : {1'b0, {(ACC_BITS - 1){1'b1}}};
+    end
+    return total[ACC_BITS-1:0];
+  endfunction
+
+  part_t       sum_q [2][2];    // [parity][half]
+  logic [47:0] summed [2];
+  logic [47:0] cleared [2];
+
+  // The blocks keep the name of the base words that they held before, which the activity
+  // checks use.
   for (genvar b = 0; b < 2; b++) begin : g_base
     logic base_clk;
 
@@ -288,37 +310,31 @@ module itc_accumulator
       .gated_clk   (base_clk)
     );
 
-    always_ff @(posedge base_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        base_q[b] <= '0;
-      end else begin
-        base_q[b] <= acc_read_data;
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      always_ff @(posedge base_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          sum_q[b][h] <= '0;
+        end else begin
+          sum_q[b][h] <= add_low(acc_read_data[ACC_BITS*h +: ACC_BITS], held_q[b][PARTIAL_BITS*h +: PARTIAL_BITS]);
+        end
       end
+
+      assign summed[b][ACC_BITS*h +: ACC_BITS] = add_high(sum_q[b][h], held_q[b][PARTIAL_BITS*h+PARTIAL_BITS-1]);
+      assign cleared[b][ACC_BITS*h +: ACC_BITS] = ACC_BITS'(signed'(held_q[b][PARTIAL_BITS*h +: PARTIAL_BITS]));
     end
   end
 
-  always_comb begin
-    if (write_clear_q) begin
-      base = '0;
-    end else if (rotation_read_d && rotation_odd_d == write_odd_q) begin
-      base = acc_read_data;
+  // WRITE WORD
+  // In a block's first frame the word is the held sums alone.
+  logic [47:0] write_data_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_data_q <= '0;
     end else begin
-      base = base_q[write_odd_q];
+      write_data_q <= first_frame ? cleared[slot_word[0]] : summed[slot_word[0]];
     end
   end
-
-  function automatic acc_t add_saturate(input acc_t base_half, input partial_t held_half);
-    logic signed [ACC_BITS:0] total;
-    total = (ACC_BITS + 1)'(base_half) + (ACC_BITS + 1)'(held_half);
-    if (total[ACC_BITS] != total[ACC_BITS-1]) begin
-      return total[ACC_BITS] ? {1'b1, {(ACC_BITS - 1){1'b0}}} : {1'b0, {(ACC_BITS - 1){1'b1}}};
-    end
-    return total[ACC_BITS-1:0];
-  endfunction
-
-  assign held = held_q[write_odd_q];
-  assign write_data[ACC_BITS-1:0] = add_saturate(base[ACC_BITS-1:0], held[PARTIAL_BITS-1:0]);
-  assign write_data[2*ACC_BITS-1:ACC_BITS] = add_saturate(base[2*ACC_BITS-1:ACC_BITS], held[2*PARTIAL_BITS-1:PARTIAL_BITS]);
 
   // MACRO
   itc_sram_1p_256x48 u_macro (
@@ -326,7 +342,7 @@ module itc_accumulator
     .enable      (macro_enable),
     .write       (macro_write_q),
     .addr        (macro_addr_q),
-    .write_data  (write_data),
+    .write_data  (write_data_q),
     .read_data   (macro_read_data),
     .bist_enable (bist_enable_q),
     .bist_write  (bist_write_q),
