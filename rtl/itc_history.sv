@@ -114,35 +114,56 @@ module itc_history
   assign armed_index = ~block_end & (index_q >= 12'(ARM_INDEX - 1));
   assign armed = {~fresh_next[7:0], ~fresh_next[8:1]} | {16{armed_index}};
 
-  // PACKING AND MACRO
-  logic        write_enable;
-  logic [7:0]  write_addr;
-  logic [31:0] write_data;
+  // PACKING
+  logic        word_complete;
+  logic [7:0]  word_addr;
+  logic [31:0] word_data;
   logic [39:0] assembling;
+
+  itc_history_pack u_pack (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .decision_q    (decision_q),
+    .valid_q       (valid_q),
+    .edge_west_in  (edge_west_in),
+    .edge_east_in  (edge_east_in),
+    .word_complete (word_complete),
+    .word_addr     (word_addr),
+    .word_data     (word_data),
+    .assembling    (assembling)
+  );
+
+  // WRITE REGISTERS
+  // A completed word is written one edge after its word counter advances. Reads of it are
+  // requested from the counters and reach the macro two edges after the write at the
+  // earliest, so the extra edge costs the windows no time.
+  logic        write_enable_q;
+  logic [7:0]  write_addr_q;
+  logic [31:0] write_data_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable_q <= 1'b0;
+      write_addr_q <= '0;
+      write_data_q <= '0;
+    end else begin
+      write_enable_q <= word_complete;
+      write_addr_q <= word_addr;
+      write_data_q <= word_data;
+    end
+  end
+
+  // MACRO
   logic        read_enable;
   logic [7:0]  read_addr;
   logic [31:0] macro_data;
 
-  itc_history_pack u_pack (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .decision_q   (decision_q),
-    .valid_q      (valid_q),
-    .edge_west_in (edge_west_in),
-    .edge_east_in (edge_east_in),
-    .bist_mode_q  (bist_mode_q),
-    .write_enable (write_enable),
-    .write_addr   (write_addr),
-    .write_data   (write_data),
-    .assembling   (assembling)
-  );
-
   itc_sram_2p_256x32 u_sram (
     .clk          (clk),
-    .write_enable (write_enable),
-    .write_addr   (write_addr),
-    .write_data   (write_data),
+    .write_enable (write_enable_q & ~bist_mode_q),
+    .write_addr   (write_addr_q),
+    .write_data   (write_data_q),
     .read_enable  (read_enable),
     .read_addr    (read_addr),
     .read_data    (macro_data),

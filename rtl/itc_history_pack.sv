@@ -9,10 +9,9 @@ module itc_history_pack
   input  logic        valid_q,          // symbol captured one cycle before decision_q's
   input  logic        edge_west_in,
   input  logic        edge_east_in,
-  input  logic        bist_mode_q,
-  output logic        write_enable,
-  output logic [7:0]  write_addr,
-  output logic [31:0] write_data,
+  output logic        word_complete,    // a word completes at the next edge
+  output logic [7:0]  word_addr,
+  output logic [31:0] word_data,
   output logic [39:0] assembling        // word being packed, track r at [4r +: 4]
 );
 
@@ -108,16 +107,16 @@ module itc_history_pack
     assign assembling[4*r +: 4] = word_q;
   end
 
-  // WRITE PORT
+  // COMPLETED WORD
   always_comb begin
-    write_data = '0;
-    write_addr = '0;
+    word_data = '0;
+    word_addr = '0;
     for (int r = 0; r < 10; r++) begin
-      write_data = write_data | (word[r] & {32{complete[r]}});
-      write_addr = write_addr | (address[r] & {8{complete[r]}});
+      word_data = word_data | (word[r] & {32{complete[r]}});
+      word_addr = word_addr | (address[r] & {8{complete[r]}});
     end
   end
 
-  assign write_enable = (|complete) & ~bist_mode_q;
+  assign word_complete = |complete;
 
 endmodule
