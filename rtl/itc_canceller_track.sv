@@ -1,5 +1,5 @@
 // Crosstalk estimate and subtraction for one track. Stage 1 registers the tree's inputs,
-// stage 2 sums the whole carry-save tree, adds and saturates, stage 3 is the output flop.
+// stage 2 sums the whole carry-save tree and adds, and the saturation feeds the output flop.
 module itc_canceller_track
   import itc_pkg::*;
 (
@@ -142,31 +142,35 @@ module itc_canceller_track
     end
   end
 
-  // STAGE 2: SUM, SHIFT AND SATURATION
-  logic signed [11:0]     difference;
-  logic [SAMPLE_BITS-1:0] saturated;
-  logic [SAMPLE_BITS-1:0] saturated_q;
+  // STAGE 2: SUM AND SHIFT
+  logic signed [11:0] difference_q;
 
-  assign difference = 12'((tree_sum + tree_carry) >> 6);
-
-  always_comb begin
-    if (difference > 12'sd511) begin
-      saturated = 10'h1ff;
-    end else if (difference < -12'sd512) begin
-      saturated = 10'h200;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      difference_q <= '0;
     end else begin
-      saturated = difference[SAMPLE_BITS-1:0];
+      difference_q <= 12'((tree_sum + tree_carry) >> 6);
     end
   end
 
-  // STAGE 2 AND OUTPUT REGISTERS
+  // OUTPUT
+  logic [SAMPLE_BITS-1:0] saturated;
+
+  always_comb begin
+    if (difference_q > 12'sd511) begin
+      saturated = 10'h1ff;
+    end else if (difference_q < -12'sd512) begin
+      saturated = 10'h200;
+    end else begin
+      saturated = difference_q[SAMPLE_BITS-1:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      saturated_q <= '0;
       det_sample <= '0;
     end else begin
-      saturated_q <= saturated;
-      det_sample <= saturated_q;
+      det_sample <= saturated;
     end
   end
 
