@@ -48,7 +48,7 @@ $(BUILD)/$(1)/synth.hash: tools/synth.tcl $(call level_rtl,$(1)) $(call level_sd
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	THREADS=$(call level_threads,$(1)) SYNTH_EXTRA_LEF="$(SYNTH_LEF_$(1))" SYNTH_EXTRA_LIBERTY="$(SYNTH_LIBERTY_$(1))" SYNTH_BLACKBOX="$(SYNTH_BLACKBOX_$(1))" \
-	$(GATESYN) tools/synth.tcl $(1) $$@.tmp constraints/$(1)_func.sdc $(BUILD)/$(1)/reports $(call level_rtl,$(1)) \
+	$(GATESYN) tools/synth.tcl $(1) $$@.tmp constraints/$(1)_170_func.sdc $(BUILD)/$(1)/reports $(call level_rtl,$(1)) \
 	  > $(BUILD)/$(1)/logs/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/logs/synth.log; exit 1; }
 	@mv -f $$@.tmp $$@
 	@grep -E "cells|area|slack" $(BUILD)/$(1)/reports/synth_results.txt || true
