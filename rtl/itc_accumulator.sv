@@ -325,10 +325,19 @@ module itc_accumulator
   end
 
   // WRITE WORD
-  // In a block's first frame the word is the held sums alone.
+  // In a block's first frame the word is the held sums alone. The register is clocked only
+  // ahead of a write.
   logic [47:0] write_data_q;
+  logic        write_data_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  itc_clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (corr_valid & slot_op & slot_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_data_q <= '0;
     end else begin

@@ -145,10 +145,26 @@ module itc_history
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_enable_q <= 1'b0;
+    end else begin
+      write_enable_q <= word_complete;
+    end
+  end
+
+  // The address and word are clocked only with a completed word.
+  logic write_word_clk;
+
+  itc_clock_gate u_write_word_gate (
+    .clk         (clk),
+    .enable      (word_complete),
+    .test_enable (scan_en),
+    .gated_clk   (write_word_clk)
+  );
+
+  always_ff @(posedge write_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write_addr_q <= '0;
       write_data_q <= '0;
     end else begin
-      write_enable_q <= word_complete;
       write_addr_q <= word_addr;
       write_data_q <= word_data;
     end
