@@ -97,10 +97,11 @@ puts [format "clock: trunk of %d buffers over %.0f um ends at %.3f ns, %d cells 
 # Each macro is clocked ahead of the registers' mean arrival by its lead, so that its read data
 # reaches the read-data flops within the grade's 5.88 ns. The sample delay macros' read data
 # missed by 0.53 ns there with a lead of 0.5 ns, and their addresses had 1.0 ns to spare, so
-# they lead by 1.1 ns. The history and accumulator macros lead by less, since their write
-# inputs come through logic: the history's write enable through the packing, the
-# accumulator's write word through a 24-bit add and saturation.
-set sram_clock_leads [list *history* 0.2 *accumulator* 0.2 * $sample_delay_lead]
+# they lead by 1.1 ns. The history and accumulator macros' read data missed by 0.11 and
+# 0.08 ns at a lead of 0.2 ns; since their write enable, address and word come from flops
+# registered beside them, their write pins had 0.19 ns or more to spare there, and they
+# lead by 0.6 ns.
+set sram_clock_leads [list *history* 0.6 *accumulator* 0.6 * $sample_delay_lead]
 set branches [attach_macro_clocks $sram_clock_pins $clock_net $sram_clock_leads [mean_register_arrival] \
   $report_dir/clock.sram.rpt]
 
