@@ -25,14 +25,20 @@ SIGNOFF_CONFIGS = $(foreach grade,$(GRADES),$(foreach level,$(LEVELS),$(call gra
 SIGNOFF_ARGS_itc_top_170 = $(SIGNOFF_ARGS_itc_top)
 SIGNOFF_ARGS_itc_group_170 = $(SIGNOFF_ARGS_itc_group)
 
-# The top's stages run beside the group's, so they leave it most of the cores.
+# Each level runs at a pinned thread count, at which its stages repeat exactly.
+THREADS_itc_group = 4
 THREADS_itc_top = 4
 # The top ends on a repair round on sign-off's own extraction of the finished layout.
 TOP_PARASITICS = $(BUILD)/signoff_parasitics_itc_top/parasitics
 ECO_INPUTS_itc_top = $(TOP_PARASITICS)/slow_1p08V_125C.spef $(TOP_PARASITICS)/fast_1p32V_m40C.spef
 NETLIST_STAGE_itc_top = eco
-# The group's timing views are written on sign-off's own extraction of its finished layout,
-# since the router's extraction made them up to 0.29 ns optimistic on the outputs.
+# The group ends on a repair round on sign-off's own extraction of its finished layout, as the
+# top does, and its timing views are written on sign-off's extraction of that round: the
+# router's extraction made them up to 0.29 ns optimistic on the outputs.
+GROUP_FINISH_PARASITICS = $(BUILD)/signoff_parasitics_itc_group_finish/parasitics
+ECO_INPUTS_itc_group = $(GROUP_FINISH_PARASITICS)/slow_1p08V_125C.spef $(GROUP_FINISH_PARASITICS)/fast_1p32V_m40C.spef
+NETLIST_STAGE_itc_group = eco
+VIEW_STAGE_itc_group = $(NETLIST_STAGE_itc_group)
 GROUP_PARASITICS = $(BUILD)/signoff_parasitics_itc_group/parasitics
 VIEW_INPUTS_itc_group = $(addprefix $(GROUP_PARASITICS)/,slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef)
 # The top's own views come from the ECO round, on sign-off's extraction of it, and read the
@@ -41,9 +47,9 @@ VIEW_STAGE_itc_top = $(NETLIST_STAGE_itc_top)
 VIEW_INPUTS_itc_top = $(GROUP_VIEWS).lef $(GROUP_VIEWS)_%.lib \
   $(addprefix $(BUILD)/views/extraction/itc_top/parasitics/,slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef)
 VIEW_SIGNOFF_ARGS_itc_top = $(SIGNOFF_ARGS_itc_top) -D layout=$(NETLIST_STAGE_itc_top)
-VIEW_SIGNOFF_ARGS_itc_group = $(SIGNOFF_ARGS_itc_group)
+VIEW_SIGNOFF_ARGS_itc_group = $(SIGNOFF_ARGS_itc_group) -D layout=$(NETLIST_STAGE_itc_group)
 
-all: final-itc_group eco-itc_top
+all: eco-itc_group eco-itc_top
 
 include tools/flow.mk
 include tools/checks.mk
@@ -60,15 +66,21 @@ $(ECO_INPUTS_itc_top) &: $(BUILD)/itc_top/finish.odb $(GROUP_VIEWS)_slow.lib $(G
 	  || { tail -20 $(BUILD)/itc_top/logs/parasitics.log; exit 1; }
 	@for spef in $(ECO_INPUTS_itc_top); do test -s $$spef || { echo "missing $$spef"; exit 1; }; done
 
-$(VIEW_INPUTS_itc_group) &: $(BUILD)/itc_group/finish.odb
-	$(SIGNOFF) run signoff/itc_group.toml $(SIGNOFF_ARGS_itc_group) --only parasitics --out $(BUILD)/signoff_parasitics_itc_group \
+$(ECO_INPUTS_itc_group) &: $(BUILD)/itc_group/finish.odb
+	$(SIGNOFF) run signoff/itc_group.toml $(SIGNOFF_ARGS_itc_group) -D layout=finish --only parasitics \
+	  --out $(BUILD)/signoff_parasitics_itc_group_finish > $(BUILD)/itc_group/logs/parasitics_finish.log 2>&1 \
+	  || { tail -20 $(BUILD)/itc_group/logs/parasitics_finish.log; exit 1; }
+	@for spef in $(ECO_INPUTS_itc_group); do test -s $$spef || { echo "missing $$spef"; exit 1; }; done
+
+$(VIEW_INPUTS_itc_group) &: $(BUILD)/itc_group/eco.odb
+	$(SIGNOFF) run signoff/itc_group.toml $(SIGNOFF_ARGS_itc_group) -D layout=eco --only parasitics --out $(BUILD)/signoff_parasitics_itc_group \
 	  > $(BUILD)/itc_group/logs/parasitics.log 2>&1 || { tail -20 $(BUILD)/itc_group/logs/parasitics.log; exit 1; }
 	@for spef in $(VIEW_INPUTS_itc_group); do test -s $$spef || { echo "missing $$spef"; exit 1; }; done
 
 # GDS
 # The last DEF of each level with the kit's cell and memory layouts, and the top with the group's GDS
-$(GROUP_VIEWS).gds: $(BUILD)/itc_group/finish.odb scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/itc_group/finish.def $@ > $(BUILD)/itc_group/logs/gds.log 2>&1 \
+$(GROUP_VIEWS).gds: $(BUILD)/itc_group/eco.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/itc_group/eco.def $@ > $(BUILD)/itc_group/logs/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/itc_group/logs/gds.log; exit 1; }
 
 $(BUILD)/itc_top/itc_top.gds: $(BUILD)/itc_top/eco.odb $(GROUP_VIEWS).gds $(GROUP_VIEWS).lef scripts/merge_gds.py
@@ -88,7 +100,7 @@ pin-order-%:
 pin-order: $(addprefix pin-order-,$(LEVELS))
 
 # PICTURES
-$(BUILD)/itc_group/reports/layout.png: $(BUILD)/itc_group/finish.odb
+$(BUILD)/itc_group/reports/layout.png: $(BUILD)/itc_group/eco.odb
 $(BUILD)/itc_top/reports/layout.png: $(BUILD)/itc_top/eco.odb
 $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/layout.png): $(BUILD)/%/reports/layout.png: scripts/layout_image.tcl
 	LEVEL=$* IMAGE_DEF=$(BUILD)/$*/$(or $(NETLIST_STAGE_$*),finish).def QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl \
@@ -117,7 +129,7 @@ check-floorplan-itc_top: check-floorplan-itc_group
 # may move only where the list of moves gives it with its reason.
 LEF_TABLE = doc/abstract_itc_group.txt
 LEF_MOVES = doc/abstract_moves_itc_group.txt
-GROUP_DEF = $(BUILD)/itc_group/finish.def
+GROUP_DEF = $(BUILD)/itc_group/eco.def
 LEF_TEST_DIR = $(CHECKS_DIR)/lef_compare
 COMPARE_LEF = $(PYTHON_EXE) scripts/compare_lef.py
 
@@ -168,7 +180,7 @@ views: $(VIEWS_DIR)/port_budgets.txt
 
 # CI
 # The bench and the mutants, and the 170 MHz grade's bench, run beside the layout. The group is
-# laid out through finish and its views, then the top. Each level is checked after placement
+# laid out through its ECO round and its views, then the top. Each level is checked after placement
 # (floorplan, early sign-off), after routing (our routing check) and after finish (equivalence
 # with the RTL). The strict antenna run is tried on its own small layout.
 ci:

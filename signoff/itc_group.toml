@@ -13,11 +13,13 @@ model = "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
 # The build folder, which make passes as -D build_dir=$(BUILD)
 [vars]
 build_dir = "build"
+# The stage whose layout is signed off: eco, the repair round on the finished layout
+layout = "eco"
 
 # LAYOUT
 [files]
 synth = "$build_dir/itc_group/synth.v"
-def = "$build_dir/itc_group/finish.def"
+def = "$build_dir/itc_group/$layout.def"
 gds = "$build_dir/itc_group/itc_group.gds"
 
 # MODES

@@ -43,7 +43,7 @@ $(VIEWS_DIR)/$(1)/$(call view_name,$(1)).v $(VIEWS_DIR)/$(1)/$(call view_name,$(
 
 # PARASITICS
 # Sign-off's own extraction of the final layout, one file a corner. The group's configuration
-# names build/ itself, so with another BUILD it still extracts build/itc_group/finish.def.
+# names build/ itself, so with another BUILD it still extracts build/itc_group/eco.def.
 $(foreach corner,$(SPEF_CORNERS),$(call extraction,$(1))/$(corner).spef) &: $(call final_odb,$(1))
 	@mkdir -p $(VIEWS_DIR)/logs
 	$(SIGNOFF) run signoff/$(1).toml $(VIEW_SIGNOFF_ARGS_$(1)) -j $(call view_threads,$(1)) --only parasitics \

@@ -1,7 +1,7 @@
 source flow/itc_group/setup.tcl
 source scripts/view_constraints.tcl
 set ::clock_tree_built 1
-set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "finish"}]
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "eco"}]
 read_db [stage_path $view_stage odb]
 read_view_constraints $flow_sdc clk
 set_drive 0 [get_ports clk]
@@ -14,9 +14,9 @@ if {$::env(CORNER) eq "slow"} {
 }
 
 # TIMING VIEW
-# On sign-off's own extraction of the finished layout: on the router's, the views came out up to
+# On sign-off's own extraction of the view stage's layout (the ECO round's): on the router's, the views came out up to
 # 0.29 ns optimistic on the outputs at the slow corner, and the top was timed on them.
-if {$view_stage eq "finish"} {
+if {$view_stage in {finish eco}} {
   set spef [glob -nocomplain $::env(BUILD)/signoff_parasitics_itc_group/parasitics/$::env(CORNER)_*.spef]
   if {[llength $spef] != 1} {
     error "views: no sign-off parasitics of the $::env(CORNER) corner"
