@@ -14,18 +14,19 @@ CHECK_TIMEOUT ?= 1200
 require = @for file in $(1); do test -s $$file || { echo "missing $$file"; exit 1; }; done
 
 # SCAN SHIFT
-# Netlists of the finish stage, or with SCAN_STAGE=place (or clock, route) written here from
-# that stage's database. Chain lengths are counted in the netlists.
-SCAN_STAGE ?= finish
+# Netlists of each level's last stage (SCAN_STAGE=final: the ECO round's, which sign-off judges),
+# or with SCAN_STAGE=place (or clock, route, finish) written here from that stage's database.
+# Chain lengths are counted in the netlists.
+SCAN_STAGE ?= final
 SCAN_DIR = $(CHECKS_DIR)/scan_$(SCAN_STAGE)
 SCAN_SEED ?= 1
-scan_netlist = $(if $(filter finish,$(SCAN_STAGE)),$(BUILD)/$(1)/finish.v,$(SCAN_DIR)/$(1).v)
+scan_netlist = $(if $(filter final,$(SCAN_STAGE)),$(BUILD)/$(1)/$(call final_stage,$(1)).v,$(SCAN_DIR)/$(1).v)
 SCAN_MODELS = $(CELL_MODELS) $(addprefix tb/models/,RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_1P_256x32_c2_bm_bist.v)
 
 define scan_netlist_rule
 	@mkdir -p $(SCAN_DIR)
-	@if [ "$(SCAN_STAGE)" = finish ]; then \
-	  test -s $(BUILD)/$(1)/finish.v || { echo "missing $(BUILD)/$(1)/finish.v"; exit 1; }; \
+	@if [ "$(SCAN_STAGE)" = final ]; then \
+	  test -s $(call scan_netlist,$(1)) || { echo "missing $(call scan_netlist,$(1))"; exit 1; }; \
 	else \
 	  test -s $(BUILD)/$(1)/$(SCAN_STAGE).odb || { echo "missing $(BUILD)/$(1)/$(SCAN_STAGE).odb"; exit 1; }; \
 	  CHECK_ODB=$(BUILD)/$(1)/$(SCAN_STAGE).odb CHECK_NETLIST=$(SCAN_DIR)/$(1).v timeout $(CHECK_TIMEOUT) $(LAYPNR) -exit scripts/write_netlist.tcl \
