@@ -222,7 +222,7 @@ ci-port-delays-test: $(ECO_INPUTS_itc_top)
 # sign-off command does not make, those of timing at each grade. A failing sign-off run does
 # not stop the others or the checks, and fails the target at the end.
 signoff:
-	$(MAKE) final-itc_group views-itc_group eco-itc_top gds-itc_group gds-itc_top
+	$(MAKE) eco-itc_group views-itc_group eco-itc_top gds-itc_group gds-itc_top
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory signoff-$$config || status=1; done; \
 	$(MAKE) -k scan-shift four-state $(addprefix flat-timing-,$(GRADES)) check-floorplan $(addprefix port-delays-,$(GRADES)) \
