@@ -23,7 +23,10 @@ From release 1.3 the fixes of C5 and C6 are in the RTL. Findings X1 to X3
 came from the review of release 1.2, and P1 to P4 from the review of the
 plan's power recovery for release 1.3. P5 to P8 came from reading the
 canceller's new pipeline against the specification alone, and P9 and P10
-from the sign-off of release 1.3.
+from the sign-off of release 1.3. Findings Y1 to Y3 came from the review of
+release 1.3. G1 to G7 came from the review of the plan's 170 MHz grade for
+release 1.4, and G8 to G12 from reading release 1.4's pipeline and schedule
+changes with only the specification and the changes in hand.
 
 Each finding has a cover, a testbench run (named by its plusarg, for example
 ``+test=resets``) or a flow run. A cover stays *planned* until it has run, and
@@ -396,7 +399,8 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
      - low
      - Not fixed. The port delay check counts the residual against each
        input's share, and the integration notes state it. A derivative or a
-       faster grade must measure it again.
+       faster grade must measure it again. At the 170 MHz grade it is
+       budgeted on the top's band outputs (G4).
      - ``make port-delays`` and flat timing on the released and the ECO'd
        top
      - open
@@ -443,10 +447,12 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
      - high
      - The only read-data flops gated in release 1.3 are the accumulator's,
        whose gate opens in the cycle after every read of its macro, by the
-       rotation, the readout or the BIST compare. The sample delay's, the
-       history's and the context macros' read-data flops load in every cycle
-       as before. Every new gate opens on exactly the load condition that its
-       register had.
+       rotation, the readout or the BIST compare. The sample delay's and the
+       history's read-data flops load in every cycle as before. The context
+       macros' read-data flops keep the gate that they have had since release
+       1.0, which opens after every read by the lane, the register port or
+       the BIST compare. Every new gate opens on exactly the load condition
+       that its register had.
      - the ``mbist``, ``mbist_fault`` and ``mbist_faults`` runs on every
        macro, and the ``context_access`` and ``resets`` runs, which read the
        whole store through the register port; ``make release-compare``, which
@@ -469,16 +475,19 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
      - Each new enable is the register's own load condition, formed from a
        few registered signals beside its gate, so that the mutant check's
        proof can finish. The plan's activity figures are checked by
-       ``tb/itc_activity_checks.sv``, bound into the group's units. Sign-off's
-       design check does not take a bind in a bench file, so these checks run
-       as our own (``make activity``) and do not count in sign-off's mutants.
+       ``tb/itc_activity_checks.sv``, bound into the group's units. The
+       sign-off bench does not reach inside the design by its rules, and its
+       design check rejects a bind in a bench file as documented. The
+       activity checks therefore stand outside sign-off, do not count in its
+       mutants, and our own check (``make activity``) stands in (Y1).
        They fail on the two enables that sign-off's functional runs left
        alive in release 1.3 (the accumulator macro's read enable and a
        correlator partial-sum gate) and on a held read-data gate
        (``make activity-test``).
      - sign-off ``mutants`` at both levels with ``--release``; ``make
        activity`` and ``make activity-test``
-     - passing; the bind in sign-off's bench is open (``tb/pending``)
+     - passing; the activity checks stand outside sign-off by its bench
+       rules (``tb/pending``)
    * - P4
      - Any resized cell or new gate changes the netlist, the parasitics, the
        GDS and the Liberty values, so views that change only in their
@@ -509,6 +518,7 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
      - medium
      - Timed at every corner by sign-off. A release at a larger ``TAPS``
        must time this stage again and may need a register inside the tree.
+       From release 1.4 the saturation follows stage 2's register (G2).
      - sign-off ``slack`` at both levels
      - passing at ``TAPS`` 4
    * - P7
@@ -558,3 +568,214 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
        third is left to the equivalence and timing checks of the netlist.
      - ``make activity-test``; sign-off ``equiv`` and ``slack``
      - open for sign-off's mutants; the bars are met (26 of 30, 14 of 20)
+   * - Y1
+     - The activity checks' row of ``tb/pending`` was marked as a tool
+       matter, but the sign-off bench does not reach inside the design by its
+       rules, and its design check rejects a bind in a bench file as
+       documented. The fault lay in P3's fix, which asked for assertions
+       bound into the design from a bench file.
+     - low
+     - The row is no tool row. It says that the activity checks stand
+       outside sign-off by its bench rules, with our own check
+       (``make activity``) in their place, and P3's row says the same.
+     - read at the release of 1.4
+     - passing
+   * - Y2
+     - Release 1.3 closed with thin margins: flat setup +0.007 ns in
+       ``func``, the group's setup +0.044 ns and its timing view's period
+       6.443 ns against 6.45 ns (runs 66 and 68). The route stages' own
+       estimates read negative (two rows in ``tb/pending``), and the run
+       record does not name the flat worst path. Any change to either
+       layout must close them again.
+     - medium
+     - The 170 MHz grade of release 1.4 is signed off from the same
+       layouts, which gives the 155 MHz sign-off about 0.5 ns (plan, section
+       *Timing at the 170 MHz grade*).
+     - sign-off at both grades and ``make flat-timing-155`` and
+       ``make flat-timing-170``, with the flat worst path named, on the
+       layouts of release 1.4 (run 7x)
+     - sign-off setup at 155 MHz +0.237 ns (group) and +0.447 ns (top);
+       flat timing not yet recorded
+   * - Y3
+     - The README's release table gives release 1.3's saving as 10% under
+       release 1.2, its status as 11%, and the run as 11.4%.
+     - low
+     - One figure, 11.4% (356.7 against 402.4 mW, run 68), in every place.
+     - read at the release of 1.4
+     - open: the README still gives 10% and 11%
+   * - G1
+     - At 155 MHz with a 0.4 ns lead, the history's write enable missed by
+       0.072 ns while its read data had +0.46 ns, so the two slacks sum to
+       0.388 ns at any lead. At 5.88 ns each loses 0.57 ns, and the best
+       lead leaves both at about -0.38 ns. The accumulator's write word (a
+       24-bit add and saturation) held its lead back in the same way, while
+       its read data need at least 0.14 ns of lead with no wire.
+     - high
+     - The history's write enable, address and word are registered beside
+       the macro, and every history word is written one edge later. The
+       accumulator's write word is registered beside the macro a cycle ahead
+       of its write, with its add split around a sum register. Both macros
+       then lead their read-data flops by 0.6 ns, and the sample delay
+       macros by 1.1 ns (plan, sections *Decision history*, *Accumulator
+       schedule* and *Timing at the 170 MHz grade*).
+     - sign-off of ``itc_group_170`` at 5.88 ns on the layouts of release
+       1.4 (run 7x), with the macro paths named in the plan's path report of
+       release 1.3 at 5.88 ns; the locked bench at both grades
+     - passing at sign-off (``itc_group_170`` setup +0.094 ns, hold
+       +0.074 ns); the path report is still to be added
+   * - G2
+     - The power left under the 155 MHz goals pays for few flops: 1.26 mW a
+       group (about 114 flops at 11 uW each) and about 0.22 mW in the top's
+       own cells (about 20 flops). A cut inside the canceller's carry-save
+       tree holds a sum and a carry (288 flops, 3.2 mW).
+     - high
+     - New flops are budgeted by count. The canceller's saturation is
+       retimed in front of the south output flop (16 flops, no added cycle),
+       and release 1.4 adds 116 flops a group and none in the top. To pay for
+       them, 126 port flops a group that loaded static data in every cycle
+       are gated on a change of their port, and the new write registers are
+       clocked only ahead of a write. More flops need a measured saving first
+       (plan, section *Power at the workload*).
+     - sign-off ``goals`` of ``itc_group`` and ``itc_top`` at 155 MHz
+       (88.4 and 362 mW), and the grade's power reported, on the layouts of
+       release 1.4 (run 7x)
+     - failing: the group draws 86.90 mW, but the top 388.98 mW against
+       362 mW, not yet broken down (``tb/pending``)
+   * - G3
+     - The plan scaled the scan shares with the period. They are wire
+       delays across the band, and 28% and 30% of 5.88 ns give 1.646 and
+       1.764 ns against release 1.3's measured 1.741 and 1.765 ns (run 68),
+       so the port delay check would fail before any change.
+     - high
+     - The scan shares stay 1.806 ns in and 1.935 ns out at both grades, in
+       ``constraints/itc_port_budgets.tcl``, and the group's scan pins take
+       70.7% and 72.9% of 5.88 ns.
+     - ``make port-delays-155`` and ``make port-delays-170`` on the layouts
+       of release 1.4 (run 7x); ``make port-delays-test`` at either period
+     - planned
+   * - G4
+     - A feed chain that meets both corners must scale by 2.65 between them,
+       while the kit's cells scale by 2.0 to 2.4. Balancing at the slow
+       corner instead makes the groups 0.03 to 0.10 ns late at the fast
+       corner, where flat hold is +0.038 ns, and hold repair on the
+       ``eq_*`` paths broke their shares in run 65.
+     - high
+     - The group clock pins stay balanced at the fast corner, and the
+       residual is budgeted: the top's paths from its core registers into
+       the groups' band pins are held to 50% of 5.88 ns less 0.21 ns
+       (2.73 ns) in the clock, route and ECO stages.
+     - ``make flat-timing-170`` in ``func`` and ``mbist`` on sign-off's
+       parasitics of the layouts of release 1.4 (run 7x)
+     - planned
+   * - G5
+     - The windows keep five positions, because the shift count between
+       E+3 and E+8 runs from 1 to 5. A stage in the canceller's second stage
+       or in the correlator makes it 6, and lag 3 is then read at head - 9
+       where the window ends at head - 8.
+     - medium
+     - Release 1.4 adds no stage between the window read and the decision's
+       use. The saturation moves into the step before the south output flop,
+       so the counts stay 1 to 5. A stage there would add a window position
+       and a sixth count, and the plan's cycle table would be redrawn.
+     - the locked bench's ``windows`` and ``skew_change`` runs at both
+       grades, in sign-off of the layouts of release 1.4 (run 7x)
+     - passing in the sign-off of ``itc_group``, ``itc_group_170`` and
+       ``itc_top_170``, with a latency of 134 cycles
+   * - G6
+     - ``make release-compare`` compares ``det_sample`` with release 1.2's in
+       every cycle, so one more stage on the sample path would mismatch in
+       every cycle.
+     - low
+     - ``+sample_offset=N`` compares ``det_sample`` with release 1.2's of
+       ``N`` cycles before and leaves out the ``N`` cycles after a low reset.
+       ``make release-compare`` passes ``COMPARE_OFFSET``, 0 for release 1.4,
+       which adds no output cycle. The other outputs are compared in every
+       cycle as before, ``bist_fail`` included.
+     - ``make release-compare`` and ``make release-compare-test``, whose
+       cases add the design taken one cycle late, which must fail, and a
+       copy with one more register on ``det_sample``, which must pass at
+       offset 1 and fail at 0
+     - failing on release 1.4's RTL (seeds 1 to 3, one mismatch each). The
+       logs show the mismatch on ``bist_fail``: the bench's MBIST pass, whose
+       random operations fail every macro, sets release 1.2's fail bits one
+       cycle before release 1.4's, as the registered compare does (plan,
+       section *MBIST*, step 4). The comparison does not yet allow for that
+       cycle (``tb/pending``)
+   * - G7
+     - The context macro's read into ``u_lane1.context_data`` needs
+       5.13 x 1.05 + 0.3 + 0.2 = 5.89 ns with no wire, and the top's clock
+       tree had no macro branch.
+     - medium
+     - The context macros are in the path report, and hang on branches of
+       the top's core tree 0.8 ns ahead of the core registers.
+     - sign-off of ``itc_top_170`` at 5.88 ns on the layouts of release 1.4
+       (run 7x)
+     - passing (setup +0.247 ns, hold +0.041 ns)
+   * - G8
+     - The history's write address and word are clocked through a gate
+       whose enable is the complete flag, about a dozen gates behind
+       ``valid_q``. That is the path that release 1.4 took off the macro's
+       write enable, and it now ends at the gate's enable pin, whose clock
+       arrives ahead of the flops that it feeds.
+     - medium
+     - Kept as it is. The gate's enable pin has a setup check against its
+       clock, so sign-off times the flag into it like every other path. If
+       it misses, the flag can lose ``valid_q``, or the two registers can
+       load in every cycle again.
+     - sign-off slack of ``itc_group`` and ``itc_group_170`` on the layouts
+       of release 1.4 (run 7x), with the enable path of
+       ``u_history.u_write_word_gate`` named
+     - timed by sign-off, which passes the group at both grades; the enable
+       path's own slack is still to be recorded
+   * - G9
+     - The five ``expected_q`` copies of the BIST collar load the same bit,
+       so synthesis could merge them into one flop and bring back the long
+       compare wires that missed by 0.78 ns.
+     - low
+     - None needed. The group's synthesized netlist of release 1.4 holds all
+       five flops, as does its ECO netlist.
+     - a search of the group's synthesized netlist for
+       ``u_bist_collar.expected_q``
+     - passing
+   * - G10
+     - The accumulator now elaborates only at 4 to 8 taps and stops with
+       ``$error`` otherwise, while the plan still gave 4 to 14. Verilator
+       only warns on that ``$error``.
+     - low
+     - The plan's sections *Sizing parameter*, *Sizing* and *Accumulator
+       schedule* give 4 to 8 taps and the reason, and note the warning.
+     - read against the RTL
+     - passing; the comment on ``TAPS`` in ``itc_pkg`` still gives 4 to 14
+   * - G11
+     - The plan's two registered rounds ahead of the address flop put the
+       earliest history read at ``w + 4``, while the change and the RTL read
+       at ``w + 3`` (``w`` the edge at which a word's counter advances). The
+       plan still gave the writes at E+2 and E+3, the saturation in stage
+       2, the fail bit two cycles after a read, and release 1.3's gates and
+       activity.
+     - low
+     - The plan's decision history gives the writes at E+3 (own tracks)
+       and E+4 (edge tracks), the read at ``w + 3`` and the staging register
+       at ``w + 5``. The pipeline table, MBIST step 4, the clock gating
+       section with the comparator gates and the new write-register enables,
+       and the activity table describe release 1.4. A word that completes in
+       the cycle before the group's ``bist_mode`` rises is now dropped, which
+       does no harm, because MBIST overwrites the macro and a core reset
+       follows it.
+     - read against the RTL
+     - passing
+   * - G12
+     - The new clock gates on the skew, target and coefficient update word
+       port flops take their enables from comparators on band ports, and
+       those paths must be timed in the flow and in the port checks.
+     - low
+     - They are timed by sign-off's port budgets. The group's constraints
+       give every band input 50% of the cycle, which covers the path to a
+       gate's enable pin as to a flop, and at the grade the top holds its
+       paths into the band pins to 2.73 ns (G4). The port delay check covers
+       only the north, south and scan ports, which these gates do not use.
+     - sign-off slack of both levels at both grades, and flat timing in
+       ``func`` and ``mbist`` at both grades, on the layouts of release 1.4
+       (run 7x)
+     - timed by sign-off, which passes the group at both grades; flat
+       timing not yet recorded

@@ -9,7 +9,8 @@ four update lanes with their context memories, the register port and the
 MBIST controller. The equalizer array feeds the north edge, the sequence
 detectors sit on the south edge, and the register master and the test
 controller connect on the west edge. The block runs on one core clock at
-155 MHz and holds 24 SRAM macros.
+155 MHz and holds 24 SRAM macros. From release 1.4 the same block is also
+signed off at a faster grade of 170 MHz (see Speed grades).
 
 The ports and registers are defined in *Crosstalk canceller interface*, and
 the function in *Crosstalk canceller specification*. These notes give what
@@ -26,7 +27,7 @@ Clocks
      - relation
      - used in mode
    * - ``clk``
-     - 155 MHz (6.45 ns)
+     - 155 MHz (6.45 ns), or 170 MHz (5.88 ns) in the faster grade
      - reference of the north and south ports
      - ``func``, ``mbist``
    * - ``reg_clk``
@@ -41,8 +42,9 @@ Clocks
 No clock is divided or generated inside the block, and ``clk`` and
 ``reg_clk`` need no phase relation. The register port crosses into the core
 through synchronizers, and the crossing paths are constrained to one core
-period (6.45 ns) with hold left out. Both ``clk`` and ``reg_clk`` must run
-for every register access, because every access is performed in the core.
+period (6.45 ns, or 5.88 ns in the faster grade) with hold left out. Both
+``clk`` and ``reg_clk`` must run for every register access, because every
+access is performed in the core.
 
 Every port budget counts from the mean clock arrival at the block's
 registers. The chip's clock tree must therefore balance ``clk`` at the
@@ -52,6 +54,36 @@ views). The same holds for ``reg_clk`` at the register master and for
 ``scan_clk`` at the tester's flops. Timing is to close at the slow corner
 (1.08 V, 125 C) with 5% OCV, and hold at the fast corner as well, with
 0.2 ns setup and 50 ps hold uncertainty.
+
+Speed grades
+~~~~~~~~~~~~
+
+Release 1.4 signs off one layout of each level at two grades. The chip may
+run the block at either:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - core period at the slow corner
+     - sign-off configurations
+     - constraints of each mode
+   * - 155 MHz, the specification's
+     - 6.45 ns
+     - ``itc_group``, ``itc_top``
+     - ``constraints/LEVEL_MODE.sdc``
+   * - 170 MHz
+     - 5.88 ns
+     - ``itc_group_170``, ``itc_top_170``
+     - ``constraints/LEVEL_170_MODE.sdc``
+
+The grade's constraints read the specification's and change the core period
+alone, so the port budgets are the same percentages of either period, apart
+from the scan shares, which stay in nanoseconds (see Hand-off budgets of the
+group partition). ``reg_clk``, ``scan_clk``, the corners, the OCV and the
+uncertainty are the same at both grades. Power at the workload is held to
+its goals at 155 MHz, and reported at 170 MHz without a goal. The ports,
+registers, modes and every cycle count are the same at both grades.
 
 Clock balance inside the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -77,7 +109,16 @@ The top's tree scales more between the corners than the group's own tree
 and the feed chains do, so one balance cannot serve both corners. At the
 slow corner the groups' registers run 0.08 to 0.21 ns ahead of the top's
 (run 48), and the fast corner is within 0.04 ns. This costs setup only on
-paths from the top into a group, and the top keeps +0.100 ns of setup.
+paths from the top into a group, and the top keeps +0.100 ns of setup. For
+the 170 MHz grade the residual is budgeted: the top's paths from its core
+registers into the groups' band pins are held to half the cycle less
+0.21 ns, 2.73 ns at 5.88 ns, and flat timing checks them.
+
+The macros' clock pins hang on branches of their own ahead of the registers
+that take their read data: in each group the sample delay macros by 1.1 ns
+and the history and accumulator macros by 0.6 ns, and in the top the
+context memories by 0.8 ns. These branches are inside the block and change
+no port budget.
 
 Seen flat, the chip's timing counts from a register among all, nine in ten
 of which are the groups'. The ECO round keeps 0.1 ns of extra hold on the
@@ -180,26 +221,32 @@ Port timing
      - side
      - clock
      - external delay
+     - at 5.88 ns
    * - ``eq_sample[319:0]``, ``eq_decision[31:0]``, ``eq_valid``
      - north
      - ``clk``
      - input 45% (2.9 ns)
+     - 2.65 ns
    * - ``det_sample[319:0]``, ``det_sample_valid``
      - south
      - ``clk``
      - output 65% (4.2 ns)
+     - 3.82 ns
    * - ``det_decision[31:0]``, ``det_decision_valid``
      - south
      - ``clk``
      - input 65% (4.2 ns)
+     - 3.82 ns
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
      - west
      - ``reg_clk``
      - 50% (10 ns)
+     - 10 ns
    * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - west
      - ``clk`` in ``func`` and ``mbist``, ``scan_clk`` in ``shift``
      - 40% (2.58 ns at ``clk``, 16 ns at ``scan_clk``)
+     - 2.35 ns at ``clk``, 16 ns at ``scan_clk``
 
 In ``shift`` every port is timed against ``scan_clk`` at 40%. The minimum
 external delay is 0 at every port. In ``func`` and ``mbist`` the test ports
@@ -218,7 +265,7 @@ The detector loop is two cycles long. The detector registers ``det_sample``
 at the edge after its launch and returns the decision within the next cycle,
 so the decision for a sample launched at edge ``L`` is captured at ``L + 2``,
 together with ``det_decision_valid``. The decision must reach our pins at
-most 4.2 ns after edge ``L + 1``.
+most 4.2 ns after edge ``L + 1``, or 3.82 ns in the 170 MHz grade.
 
 With ``ERROR_SOURCE`` at 0, a symbol whose ``det_decision_valid`` is low is
 not used for adaptation and sets ``DECISION_MISSING`` for its group. A
@@ -229,7 +276,8 @@ Latency and valid
 
 Under continuous valid a cleaned sample leaves 134 cycles after its sample
 entered (128 symbols of delay and six pipeline cycles), against the limit of
-136. A gap in ``eq_valid`` stalls the whole datapath and no symbol is lost.
+136, at both grades. Release 1.4 adds no cycle on the sample path. A gap in
+``eq_valid`` stalls the whole datapath and no symbol is lost.
 ``det_sample_valid`` follows ``eq_valid`` six cycles later, and
 ``det_sample`` then carries the symbol that entered 128 symbols earlier.
 ``det_sample_valid`` stays low until 128 symbols have entered after a core
@@ -304,9 +352,9 @@ first canceller block. If symbols already flow, a change of ``DIRECTION``
 forces a reload of the new direction's set.
 
 ``CTRL``, ``STEP``, ``TARGET`` and ``SKEW`` are staged and take effect at the
-next block boundary (4,096 symbols, about 26 us at continuous valid). Fields
-written in one burst can take effect one block apart when the burst straddles
-a boundary.
+next block boundary (4,096 symbols at continuous valid, about 26 us at
+155 MHz and 24 us at 170 MHz). Fields written in one burst can take effect
+one block apart when the burst straddles a boundary.
 
 At a change of tape direction, ``CTRL.DIRECTION`` is written. The next
 canceller block reloads the new direction's set, the block after it is
@@ -327,8 +375,9 @@ MBIST runs March C- on all 24 macros at once through their BIST ports, on
    internal valid and ``det_sample_valid`` stay low until a core reset) and
    sets ``MBIST_CTRL.RUNNING``.
 #. Poll ``MBIST_CTRL.DONE`` (also ``MBIST_STATUS`` bit 31). The test is
-   planned at about 2,570 cycles (17 us), against the limit of 8,000, and
-   ``MBIST_CYCLES`` gives the count of the last run.
+   planned at about 2,570 cycles (17 us at 155 MHz, 15 us at 170 MHz),
+   against the limit of 8,000, and ``MBIST_CYCLES`` gives the count of the
+   last run.
 #. Read the fail bits in ``MBIST_STATUS`` (bits 23:0, one per macro, 1 for a
    fail) and ``MBIST_CYCLES`` before the next core reset, which clears them.
 #. Assert and release ``rst_n``, then rewrite the context store with
@@ -348,7 +397,10 @@ MBIST runs March C- on all 24 macros at once through their BIST ports, on
    * - 20 to 23
      - context memories of lanes 0 to 3
 
-A macro passes when its bit reads 0 with ``DONE`` set. During MBIST a
+A macro passes when its bit reads 0 with ``DONE`` set. From release 1.4 a
+group macro's fail bit is set one cycle later than before, because each
+macro's compare is registered beside it. The bits are still final two
+cycles before ``DONE`` rises, so software sees no change. During MBIST a
 ``CTX_DATA`` write is ignored and a read returns zero, and both are
 acknowledged. A second ``START`` while the test runs, or after it is done
 and before a core reset, is ignored.
@@ -517,54 +569,64 @@ the minimum external delay is 0 at every pin.
 
    * - port group
      - direction
-     - specification's budget at the top's port (external delay, % of 6.45 ns)
+     - specification's budget at the top's port (external delay, % of the period)
      - group's external delay at its pin
      - top's share between port and pin
+     - at 5.88 ns: group's delay, top's share
    * - ``eq_sample``, ``eq_decision``
      - input
      - 45%
      - 55%
      - 10% (0.645 ns) across the band
+     - 3.234 ns, 0.588 ns
    * - ``det_decision``
      - input
      - 65%
      - 75%
      - 10% (0.645 ns) through the south strip
+     - 4.410 ns, 0.588 ns
    * - ``det_sample``
      - output
      - 65%
      - 75%
      - 10% (0.645 ns) through the south strip
+     - 4.410 ns, 0.588 ns
    * - ``scan_en``, ``scan_in`` in ``func`` and ``mbist``
      - input
      - 40% (tester)
      - 68%
      - 28% (1.806 ns) across the band to the west edge
+     - 4.158 ns (70.7%), 1.806 ns (30.7%)
    * - ``scan_out`` in ``func`` and ``mbist``
      - output
      - 40% (tester)
      - 70%
      - 30% (1.935 ns) across the band to the west edge
+     - 4.287 ns (72.9%), 1.935 ns (32.9%)
    * - the ports above in ``shift`` (``scan_clk``, 40 ns)
      - both
      - 40%
      - 45%
      - 5% (2.0 ns)
+     - as at 155 MHz
    * - other ports in ``shift``
      - both
      - none (inside the block)
      - 40%
      - 60%
+     - as at 155 MHz
    * - band inputs and outputs (top registers in the band)
      - both
      - none (inside the block)
      - 50%
      - the other 50% in the top
+     - 2.94 ns, 2.94 ns; the top's outputs into the groups held to 2.73 ns
    * - ``rst_n`` (from the top's reset synchronizer)
      - input
      - none
      - 25%
      - 25%
+     - 1.47 ns, 1.47 ns
 
 The band inputs are ``sym_valid``, ``sym_index``, ``cfg_*``, ``upd_coef_*``,
 ``upd_status_clear``, ``edge_west_in``, ``edge_east_in``, the ``bist_*``
@@ -576,8 +638,20 @@ The budgets at the ports are one table, ``constraints/itc_port_budgets.tcl``,
 which ``constraints/itc_group_common.sdc`` applies in every mode of the group
 and the top's constraints (``constraints/itc_top_func.sdc``,
 ``constraints/itc_top_mbist.sdc``, ``constraints/itc_top_shift.sdc``) at its
-own ports. The port limits in the group's sign-off configuration
-(``signoff/itc_group.toml``) hold sign-off to the same figures.
+own ports. The grade's constraints (``constraints/LEVEL_170_MODE.sdc``)
+read the same table at 5.88 ns. The port limits in the group's sign-off
+configurations (``signoff/itc_group.toml`` and
+``signoff/itc_group_170.toml``) hold sign-off to the same figures.
+``make views`` writes the budgets of both grades, in per cent and in
+nanoseconds, as ``build/views/port_budgets.txt``.
+
+The scan shares are wire delays across the band and do not scale with the
+period, so they stay 1.806 ns in and 1.935 ns out at both grades. The
+group's scan pins therefore take 70.7% and 72.9% of the cycle at 5.88 ns,
+against 68% and 70% at 6.45 ns. The band pins keep half the cycle at both
+grades, but at 5.88 ns the top's flow holds its paths into the groups' band
+pins to 2.73 ns, half the cycle less the 0.21 ns by which the groups'
+registers run ahead of the top's at the slow corner.
 
 The scan shares come from the scan wires' measured delays (1.644 ns in and
 1.759 ns out on release 1.0's layout) with a margin, since the scan ports are
@@ -586,7 +660,9 @@ delay between each port and the group pin behind it on sign-off's extraction
 of the final layout, at the slow corner. A group pin that is clocked early
 adds its residual against the mean (see Clocks) to its inputs, and one
 clocked late to its outputs. The check fails when a port group is over its
-share. On the layout of release 1.1 (run 48) it gave, in ns:
+share. It runs at each grade (``make port-delays-155`` and
+``make port-delays-170``). On the layout of release 1.1 (run 48) it gave,
+in ns:
 
 .. list-table::
    :header-rows: 1
@@ -632,7 +708,7 @@ Hand-off views
 
 ``make views`` builds every view of the group and of the top from a clean
 checkout into ``build/views/itc_group`` and ``build/views/itc_top``. The
-views of releases 1.0 to 1.2 come from ``make views`` at their tags.
+views of releases 1.0 to 1.3 come from ``make views`` at their tags.
 Nothing in them is committed but the constraints that the SDC views are
 written from. The
 corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
@@ -646,8 +722,8 @@ corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
      - content
    * - database
      - ``LEVEL.odb``, ``LEVEL.def``
-     - the final layout: ``itc_top`` after its repair round, ``itc_group`` at
-       finish
+     - the final layout: each level after its repair round on sign-off's
+       extraction (``itc_group`` at finish up to release 1.3)
    * - GDS
      - ``LEVEL.gds``
      - ``itc_top`` merged with the four groups and the SRAM macros, and
@@ -669,13 +745,20 @@ corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
      - ``LEVEL_slow_1p08V_125C.spef`` and so on
      - sign-off's extraction of the final layout, one file a corner
    * - SDC
-     - ``LEVEL_func.sdc``, ``LEVEL_mbist.sdc``, ``LEVEL_shift.sdc``
-     - each mode's constraints as read on the final layout with sign-off's
-       parasitics, so that the port budgets name their reference pins
+     - ``LEVEL_func.sdc``, ``LEVEL_mbist.sdc``, ``LEVEL_shift.sdc``, and
+       ``LEVEL_170_func.sdc`` and so on for the 170 MHz grade
+     - each mode's constraints at each grade as read on the final layout with
+       sign-off's parasitics, so that the port budgets name their reference
+       pins
+   * - port budgets
+     - ``port_budgets.txt``
+     - the top's and the group's budget of each port group, in per cent and
+       in nanoseconds, at 6.45 and 5.88 ns
 
 Both levels' Liberty views are written on sign-off's own extraction of the
-final layout (the group's finish stage and the top's repair round), not on
-the router's. The group's clock latency files (``itc_group_CORNER.latency``) are
+final layout (each level's repair round from release 1.4, the group's finish
+stage before), not on the router's. The group's clock latency files
+(``itc_group_CORNER.latency``) are
 written in the same run as its Liberty views and stay in the group's build
 folder, where the top's clock stage reads them. They are not among the
 hand-off views.
@@ -690,6 +773,19 @@ issued again, since the canceller's pipeline, new clock gates and the
 layout changed. The scan chains are stitched anew, so scan patterns are
 generated again. Integration must run LVS on the new GDS and flat timing on
 the new netlists and parasitics again.
+
+Release 1.4 replaces release 1.3 in the same way, and adds the 170 MHz
+grade. The outline of both levels, the pins and the pin order stay. A group
+pin or macro moves only where a report shows that it must: ``make
+lef-compare`` holds the group's abstract and macro placement against a table
+of release 1.3's, and a move passes only when it is listed with its reason
+in ``doc/abstract_moves_itc_group.txt``, which lists none. The SDC views of
+both grades are issued, and those at 155 MHz carry release 1.3's budgets.
+The netlists, parasitics, GDS and Liberty values are issued again, since the
+group's pipeline, clock gates and clock tree and the top's clock tree
+changed, and the scan chains are stitched anew. Integration must run LVS,
+scan pattern generation and flat timing again, at the grade that the chip
+uses.
 
 Each timing view is compared with the netlist it was written from, at every
 corner, for the clock-to-output delays and the setup times at the ports
@@ -715,7 +811,18 @@ The figures below come from the whole sign-off of both levels of release
 1.3 in runs 66 and 68 (run record *Runs 56 to 69: release 1.3, power
 recovery at the sustained workload*), which gave SIGNOFF PASS at both levels
 and passed our flat timing, scan shift, four-state, floorplan, port delay,
-abstract and activity checks.
+abstract and activity checks. Release 1.4's figures at both grades come from
+the layouts of release 1.4 (run 7x).
+
+* On release 1.4's first layouts the top draws 388.98 mW at 155 MHz against
+  its goal of 362 mW, while each group stays within its 88.4 mW. The scan
+  shift check and the release comparison fail on these layouts as well.
+  All three are open in ``tb/pending``, and release 1.4 is not signed off
+  until they are closed.
+
+* From release 1.4 the RTL builds only at ``TAPS`` 4 to 8, because the
+  accumulator's write word is registered a cycle ahead of its write. The
+  block is issued at 4 taps.
 
 * The group's global route leaves 13 gcell edges over the reduced capacity
   beside the history macro's north-east corner and west of the stack, each

@@ -15,7 +15,7 @@ Clocks and resets
      - frequency
      - use
    * - ``clk``
-     - 155 MHz (6.45 ns)
+     - 155 MHz (6.45 ns), or 170 MHz (5.88 ns) in the faster grade
      - core: datapath, timebase, lanes, MBIST, core side of the register port
    * - ``reg_clk``
      - 50 MHz (20 ns), asynchronous to ``clk``
@@ -29,6 +29,19 @@ Clocks and resets
    * - ``reg_rst_n``
      - asynchronous assertion, active low
      - register port reset, released through a synchronizer on ``reg_clk``
+
+Speed grades
+~~~~~~~~~~~~
+
+From release 1.4 one layout of each level is signed off at two grades: the
+specification's 155 MHz, by the configurations ``itc_group`` and
+``itc_top``, and 170 MHz (5.88 ns at the slow corner), by ``itc_group_170``
+and ``itc_top_170``. Each mode's constraints exist for both grades, as
+``constraints/LEVEL_MODE.sdc`` and ``constraints/LEVEL_170_MODE.sdc``, and
+differ in the core period alone. Ports, registers, modes and cycle counts
+are the same at both grades, and the port budgets below are the same
+percentages of either period. ``reg_clk`` and ``scan_clk`` keep their
+frequencies.
 
 Top-level ports
 ---------------
@@ -122,7 +135,11 @@ Group partition ports
 ---------------------
 
 All group inputs and outputs are registered inside the group, except
-``clk``, ``rst_n``, ``scan_en`` and the scan chain ends.
+``clk``, ``rst_n``, ``scan_en`` and the scan chain ends. From release 1.4
+``cfg_skew``, ``cfg_target`` and ``upd_coef_data`` also feed comparators
+against their port flops, which enable those flops' clock gates, so these
+pins reach a gate's enable pin as well as their flops within the same
+budget.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +226,9 @@ All group inputs and outputs are registered inside the group, except
      - out
      - 5
      - north
-     - sticky fail per macro: sample delay 0 to 2, history, accumulators
+     - sticky fail per macro: sample delay 0 to 2, history, accumulators. A
+       failing read whose command the pins carry into edge ``c`` sets its
+       bit at ``c + 4`` (``c + 3`` up to release 1.3)
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
      - 1, 7, 7
@@ -272,7 +291,7 @@ read as zero, and an unmapped address reads as zero and ignores writes.
    * - 0x006
      - ``MBIST_STATUS``
      - RO
-     - bits 23:0 fail per macro, bit 31 ``DONE``
+     - bits 23:0 fail per macro, final once ``DONE`` is set; bit 31 ``DONE``
    * - 0x007
      - ``MBIST_CYCLES``
      - RO

@@ -7,7 +7,8 @@ from the equalizer array (north), subtracts an estimate of the crosstalk of
 each track's two neighbors, and sends 32 cleaned samples to the sequence
 detectors (south). The detectors' decisions come back and are correlated with
 the remaining error, and once per 4,096-symbol block the coefficients are
-stepped. The clock is 155 MHz (6.45 ns) in IHP SG13G2.
+stepped. The clock is 155 MHz (6.45 ns) in IHP SG13G2. From release 1.4
+the same layouts are also signed off at a faster grade of 170 MHz (5.88 ns).
 
 The 32 tracks are split into four groups of eight. Each group is one hardened
 partition, ``itc_group``, placed four times in ``itc_top`` as ``u_group0`` to
@@ -49,7 +50,10 @@ localparam of the package ``itc_pkg``, so that no instance overrides a
 parameter. The plan started at 12 and set it after the first synthesis to
 the value whose group cell count comes nearest 28,000. That value is 4 (see
 Sizing below).
-``W = 8 TAPS`` is the number of accumulator words per bank.
+``W = 8 TAPS`` is the number of accumulator words per bank. The function
+below is given for the whole range, but from release 1.4 the RTL builds only
+at 4 to 8 taps, because the accumulator's write word is formed a cycle
+early (see Accumulator schedule).
 
 Function
 --------
@@ -278,11 +282,15 @@ through their BIST ports. The controller:
    ``down r0 w1``; ``down r1 w0``; ``up r0``), one operation a cycle, all
    bits of a word equal to the element's data bit. Two-port macros write
    through port A and read through port B. Single-port macros use port A;
-4. compares each read, two cycles later, in the functional read-data flops
-   against the expected word, and sets the macro's sticky fail bit on a
-   mismatch;
-5. waits for the last compare, waits one cycle, drops every ``BIST_EN``,
-   waits two cycles and raises ``MBIST_STATUS.DONE``.
+4. compares each read in the functional read-data flops, one cycle after
+   the macro's read, against the expected word, and sets the macro's sticky
+   fail bit on a mismatch. In the groups each macro's compare is registered
+   beside the macro first, so a group macro's fail bit is set three cycles
+   after its read, and a context memory's two;
+5. drops every ``BIST_EN`` five cycles after issuing the last operation,
+   waits two cycles and raises ``MBIST_STATUS.DONE``. The groups' fail bits
+   take their last compare in the cycle in which the controller drops
+   ``BIST_EN``, two cycles before ``DONE``.
 
 The test takes ``10 x 256`` operations plus about 10 cycles of sequencing,
 about 2,570 cycles against the limit of 8,000. It overwrites every macro, so
@@ -319,11 +327,11 @@ Edge ``E`` is the clock edge at which the port flops capture a symbol.
        window bits and the fill flags, 20 bits a track)
    * - E+4
      - canceller stage 2: the coefficient terms, the whole carry-save tree, the
-       carry-propagate add, rounding, subtraction and saturation, registered
-       in 10 bits a track
+       carry-propagate add, rounding and subtraction, registered unsaturated
+       in 12 bits a track (bits 17:6 of the sum)
    * - E+5
-     - the saturated sample into the south output flop (``det_sample``
-       launched)
+     - the difference saturated to 10 bits into the south output flop
+       (``det_sample`` launched)
    * - E+7
      - detector decision captured in the group's port flop (the detector
        registers the sample at E+6 and returns its decision within the next
@@ -332,15 +340,19 @@ Edge ``E`` is the clock edge at which the port flops capture a symbol.
      - decision delayed one cycle to meet ``det_decision_valid`` from the top;
        error formed and added into the partial sums
    * - E+9 on
-     - rotation operations and readout
+     - rotation operations and readout (see Accumulator schedule)
 
 The tree sums ``64 x + 31 - X`` directly, so that bits 17:6 of the sum
 plus its carry give ``x - ((X + 32) >>> 6)`` before saturation. The +1 of
-each subtracted term goes into a free low bit of a carry vector. The swap of
-the coefficient sets is issued in the cycle in which symbol 3,071 sits in
-the read-data flops. The coefficient block makes the new set active one cycle
-later, as symbol 3,071 moves from the canceller's first stage to its second,
-so symbol 3,072 is the first to use the new set. Shadow writes reach the
+each subtracted term goes into a free low bit of a carry vector. From release
+1.4 the clamp to 10 bits sits between stage 2's register and the south output
+flop, where there was only a wire before. No cycle is added, and
+``det_sample`` carries the same value in every cycle as in release 1.3.
+
+The swap of the coefficient sets is issued in the cycle in which symbol 3,071
+sits in the read-data flops. The coefficient block makes the new set active
+one cycle later, as symbol 3,071 moves from the canceller's first stage to
+its second, so symbol 3,072 is the first to use the new set. Shadow writes reach the
 shadow one cycle later too, so writes and the swap keep their order exactly
 as before release 1.3.
 Skews, target and error source are taken into the group's own registers with
@@ -352,7 +364,8 @@ arrival pushes symbol ``n`` out of the delay. Under continuous valid the
 cleaned sample of symbol ``n`` is on ``det_sample`` after the clock edge
 ``E+5`` of symbol ``n+128``, which is 128 + 6 = 134 cycles after symbol
 ``n`` was on ``eq_sample`` (it is driven in the cycle before its capture edge).
-The limit is 136.
+The limit is 136. Release 1.4 keeps the launch at E+5, so the latency stays
+134 cycles at both grades, and the workload run of the testbench measures it.
 
 Sample delay
 ~~~~~~~~~~~~
@@ -377,7 +390,14 @@ word completes per cycle.
 Track ``r`` writes its decision of input symbol ``m`` at packed position
 ``(m + 3r) mod 512``: word ``position[8:5]``, bit ``position[4:0]``, oldest
 symbol in bit 0. The own tracks are packed at E+2 and the edge tracks, which
-come through one retiming flop in the top and one in the group, at E+3.
+come through one retiming flop in the top and one in the group, at E+3. A
+word is complete when its track packs position 31 of it. Its write enable,
+address and word are then registered beside the macro, and the macro writes
+it one edge later: at E+3 for the own tracks and at E+4 for the edge tracks
+(E+2 and E+3 up to release 1.3). Every write moves by exactly one edge, so
+there is still at most one write a cycle. A word that completes in the cycle
+before the group's registered ``bist_mode`` rises is dropped. MBIST
+overwrites the whole macro, and a core reset follows it.
 ``edge_west_out`` and ``edge_east_out`` have their own flops, which capture
 ``eq_decision[0]`` and ``eq_decision[7]`` at E.
 
@@ -397,11 +417,22 @@ modulo 16, is between 1 and 11. One port B read fills every staging register
 that wants the word. Reads are issued earliest deadline first: the request
 whose head lies nearest the end of its word wins, and ties go to the lower
 window (right windows 0 to 7, then left windows 8 to 15). The choice takes
-two registered rounds (four groups of four, then one of four), followed by
-the address flop, the macro read and the read-data flop, and a request is
-masked while its read is in flight. A word written at edge ``w`` can thus
-reach its staging register at ``w + 5`` at the earliest, and a word is never
-read in the cycle in which it is written.
+two rounds: four groups of four into a registered offer, then one of four
+into the address flop. The macro read and the read-data flop follow, and a
+request is masked while its read is in flight.
+
+A word's counter advances at the edge ``w`` at which the word completes, and
+the macro writes it at ``w + 1``. The availability test reads the counters,
+so a request for the word can first be made in the cycle after ``w``. It
+passes the offer flop at ``w + 1`` and the address flop at ``w + 2``, the
+macro reads the word at ``w + 3`` and the staging register takes it at
+``w + 5`` at the earliest. A read thus comes two edges after the write at
+the earliest (three up to release 1.3), and a word is never read in the
+cycle in which it is written. Reads are issued in the same cycles as before
+release 1.4, so the staging times and the model's margins below are
+unchanged. The word that the address held before, 16 words earlier, stopped
+counting as available at least 128 symbols before ``w``, so no read of it is
+in flight at the write.
 
 The schedule is checked by a cycle model (``model/history_schedule_model.sv``)
 at 14 taps with skews of -80, 0, +16 and +80 on neighboring pairs in four
@@ -428,6 +459,34 @@ never slips the lag.
     edge     E+3      E+4      E+5      E+6      E+7      E+8
     sym n    inputs   tree     launch   det reg  det cap  error, correlate
     window   bits[j]  shift?   shift?   shift?   shift?   bits[j + count]
+
+Accumulator schedule
+~~~~~~~~~~~~~~~~~~~~
+
+A symbol reaches the correlator at E+8. The operation of its slot is
+registered in the accumulator's address, write and enable flops at E+9, and
+the macro performs it at E+10. For a read, the partial sums taken with it are
+held at E+11, as the word read reaches the read-data flops. At E+12 the sum
+register of the word's parity (even or odd word) adds the low 17 bits of
+each held sum to the word read, 25 bits a half. The high bits and the 24-bit
+saturation follow that register.
+
+The write word is registered beside the macro at E+9 of the write's own
+symbol, with the address, and the macro writes it at E+10. In a block's first
+frame the word is the held sums alone, sign-extended. The macro takes the
+same words at the same addresses and edges as in release 1.3, and its write
+data now come from flops.
+
+The write word reads the sum register in the cycle before its own E+9, so a
+word must be written at least four symbols after its read. An operation slot
+``u`` that reads a word is followed by its write at slot ``u + 2``. With
+``P = 2`` every operation slot is followed by a free one, so the write comes
+exactly four symbols after the read, and a gap in the valid only adds
+margin. ``P`` is 2 at 4 to 8 taps. At 9 taps and more the write would come
+too early, so elaboration of the accumulator stops with an error there.
+Synthesis and the team's simulator were seen to stop on it at 9 taps, but
+Verilator only warns, so a Verilator build at another tap count must be
+checked for that warning.
 
 Top level
 ~~~~~~~~~
@@ -498,7 +557,28 @@ are gated too. Each is gated by exactly the load condition that it had, which
 comes from a few registered signals beside the gate, so it loads in the same
 cycles as in release 1.2, the first cycle after a core reset and after MBIST
 exit included. The accumulator's read-data flops load after every read of the
-macro, by the rotation, the readout or the BIST compare.
+macro, by the rotation, the readout or the BIST compare, and the context
+memories' read-data flops after every read by the lane, the register port or
+the BIST compare.
+
+Release 1.4 adds five gates a group, for registers whose values matter only
+in some cycles:
+
+* The port flops of the skews (72), the target (30) and the coefficient
+  update word (24) load only in a cycle in which their band port differs
+  from them. Each gate's enable is a comparator of the port against the
+  flops. The flops hold the same value in every cycle as before.
+* The history's write address and word load only with a completed word.
+  Their enable is the complete flag, which also loads the write enable flop.
+* The accumulator's write word loads only in the cycle before a rotation
+  write, on the write slot of the symbol at the correlator.
+
+The last two registers hold stale values between writes, which the macros
+never take, because their write enables follow the same conditions. Each
+enable comes from a port, from registered signals beside the gate or from
+the packing logic, and is timed by sign-off like any other path: the
+comparators' inputs within the band ports' 50% of the cycle, and the
+complete flag at the gate's enable pin in the group's own cycle.
 
 Sizing
 ~~~~~~
@@ -542,6 +622,14 @@ select of the word taken by the rotation alone came to 28,000 cells at 12
 taps. The top, with the group as a black box, came to 9,999 cells and 2,376
 registers in its first synthesis, against its estimate of 18,000. It hardly
 depends on ``TAPS``, and it carries no logic beyond its function.
+
+From release 1.4 ``TAPS`` ranges from 4 to 8 in the RTL, not 4 to 14. The
+accumulator's write word is registered a cycle ahead of its write, which
+needs a free slot after every operation slot (``P = 2``), and
+``itc_accumulator`` stops elaboration with an error at other tap counts
+(see Accumulator schedule). The first synthesis above was made with the
+accumulator of that time, so its row at 12 taps no longer builds. A release
+at more than 8 taps would need the write word formed another way.
 
 Floorplan
 ~~~~~~~~~
@@ -595,13 +683,16 @@ Clocking
 
 There are three clocks and no divided clock. ``clk`` and ``reg_clk`` are
 asynchronous. The register-port crossings are bounded by a maximum delay of
-one core period (6.45 ns) with the hold check removed, and carry their data
+one core period (6.45 ns, 5.88 ns at the faster grade) with the hold check
+removed, and carry their data
 through qualified crossings behind two-flop synchronizers. In shift,
 ``scan_clk`` drives both clock roots through the clock muxes. The core clock
 tree is built from the mux at the centre of the band. In the group, the tree
-is bounded by skew. The macros' clock pins are to be clocked 0.3 to 0.5 ns
-ahead of their read-data flops, because the macro's clock-to-output of up to
-5.6 ns at the slow corner leaves under 1 ns for wire and setup.
+is bounded by skew. The macros' clock pins are clocked ahead of their
+read-data flops, because the macro's clock-to-output of up to 5.6 ns at the
+slow corner leaves under 1 ns for wire and setup. Up to release 1.3 the lead
+was 0.3 to 0.5 ns. Release 1.4 lays both levels out against the 170 MHz
+constraints with the leads of the next section.
 
 The four group clock pins are fed from the core clock mux by chains of
 strong buffers at most 400 um apart, and each is brought to the top
@@ -614,6 +705,67 @@ tree scales by 2.43 between the corners and the group's by 2.23, while the
 kit's buffers and delay cells scale by 2.0 to 2.4, so the feed chains cannot
 meet both corners. At the slow corner the groups' registers run 0.08 to
 0.21 ns ahead of the top's (run 48).
+
+Timing at the 170 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 closed 155 MHz with little to spare (group setup +0.044 ns, top
++0.135 ns, runs 66 and 68). Release 1.4 adds a grade of 170 MHz, 5.88 ns at
+the slow corner, from one layout per level. Each layout is signed off at both
+grades, by the configurations ``itc_group`` and ``itc_top`` at 6.45 ns and
+``itc_group_170`` and ``itc_top_170`` at 5.88 ns. The grade's constraints
+(``constraints/LEVEL_170_MODE.sdc``) read the specification's and change the
+core period alone. ``reg_clk`` stays at 50 MHz, ``scan_clk`` at 25 MHz, and
+the uncertainty, OCV and corners stay as they are. The 155 MHz sign-off and
+its power goals must pass in every case.
+
+The layouts use these measures:
+
+* **Macro clock leads in the group.** Each macro's clock pins hang on a
+  branch of their own, clocked ahead of the registers' mean arrival. The
+  three sample delay macros lead by 1.1 ns, which the tree's taps near the
+  macros could not give (0.6 ns at most). Their branches are fed from a trunk
+  of three strong buffers out of the group's clock pin, and the registers'
+  tree is delayed at its root to match. The history and accumulator macros
+  lead by 0.6 ns. Their write enable, address and word now come from flops
+  beside them (see Decision history and Accumulator schedule), so the write
+  side no longer holds their lead back. Hold into the macros is repaired with
+  0.1 ns of margin, and the fast corner is timed as before.
+* **Context macro branches in the top.** The four context macros hang on
+  branches of the core tree 0.8 ns ahead of the core registers, because
+  their read data into the lanes' context registers need about 5.9 ns with
+  no wire at the slow corner. Their functional and BIST inputs are timed
+  against the earlier clock.
+* **Band outputs of the top.** The group clock pins stay balanced at the
+  fast corner, and the slow-corner residual is budgeted instead: the groups'
+  registers run up to 0.21 ns ahead of the top's. The top's paths from its
+  core registers into the groups' band pins are held to half the cycle less
+  that residual, 0.5 x 5.88 - 0.21 = 2.73 ns, in the clock, route and ECO
+  stages. Flat timing in ``func`` and ``mbist`` at the grade checks it.
+* **Scan shares in nanoseconds.** The top's share between a scan port and
+  its group pin is a wire delay across the band, so it stays 1.806 ns in and
+  1.935 ns out at both grades. With the tester's 40% at the top's port, the
+  group's scan pins take 2.352 + 1.806 = 4.158 ns in (70.7% of 5.88 ns) and
+  2.352 + 1.935 = 4.287 ns out (72.9%), against 68% and 70% of 6.45 ns.
+  Every other budget keeps its percentage, so the top's share on the north
+  and south paths is 0.588 ns at the grade.
+* **Pipeline.** The history's and accumulator's write registers and the
+  canceller's retimed saturation add no cycle on the sample path, so the
+  latency stays 134 cycles and the correlator's windows keep five positions
+  (shift counts 1 to 5). Each group's BIST compare is registered beside its
+  macro, which delays the group's fail bits by one cycle (see MBIST).
+* **Group ECO round.** Like the top, the group ends on a repair round on
+  sign-off's extraction of its finished layout, and is signed off, viewed and
+  merged from that round.
+
+If three well-founded attempts miss 5.88 ns at a level, the miss is listed
+with the shortest period that the level meets and what limits it, and the
+release goes on.
+
+Path report of release 1.3 at 5.88 ns
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+PATH-REPORT-TBD
 
 Port budgets between the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -666,7 +818,12 @@ table, ``constraints/itc_port_budgets.tcl``, read by the constraints of both
 levels and by the flow, which holds each port path to its share less
 0.1 ns. ``make port-delays`` checks the final layout against the table on
 sign-off's extraction (run record *Runs 43 to 50: hand-off budgets that the
-top meets*).
+top meets*), at 6.45 ns by default and at 5.88 ns with ``GRADE=170``. The
+scan shares are held in nanoseconds in the table, so the scan rows above
+become 30.7% and 32.9% for the top and 70.7% and 72.9% for the group at the
+faster grade, and every other row keeps its percentage. ``make views``
+writes the budgets of both grades, in per cent and in nanoseconds, among
+the hand-off views.
 
 Power
 ~~~~~
@@ -746,6 +903,35 @@ The workload keeps ``eq_valid`` high, so gating on the valid saves nothing.
 The accumulator macro is enabled only in the cycles of its rotation and
 readout, and its Liberty gives an enabled cycle without an access no energy.
 
+Release 1.4 keeps these goals at 155 MHz, and reports the grade's power at
+170 MHz without a goal. Release 1.3 left 88.4 - 87.14 = 1.26 mW a group
+and 8.4 - 8.18 = 0.22 mW in the top's own cells (runs 66 and 68). An added
+flop costs about 11 uW at the workload, clock included, so new flops are
+budgeted by count, about 110 a group and 20 in the top. Release 1.4 adds 116
+flops a group and none in the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - flops a group
+   * - accumulator write word beside the macro, 25-bit sum registers
+     - +50
+   * - history write enable, address and word beside the macro
+     - +41
+   * - canceller stage 2 unsaturated (12 bits in place of 10 a track)
+     - +16
+   * - BIST compare registered beside each macro, with its own expected bit
+     - +9
+
+To pay for them, the port flops of the skews, the target and the coefficient
+update word (126 a group), which loaded static data in every cycle, are
+gated on a change of their port, and the new history and accumulator write
+registers are clocked only ahead of a write (see Scan and clock gating). A
+cut inside the canceller's carry-save tree would hold a sum and a carry
+(288 flops, about 3.2 mW) and cannot be paid for this way. More flops are
+allowed only where a saving of at least their cost has been measured first.
+
 The activity checks compare the workload's gate openings and macro enables
 with these figures, for a symbol stream without reset or MBIST:
 
@@ -764,7 +950,7 @@ with these figures, for a symbol stream without reset or MBIST:
      - 8 x TAPS a frame from the third on, 16 x 8 x TAPS a block
    * - accumulator held-word gates
      - 4 x TAPS each, every frame
-   * - accumulator base-word gates
+   * - accumulator base-word gates (the sum registers from release 1.4)
      - 4 x TAPS each, every frame but a block's first, where they stay shut
    * - accumulator readout gate
      - 8 x TAPS a block
@@ -775,14 +961,39 @@ with these figures, for a symbol stream without reset or MBIST:
    * - coefficient swap gate
      - once a block, at least 4,096 cycles apart
 
+The gates of release 1.4 open as follows on the same stream. The activity
+checks do not count them yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - enable
+     - figure
+   * - history write-word gate
+     - 10 in every 32 symbols (one word a track), 1,280 a block
+   * - accumulator write-word gate
+     - 8 x TAPS each frame, in the cycle before each rotation write
+   * - skew and target port gates
+     - once for each change of the top's active fields, so at most once a
+       block, and never while the fields stay unchanged
+   * - coefficient update-word port gate
+     - once for each change of the update word on the port, so at most once
+       a shadow write
+
 RTL freeze and the fixed outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL is frozen at commit ``58e3284``. After it, an RTL change needs a
 reason from a report, a review or a failing test, and is recorded in the run
 records. Release 1.3 changes the canceller's pipeline and adds clock gates for
-power, with the reasons in the run record *Release 1.3: power recovery*. The
-outline and the macro placement stay as frozen.
+power, with the reasons in the run record *Release 1.3: power recovery*.
+Release 1.4 registers the history's and accumulator's write inputs beside
+their macros, moves the canceller's saturation after stage 2's register,
+registers the BIST compare beside each macro, and gates the port flops and
+the new write registers. The reasons are timing at the 170 MHz grade and the
+power left under the 155 MHz goals (design review, findings G1 and G2), and
+the record of the layouts of release 1.4 (run 7x) gives them. The outline
+and the macro placement stay as frozen.
 
 The outline follows from the measured areas of the finished layouts of that
 RTL and the requirements' 62% flat utilization on a 2.2:1 rectangle:
