@@ -109,6 +109,9 @@ name = "itc_group"
 lef = "$build_dir/itc_group/itc_group.lef"
 gds = "$build_dir/itc_group/itc_group.gds"
 lib = { slow = "$build_dir/itc_group/itc_group_slow.lib", typical = "$build_dir/itc_group/itc_group_typ.lib", fast = "$build_dir/itc_group/itc_group_fast.lib" }
+# The group's own sign-off run at the same grade, whose power each copy counts with and whose
+# verdict the levels check reads; without it the check takes whichever group run it finds first.
+report = "$build_dir/signoff/itc_group_170/report.json"
 
 # POWER
 [power]
