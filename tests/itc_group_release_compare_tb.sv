@@ -160,10 +160,29 @@ module itc_group_release_compare_tb;
     end
   end
 
+  // MBIST FAIL BIT OFFSET
+  // The BIST collar registers its compare since release 1.4, so this release's bist_fail follows
+  // release 1.2's by a cycle: +fail_offset=N compares it with release 1.2's of N cycles before,
+  // and leaves out the cycles up to N after the reset was last low, as for det_sample.
+  int         fail_offset;
+  logic [4:0] old_fails [MAX_OFFSET + 1];       // release 1.2's bist_fail, this cycle's at 0
+
+  initial begin
+    if (!$value$plusargs("fail_offset=%d", fail_offset))
+      fail_offset = 0;
+    if (fail_offset < 0 || fail_offset > MAX_OFFSET) begin
+      $display("BENCH FAIL fail_offset %0d outside 0 to %0d", fail_offset, MAX_OFFSET);
+      $finish;
+    end
+  end
+
   always @(negedge clk) begin
-    for (int age = MAX_OFFSET; age > 0; age--)
+    for (int age = MAX_OFFSET; age > 0; age--) begin
       old_samples[age] = old_samples[age - 1];
+      old_fails[age] = old_fails[age - 1];
+    end
     old_samples[0] = old_det_sample;
+    old_fails[0] = old_bist_fail;
     since_reset = rst_n ? since_reset + 1 : 0;
     if (comparing) begin
       compare("upd_acc_valid", new_upd_acc_valid, old_upd_acc_valid);
@@ -173,7 +192,8 @@ module itc_group_release_compare_tb;
       compare("upd_status", new_upd_status, old_upd_status);
       compare("edge_west_out", new_edge_west_out, old_edge_west_out);
       compare("edge_east_out", new_edge_east_out, old_edge_east_out);
-      compare("bist_fail", new_bist_fail, old_bist_fail);
+      if (fail_offset == 0 || since_reset > fail_offset)
+        compare("bist_fail", new_bist_fail, old_fails[fail_offset]);
       if (sample_offset == 0 || since_reset > sample_offset)
         compare("det_sample", new_det_sample, old_samples[sample_offset]);
       if ($isunknown({new_upd_acc_valid, new_upd_acc_pair, new_upd_acc_lag, new_upd_acc_data, new_upd_status,
@@ -384,6 +404,7 @@ module itc_group_release_compare_tb;
     $display("NOTE seed %0d: %0d cycles, %0d core resets, %0d swaps, %0d coefficient writes near a swap, %0d readout words",
              seed, cycle, resets, swaps, near_writes, readout_words);
     $display("NOTE det_sample compared with release 1.2's of %0d cycles before", sample_offset);
+    $display("NOTE bist_fail compared with release 1.2's of %0d cycles before", fail_offset);
     $display("NOTE %0d mismatches, %0d cycles with unknown outputs", mismatches, unknown_cycles);
     if (swaps < BLOCKS || near_writes == 0)
       $display("BENCH FAIL too few swaps or writes near them");

@@ -99,19 +99,21 @@ activity-test:
 # renamed r12_*, both on the same macro and cell models. Seeds 1 to 3, each must end on BENCH PASS.
 # Release 1.2 is commit 5c8145d, tag v1.2 where the clone has its tags. COMPARE_OFFSET is the
 # number of stages that this release adds to the sample path, by which its det_sample follows
-# release 1.2's.
+# release 1.2's. COMPARE_FAIL_OFFSET is the same for the MBIST fail bits: the BIST collar's
+# registered compare of release 1.4 gives them one cycle more.
 COMPARE_RELEASE ?= 5c8145d
 COMPARE_OFFSET ?= 0
+COMPARE_FAIL_OFFSET ?= 1
 COMPARE_DIR = $(BUILD)/release_compare
 COMPARE_OLD = $(COMPARE_DIR)/v1.2
 COMPARE_BENCH = tests/itc_group_release_compare_tb.sv
 COMPARE_SEEDS = 1 2 3
 GROUP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/itc_group.json'))['files']))")
 
-# compare_run RTL_DIR LOG SEED OFFSET: one run in Poppy
+# compare_run RTL_DIR LOG SEED OFFSET [FAIL_OFFSET]: one run in Poppy
 define compare_run
 poppy sim $(addprefix $(1)/,$(notdir $(GROUP_RTL))) -f $(COMPARE_OLD)/files.f $(BENCH_MODELS) $(COMPARE_BENCH) \
-  --top itc_group_release_compare_tb --seed $(3) +seed=$(3) +sample_offset=$(4) > $(2) 2>&1
+  --top itc_group_release_compare_tb --seed $(3) +seed=$(3) +sample_offset=$(4) +fail_offset=$(or $(5),$(COMPARE_FAIL_OFFSET)) > $(2) 2>&1
 endef
 
 # The macro models and kit cells are shared by both copies, so their names must come through the
@@ -153,7 +155,8 @@ release-compare: release-compare-copy
 
 # The comparison must fail on a copy of this release whose active sets load on coef_swap itself,
 # one cycle early, and on this release taken one cycle later than it is. A copy with one more
-# register on det_sample must pass at that later offset and fail at its own.
+# register on det_sample must pass at that later offset and fail at its own. This release's MBIST
+# fail bits must fail when compared without their offset.
 release-compare-test: release-compare-copy
 	@rm -rf $(COMPARE_DIR)/early_swap && mkdir -p $(COMPARE_DIR)/early_swap
 	@cp $(GROUP_RTL) $(COMPARE_DIR)/early_swap/
@@ -191,5 +194,12 @@ release-compare-test: release-compare-copy
 	if tail -n 1 $$log | grep -q "^BENCH FAIL" && grep -q "^MISMATCH .* det_sample:" $$log; then \
 	  echo "the comparison rejects one added register at an offset of $(COMPARE_OFFSET)"; \
 	else echo "the comparison passed one added register at an offset of $(COMPARE_OFFSET)"; exit 1; fi
+	@log=$(COMPARE_DIR)/fail_offset_0.log; \
+	$(call compare_run,rtl,$$log,1,$(COMPARE_OFFSET),0); \
+	grep -m 3 "^MISMATCH" $$log; tail -n 1 $$log; \
+	if [ $(COMPARE_FAIL_OFFSET) -eq 0 ]; then echo "release-compare-test: COMPARE_FAIL_OFFSET is 0, no case to fail"; exit 1; fi; \
+	if tail -n 1 $$log | grep -q "^BENCH FAIL" && grep -q "^MISMATCH .* bist_fail:" $$log; then \
+	  echo "the comparison rejects the MBIST fail bits taken without their offset of $(COMPARE_FAIL_OFFSET)"; \
+	else echo "the comparison passed the MBIST fail bits without their offset of $(COMPARE_FAIL_OFFSET)"; exit 1; fi
 
 .PHONY: release-compare-copy release-compare release-compare-test
