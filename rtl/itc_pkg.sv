@@ -2,7 +2,8 @@
 package itc_pkg;
 
   // SIZING
-  localparam int TAPS = 4;                     // taps per neighbor, 4 to 14; set by the group cell count
+  localparam int TAPS = 4;                     // taps per neighbor, set by the group cell count; 4 to 8
+                                               // since release 1.4 (itc_accumulator stops at others)
   localparam int HALF_TAPS = TAPS / 2;
   localparam int WORDS = 8 * TAPS;             // accumulator words per bank
   localparam int SLOT_PERIOD = (16 + (16 - TAPS) - 1) / (16 - TAPS);
