@@ -53,7 +53,7 @@ itc_top,exceptions,20
 itc_top,hold_slack_ns,0.040845
 itc_top,max_delays_ns,6.45
 itc_top,period_ns,6.45
-itc_top,power_mw,388.981
+itc_top,power_mw,355.949
 itc_top,setup_slack_ns,0.446764
 itc_top,synth_cells,11056
 itc_top,timed_endpoints,31937
