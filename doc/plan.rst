@@ -691,7 +691,7 @@ tree is built from the mux at the centre of the band. In the group, the tree
 is bounded by skew. The macros' clock pins are clocked ahead of their
 read-data flops, because the macro's clock-to-output of up to 5.6 ns at the
 slow corner leaves under 1 ns for wire and setup. Up to release 1.3 the lead
-was 0.3 to 0.5 ns. Release 1.4 lays both levels out against the 170 MHz
+was 0.2 to 0.5 ns. Release 1.4 lays both levels out against the 170 MHz
 constraints with the leads of the next section.
 
 The four group clock pins are fed from the core clock mux by chains of
@@ -765,7 +765,126 @@ release goes on.
 Path report of release 1.3 at 5.88 ns
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-PATH-REPORT-TBD
+Run 70 timed the layouts of release 1.3 (tag ``v1.3``, rebuilt from it: the
+group from its finish stage, the top from its ECO round) at 5.88 ns: sign-off
+``--only slack`` with the grade's configurations, on sign-off's own
+extraction, and our flat timing across both levels at the grade. The top is
+timed through the group's Liberty views. Slacks are in ns at the slow corner,
+``func`` and ``mbist`` together (they agree on every group below).
+
+Group: worst -0.526 ns, 111 of 13,634 endpoints miss. By unit and cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit and cause
+     - from -> to
+     - endpoints
+     - worst, the time to find
+   * - sample delay, macro read
+     - macro ``B_DOUT`` -> ``read_data``
+     - 8
+     - -0.526
+   * - BIST collar, compare of the sample delay's read data
+     - ``u_sample_delay.read_data`` -> ``bist_fail``
+     - 1
+     - -0.439
+   * - BIST collar, compare of its data pipe
+     - ``data_pipe`` -> ``bist_fail``
+     - 1
+     - -0.242
+   * - accumulator, write word (sum and saturation into the macro)
+     - ``write_odd_q`` -> macro ``A_DIN``
+     - 1
+     - -0.234
+   * - canceller, stage 2 add and saturation
+     - ``right_bits_q`` -> ``saturated_q``
+     - 5
+     - -0.119
+   * - correlator, valid and accumulate selects into the partial sums
+     - ``valid_b``, ``accumulate_b``, ``right_fill_b`` -> ``left_q``,
+       ``right_q``
+     - 17
+     - -0.119
+   * - history, macro read
+     - macro ``B_DOUT`` -> ``read_data``
+     - 24
+     - -0.105
+   * - accumulator, macro read
+     - macro ``A_DOUT`` -> ``acc_read_data``
+     - 48
+     - -0.080
+   * - correlator, error
+     - ``source_q``, ``target_q``, ``error_b`` -> ``error_b``, ``right_q``
+     - 6
+     - -0.050
+
+Both sides of each group macro, worst slack at its pins (G1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - read data out
+     - write enable and memory enable
+     - address
+     - write word
+   * - sample delay (3), 0.5 ns lead
+     - -0.526
+     - +2.366 (A), +2.365 (B enable), from the BIST mode flop
+     - +1.076 (A), +1.004 (B), from ``u_input.valid_q``
+     - +3.676
+   * - history, lead 0.2 ns
+     - -0.105
+     - +0.200 (``A_WEN``), +0.190 (``A_MEN``), from ``u_input.valid_q``
+     - +0.781 (A), +3.873 (B)
+     - +0.302
+   * - accumulator, lead 0.2 ns
+     - -0.080
+     - +2.401 (``A_WEN``), +2.568 (``A_MEN``)
+     - +4.511
+     - -0.234, from ``write_odd_q``
+
+The history's write side has 0.19 ns left, so its lead cannot grow until
+its write enable, address and word come from flops beside the macro; the
+accumulator's write word misses outright. The sample delay's write side has
+1 ns to spare and its read misses by 0.53 ns, so it takes a longer lead.
+
+Top: worst -0.435 ns, 135 of 7,981 endpoints miss, and the groups' views
+give a minimum period of 6.443 ns, 0.563 ns over the grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit and cause
+     - from -> to
+     - endpoints
+     - worst
+   * - register file, read mux
+     - ``access_address`` -> ``read_data``
+     - 7
+     - -0.435
+   * - context macro reads into the lanes (G7)
+     - macro ``A_DOUT`` -> ``u_laneN.context_data``
+     - 128
+     - -0.319 (lane 0), -0.161, -0.145, -0.096 (lanes 2, 1, 3)
+   * - group clock pins, minimum period of the view
+     - ``u_groupN/clk``
+     - 4
+     - -0.563
+
+The context macros' inputs have 2.8 ns or more to spare (address +4.37,
+enables +4.03, write word +4.14, BIST +2.82), so their reads can take a
+lead of their own.
+
+Flat timing at 5.88 ns, extracted, both levels: ``func`` and ``mbist``
+fail at -0.563 ns in setup, the worst flat path being the sample delay's
+macro read in group 2, ``u_group2/u_sample_delay.g_macro[0].u_sram.u_macro``
+``B_DOUT[14]`` to ``read_data[14]`` (0.037 ns worse than the group alone).
+Across the levels: group to scan output -0.031 ns (``func``) and
+-0.017 ns (``mbist``), group to top +0.010, port to group +0.049, top to
+group +0.197 (a reset recovery). Hold is met: +0.038 ns at the fast corner.
+``shift`` passes (setup +17.755, hold +0.018).
 
 Port budgets between the levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
