@@ -593,16 +593,21 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
        *Timing at the 170 MHz grade*).
      - sign-off at both grades and ``make flat-timing-155`` and
        ``make flat-timing-170``, with the flat worst path named, on the
-       layouts of release 1.4 (run 7x)
-     - sign-off setup at 155 MHz +0.237 ns (group) and +0.447 ns (top);
-       flat timing not yet recorded
+       layouts of release 1.4 (run 73)
+     - passing: sign-off setup at 155 MHz +0.237 ns (group) and +0.447 ns
+       (top); flat setup +0.483 ns at 6.45 ns, worst on ``det_decision[26]``
+       into group 3's ``decision_port_q[2]``, and +0.048 ns at 5.88 ns, worst
+       on group 3's ``acc_read_data[25]`` to ``sum_q[0][1][16]``; the route
+       stages' checks pass at both levels, and their rows left ``tb/pending``
+       (run 73)
    * - Y3
      - The README's release table gives release 1.3's saving as 10% under
        release 1.2, its status as 11%, and the run as 11.4%.
      - low
      - One figure, 11.4% (356.7 against 402.4 mW, run 68), in every place.
      - read at the release of 1.4
-     - open: the README still gives 10% and 11%
+     - passing: the README gives 11.4% (356.73 against 402.44 mW, run 68)
+       in its release table, and no other figure
    * - G1
      - At 155 MHz with a 0.4 ns lead, the history's write enable missed by
        0.072 ns while its read data had +0.46 ns, so the two slacks sum to
@@ -619,10 +624,12 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
        macros by 1.1 ns (plan, sections *Decision history*, *Accumulator
        schedule* and *Timing at the 170 MHz grade*).
      - sign-off of ``itc_group_170`` at 5.88 ns on the layouts of release
-       1.4 (run 7x), with the macro paths named in the plan's path report of
+       1.4 (run 73), with the macro paths named in the plan's path report of
        release 1.3 at 5.88 ns; the locked bench at both grades
      - passing at sign-off (``itc_group_170`` setup +0.094 ns, hold
-       +0.074 ns); the path report is still to be added
+       +0.074 ns, run 73); the path report (run 70) gives the history's
+       write enable at +0.19 ns and the accumulator's write word at
+       -0.234 ns before the change
    * - G2
      - The power left under the 155 MHz goals pays for few flops: 1.26 mW a
        group (about 114 flops at 11 uW each) and about 0.22 mW in the top's
@@ -638,9 +645,11 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
        (plan, section *Power at the workload*).
      - sign-off ``goals`` of ``itc_group`` and ``itc_top`` at 155 MHz
        (88.4 and 362 mW), and the grade's power reported, on the layouts of
-       release 1.4 (run 7x)
-     - failing: the group draws 86.90 mW, but the top 388.98 mW against
-       362 mW, not yet broken down (``tb/pending``)
+       release 1.4 (run 73)
+     - passing in run 73: the group draws 86.90 mW and the top 355.95 mW at
+       155 MHz; at 170 MHz 95.16 and 389.78 mW. The 388.98 mW of run 72 was
+       sign-off's choice of the 170 MHz group run for the 155 MHz top, which
+       each top configuration now names (run record, run 72)
    * - G3
      - The plan scaled the scan shares with the period. They are wire
        delays across the band, and 28% and 30% of 5.88 ns give 1.646 and
@@ -651,8 +660,9 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
        ``constraints/itc_port_budgets.tcl``, and the group's scan pins take
        70.7% and 72.9% of 5.88 ns.
      - ``make port-delays-155`` and ``make port-delays-170`` on the layouts
-       of release 1.4 (run 7x); ``make port-delays-test`` at either period
-     - planned
+       of release 1.4 (run 73); ``make port-delays-test`` at either period
+     - passing at both grades: at 5.88 ns ``scan_in`` 1.663 of 1.806 ns and
+       ``scan_out`` 1.777 of 1.935 ns (run 73)
    * - G4
      - A feed chain that meets both corners must scale by 2.65 between them,
        while the kit's cells scale by 2.0 to 2.4. Balancing at the slow
@@ -665,8 +675,10 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
        the groups' band pins are held to 50% of 5.88 ns less 0.21 ns
        (2.73 ns) in the clock, route and ECO stages.
      - ``make flat-timing-170`` in ``func`` and ``mbist`` on sign-off's
-       parasitics of the layouts of release 1.4 (run 7x)
-     - planned
+       parasitics of the layouts of release 1.4 (run 73)
+     - passing: flat setup +0.048 ns at 5.88 ns and +0.483 ns at 6.45 ns,
+       hold +0.032 ns; the group clock pins run 0.117 to 0.190 ns ahead of
+       their target at the slow corner (run 73)
    * - G5
      - The windows keep five positions, because the shift count between
        E+3 and E+8 runs from 1 to 5. A stage in the canceller's second stage
@@ -678,7 +690,7 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
        so the counts stay 1 to 5. A stage there would add a window position
        and a sixth count, and the plan's cycle table would be redrawn.
      - the locked bench's ``windows`` and ``skew_change`` runs at both
-       grades, in sign-off of the layouts of release 1.4 (run 7x)
+       grades, in sign-off of the layouts of release 1.4 (run 73)
      - passing in the sign-off of ``itc_group``, ``itc_group_170`` and
        ``itc_top_170``, with a latency of 134 cycles
    * - G6
@@ -695,12 +707,12 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
        cases add the design taken one cycle late, which must fail, and a
        copy with one more register on ``det_sample``, which must pass at
        offset 1 and fail at 0
-     - failing on release 1.4's RTL (seeds 1 to 3, one mismatch each). The
-       logs show the mismatch on ``bist_fail``: the bench's MBIST pass, whose
-       random operations fail every macro, sets release 1.2's fail bits one
-       cycle before release 1.4's, as the registered compare does (plan,
-       section *MBIST*, step 4). The comparison does not yet allow for that
-       cycle (``tb/pending``)
+     - passing since the comparison takes ``bist_fail`` one cycle later
+       (``+fail_offset``, ``COMPARE_FAIL_OFFSET`` 1): the bench's MBIST pass,
+       whose random operations fail every macro, sets release 1.2's fail bits
+       one cycle before release 1.4's, as the registered compare does (plan,
+       section *MBIST*, step 4). The early swap still fails, and the fail
+       bits compared without their offset fail as a new case (run 73)
    * - G7
      - The context macro's read into ``u_lane1.context_data`` needs
        5.13 x 1.05 + 0.3 + 0.2 = 5.89 ns with no wire, and the top's clock
@@ -709,7 +721,7 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
      - The context macros are in the path report, and hang on branches of
        the top's core tree 0.8 ns ahead of the core registers.
      - sign-off of ``itc_top_170`` at 5.88 ns on the layouts of release 1.4
-       (run 7x)
+       (run 73)
      - passing (setup +0.247 ns, hold +0.041 ns)
    * - G8
      - The history's write address and word are clocked through a gate
@@ -723,10 +735,10 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
        it misses, the flag can lose ``valid_q``, or the two registers can
        load in every cycle again.
      - sign-off slack of ``itc_group`` and ``itc_group_170`` on the layouts
-       of release 1.4 (run 7x), with the enable path of
+       of release 1.4 (run 73), with the enable path of
        ``u_history.u_write_word_gate`` named
-     - timed by sign-off, which passes the group at both grades; the enable
-       path's own slack is still to be recorded
+     - passing: the enable pin of ``u_history.u_write_word_gate`` has
+       +0.985 ns at 5.88 ns, from ``u_input.valid_q`` (run 73)
    * - G9
      - The five ``expected_q`` copies of the BIST collar load the same bit,
        so synthesis could merge them into one flop and bring back the long
@@ -745,7 +757,8 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
      - The plan's sections *Sizing parameter*, *Sizing* and *Accumulator
        schedule* give 4 to 8 taps and the reason, and note the warning.
      - read against the RTL
-     - passing; the comment on ``TAPS`` in ``itc_pkg`` still gives 4 to 14
+     - passing; the comment on ``TAPS`` in ``itc_pkg`` gives 4 to 8 since
+       commit ``11b027f``
    * - G11
      - The plan's two registered rounds ahead of the address flop put the
        earliest history read at ``w + 4``, while the change and the RTL read
@@ -776,6 +789,6 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
        only the north, south and scan ports, which these gates do not use.
      - sign-off slack of both levels at both grades, and flat timing in
        ``func`` and ``mbist`` at both grades, on the layouts of release 1.4
-       (run 7x)
-     - timed by sign-off, which passes the group at both grades; flat
-       timing not yet recorded
+       (run 73)
+     - passing: sign-off at both grades and flat timing in ``func`` and
+       ``mbist`` at both grades (run 73)

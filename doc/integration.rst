@@ -812,34 +812,37 @@ The figures below come from the whole sign-off of both levels of release
 recovery at the sustained workload*), which gave SIGNOFF PASS at both levels
 and passed our flat timing, scan shift, four-state, floorplan, port delay,
 abstract and activity checks. Release 1.4's figures at both grades come from
-the layouts of release 1.4 (run 7x).
+the layouts of release 1.4 (run 73, run record *Runs 70 to 74: release 1.4,
+the 170 MHz speed grade*), which gave SIGNOFF PASS in all four
+configurations and passed the same checks at both grades.
 
-* On release 1.4's first layouts the top draws 388.98 mW at 155 MHz against
-  its goal of 362 mW, while each group stays within its 88.4 mW. The scan
-  shift check and the release comparison fail on these layouts as well.
-  All three are open in ``tb/pending``, and release 1.4 is not signed off
-  until they are closed.
+* Each copy of the group counts in the top's power with the group's own
+  sign-off run at the same grade, which each top configuration names. At
+  155 MHz the top draws 355.95 mW (each group 86.90 mW), at 170 MHz
+  389.78 mW (each group 95.16 mW).
 
 * From release 1.4 the RTL builds only at ``TAPS`` 4 to 8, because the
   accumulator's write word is registered a cycle ahead of its write. The
   block is issued at 4 taps.
 
-* The group's global route leaves 13 gcell edges over the reduced capacity
-  beside the history macro's north-east corner and west of the stack, each
-  with free tracks. Detailed routing ends with no violation. The attempts to
+* The group's global route leaves 6 gcell edges over the reduced capacity
+  beside its macro stack in release 1.4 (13 in release 1.3), each with free
+  tracks. Detailed routing ends with no violation. The attempts to
   close it are in runs 21 to 29 of the run record *Runs 21 to 42: the fixed
   outline and release 1.0* and in ``tb/pending``.
 * The groups' registers run 0.08 to 0.21 ns ahead of the top's at the slow
-  corner (see Clocks). Counted against the inputs' shares, it leaves
-  ``scan_in`` 0.078 ns inside its 1.806 ns share, the least margin of any
-  port group.
+  corner (see Clocks; 0.117 to 0.190 ns in release 1.4). Counted against the
+  inputs' shares, it leaves ``scan_in`` 0.143 ns inside its 1.806 ns share
+  in release 1.4 (0.078 ns in release 1.3), the least margin of any port
+  group.
 * In release 1.1 only, a ``CTX_DATA`` write caught by a core reset before
   its acknowledge may land in word 0 of lane 0, and a read so caught may
   return zero (design review, findings C5 and C6). ECO 1 fixes both for
   release 1.2, and the RTL from release 1.3 on.
-* The group's setup slack is +0.044 ns at sign-off, flat setup +0.007 ns, and the group's timing view gives a minimum period of 6.443 ns
-  against the cycle of 6.45 ns. A change of the group's layout must close
-  the view's period again (run record of release 1.3).
+* At 5.88 ns the group's setup slack is +0.094 ns at sign-off, flat setup
+  +0.048 ns, and the group's timing view gives a minimum period of
+  5.832 ns. A change of the group's layout must close the view's period
+  again at the grade (run 73).
 * The flow's extraction reads the top's long wires with less capacitance
   than sign-off's; the top scales its wire values to sign-off's, measured on
   its 2,000 largest nets, and the route stage then came within 0.02 ns of

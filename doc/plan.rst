@@ -1111,7 +1111,8 @@ their macros, moves the canceller's saturation after stage 2's register,
 registers the BIST compare beside each macro, and gates the port flops and
 the new write registers. The reasons are timing at the 170 MHz grade and the
 power left under the 155 MHz goals (design review, findings G1 and G2), and
-the record of the layouts of release 1.4 (run 7x) gives them. The outline
+the run record *Runs 70 to 74: release 1.4, the 170 MHz speed grade* gives
+them with their measured effects. The outline
 and the macro placement stay as frozen.
 
 The outline follows from the measured areas of the finished layouts of that

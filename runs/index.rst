@@ -710,3 +710,43 @@ is standard-cell area without fill. Runs of one day are numbered in order.
      - 0 (KLayout DRC and LVS clean)
      - make signoff SIGNOFF PASS at both levels (33 min), our own checks pass, DEFs identical to runs 66 and 68; --release SIGNOFF PASS at both levels; make views 3 min 35 s; CI 14 min 51 s
      - `10_power_recovery.rst`
+   * - 70
+     - both
+     - release 1.3 rebuilt from its tag and timed at 5.88 ns by the grade's configurations (--only slack) and flat: the path report
+     - sign-off -0.526 (group), -0.435 (top), flat -0.563
+     - 111 and 135 endpoints
+     - sign-off +0.063 (group), +0.043 (top)
+     -
+     -
+     - release 1.3's layouts
+     - `11_speed_grade.rst`
+   * - 71
+     - group
+     - changes at the grade, each laid out whole (steps a, b, c, m0, m1, F1, F2; logs lost with an earlier machine)
+     - sign-off at 5.88 ns from -0.776 (m0) to +0.106 (F1)
+     -
+     - see record
+     -
+     -
+     - 6,495 to 6,611 flops
+     - `11_speed_grade.rst`
+   * - 72
+     - both
+     - first layouts of release 1.4 with the group's ECO round: signed off with --record
+     - sign-off +0.094 at 5.88 ns, +0.237 at 6.45 ns (group); +0.247 at 5.88 ns (top)
+     - 0
+     - sign-off +0.074 (group), +0.041 (top)
+     - 6 edges in the group
+     - 0 (KLayout DRC and LVS clean)
+     - SIGNOFF PASS but itc_top, whose power counted the 170 MHz group run (388.98 mW)
+     - `11_speed_grade.rst`
+   * - 73
+     - both
+     - release 1.4: make signoff of all four configurations with --record, on an emptied build folder
+     - as run 72; flat +0.483 (155 MHz), +0.048 (170 MHz)
+     - 0
+     - sign-off +0.074 (group), +0.041 (top); flat +0.032, +0.005 in shift
+     - 6 edges in the group
+     - 0 (KLayout DRC and LVS clean)
+     - SIGNOFF PASS for three configurations, itc_top failing only on a stale pending row (355.95 mW); our own checks pass at both grades
+     - `11_speed_grade.rst`
