@@ -117,6 +117,13 @@ doc/images/itc_group.png: $(BUILD)/itc_group/reports/layout.png
 
 images: doc/images/itc_top.png doc/images/itc_group.png
 
+# Short excerpts of the last sign-off run of each configuration, committed beside the run records
+excerpts:
+	@mkdir -p runs/excerpts
+	@for config in $(SIGNOFF_CONFIGS); do \
+	  python3 scripts/signoff_excerpt.py $(BUILD)/signoff/$$config runs/excerpts/$$config.txt || exit 1; \
+	done
+
 # CHECKS
 check-floorplan: check-floorplan-itc_group check-floorplan-itc_top check-floorplan-test check-floorplan-test-top
 
@@ -236,5 +243,5 @@ $(addprefix flat-timing-,$(GRADES)): flat-timing-%:
 $(addprefix port-delays-,$(GRADES)): port-delays-%:
 	$(MAKE) --no-print-directory port-delays GRADE=$*
 
-.PHONY: all ci ci-function ci-itc_group ci-itc_top ci-port-delays-test signoff check-floorplan gds-itc_group gds-itc_top pin-order images \
+.PHONY: excerpts all ci ci-function ci-itc_group ci-itc_top ci-port-delays-test signoff check-floorplan gds-itc_group gds-itc_top pin-order images \
   lef-compare lef-table lef-compare-test ci-activity ci-grade ci-lef-compare $(addprefix flat-timing-,$(GRADES)) $(addprefix port-delays-,$(GRADES))
