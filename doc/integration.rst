@@ -848,9 +848,11 @@ configurations and passed the same checks at both grades.
   its 2,000 largest nets, and the route stage then came within 0.02 ns of
   sign-off (run 38). A layout with other wire lengths may need the ratio
   measured again.
-* The group meets the mutant bars on the top bench alone at 26 of 30 and
-  14 of 20, and survivors that no port shows are listed in the design review
-  (findings L4 and P10).
+* In release 1.4 the group's mutants come to 25 of 30 on the top bench
+  alone, one short of the release bar of 26, and 14 of 20 in control, so
+  ``signoff run --release`` fails the group at both grades on that bar
+  alone (run 74). Survivors that no port shows are listed in the design
+  review (findings L4 and P10) and in ``tb/pending``.
 * The top's view has no clock arc to ``scan_out[28]`` or from
   ``reg_wdata[30]``, and neither has its netlist. Its register-port setup
   arcs are up to 0.013 ns tight, since the view leaves out the crossing

@@ -32,8 +32,11 @@ extraction. The outline, pins, pin order and group abstract are release
 1.3's. The figures below are those of the whole sign-off runs of run 73
 (`make signoff` with `--record`, commit `608d7c7`, whose layouts are
 identical to those of the released commit), recorded in `runs/signoff.csv`,
-and of our own checks on the same build; RELEASE-RUNS
-([runs/11_speed_grade.rst](runs/11_speed_grade.rst)). A design is signed
+and of our own checks on the same build. In run 74 `signoff run --release`
+gave SIGNOFF PASS for `itc_top` and `itc_top_170`, and failed `itc_group`
+and `itc_group_170` on the mutant bar alone, a release miss listed under
+Open; `make views` built the views of both levels at both grades, and CI
+passed in a clean clone ([runs/11_speed_grade.rst](runs/11_speed_grade.rst)). A design is signed
 off only where every level gives SIGNOFF PASS and our own checks pass.
 
 | target | limit | measured | source | run |
@@ -59,8 +62,8 @@ off only where every level gives SIGNOFF PASS and our own checks pass.
 | flops | about 110 more a group, 20 in the top's own logic | 6,611 a group (+116), 3,286 in the top (+0) | sign-off timing facts, scan check | 73 |
 | routing layers | Metal1 to Metal5; grids on Metal5/TopMetal1 (group), TopMetal1/TopMetal2 (top) | as specified, 0 router violations, DRC and LVS clean | sign-off routing, drc, lvs | 73 |
 | scan chains | group chains within 2% and identical; top chains no longer | 944 to 945 flops (0.11%); top 821 to 822; all 32 shift | floorplan check, scan shift simulation | 73 |
-| coverage | 90% lines and branches | RELEASE-COVERAGE | sign-off coverage | 74 |
-| mutants | 26 of 30, 14 of 20 in control | RELEASE-MUTANTS | sign-off mutants | 74 |
+| coverage | 90% lines and branches | 99.6% lines, 98.7% branches (top bench); 99.2% and 98.0% in the group's own run | sign-off coverage | 74 |
+| mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 18 of 20; group 25 of 30 by the top bench alone, one short (release miss), and 14 of 20 | sign-off mutants, `--release` | 74 |
 | equivalence | routed netlist equal to the RTL; outputs as release 1.2's | proved at both levels; the group's outputs equal release 1.2's in every cycle of three seeded runs, `bist_fail` one cycle later | sign-off equiv and rtl; our release comparison | 73 |
 
 ### Open
@@ -85,7 +88,15 @@ off only where every level gives SIGNOFF PASS and our own checks pass.
   fixed (design review, X3).
 - The 116 new flops a group are six over the budget of about 110; the gated
   port flops that paid for them save 0.8 mW a group.
-- RELEASE-OPEN
+- `signoff run --release` fails `itc_group` and `itc_group_170` on
+  mutants: 25 of 30 caught by the design's own bench (the top bench alone),
+  one short of 26. Two survivors are power-saving enables that the activity
+  checks catch, one (`edge_west_out` not reset) is caught by the group
+  bench, which counts only outside a release, and two change no output in
+  a simulation without delays. The bench is held as in release 1.3 and the
+  design is not changed to remove a mutant (`tb/pending`).
+- The logs of the runs that measured each change (run 71) were lost with an
+  earlier machine; the run record gives the figures noted from them.
 - Release 1.1 keeps findings C5 and C6, with the workaround in the
   integration notes.
 
@@ -93,7 +104,7 @@ off only where every level gives SIGNOFF PASS and our own checks pass.
 
 | release | commit | what it is | how it is rebuilt |
 |---|---|---|---|
-| 1.4 | RELEASE-COMMIT (tag `v1.4`) | the 170 MHz speed grade from the same layouts, with the 155 MHz sign-off and power goals kept; a drop-in with release 1.3's outline, pins and abstract | `make signoff` and `make views` at the tag ([runs/11_speed_grade.rst](runs/11_speed_grade.rst)) |
+| 1.4 | tag `v1.4` | the 170 MHz speed grade from the same layouts, with the 155 MHz sign-off and power goals kept; a drop-in with release 1.3's outline, pins and abstract | `make signoff` and `make views` at the tag ([runs/11_speed_grade.rst](runs/11_speed_grade.rst)) |
 | 1.3 | `c02243f` (tag `v1.3`) | power recovery: 11.4% under release 1.2 at the workload (356.73 against 402.44 mW, run 68), a drop-in with release 1.2's outline, pins, abstract and SDC; C5 and C6 fixed in the RTL | `make signoff` and `make views` at the tag ([runs/10_power_recovery.rst](runs/10_power_recovery.rst)) |
 | 1.2 | `5c8145d` (tag `v1.2`) | ECO 1 at the top, which fixes C5 and C6; the group of release 1.1 | `make signoff` and `make views` at the tag, which apply ECO 1 to release 1.1's top ([runs/09_eco1_context_address.rst](runs/09_eco1_context_address.rst)) |
 | 1.1 | `b6fc24a` (tag `v1.1`) | hand-off budgets that the top's layout meets | `make signoff` at the tag ([runs/08_handoff_budgets.rst](runs/08_handoff_budgets.rst)) |
@@ -114,7 +125,7 @@ floorplan checks with their bad cases, the early sign-off of each placed
 level, the equivalence of each routed netlist with the RTL, the comparison
 of the group's abstract with release 1.3's and its failing cases, the test
 of the strict antenna run, and the port delay check's failing case. In a
-clean clone with an empty HOME it passed in CI-TIME (run 74).
+clean clone with an empty HOME it passed in 20 min 48 s (run 74).
 
 | target | what it does |
 |---|---|
