@@ -849,9 +849,10 @@ configurations and passed the same checks at both grades.
   sign-off (run 38). A layout with other wire lengths may need the ratio
   measured again.
 * In release 1.4 the group's mutants come to 25 of 30 on the top bench
-  alone, one short of the release bar of 26, and 14 of 20 in control, so
-  ``signoff run --release`` fails the group at both grades on that bar
-  alone (run 74). Survivors that no port shows are listed in the design
+  alone at 6.45 ns, one short of the release bar of 26, and 14 of 20 in
+  control, so ``signoff run --release`` fails ``itc_group`` on that bar
+  alone; at 5.88 ns the same runs catch 26 and ``itc_group_170`` passes
+  (run 74). Survivors that no port shows are listed in the design
   review (findings L4 and P10) and in ``tb/pending``.
 * The top's view has no clock arc to ``scan_out[28]`` or from
   ``reg_wdata[30]``, and neither has its netlist. Its register-port setup

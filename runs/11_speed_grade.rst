@@ -313,7 +313,10 @@ What failed on the way
   survivor is a clock inverted at the clock pin of the coefficients'
   set-stage gate, whose registers then load half a cycle early from flops
   that hold their value, so no output changes in a simulation without
-  delays. The five survivors and what catches them are in ``tb/pending``. The release fails the group on that bar (run 74).
+  delays. The five survivors and what catches them are in ``tb/pending``.
+  The release fails ``itc_group`` on that bar (run 74). At 5.88 ns the same
+  runs catch the history write enable's MBIST gate as well, so
+  ``itc_group_170`` passes with 26 of 30.
 
 Run 74: release
 ---------------
@@ -331,11 +334,19 @@ change of ``11b027f`` and compared equal byte for byte):
 * ``signoff run --release`` of ``itc_top``: SIGNOFF PASS, 31 checks, mutants
   29 of 30 and 18 of 20, coverage 99.6% of lines and 98.7% of branches.
 * ``signoff run --release`` of ``itc_group_170``, with its own out folder:
-  GROUP170-RELEASE.
-* ``signoff run --release`` of ``itc_top_170``: TOP170-RELEASE.
+  SIGNOFF PASS, 29 checks, mutants 26 of 30 and 15 of 20 (survivors 11, 12,
+  13 and 21; the history write enable's MBIST gate is caught at this
+  period).
+* ``signoff run --release`` of ``itc_top_170``: its first run failed
+  ``levels`` alone, since the group run that it names was still run 73's,
+  from before the comment change in ``rtl/itc_pkg.sv``; with the release run
+  of ``itc_group_170`` moved into its place, SIGNOFF PASS, 31 checks,
+  mutants 28 of 30 and 18 of 20.
 * ``make views``: 7 min 19 s beside a sign-off run; the views of both levels
   with each mode's SDC at both grades and the port budget table.
-* CI in a clean clone with an empty HOME: CI-FINAL.
+* CI in a clean clone with an empty HOME at commit ``805031f``: passed in
+  25 min 36 s, beside the sign-off runs of ``itc_group_170`` and
+  ``itc_top_170``.
 
 Short excerpts of these reports are in ``runs/excerpts`` (``make excerpts``
 and ``scripts/signoff_excerpt.py``).

@@ -750,3 +750,13 @@ is standard-cell area without fill. Runs of one day are numbered in order.
      - 0 (KLayout DRC and LVS clean)
      - SIGNOFF PASS for three configurations, itc_top failing only on a stale pending row (355.95 mW); our own checks pass at both grades
      - `11_speed_grade.rst`
+   * - 74
+     - both
+     - release 1.4: signoff run --release of the four configurations, make views, CI in a clean clone
+     - as run 73
+     - 0
+     - as run 73
+     - 6 edges in the group
+     - 0 (KLayout DRC and LVS clean)
+     - --release SIGNOFF PASS for itc_top, itc_group_170 and itc_top_170; itc_group fails on the mutant bar alone (25 of 30); make views 7 min 19 s; CI 25 min 36 s
+     - `11_speed_grade.rst`

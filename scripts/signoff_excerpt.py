@@ -2,7 +2,7 @@
 """A short excerpt of one sign-off run's report, to commit beside the run records.
 
 Reads OUT/report.json of a run (build/signoff/CONFIG) and writes its verdict, every check's
-status and item count, the slow-corner setup and fast-corner hold items of each mode, and the
+status and item count, the text of each item that failed, the slow-corner setup and fast-corner hold items of each mode, and the
 run's main figures. The excerpt names this script and the report it was written from.
 
     signoff_excerpt.py build/signoff/itc_group excerpt.txt
@@ -36,6 +36,7 @@ def main():
         passed = sum(1 for item in items if item["status"] == "pass")
         counted = f"{passed} of {len(items)} items passed" if items else "no item"
         lines.append(f"  {check['status'].upper():5} {name:12} {counted}")
+        lines += [f"        fail {item['name']}: {item['text']}" for item in items if item["status"] not in ("pass", "n/a")]
     if report.get("not_run"):
         lines.append(f"  not run: {', '.join(report['not_run'])}")
     slack = report["checks"].get("slack", {}).get("items", [])

@@ -33,10 +33,11 @@ extraction. The outline, pins, pin order and group abstract are release
 (`make signoff` with `--record`, commit `608d7c7`, whose layouts are
 identical to those of the released commit), recorded in `runs/signoff.csv`,
 and of our own checks on the same build. In run 74 `signoff run --release`
-gave SIGNOFF PASS for `itc_top` and `itc_top_170`, and failed `itc_group`
-and `itc_group_170` on the mutant bar alone, a release miss listed under
+gave SIGNOFF PASS for `itc_top`, `itc_group_170` and `itc_top_170`, and
+failed `itc_group` on the mutant bar alone, a release miss listed under
 Open; `make views` built the views of both levels at both grades, and CI
-passed in a clean clone ([runs/11_speed_grade.rst](runs/11_speed_grade.rst)). A design is signed
+passed in a clean clone ([runs/11_speed_grade.rst](runs/11_speed_grade.rst);
+excerpts of the sign-off reports in [runs/excerpts](runs/excerpts)). A design is signed
 off only where every level gives SIGNOFF PASS and our own checks pass.
 
 | target | limit | measured | source | run |
@@ -63,7 +64,7 @@ off only where every level gives SIGNOFF PASS and our own checks pass.
 | routing layers | Metal1 to Metal5; grids on Metal5/TopMetal1 (group), TopMetal1/TopMetal2 (top) | as specified, 0 router violations, DRC and LVS clean | sign-off routing, drc, lvs | 73 |
 | scan chains | group chains within 2% and identical; top chains no longer | 944 to 945 flops (0.11%); top 821 to 822; all 32 shift | floorplan check, scan shift simulation | 73 |
 | coverage | 90% lines and branches | 99.6% lines, 98.7% branches (top bench); 99.2% and 98.0% in the group's own run | sign-off coverage | 74 |
-| mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 18 of 20; group 25 of 30 by the top bench alone, one short (release miss), and 14 of 20 | sign-off mutants, `--release` | 74 |
+| mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 18 of 20; group 25 of 30 by the top bench alone at 6.45 ns, one short (release miss), and 14 of 20; 26 of 30 and 15 of 20 at 5.88 ns | sign-off mutants, `--release` | 74 |
 | equivalence | routed netlist equal to the RTL; outputs as release 1.2's | proved at both levels; the group's outputs equal release 1.2's in every cycle of three seeded runs, `bist_fail` one cycle later | sign-off equiv and rtl; our release comparison | 73 |
 
 ### Open
@@ -88,12 +89,15 @@ off only where every level gives SIGNOFF PASS and our own checks pass.
   fixed (design review, X3).
 - The 116 new flops a group are six over the budget of about 110; the gated
   port flops that paid for them save 0.8 mW a group.
-- `signoff run --release` fails `itc_group` and `itc_group_170` on
-  mutants: 25 of 30 caught by the design's own bench (the top bench alone),
-  one short of 26. Two survivors are power-saving enables that the activity
-  checks catch, one (`edge_west_out` not reset) is caught by the group
-  bench, which counts only outside a release, and two change no output in
-  a simulation without delays. The bench is held as in release 1.3 and the
+- `signoff run --release` fails `itc_group` on mutants: 25 of 30 caught
+  by the design's own bench (the top bench alone) at 6.45 ns, one short of
+  26. At 5.88 ns the same runs catch one more, and `itc_group_170` passes.
+  Two survivors are power-saving enables that the activity checks catch,
+  one (`edge_west_out` not reset) is caught by the group bench, which counts
+  only outside a release, one (a clock gate's clock inverted in the
+  coefficients' set stage) changes no output in a simulation without
+  delays, and one (the history write enable's MBIST gate) is caught only at
+  5.88 ns. The bench is held as in release 1.3 and the
   design is not changed to remove a mutant (`tb/pending`).
 - The logs of the runs that measured each change (run 71) were lost with an
   earlier machine; the run record gives the figures noted from them.
@@ -125,7 +129,8 @@ floorplan checks with their bad cases, the early sign-off of each placed
 level, the equivalence of each routed netlist with the RTL, the comparison
 of the group's abstract with release 1.3's and its failing cases, the test
 of the strict antenna run, and the port delay check's failing case. In a
-clean clone with an empty HOME it passed in 20 min 48 s (run 74).
+clean clone with an empty HOME it passed in 25 min 36 s, beside a sign-off
+run (run 74).
 
 | target | what it does |
 |---|---|
