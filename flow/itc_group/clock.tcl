@@ -21,6 +21,88 @@ set sram_clock_pins [detach_macro_clocks $clock_net]
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
 repair_clock_nets
 
+# LEAF SINKS
+# The tree builder can hang a sink on a leaf far from it. In release 1.4 two canceller sample
+# flops below the accumulator hung on a leaf in the lower pin channel, 377 um away, and
+# sign-off read 314 ps of clock slew on them at the typical corner. A register or clock gate
+# farther than 150 um from its leaf buffer moves to the nearest leaf of the same root that has
+# fewer than eight sinks. Where no such leaf lies within 150 um, a copy of its leaf buffer is
+# placed at the sink, on the same input net, and becomes a leaf that later sinks may share.
+proc leaf_sinks {block} {
+  set leaves {}
+  foreach net [$block getNets] {
+    if {![regexp {^clknet_leaf_(?:near)?[0-9]+_(.*)$} [$net getName] -> root]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    lappend leaves [list $net $root [$driver getInst] $sinks]
+  }
+  return $leaves
+}
+
+proc sink_distance {iterm buffer} {
+  lassign [[$iterm getInst] getLocation] x y
+  lassign [$buffer getLocation] buffer_x buffer_y
+  expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+set sink_bound 150.0
+set leaves [leaf_sinks $block]
+set loads {}
+foreach leaf $leaves {
+  dict set loads [[lindex $leaf 0] getName] [llength [lindex $leaf 3]]
+}
+set moved_sinks 0
+set new_leaves 0
+foreach leaf [leaf_sinks $block] {
+  lassign $leaf net root buffer sinks
+  foreach iterm $sinks {
+    if {[string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]} continue
+    set distance [sink_distance $iterm $buffer]
+    if {$distance <= $sink_bound} continue
+    set best {}
+    foreach candidate $leaves {
+      lassign $candidate candidate_net candidate_root candidate_buffer
+      if {$candidate_root ne $root || $candidate_net eq $net} continue
+      if {[dict get $loads [$candidate_net getName]] >= 8} continue
+      set candidate_distance [sink_distance $iterm $candidate_buffer]
+      if {$best eq "" || $candidate_distance < [lindex $best 0]} {
+        set best [list $candidate_distance $candidate_net]
+      }
+    }
+    if {$best eq "" || [lindex $best 0] > $sink_bound} {
+      set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_leaf_near${new_leaves}_$root]
+      $copy setLocation {*}[[$iterm getInst] getLocation]
+      $copy setPlacementStatus PLACED
+      foreach pin [$buffer getITerms] {
+        if {[$pin isInputSignal]} {
+          [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+        } elseif {[$pin isOutputSignal]} {
+          set output [[$pin getMTerm] getName]
+        }
+      }
+      set target [odb::dbNet_create $block clknet_leaf_near${new_leaves}_$root]
+      $target setSigType CLOCK
+      [$copy findITerm $output] connect $target
+      lappend leaves [list $target $root $copy {}]
+      dict set loads [$target getName] 0
+      incr new_leaves
+      set best [list [sink_distance $iterm $copy] $target]
+    }
+    lassign $best new_distance target
+    puts [format "clock: %s moved from %s (%.0f um) to %s (%.0f um)" [[$iterm getInst] getName] [$net getName] \
+      $distance [$target getName] $new_distance]
+    $iterm disconnect
+    $iterm connect $target
+    dict incr loads [$net getName] -1
+    dict incr loads [$target getName]
+    incr moved_sinks
+  }
+}
+puts "clock: $moved_sinks sinks moved to a nearer leaf, $new_leaves new leaves"
+detailed_placement
+repair_clock_nets
+
 # PORT BUDGETS
 # The port budgets count from the mean arrival at the registers, which exists only now.
 set ::clock_tree_built 1
@@ -71,7 +153,7 @@ detailed_placement
 estimate_parasitics -placement
 
 proc mean_register_arrival {} {
-  mean_pin_arrival [get_pins -hierarchical */CLK]
+  mean_pin_arrival [lmap pin [get_pins -hierarchical */CLK] {expr {[string match spare_* [get_full_name $pin]] ? [continue] : $pin}}]
 }
 
 set sample_delay_lead 1.1
@@ -120,6 +202,23 @@ foreach branch $branches {
   puts $report [format "%s pins at %.3f" $name [branch_arrival $name]]
 }
 close $report
+
+set farthest {0 none}
+foreach leaf [leaf_sinks $block] {
+  lassign $leaf net root buffer sinks
+  foreach iterm $sinks {
+    if {[string match {sg13g2_buf_*} [[[$iterm getInst] getMaster] getName]]} continue
+    set distance [sink_distance $iterm $buffer]
+    if {$distance > [lindex $farthest 0]} {
+      set farthest [list $distance [[$iterm getInst] getName] [$net getName]]
+    }
+  }
+}
+set report [open $report_dir/clock.sinks.rpt w]
+puts $report [format "sinks moved to a nearer leaf %d, new leaves %d" $moved_sinks $new_leaves]
+puts $report [format "largest sink-to-leaf distance %.1f um, %s on %s" {*}$farthest]
+close $report
+puts [format "clock: largest sink-to-leaf distance %.1f um, %s on %s" {*}$farthest]
 
 report_clock_skew > $report_dir/clock.skew.rpt
 report_clock_latency > $report_dir/clock.latency.rpt

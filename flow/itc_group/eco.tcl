@@ -48,55 +48,29 @@ proc net_pins {block} {
 }
 set before [net_pins $block]
 
+# The round repairs timing only: every clock pin stays on its leaf.
+proc clock_sinks {block} {
+  set sinks {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+    dict set sinks [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  }
+  return $sinks
+}
+set clock_before [clock_sinks $block]
+
 global_route -start_incremental
 
-# CLOCK SINKS
-# A leaf of the clock tree may keep a register that placement and repair moved away from it:
-# in the first layout at the grade, two canceller sample flops hung 330 um south of their leaf
-# buffer, among the history's read-data flops, and sign-off read 314 ps of clock slew at the
-# typical corner (limit 150 ps) where every other clock pin had 150 ps or less at the slow
-# corner. A clock pin whose slow-corner slew exceeds 0.16 ns (the typical corner read 0.83 of
-# the slow one there) moves to the nearest leaf of the same root with fewer than eight loads.
-set clock_slew_bound 0.16
-set moved_sinks 0
-foreach pin [get_pins -hierarchical */CLK] {
-  set slew [get_property $pin slew_max]
-  if {$slew eq "" || $slew <= $clock_slew_bound} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  set net [$iterm getNet]
-  if {![regexp {^clknet_leaf_[0-9]+_(.*)$} [$net getName] -> root]} {
-    error "eco: clock pin [get_full_name $pin] at [format %.3f $slew] ns is on [$net getName], no leaf net"
-  }
-  lassign [[$iterm getInst] getLocation] x y
-  set best {}
-  foreach candidate [$block getNets] {
-    set name [$candidate getName]
-    if {$name eq [$net getName] || ![regexp {^clknet_leaf_[0-9]+_(.*)$} $name -> candidate_root]} continue
-    if {$candidate_root ne $root} continue
-    if {[llength [$candidate getITerms]] > 8} continue
-    set driver [$candidate getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [[$driver getInst] getLocation] dx dy
-    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
-      set best [list $distance $candidate]
-    }
-  }
-  if {$best eq ""} {
-    error "eco: no leaf of $root has room for [get_full_name $pin]"
-  }
-  lassign $best distance target
-  disconnect_pin [$net getName] $pin
-  connect_pin [$target getName] $pin
-  puts [format "eco: clock pin %s at %.3f ns moved from %s to %s, whose buffer is %.0f um away" \
-    [get_full_name $pin] $slew [$net getName] [$target getName] [expr {$distance / 1000.0}]]
-  incr moved_sinks
-}
-puts "eco: $moved_sinks clock pins moved to a nearer leaf"
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 # Only ends that miss get delay cells, so that the read-data paths keep their setup.
 repair_timing -hold -hold_margin 0.03 -hold_missed_only
+
+set clock_after [clock_sinks $block]
+if {$clock_after ne $clock_before} {
+  error "eco: the round changed the pins of a clock net"
+}
+puts "eco: no clock pin moved"
 
 # Cells that stand keep their places: only new and resized cells move in legalization. By name,
 # since repair may have removed or resized some of them.

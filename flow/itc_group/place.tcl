@@ -11,6 +11,12 @@ set placement_density 0.62
 # FIRST PLACEMENT
 # Synthesis buffers were chosen without places; placement and repair build them anew.
 remove_buffers
+
+# SPARE MODULES
+# Fixed before global placement, so that the placer works around them. The rows beside the
+# SRAMs are kept for their read-data cells: the halo and five rows.
+place_spare_modules 180.0 180.0 23.9 {RM_IHPSG13_*} $report_dir/spares.txt
+
 global_placement -density $placement_density
 
 # SCAN CHAINS

@@ -20,6 +20,11 @@ foreach port [$block getBTerms] {
 }
 puts "place: $index input ports buffered by hand"
 
+# SPARE MODULES
+# Fixed before global placement, so that the placer works around them. The rows beside the
+# context memories are kept for their read-data cells: the halo and five rows.
+place_spare_modules 180.0 180.0 23.9 {RM_IHPSG13_*} $report_dir/spares.txt
+
 # FIRST PLACEMENT
 global_placement -density 0.62 -pad_left 1 -pad_right 1
 
@@ -49,7 +54,7 @@ set register_flops {}
 set core_flops {}
 set roots {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $scan_flop_master} continue
+  if {[[$inst getMaster] getName] ne $scan_flop_master || [string match spare_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
   set column [expr {$x / $column_width}]
   set key [expr {$column % 2 ? $y : -$y}]

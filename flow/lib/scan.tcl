@@ -1,13 +1,13 @@
 # SCAN FLOP SWAP
 # The router has no scan insertion, so each flop is rebuilt as a scan flop under its own name,
-# with every net kept on its pin, and the scan enable joined at once.
+# with every net kept on its pin, and the scan enable joined at once. Spare flops are left alone.
 proc swap_scan_flops {flop_master scan_master enable_port} {
   set block [ord::get_db_block]
   set scan [[ord::get_db] findMaster $scan_master]
   set enable_net [[$block findBTerm $enable_port] getNet]
   set count 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $flop_master} continue
+    if {[[$inst getMaster] getName] ne $flop_master || [string match spare_* [$inst getName]]} continue
     set name [$inst getName]
     set pins {}
     foreach iterm [$inst getITerms] {
@@ -33,13 +33,13 @@ proc swap_scan_flops {flop_master scan_master enable_port} {
 }
 
 # SCAN STITCH
-# Flops are cut into equal vertical stripes, one a chain, and each stripe is walked in a
+# Spare flops stay off the chains. Flops are cut into equal vertical stripes, one a chain, and each stripe is walked in a
 # snake from north to south. Chain c runs from scan_in[c] to scan_out[c], which a buffer drives.
 proc stitch_scan_chains {scan_master chain_count buffer_master} {
   set block [ord::get_db_block]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $scan_master} continue
+    if {[[$inst getMaster] getName] ne $scan_master || [string match spare_* [$inst getName]]} continue
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y]
   }
