@@ -36,6 +36,7 @@ switch $level {
     set south_patterns {{^det_(sample|decision)[[]}}
     set west_patterns {}
     set pin_layers {Metal2 Metal4}
+    set spare_modules 48
     set orientations {
       {*delay*0* R0}
       {*delay*1* MX}
@@ -51,6 +52,7 @@ switch $level {
     set south_patterns {^det_}
     set west_patterns {^reg_ ^scan_ ^test_mode$}
     set pin_layers {Metal2 Metal3 Metal4 Metal5}
+    set spare_modules 51
     set orientations {}
   }
   default {
@@ -60,6 +62,14 @@ switch $level {
 set macro_halo 5.0
 set chain_tolerance 0.02
 set top_signal_layer Metal5
+set spare_reach 180.0
+set spare_module_cells {
+  tie_low0 sg13g2_tielo inv0 sg13g2_inv_2 inv1 sg13g2_inv_2 buf0 sg13g2_buf_4 buf1 sg13g2_buf_4
+  nand0 sg13g2_nand2_1 nand1 sg13g2_nand2_1 tie_low1 sg13g2_tielo nor0 sg13g2_nor2_1 nor1 sg13g2_nor2_1
+  aoi0 sg13g2_a21oi_1 oai0 sg13g2_o21ai_1 tie_low2 sg13g2_tielo mux0 sg13g2_mux2_1 xor0 sg13g2_xor2_1
+  tie_high sg13g2_tiehi flop0 sg13g2_sdfrbp_1 tie_low3 sg13g2_tielo flop1 sg13g2_sdfrbp_1
+}
+set tie_fanout 8
 
 # UTILIZATION
 set core [$block getCoreArea]
@@ -319,16 +329,177 @@ foreach net [$block getNets] {
 }
 result "routing layers" [expr {$high_wires == 0}] "$high_wires signal wire shapes above $top_signal_layer"
 
+# SPARE MODULES
+# Modules are found by their cells' names, spare_NN_CELL, and each must hold the full set.
+set modules {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_[0-9]+)_(.+)$} [$inst getName] -> module cell]} continue
+  dict lappend modules $module [list $cell $inst]
+}
+set complete 0
+set incomplete {}
+set module_boxes {}
+dict for {module cells} $modules {
+  set found [dict create {*}[concat {*}[lmap item $cells {list [lindex $item 0] [[[lindex $item 1] getMaster] getName]}]]]
+  if {[lsort -stride 2 $found] eq [lsort -stride 2 $spare_module_cells]} {
+    incr complete
+  } else {
+    lappend incomplete $module
+  }
+  set boxes [lmap item $cells {[lindex $item 1] getBBox}]
+  lappend module_boxes [list $module \
+    [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
+}
+result "spare modules" [expr {$complete == $spare_modules && [llength $incomplete] == 0}] \
+  "$complete complete modules of [dict size $spare_module_cells] cells, $spare_modules expected[expr {[llength $incomplete] ? ", incomplete: [lrange $incomplete 0 5]" : ""}]"
+
+# Distance along x plus y from the centre of every other placed cell to the nearest module
+proc box_distance {x y box} {
+  lassign $box left bottom right top
+  expr {max(0, $left - $x, $x - $right) + max(0, $bottom - $y, $y - $top)}
+}
+set farthest 0
+set farthest_cell none
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || ![$inst isPlaced]} continue
+  if {[string match spare_* [$inst getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest 1e12
+  foreach module $module_boxes {
+    set nearest [expr {min($nearest, [box_distance $x $y [lrange $module 1 4]])}]
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_cell [$inst getName]
+  }
+}
+result "spare distance" [expr {[llength $module_boxes] > 0 && $farthest <= $spare_reach * $micron}] \
+  [format "largest distance from a placed cell to a module %.1f um (%s), at most %.0f um" \
+    [expr {$farthest / $micron}] $farthest_cell $spare_reach]
+
+# Forbidden areas: a macro's keep-out, a hard placement blockage, a gap between macros that
+# no macro's pins face, the strip above the group's stack and the channels between groups.
+proc signal_pin_edges {inst} {
+  set edges {}
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [$iterm getBBox]
+    if {[$pin yMin] - [$box yMin] < 1000} { dict set edges south 1 }
+    if {[$box yMax] - [$pin yMax] < 1000} { dict set edges north 1 }
+  }
+  return $edges
+}
+set forbidden {}
+foreach macro $macros {
+  set box [$macro getBBox]
+  lappend forbidden [list "keep-out of [$macro getName]" [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  lappend forbidden [list "placement blockage" [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach lower $macros {
+  foreach upper $macros {
+    set a [$lower getBBox]
+    set b [$upper getBBox]
+    if {$lower eq $upper || [$b yMin] < [$a yMax] || [$a xMax] <= [$b xMin] || [$b xMax] <= [$a xMin]} continue
+    set gap [list [expr {max([$a xMin], [$b xMin])}] [$a yMax] [expr {min([$a xMax], [$b xMax])}] [$b yMin]]
+    set between 0
+    foreach other $macros {
+      set c [$other getBBox]
+      if {$other ni [list $lower $upper] && [$c yMin] >= [$a yMax] && [$c yMax] <= [$b yMin] && [$c xMax] > [lindex $gap 0] && [$c xMin] < [lindex $gap 2]} {
+        set between 1
+      }
+    }
+    if {$between || [dict exists [signal_pin_edges $lower] north] || [dict exists [signal_pin_edges $upper] south]} continue
+    lappend forbidden [list "gap between [$lower getName] and [$upper getName]" {*}$gap]
+  }
+}
+if {$level eq "itc_group"} {
+  set stack_top [tcl::mathfunc::max {*}[lmap macro $macros {[$macro getBBox] yMax}]]
+  set stack_right [tcl::mathfunc::max {*}[lmap macro $macros {[$macro getBBox] xMax}]]
+  lappend forbidden [list "strip above the stack" [$core xMin] $stack_top [expr {$stack_right + $halo}] [$core yMax]]
+}
+if {$level eq "itc_top"} {
+  set previous ""
+  foreach inst $groups {
+    if {$previous ne ""} {
+      set a [$previous getBBox]
+      set b [$inst getBBox]
+      lappend forbidden [list "channel west of [$inst getName]" [$a xMax] [$b yMin] [$b xMin] [$b yMax]]
+    }
+    set previous $inst
+  }
+}
+set misplaced {}
+foreach module $module_boxes {
+  lassign $module name left bottom right top
+  foreach area $forbidden {
+    lassign $area what area_left area_bottom area_right area_top
+    if {$right > $area_left && $left < $area_right && $top > $area_bottom && $bottom < $area_top} {
+      lappend misplaced "$name in $what"
+    }
+  }
+}
+result "spare areas" [expr {[llength $misplaced] == 0}] \
+  "[llength $misplaced] modules in a forbidden area of [llength $forbidden][expr {[llength $misplaced] ? ": [join [lrange $misplaced 0 3] {, }]" : ""}]"
+
+# Every spare input is held by a spare tie cell, and no tie cell drives more than its fanout.
+set untied {}
+set spare_inputs 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    incr spare_inputs
+    set net [$iterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match spare_* [[$driver getInst] getName]] || \
+        [[[$driver getInst] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+      lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+result "spare inputs" [expr {[llength $untied] == 0 && $spare_inputs > 0}] \
+  "[llength $untied] of $spare_inputs spare inputs off a spare tie cell [lrange $untied 0 3]"
+set overloaded {}
+set ties 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} continue
+  incr ties
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set loads [llength [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] ? 1 : [continue]}}]]
+    if {$loads > $tie_fanout} {
+      lappend overloaded "[$inst getName]:$loads"
+    }
+  }
+}
+result "tie fanout" [expr {[llength $overloaded] == 0}] \
+  "[llength $overloaded] of $ties tie cells drive more than $tie_fanout pins [lrange $overloaded 0 3]"
+
 # SCAN CHAINS
 # Each chain is traced from its scan_in port through the SCD pins to its scan_out port.
 set plain_flops 0
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]]} {
+    if {[string match sg13g2_sdf* $master]} { incr spare_flops }
+    continue
+  }
   if {[string match sg13g2_dfrbp* $master]} { incr plain_flops }
   if {[string match sg13g2_sdf* $master]} { incr scan_flops }
 }
-result "scan flops" [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops plain flops"
+result "scan flops" [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops plain flops, $spare_flops spare flops"
 
 # The next scan flop or scan_out port behind a net, through the buffers, inverters and delay cells that
 # repair put in, and through lockup latches. A functional path never reaches an SCD pin through buffers alone.
@@ -358,6 +529,7 @@ proc scan_successor {start} {
 
 set lengths {}
 set ends_ok 1
+set chained_spares {}
 for {set chain $first_chain} {$chain < $first_chain + $chain_count} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   set length 0
@@ -371,6 +543,9 @@ for {set chain $first_chain} {$chain < $first_chain + $chain_count} {incr chain}
         break
       }
       incr length
+      if {[string match spare_* [$item getName]]} {
+        lappend chained_spares [$item getName]
+      }
       set net [[$item findITerm Q] getNet]
       if {$net eq "NULL" || $length > 100000} break
     }
@@ -387,7 +562,16 @@ set spread [expr {$longest > 0 ? double($longest - $shortest) / $longest : 1.0}]
 result "scan chain count" [expr {[llength $lengths] == $chain_count && $ends_ok}] "$chain_count chains from scan_in to scan_out: [expr {$ends_ok ? "all reach their port" : "some end early"}]"
 result "scan chain lengths" [expr {$spread <= $chain_tolerance && $shortest > 0}] \
   [format "lengths %s, spread %.2f%%" $lengths [expr {100 * $spread}]]
-result "scan chain cover" [expr {[tcl::mathop::+ {*}$lengths] == $scan_flops}] "[tcl::mathop::+ {*}$lengths] of $scan_flops scan flops on a chain"
+result "scan chain cover" [expr {[tcl::mathop::+ {*}$lengths] - [llength $chained_spares] == $scan_flops}] \
+  "[expr {[tcl::mathop::+ {*}$lengths] - [llength $chained_spares]}] of $scan_flops scan flops on a chain"
+set spare_q {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm Q] ne "NULL" && [[$inst findITerm Q] getNet] ne "NULL"} {
+    lappend spare_q [$inst getName]
+  }
+}
+result "spare flops off chains" [expr {[llength $chained_spares] == 0 && [llength $spare_q] == 0}] \
+  "[llength $chained_spares] of $spare_flops spare flops on a chain [lrange $chained_spares 0 3], [llength $spare_q] with Q connected"
 
 if {$failures} {
   puts "check_floorplan: $failures targets missed on $def_file"
