@@ -122,6 +122,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Our own floorplan check on a deliberately bad layout must fail. Its pin order check must pass
 # a layout on the table made from it, and fail one pin moved out of order and a missing table.
+# Each spare rule must fail on a layout with a bad module of each kind.
 # These runs write their reports under $(BUILD)/tests, away from the levels' own.
 PIN_ORDER_TEST = BUILD=$(BUILD)/tests LEVEL=itc_group $(LAYPNR) -exit scripts/check_floorplan.tcl
 check-floorplan-test:
@@ -149,6 +150,11 @@ check-floorplan-test:
 	elif grep -q "^FAIL pin order .*no table" $(BUILD)/tests/pin_order_missing.log; then \
 	  grep "^FAIL pin order" $(BUILD)/tests/pin_order_missing.log; echo "check_floorplan rejects the missing table"; \
 	else grep "pin order" $(BUILD)/tests/pin_order_missing.log; echo "check_floorplan missed the missing table"; exit 1; fi
+	@BUILD=$(BUILD)/tests LEVEL=itc_group CHECK_DEF=tests/cases/check_floorplan_spares.def $(LAYPNR) -exit scripts/check_floorplan.tcl \
+	  > $(BUILD)/tests/check_floorplan_spares.log 2>&1; \
+	  for rule in "spare modules" "spare distance" "spare areas" "spare inputs" "tie fanout" "spare flops off chains"; do \
+	    grep -q "^FAIL $$rule  " $(BUILD)/tests/check_floorplan_spares.log || { echo "check_floorplan missed the bad case of $$rule"; exit 1; }; \
+	  done; grep -E "^FAIL (spare|tie)" $(BUILD)/tests/check_floorplan_spares.log; echo "check_floorplan rejects each bad spare case"
 
 # The top's outline and channel targets on a deliberately bad top must fail; it reads the group's abstract.
 check-floorplan-test-top: $(BUILD)/itc_group/itc_group.lef

@@ -41,6 +41,12 @@ $(VIEWS_DIR)/$(1)/$(call view_name,$(1)).v $(VIEWS_DIR)/$(1)/$(call view_name,$(
 	  $(LAYPNR) -exit scripts/write_netlist.tcl > $(VIEWS_DIR)/logs/$(1)_netlist.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/logs/$(1)_netlist.log; exit 1; }
 
+# SPARE CELLS
+$(VIEWS_DIR)/$(1)/$(call view_name,$(1))_spares.txt: $(call final_odb,$(1)) scripts/spare_table.tcl
+	@mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_DIR)/logs
+	SPARE_ODB=$(call final_odb,$(1)) SPARE_TABLE=$$@ $(LAYPNR) -exit scripts/spare_table.tcl > $(VIEWS_DIR)/logs/$(1)_spares.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/logs/$(1)_spares.log; exit 1; }
+
 # PARASITICS
 # Sign-off's own extraction of the final layout, one file a corner. The group's configuration
 # names build/ itself, so with another BUILD it still extracts build/itc_group/eco.def.
@@ -81,7 +87,7 @@ $(VIEWS_DIR)/accuracy/$(1)_%.rpt: $(VIEWS_DIR)/$(1)/$(call view_name,$(1))_%.lib
 	done
 	@test -s $$@ && grep "^ACCURACY" $(VIEWS_DIR)/logs/$(1)_accuracy_$$*_model.log
 
-VIEW_FILES_$(1) = $(addprefix $(VIEWS_DIR)/$(1)/$(call view_name,$(1)),.odb .def .gds .lef .v _pg.v \
+VIEW_FILES_$(1) = $(addprefix $(VIEWS_DIR)/$(1)/$(call view_name,$(1)),.odb .def .gds .lef .v _pg.v _spares.txt \
   $(foreach corner,$(VIEW_CORNERS),_$(corner).lib) $(foreach corner,$(SPEF_CORNERS),_$(corner).spef) \
   $(foreach grade,$(GRADES),$(foreach mode,$(VIEW_MODES),$(call grade_config,,$(grade))_$(mode).sdc)))
 
