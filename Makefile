@@ -131,7 +131,7 @@ check-floorplan: check-floorplan-itc_group check-floorplan-itc_top check-floorpl
 check-floorplan-itc_top: check-floorplan-itc_group
 
 # LEF ABSTRACT
-# Release 1.4 of the group must drop into release 1.3's place, so its abstract keeps the footprint,
+# Release 1.5 of the group must drop into release 1.4's place, so its abstract keeps the footprint,
 # pins and blockages, and its layout the macro placement, that the table records. A pin or macro
 # may move only where the list of moves gives it with its reason.
 LEF_TABLE = doc/abstract_itc_group.txt
