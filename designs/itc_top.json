@@ -73,7 +73,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=mbist",
+      "+test=mbist +stop_on_word=1",
       "+test=mbist_fault +mbist_fault=u_group2.u_accumulator +mbist_fault_bit=14",
       "+test=gaps +seed=3",
       "+test=skew_change +seed=4",

@@ -55,10 +55,12 @@ module itc_tb;
     end
   end
 
+  localparam real PORT_PERIOD_NS = 20.0;
+
   initial begin
     #3.7;
     forever begin
-      #10.0;
+      #(PORT_PERIOD_NS / 2.0);
       reg_clk = ~reg_clk;
     end
   end
@@ -94,7 +96,7 @@ module itc_tb;
   } expected_t;
 
   expected_t expected[$];
-  int drive_cycle[MAX_SYMBOLS];
+  int drive_cycle[MAX_SYMBOLS];                // core cycle of each driven symbol, a ring of MAX_SYMBOLS
   int stimulus_base;
   int cycle;
 
@@ -112,12 +114,52 @@ module itc_tb;
   bit residual_on;
 
   int junk_drives;                             // valid cycles that the core, still in reset, must not take
+  int valid_drives;                            // valid symbols driven since the core reset
+  int symbol_at[64];                           // number of the valid symbol driven in a cycle, or -1
   bit mbist_stop;                              // MBIST started during traffic
   bit mbist_running;
+
+  // MBIST STOP ON A COMPLETED WORD
+  // Track r of the history packs symbol m at position (m + 3r) mod 32 of its word and completes
+  // the word at position 31, the edge tracks 8 and 9 a cycle after the own ones. A word that the
+  // last symbol before MBIST completes must be dropped, as its write would meet the rise of
+  // BIST_EN. The core takes that last symbol a fixed number of edges after the START request
+  // reaches it, and det_sample_valid falls with the internal valid, so a first timed MBIST
+  // measures that delay and later ones hold symbols back until the one taken last completes a word.
+  bit      stop_watch;                         // a timed MBIST start is under way
+  int      last_output_edge;                   // last edge that raised det_sample_valid
+  int      last_output_symbol;                 // number of the symbol taken at that edge
+  int      stop_arrival;                       // first core edge after the port passes START on
+  int      stop_delay = -1;                    // core edges from there to the last symbol taken
+  int      aim_cycle = -1;                     // cycle whose symbol must complete a word
+  bit      aim_edge;                           // the word is an edge track's
+  realtime core_edge_time;
+
+  function automatic int completing_track(int m);
+    for (int r = 0; r < 10; r++)
+      if ((m + 3 * r) % 32 == 31)
+        return r;
+    return -1;
+  endfunction
+
+  // Whether the symbol of this cycle may go, or is held back to move the aimed one onto a word
+  function automatic bit aim_allows();
+    int track;
+    if (cycle > aim_cycle)
+      return 1'b1;
+    track = completing_track(valid_drives + aim_cycle - cycle);
+    return track >= 0 && (track >= 8) == aim_edge;
+  endfunction
 
   // DETECTOR
   bit [31:0] decision_next;
   bit decision_valid_next;
+
+  // The windows run drives more symbols than the ring holds; a symbol is looked up at most
+  // some 140 symbols after it was driven.
+  function automatic int driven_at(int n);
+    return drive_cycle[n % MAX_SYMBOLS];
+  endfunction
 
   function automatic bit decision_present(int n);
     return !(drop_decisions && (n % 61 == 7));
@@ -136,6 +178,7 @@ module itc_tb;
     bit [31:0] decisions;
     bit [319:0] cleaned;
     expected_t entry;
+    symbol_at[cycle % 64] = -1;
     if (junk_drives > 0) begin
       eq_sample <= {10{$urandom()}};
       eq_decision <= $urandom();
@@ -144,15 +187,22 @@ module itc_tb;
     end else if (traffic && mbist_stop) begin
       eq_sample <= {10{$urandom()}};
       eq_decision <= $urandom();
-      eq_valid <= 1'b1;
+      eq_valid <= 1'b0;
+      if (aim_allows()) begin
+        eq_valid <= 1'b1;
+        symbol_at[cycle % 64] = valid_drives;
+        valid_drives++;
+      end
     end else if (traffic && valid_now()) begin
       int m;
+      symbol_at[cycle % 64] = valid_drives;
+      valid_drives++;
       m = model.in_count;
       stimulus.symbol(stimulus_base + m, samples, decisions);
       eq_sample <= samples;
       eq_decision <= decisions;
       eq_valid <= 1'b1;
-      drive_cycle[m] = cycle;
+      drive_cycle[m % MAX_SYMBOLS] = cycle;
       if (model.push_input(samples, decisions)) begin
         entry.n = model.out_count;
         model.cancel(cleaned);
@@ -192,7 +242,7 @@ module itc_tb;
         return;
       end
       entry = expected.pop_front();
-      delay = cycle - 1 - drive_cycle[entry.n + DELAY_SYMBOLS];
+      delay = cycle - 1 - driven_at(entry.n + DELAY_SYMBOLS);
       if (output_delay < 0) begin
         output_delay = delay;
         $display("NOTE det_sample follows the input of symbol n+128 by %0d cycles", delay);
@@ -200,8 +250,8 @@ module itc_tb;
         fail($sformatf("symbol %0d: det_sample %0d cycles after its pushing input, expected %0d",
                        entry.n, delay, output_delay));
       end
-      if (gap_mode == 0 && cycle - 1 - drive_cycle[entry.n] > latency_worst)
-        latency_worst = cycle - 1 - drive_cycle[entry.n];
+      if (gap_mode == 0 && cycle - 1 - driven_at(entry.n) > latency_worst)
+        latency_worst = cycle - 1 - driven_at(entry.n);
       if (det_sample !== entry.cleaned) begin
         for (int t = 0; t < 32; t++)
           if (det_sample[10*t +: 10] !== entry.cleaned[10*t +: 10]) begin
@@ -227,7 +277,7 @@ module itc_tb;
       decision_next = entry.detected;
       decision_valid_next = entry.detected_valid;
     end else if (expected.size() > 0 && output_delay >= 0
-                 && cycle - 1 - drive_cycle[expected[0].n + DELAY_SYMBOLS] > output_delay) begin
+                 && cycle - 1 - driven_at(expected[0].n + DELAY_SYMBOLS) > output_delay) begin
       fail($sformatf("symbol %0d: no det_sample_valid", expected[0].n));
       void'(expected.pop_front());
     end
@@ -244,16 +294,22 @@ module itc_tb;
     forever begin
       @(posedge core_clk);
       cycle++;
+      core_edge_time = $realtime;
       if (!rst_n && reset_edges < 2)
         reset_edges++;
       if (reset_edges >= 2)
         check_output();
+      if (stop_watch && det_sample_valid === 1'b1) begin
+        last_output_edge = cycle - 1;
+        last_output_symbol = symbol_at[(cycle - 2) % 64];
+      end
       #(period_ns * 0.1);
       det_decision <= decision_next;
       det_decision_valid <= decision_valid_next;
       if (rst_n)
         drive_symbol();
       else begin
+        valid_drives = 0;
         eq_valid <= $urandom_range(1);
         eq_sample <= {10{$urandom()}};
       end
@@ -378,13 +434,20 @@ module itc_tb;
   endtask
 
   // RESETS
+  // Each core reset moves the stimulus on by 1,000 symbols past the last one used. The resets
+  // run does some 150 of them, so the base wraps to stay within the stimulus bits.
+  function automatic void next_stimulus();
+    stimulus_base = (stimulus_base + model.in_count + 1000) % MAX_SYMBOLS;
+  endfunction
+
   task automatic core_reset_begin();
     traffic = 0;
     @(posedge core_clk);
     #(period_ns * 0.3);
     rst_n = 1'b0;
     expected.delete();
-    stimulus_base += model.in_count + 1000;
+    mbist_running = 0;
+    next_stimulus();
     model.reset();
   endtask
 
@@ -416,12 +479,88 @@ module itc_tb;
   // MBIST
   int mbist_cycles;
 
-  task automatic run_mbist(bit [23:0] expected_fails, bit during_traffic);
+  // START from an idle port, raised so that the port passes it on at least 0.2 ns away from a
+  // core edge, since the core's synchronizer then takes it at a known edge
+  task automatic timed_mbist_start();
+    realtime arrival;
+    real phase;
+    int lead;
+    int waited;
+    while (reg_ack !== 1'b0)
+      @(posedge port_clk);
+    repeat (4) @(posedge port_clk);
+    #1;
+    reg_addr = ADDR_MBIST_CTRL;
+    reg_write = 1'b1;
+    reg_wdata = 32'h1;
+    @(posedge port_clk);
+
+    // Ten port cycles of lead leave room to hold back up to 28 symbols
+    lead = 10;
+    forever begin
+      arrival = $realtime + (lead + 2) * PORT_PERIOD_NS;
+      phase = (arrival - core_edge_time) - period_ns * $floor((arrival - core_edge_time) / period_ns);
+      if (phase > 0.2 && phase < period_ns - 0.2)
+        break;
+      lead++;
+    end
+    stop_arrival = cycle + int'($floor((arrival - core_edge_time) / period_ns)) + 1;
+    if (stop_delay >= 0)
+      aim_cycle = stop_arrival + stop_delay - 1;
+    last_output_edge = -1;
+    last_output_symbol = -1;
+    stop_watch = 1;
+    repeat (lead) @(posedge port_clk);
+    #1;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge port_clk);
+      waited++;
+      if (waited > 4000) begin
+        $display("BENCH FAIL MBIST start not acknowledged");
+        $finish;
+      end
+    end while (reg_ack !== 1'b1);
+    #1;
+    reg_req = 1'b0;
+    reg_addr = $urandom();
+    reg_wdata = $urandom();
+    model.reg_write(ADDR_MBIST_CTRL, 32'h1, 0);
+  endtask
+
+  // The last symbol taken before a timed MBIST, against the first one's delay and the aim
+  task automatic stop_check(string label);
+    int track;
+    int delay;
+    stop_watch = 0;
+    aim_cycle = -1;
+    if (last_output_edge < 0 || last_output_symbol < 0) begin
+      fail($sformatf("%s: no output or no symbol before MBIST to time the stop by", label));
+      return;
+    end
+    delay = last_output_edge - stop_arrival;
+    track = completing_track(last_output_symbol);
+    $display("NOTE %s: last symbol %0d taken %0d core edges after START reached the core, %s", label,
+             last_output_symbol, delay, track < 0 ? "completing no word" : $sformatf("completing a word of track %0d", track));
+    if (stop_delay < 0)
+      stop_delay = delay;
+    else if (delay != stop_delay)
+      fail($sformatf("%s: last symbol taken %0d core edges after START reached the core, %0d in the first MBIST",
+                     label, delay, stop_delay));
+    else if (track < 0 || (track >= 8) != aim_edge)
+      fail($sformatf("%s: the last symbol taken completes no %s track's word", label, aim_edge ? "edge" : "own"));
+  endtask
+
+  task automatic run_mbist(bit [23:0] expected_fails, bit during_traffic, bit timed = 0);
     bit [31:0] value;
     int polls;
     int start_cycle;
     start_cycle = cycle;
-    plain_write(ADDR_MBIST_CTRL, 32'h1);
+    if (timed)
+      timed_mbist_start();
+    else
+      plain_write(ADDR_MBIST_CTRL, 32'h1);
     reg_access(0, ADDR_MBIST_CTRL, 0, value);
     if (value[1] !== 1'b1 || value[0] !== 1'b0)
       fail($sformatf("MBIST_CTRL while running: 0x%08x", value));
@@ -584,14 +723,18 @@ module itc_tb;
   task automatic mbist_run();
     bit [23:0] fails;
     int fault_bit;
+    bit stop_on_word;
     fails = 0;
     if ($value$plusargs("mbist_fault_bit=%d", fault_bit))
       fails[fault_bit] = 1'b1;
+    stop_on_word = $test$plusargs("stop_on_word");
     write_settings(1, 0, 0, 0, 0);
     traffic = 1;
     wait_input(700);
     mbist_stop = 1;
-    run_mbist(fails, 1);
+    run_mbist(fails, 1, stop_on_word);
+    if (stop_on_word)
+      stop_check("first MBIST");
     $display("FIGURE mbist_cycles %0d", mbist_cycles);
     repeat (300) @(posedge core_clk);
     if (fails != 0)
@@ -606,6 +749,23 @@ module itc_tb;
     write_settings(1, 0, 0, 0, 0);
     traffic = 1;
     wait_input(600);
+
+    // MBIST started on a symbol that completes an own track's word, then an edge track's
+    if (stop_on_word)
+      for (int kind = 0; kind < 2; kind++) begin
+        aim_edge = kind;
+        mbist_stop = 1;
+        run_mbist(24'h0, 1, 1);
+        stop_check(kind ? "MBIST on an edge track's word" : "MBIST on an own track's word");
+        core_reset_begin();
+        core_reset_end();
+        mbist_stop = 0;
+        foreach (model.context_store[g, a])
+          model.context_store[g][a] = 32'h0;
+        write_settings(1, 0, 0, 0, 0);
+        traffic = 1;
+        wait_input(600);
+      end
     traffic = 0;
   endtask
 
@@ -905,7 +1065,7 @@ module itc_tb;
     rst_n = 1'b0;
     traffic = 0;
     expected.delete();
-    stimulus_base += model.in_count + 1000;
+    next_stimulus();
     model.reset();
   endtask
 
@@ -1030,8 +1190,6 @@ module itc_tb;
       wrong = 1;
     end
   endtask
-
-  localparam real PORT_PERIOD_NS = 20.0;
 
   int    access_trials[3];
   int    access_caught[3];                     // reset before reg_ack rose
@@ -1741,6 +1899,8 @@ module itc_tb;
     mbist_stop = 0;
     mbist_running = 0;
     junk_drives = 0;
+    valid_drives = 0;
+    stop_watch = 0;
     scan_clock_on = 0;
     stimulus_base = 0;
     if (!$value$plusargs("test=%s", test))
