@@ -112,7 +112,8 @@ module itc_accumulator_activity
   input logic        take_odd,
   input logic        base_even,
   input logic        base_odd,
-  input logic        out_read_d
+  input logic        out_read_d,
+  input logic        write_data_open
 );
 
   itc_activity_count #(.NAME("accumulator macro enable, frames 2 to 15"), .DELAY(1),
@@ -163,6 +164,10 @@ module itc_accumulator_activity
     .EXPECTED(8 * TAPS)) u_readout (
     .clk, .rst_n, .valid(corr_valid), .index(corr_index), .event_i(out_read_d), .hold(bist_mode_q));
 
+  // The write word is clocked with the write slot, a cycle ahead of the macro's write
+  itc_activity_count #(.NAME("accumulator write-word gate"), .EXPECTED(8 * TAPS)) u_write_word (
+    .clk, .rst_n, .valid(corr_valid), .index(corr_index), .event_i(write_data_open), .hold(bist_mode_q));
+
 endmodule
 
 // Correlator: the taps in use are loaded once a block, with its last symbol, and the
@@ -190,17 +195,83 @@ module itc_correlator_activity (
 endmodule
 
 // History: the skews in use and the fresh flags are loaded once a block, with its last symbol.
+// The write address and word are clocked once for each completed word, and each of the ten
+// tracks completes a word every 32 symbols, the edge tracks a cycle after their symbol. So
+// from a symbol at packed position 31 to the next one the gate opens exactly ten times.
 module itc_history_activity (
   input logic        clk,
   input logic        rst_n,
   input logic        read_valid,
   input logic [11:0] index_q,
   input logic        idle_init,
-  input logic        skew_open
+  input logic        skew_open,
+  input logic        valid_q,
+  input logic [4:0]  position,      // packed position of the symbol in valid_q
+  input logic        write_word_open,
+  input logic        bist_mode_q
 );
 
   itc_activity_count #(.NAME("history skew gate"), .WINDOW(4096), .EXPECTED(1)) u_skew (
     .clk, .rst_n, .valid(read_valid), .index(index_q), .event_i(skew_open), .hold(idle_init));
+
+  int   events;
+  logic spoilt;
+  int   checked;
+
+  initial checked = 0;
+
+  final $display("ACTIVITY %m judged %0d windows", checked);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      events <= 0;
+      spoilt <= 1'b0;
+    end else if (valid_q && position == 5'd31) begin
+      if (!spoilt && !bist_mode_q && events + int'(write_word_open) != 10) begin
+        $error("activity: history write-word gate opened %0d times in the 32 symbols up to a word's end, the plan gives 10",
+               events + int'(write_word_open));
+      end
+      checked <= checked + int'(!spoilt && !bist_mode_q);
+      events <= 0;
+      spoilt <= 1'b0;
+    end else begin
+      events <= events + int'(write_word_open);
+      spoilt <= spoilt | bist_mode_q;
+    end
+  end
+
+endmodule
+
+// Port flops clocked only when the port differs from them: the gate opens only in the cycle
+// after the port changed.
+module itc_port_activity #(
+  parameter string NAME = "",
+  parameter int WIDTH = 1
+) (
+  input logic             clk,
+  input logic             rst_n,
+  input logic [WIDTH-1:0] port,
+  input logic             gate_open
+);
+
+  logic [WIDTH-1:0] port_d;
+  int               openings;
+
+  initial openings = 0;
+
+  final $display("ACTIVITY %m judged %0d openings", openings);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_d <= '0;
+    end else begin
+      if (gate_open && port == port_d) begin
+        $error("activity: %s opened with its port unchanged", NAME);
+      end
+      openings <= openings + int'(gate_open);
+      port_d <= port;
+    end
+  end
 
 endmodule
 
@@ -245,7 +316,8 @@ bind itc_accumulator itc_accumulator_activity u_activity (
   .take_odd        (g_held[1].u_held_gate.enable),
   .base_even       (g_base[0].u_base_gate.enable),
   .base_odd        (g_base[1].u_base_gate.enable),
-  .out_read_d      (u_out_gate.enable)
+  .out_read_d      (u_out_gate.enable),
+  .write_data_open (u_write_data_gate.enable)
 );
 
 bind itc_correlator itc_correlator_activity u_activity (
@@ -266,16 +338,41 @@ bind itc_correlator itc_correlator_activity u_activity (
 );
 
 bind itc_history itc_history_activity u_activity (
-  .clk        (clk),
-  .rst_n      (rst_n),
-  .read_valid (read_valid),
-  .index_q    (index_q),
-  .idle_init  (idle_init),
-  .skew_open  (u_skew_gate.enable)
+  .clk             (clk),
+  .rst_n           (rst_n),
+  .read_valid      (read_valid),
+  .index_q         (index_q),
+  .idle_init       (idle_init),
+  .skew_open       (u_skew_gate.enable),
+  .valid_q         (valid_q),
+  .position        (u_pack.own_count[4:0]),
+  .write_word_open (u_write_word_gate.enable),
+  .bist_mode_q     (bist_mode_q)
 );
 
 bind itc_coefficients itc_coefficients_activity u_activity (
   .clk    (clk),
   .rst_n  (rst_n),
   .swap_r (g_track[0].u_right_gate.enable)
+);
+
+bind itc_coefficients itc_port_activity #(.NAME("update word port gate"), .WIDTH(24)) u_port_activity (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .port      (upd_coef_data),
+  .gate_open (u_data_port_gate.enable)
+);
+
+bind itc_group_input itc_port_activity #(.NAME("skew port gate"), .WIDTH(72)) u_port_activity (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .port      (cfg_skew),
+  .gate_open (u_skew_gate.enable)
+);
+
+bind itc_correlator itc_port_activity #(.NAME("target port gate"), .WIDTH(30)) u_port_activity (
+  .clk       (clk),
+  .rst_n     (rst_n),
+  .port      (cfg_target),
+  .gate_open (u_target_port_gate.enable)
 );
