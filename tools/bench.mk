@@ -40,18 +40,17 @@ model-check:
 	$(BENCH_DIR)/model_check/Vitc_model_check | grep MODEL
 
 # ACTIVITY CHECKS
-# The bench with tb/itc_activity_checks.sv bound into the group's units, in Poppy. Every run
-# of designs/itc_top.json but windows, whose index past its array fails in Poppy (X3). A run
-# fails on an activity error, on a last line other than BENCH PASS, and the workload also
-# when a checker judged no window.
+# The bench with tb/itc_activity_checks.sv bound into the group's units, in Poppy, on every run
+# of designs/itc_top.json. A run fails on an activity error, on a last line other than BENCH
+# PASS, and the workload also when a checker judged no window or saw no opening.
 ACTIVITY_DIR = $(BUILD)/activity
 ACTIVITY_FILES = model/itc_model.sv tb/itc_stimulus.sv tb/itc_activity_checks.sv tb/itc_tb.sv
 # Each run as its plusargs with @ for the spaces between them
-activity_runs = $(shell python3 -c "import json; print(' '.join(r.replace(' ', '@') for r in json.load(open('designs/itc_top.json'))['bench']['plusargs'] if 'test=windows' not in r))")
+activity_runs = $(shell python3 -c "import json; print(' '.join(r.replace(' ', '@') for r in json.load(open('designs/itc_top.json'))['bench']['plusargs']))")
 
 # activity_run RTL_DIR LOG RUN: one run in Poppy
 define activity_run
-poppy sim $(1)/itc_pkg.sv $$(ls $(1)/*.sv | grep -v itc_pkg.sv) $(BENCH_MODELS) $(ACTIVITY_FILES) --top itc_tb --seed 1 \
+poppy sim $(1)/itc_pkg.sv $$(ls $(1)/*.sv | grep -v itc_pkg.sv) $(BENCH_MODELS) $(ACTIVITY_FILES) --top itc_tb --seed 1 --threads 4 --build-threads 4 \
   $$(echo $(3) | tr '@' ' ') +period_ns=$(BENCH_PERIOD) > $(2) 2>&1
 endef
 
@@ -66,30 +65,38 @@ activity:
 	  printf '%-28s %s, %d activity errors, %d windows judged\n' "$$(echo $$run | cut -c1-28)" "$${last:-no verdict}" $$errors $$judged; \
 	  if [ "$$last" != "BENCH PASS" ] || [ $$errors -ne 0 ]; then status=1; fi; \
 	done; \
-	if grep -q "^ACTIVITY .* judged 0 windows" $(ACTIVITY_DIR)/test=workload.log; then \
-	  grep "^ACTIVITY .* judged 0 windows" $(ACTIVITY_DIR)/test=workload.log; echo "activity: a checker judged nothing in the workload"; status=1; fi; \
+	if grep -q -E "^ACTIVITY .* judged 0 (windows|openings)" $(ACTIVITY_DIR)/test=workload.log; then \
+	  grep -E "^ACTIVITY .* judged 0 (windows|openings)" $(ACTIVITY_DIR)/test=workload.log; echo "activity: a checker judged nothing in the workload"; status=1; fi; \
 	exit $$status
 
-# The checks must fail on three enables held at 1: the accumulator's read-data gate, its
-# macro's read enable (a mutant that sign-off's functional runs leave alive), and the left
-# partial-sum gates of the correlator (another such mutant, seen only with gaps in the traffic).
+# The checks must fail on eight enables held at 1: the accumulator's read-data gate, its
+# macro's read enable (a mutant that sign-off's functional runs leave alive), the left
+# partial-sum gates of the correlator (another such mutant, seen only with gaps in the traffic),
+# and the five gates of release 1.4: the port flops of the skews, the target and the update
+# word, and the history's and the accumulator's write registers.
 # Each case: file, sed expression, run and the checker's name in the expected error, split by ~.
 ACTIVITY_CASES = \
   "itc_accumulator.sv~s/\.enable      (read_c),/.enable      (1'b1),/~+test=workload~accumulator read-data gate" \
   "itc_sram_1p_256x48.sv~s/(enable \& .write)/(1'b1)/~+test=workload~accumulator macro read" \
-  "itc_correlator.sv~s/\.enable      (left_add | (|left_clear)),/.enable      (1'b1),/~+test=gaps@+seed=3~correlator partial-sum gate"
+  "itc_correlator.sv~s/\.enable      (left_add | (|left_clear)),/.enable      (1'b1),/~+test=gaps@+seed=3~correlator partial-sum gate" \
+  "itc_group_input.sv~s/\.enable      (cfg_skew != skew_q),/.enable      (1'b1),/~+test=workload~skew port gate" \
+  "itc_correlator.sv~s/\.enable      (cfg_target != target_port_q),/.enable      (1'b1),/~+test=workload~target port gate" \
+  "itc_coefficients.sv~s/\.enable      (upd_coef_data != write_data_q),/.enable      (1'b1),/~+test=workload~update word port gate" \
+  "itc_history.sv~s/\.enable      (word_complete),/.enable      (1'b1),/~+test=workload~history write-word gate" \
+  "itc_accumulator.sv~s/\.enable      (corr_valid \& slot_op \& slot_write),/.enable      (1'b1),/~+test=workload~accumulator write-word gate"
 
 activity-test:
-	@status=0; for case in $(ACTIVITY_CASES); do \
+	@status=0; index=0; for case in $(ACTIVITY_CASES); do \
 	  file=$$(echo "$$case" | cut -d'~' -f1); edit=$$(echo "$$case" | cut -d'~' -f2); \
 	  run=$$(echo "$$case" | cut -d'~' -f3); name=$$(echo "$$case" | cut -d'~' -f4); \
-	  dir=$(ACTIVITY_DIR)/stuck_$${file%.sv}; rm -rf $$dir && mkdir -p $$dir && cp rtl/*.sv $$dir/; \
+	  index=$$((index + 1)); dir=$(ACTIVITY_DIR)/stuck_$${index}_$${file%.sv}; \
+	  rm -rf $$dir && mkdir -p $$dir && cp rtl/*.sv $$dir/; \
 	  sed -i "$$edit" $$dir/$$file; \
 	  if cmp -s rtl/$$file $$dir/$$file; then echo "activity-test: $$file was not changed"; status=1; continue; fi; \
 	  $(call activity_run,$$dir,$$dir.log,$$run); \
 	  if grep -q "activity: $$name" $$dir.log; then \
-	    grep -m 1 "activity: $$name" $$dir.log; echo "activity checks reject $$file with an enable held at 1"; \
-	  else echo "activity checks passed $$file with an enable held at 1"; status=1; fi; \
+	    grep -m 1 "activity: $$name" $$dir.log; echo "activity checks reject the $$name held open in $$file"; \
+	  else echo "activity checks passed the $$name held open in $$file"; status=1; fi; \
 	done; exit $$status
 
 .PHONY: activity activity-test
