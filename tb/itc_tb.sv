@@ -1783,6 +1783,7 @@ module itc_tb;
     bit [31:0] value;
     int idle_edges;
     int reset_edges;
+    int port_reset_trials;
 
     // Core reset release through the synchronizer: the cycles up to its second edge are not taken
     core_reset_begin();
@@ -1797,16 +1798,23 @@ module itc_tb;
 
     // The register-port reset is released on the second port clock edge, and the port then waits
     // for done to pass its own synchronizer, so a read raised at once is acknowledged some four
-    // edges later than one raised from idle. Three is asked, to leave one edge of margin.
-    timed_read(1, idle_edges);
-    reg_rst_n = 1'b0;
-    repeat (3) @(posedge port_clk);
-    #1;
-    reg_rst_n = 1'b1;
-    timed_read(0, reset_edges);
-    $display("NOTE read of ID from idle %0d port clock edges, right after the port reset %0d", idle_edges, reset_edges);
-    if (reset_edges < idle_edges + 3)
-      fail("read right after the register-port reset acknowledged too early");
+    // edges later than one raised from idle. Three is asked, to leave one edge of margin. The
+    // core's synchronizers add an edge or take one away with the phase of the two clocks, so
+    // each further trial starts a port edge later than the one before.
+    if (!$value$plusargs("port_reset_trials=%d", port_reset_trials))
+      port_reset_trials = 1;
+    for (int trial = 0; trial < port_reset_trials; trial++) begin
+      repeat (trial) @(posedge port_clk);
+      timed_read(1, idle_edges);
+      reg_rst_n = 1'b0;
+      repeat (3) @(posedge port_clk);
+      #1;
+      reg_rst_n = 1'b1;
+      timed_read(0, reset_edges);
+      $display("NOTE read of ID from idle %0d port clock edges, right after the port reset %0d", idle_edges, reset_edges);
+      if (reset_edges < idle_edges + 3)
+        fail($sformatf("read right after the register-port reset acknowledged too early, in trial %0d", trial));
+    end
 
     // Short register-port resets against a read in progress
     config_write(ADDR_TARGET, 32'h0123_4567);
