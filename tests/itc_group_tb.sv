@@ -5,6 +5,13 @@ module itc_group_tb;
   localparam int OUTPUT_CYCLES = 134;           // drive of symbol n to det_sample of n, continuous valid
   localparam int BLOCKS = 3;
 
+  // One coefficient, right lag COEF_LAG of track COEF_TRACK, written in block 1 just before another
+  // shadow word takes zero on the next cycle. It is active from the block's swap on.
+  localparam int COEF_TRACK = 3;
+  localparam int COEF_LAG = 1;
+  localparam int COEF_WRITE_SYMBOL = BLOCK_SYMBOLS + 1000;
+  localparam int COEF_SWAP_SYMBOL = BLOCK_SYMBOLS + SWAP_INDEX;
+
   // PORTS
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -75,6 +82,7 @@ module itc_group_tb;
   bit [7:0]    last_decision;
   bit          sym_valid_next;
   bit [11:0]   sym_index_next;
+  bit [33:0]   coef_writes [$];                 // {valid, pair, lag, enable, data} for the coming cycles
 
   // OUTPUT CHECKS
   bit          held_valid;
@@ -124,10 +132,24 @@ module itc_group_tb;
     if (bist_fail !== 5'b0)
       fail($sformatf("bist_fail %b", bist_fail));
 
-    // With zero coefficients every cleaned sample is its input
-    if (traffic && traffic_cycle > OUTPUT_CYCLES + 10 && det_sample !== driven[traffic_cycle - OUTPUT_CYCLES])
-      fail($sformatf("det_sample at traffic cycle %0d is not the sample driven %0d cycles before", traffic_cycle,
-                     OUTPUT_CYCLES));
+    // A track with zero coefficients gives its input back. Track COEF_TRACK takes its coefficient
+    // of a sixteenth of full scale from the swap on, and some 64 symbols of margin around it are
+    // not judged.
+    if (traffic && traffic_cycle > OUTPUT_CYCLES + 10) begin
+      int m;
+      m = traffic_cycle - OUTPUT_CYCLES;
+      for (int t = 0; t < 8; t++) begin
+        bit same;
+        same = det_sample[10*t +: 10] === driven[m][10*t +: 10];
+        if (t == COEF_TRACK && m >= COEF_SWAP_SYMBOL + 64) begin
+          if (same)
+            fail($sformatf("symbol %0d track %0d: det_sample is its input with a coefficient active", m, t));
+        end else if (t != COEF_TRACK || m < COEF_SWAP_SYMBOL - 64) begin
+          if (!same)
+            fail($sformatf("symbol %0d track %0d: det_sample is not its input with zero coefficients", m, t));
+        end
+      end
+    end
   endtask
 
   task automatic drive();
@@ -152,6 +174,10 @@ module itc_group_tb;
     last_decision = decision;
     det_decision <= 8'($urandom());
     det_decision_valid <= 1'b1;
+    if (coef_writes.size() > 0)
+      {upd_coef_valid, upd_coef_pair, upd_coef_lag, upd_coef_enable, upd_coef_data} <= coef_writes.pop_front();
+    else
+      upd_coef_valid <= 1'b0;
     if (traffic) begin
       driven.push_back(sample);
       traffic_cycle++;
@@ -221,6 +247,11 @@ module itc_group_tb;
     reset_group(3 + $urandom_range(3));
     repeat (5) @(posedge clk);
     traffic = 1;
+
+    // Shadow writes on two successive cycles
+    wait (symbols == COEF_WRITE_SYMBOL);
+    coef_writes.push_back({1'b1, 3'(COEF_TRACK), 4'(COEF_LAG), 2'b01, 12'h0, 12'sd1024});
+    coef_writes.push_back({1'b1, 3'd5, 4'd2, 2'b01, 24'h0});
     wait (symbols == BLOCKS * BLOCK_SYMBOLS + 200);
     traffic = 0;
     repeat (300) @(posedge clk);
