@@ -1,14 +1,9 @@
-// Activity checks of the power-saving enables, bound into the group's units.
-//
-// Release 1.3 opens clock gates and enables macros only in the cycles that need them. A
-// gate or enable stuck open changes no output, so the functional runs cannot see it. These
-// checkers count each gate's openings and the accumulator macro's enables per frame of 256
-// symbols or per block of 4,096, and compare the counts with the plan's activity figures
-// (Power, activity figures of the specification). Each event is put down to the symbol
-// that caused it, DELAY cycles earlier, so that gaps in the traffic change no count. A
-// window is judged only when all its symbols passed with no core reset, no MBIST and no
-// hold in between.
-
+// A gate or macro enable held open changes no output, so the functional runs cannot see it.
+// This checker counts a gate's openings per frame of 256 symbols or per block of 4,096 against
+// the activity figures of the plan (Power at the workload). Each event is put down to the
+// symbol that caused it, DELAY cycles earlier, so that gaps in the traffic change no count. A
+// window is judged only when all its symbols passed with no core reset, no MBIST and no hold
+// in between.
 module itc_activity_count #(
   parameter string NAME = "",
   parameter int DELAY = 0,          // cycles from the symbol at valid and index to its event
