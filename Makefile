@@ -115,7 +115,17 @@ doc/images/itc_top.png: $(BUILD)/itc_top/reports/layout.png
 doc/images/itc_group.png: $(BUILD)/itc_group/reports/layout.png
 	convert $< -resize 300x -colors 256 $@
 
-images: doc/images/itc_top.png doc/images/itc_group.png
+# The placement picture of each level with its spare modules outlined in red
+$(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/spares.png): $(BUILD)/%/reports/spares.png: $(BUILD)/%/place.odb scripts/spare_image.tcl
+	LEVEL=$* QT_QPA_PLATFORM=offscreen openroad -exit scripts/spare_image.tcl > $(BUILD)/$*/logs/spare_image.log 2>&1 \
+	  || { tail -20 $(BUILD)/$*/logs/spare_image.log; exit 1; }
+	convert $(BUILD)/$*/reports/spares_cells.png -fill none -stroke red -strokewidth 4 \
+	  -draw "$$(cat $(BUILD)/$*/reports/spares_cells.mvg)" $@
+
+doc/images/itc_group_spares.png: $(BUILD)/itc_group/reports/spares.png
+	convert $< -resize 700x -colors 256 $@
+
+images: doc/images/itc_top.png doc/images/itc_group.png doc/images/itc_group_spares.png
 
 # Short excerpts of the last sign-off run of each configuration, committed beside the run records
 excerpts:

@@ -138,7 +138,9 @@ def trace_all(path, partitions):
     if not count:
         raise SystemExit(f"scan_chains: {path} has no scan_in bus")
     chains = [trace(netlist, chain, partitions) for chain in range(count)]
-    flops = sum(1 for cell in netlist.cells.values() if re.match(r"sg13g2_sdfrbp_", cell))
+    # Spare flops of the ECO modules stay off the chains.
+    flops = sum(1 for inst, cell in netlist.cells.items()
+                if re.match(r"sg13g2_sdfrbp_", cell) and not inst.startswith("spare_"))
     return netlist, chains, flops
 
 
@@ -163,7 +165,8 @@ def main():
         print(f"chain {chain:2d}: {length} flops, {latches} lockup latches{', inverted' if parity else ''}")
     own = sum(c[0] for c in chains) - sum(sum(l for l, _ in partitions[netlist.cells[i]])
                                            for i in netlist.cells if netlist.cells[i] in partitions)
-    print(f"own scan flops {flops}, on the chains {own}, partition instances {instances}")
+    spares = sum(1 for inst, cell in netlist.cells.items() if re.match(r"sg13g2_sdfrbp_", cell) and inst.startswith("spare_"))
+    print(f"own scan flops {flops}, on the chains {own}, partition instances {instances}, spare flops {spares}")
     if own != flops:
         print(f"scan_chains: {flops - own} scan flops are on no chain")
         sys.exit(1)

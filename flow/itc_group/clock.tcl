@@ -26,7 +26,10 @@ repair_clock_nets
 # flops below the accumulator hung on a leaf in the lower pin channel, 377 um away, and
 # sign-off read 314 ps of clock slew on them at the typical corner. A register or clock gate
 # farther than 150 um from its leaf buffer moves to the nearest leaf of the same root that has
-# fewer than eight sinks. Where no such leaf lies within 150 um, a copy of its leaf buffer is
+# fewer than eight sinks and whose clock arrives within 50 ps of its own leaf's. Leaves that
+# drive clock gates arrive up to 0.6 ns before those that drive registers, since the tree
+# balances the registers behind the gates, and a trial that took any leaf put a port register
+# 0.57 ns early. Where no such leaf lies within 150 um, a copy of the sink's leaf buffer is
 # placed at the sink, on the same input net, and becomes a leaf that later sinks may share.
 proc leaf_sinks {block} {
   set leaves {}
@@ -47,10 +50,15 @@ proc sink_distance {iterm buffer} {
 }
 
 set sink_bound 150.0
+set arrival_bound 0.05
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set leaves [leaf_sinks $block]
 set loads {}
+set arrivals {}
 foreach leaf $leaves {
   dict set loads [[lindex $leaf 0] getName] [llength [lindex $leaf 3]]
+  dict set arrivals [[lindex $leaf 0] getName] [net_arrival [lindex $leaf 0]]
 }
 set moved_sinks 0
 set new_leaves 0
@@ -65,6 +73,7 @@ foreach leaf [leaf_sinks $block] {
       lassign $candidate candidate_net candidate_root candidate_buffer
       if {$candidate_root ne $root || $candidate_net eq $net} continue
       if {[dict get $loads [$candidate_net getName]] >= 8} continue
+      if {abs([dict get $arrivals [$candidate_net getName]] - [dict get $arrivals [$net getName]]) > $arrival_bound} continue
       set candidate_distance [sink_distance $iterm $candidate_buffer]
       if {$best eq "" || $candidate_distance < [lindex $best 0]} {
         set best [list $candidate_distance $candidate_net]
@@ -86,6 +95,7 @@ foreach leaf [leaf_sinks $block] {
       [$copy findITerm $output] connect $target
       lappend leaves [list $target $root $copy {}]
       dict set loads [$target getName] 0
+      dict set arrivals [$target getName] [dict get $arrivals [$net getName]]
       incr new_leaves
       set best [list [sink_distance $iterm $copy] $target]
     }

@@ -98,6 +98,20 @@ detailed_placement
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 
+# Repair may turn a port buffer into an inverter pair and remove that pair later, which left two
+# cfg_target inputs on logic with no buffer in a trial layout. The nets between the ports and
+# their buffers are therefore untouchable from here on.
+proc port_nets {} {
+  set nets {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$port getName] eq "clk"} continue
+    lappend nets [get_nets [$net getName]]
+  }
+  return $nets
+}
+set_dont_touch [port_nets]
+
 # REPAIR
 # scan_en reaches every flop and clock gate: repair_design builds its tree under the fanout limit.
 repair_design -slew_margin 10 -cap_margin 10

@@ -34,7 +34,11 @@ global_route -start_incremental
 global_route -end_incremental
 
 # ANTENNAS
+# The port nets take diodes like any other.
+set port_nets [lmap net [[ord::get_db_block] getNets] {expr {[$net isDoNotTouch] && ![string match spare_* [$net getName]] ? $net : [continue]}}]
+foreach net $port_nets { $net setDoNotTouch 0 }
 repair_antennas -ratio_margin 30 -iterations 5
+foreach net $port_nets { $net setDoNotTouch 1 }
 
 # FILL
 # Filler only: the kit's decap cells break rule M1.b beside some cells.
