@@ -29,8 +29,9 @@ repair_clock_nets
 # fewer than eight sinks and whose clock arrives within 50 ps of its own leaf's. Leaves that
 # drive clock gates arrive up to 0.6 ns before those that drive registers, since the tree
 # balances the registers behind the gates, and a trial that took any leaf put a port register
-# 0.57 ns early. Where no such leaf lies within 150 um, a copy of the sink's leaf buffer is
-# placed at the sink, on the same input net, and becomes a leaf that later sinks may share.
+# 0.57 ns early. Where no such leaf lies within 150 um, a copy of a leaf buffer that arrives
+# with the sink's own is placed at the sink, on that buffer's input net, and becomes a leaf that
+# later sinks may share.
 proc leaf_sinks {block} {
   set leaves {}
   foreach net [$block getNets] {
@@ -62,6 +63,7 @@ foreach leaf $leaves {
 }
 set moved_sinks 0
 set new_leaves 0
+set parent_loads {}
 foreach leaf [leaf_sinks $block] {
   lassign $leaf net root buffer sinks
   foreach iterm $sinks {
@@ -80,16 +82,34 @@ foreach leaf [leaf_sinks $block] {
       }
     }
     if {$best eq "" || [lindex $best 0] > $sink_bound} {
-      set copy [odb::dbInst_create $block [$buffer getMaster] clkbuf_leaf_near${new_leaves}_$root]
-      $copy setLocation {*}[[$iterm getInst] getLocation]
-      $copy setPlacementStatus PLACED
-      foreach pin [$buffer getITerms] {
-        if {[$pin isInputSignal]} {
-          [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
-        } elseif {[$pin isOutputSignal]} {
-          set output [[$pin getMTerm] getName]
+      # The copy hangs on the input net of a leaf buffer like the sink's own, one that arrives
+      # within the bound and still has room under the fanout limit, the nearest such.
+      set parent {}
+      foreach candidate $leaves {
+        lassign $candidate candidate_net candidate_root candidate_buffer
+        if {$candidate_root ne $root} continue
+        if {abs([dict get $arrivals [$candidate_net getName]] - [dict get $arrivals [$net getName]]) > $arrival_bound} continue
+        set input [lindex [lmap pin [$candidate_buffer getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
+        set input_net [$input getNet]
+        if {![dict exists $parent_loads [$input_net getName]]} {
+          dict set parent_loads [$input_net getName] [llength [lmap pin [$input_net getITerms] {expr {[$pin isInputSignal] ? 1 : [continue]}}]]
+        }
+        if {[dict get $parent_loads [$input_net getName]] >= 8} continue
+        set parent_distance [sink_distance $iterm [[$input_net getFirstOutput] getInst]]
+        if {$parent eq "" || $parent_distance < [lindex $parent 0]} {
+          set parent [list $parent_distance $input_net [[$input getMTerm] getName] $candidate_buffer]
         }
       }
+      if {$parent eq ""} {
+        error "clock: no leaf of $root has room for a copy near [[$iterm getInst] getName]"
+      }
+      lassign $parent parent_distance parent_net input_pin model
+      set copy [odb::dbInst_create $block [$model getMaster] clkbuf_leaf_near${new_leaves}_$root]
+      $copy setLocation {*}[[$iterm getInst] getLocation]
+      $copy setPlacementStatus PLACED
+      [$copy findITerm $input_pin] connect $parent_net
+      dict incr parent_loads [$parent_net getName]
+      set output [lindex [lmap pin [$model getITerms] {expr {[$pin isOutputSignal] ? [[$pin getMTerm] getName] : [continue]}}] 0]
       set target [odb::dbNet_create $block clknet_leaf_near${new_leaves}_$root]
       $target setSigType CLOCK
       [$copy findITerm $output] connect $target
