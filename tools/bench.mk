@@ -1,30 +1,33 @@
 # Testbench of itc_top in Verilator and in the simulator Poppy.
 
-BENCH_DIR ?= build/verif
+BENCH_DIR ?= $(BUILD)/verif
 BENCH_PERIOD ?= 6.45
 BENCH_RTL = rtl/itc_pkg.sv $(filter-out rtl/itc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_MODELS = $(filter-out tb/models/kit_cells.v,$(sort $(wildcard tb/models/*.v))) tb/models/kit_cells.v
 BENCH_FILES = model/itc_model.sv tb/itc_stimulus.sv tb/itc_tb.sv
-BENCH_RUNS = test=workload test=mbist test=mbist_fault,mbist_fault=u_group2.u_accumulator,mbist_fault_bit=14 \
-             test=gaps,seed=3 test=skew_change,seed=4 test=crosstalk,seed=5 test=context_access,seed=6 test=resets,seed=7
+# Each run of designs/itc_top.json as its plusargs with @ for the spaces between them
+bench_runs = $(shell python3 -c "import json; print(' '.join(r.replace(' ', '@') for r in json.load(open('designs/itc_top.json'))['bench']['plusargs']))")
 VERILATOR_BENCH = $(BENCH_DIR)/verilator/Vitc_tb
 
 .PHONY: bench bench-build bench-poppy model-check
 
 $(VERILATOR_BENCH): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
-	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module itc_tb \
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j 4 --output-groups 4 --output-split-cfuncs 1000 -Wno-fatal -Wno-lint -Wno-style --top-module itc_tb \
 	  -Mdir $(BENCH_DIR)/verilator $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/verilator.log 2>&1
 
 bench-build: $(VERILATOR_BENCH)
 
 bench: $(VERILATOR_BENCH)
-	@for run in $(BENCH_RUNS); do \
-	  args=$$(echo $$run | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' '); \
+	@status=0; for run in $(bench_runs); do \
+	  log=$(BENCH_DIR)/$$(echo $$run | cut -d@ -f1 | tr -d +).log; \
 	  start=$$(date +%s.%N); \
-	  $(VERILATOR_BENCH) $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  $(VERILATOR_BENCH) $$(echo $$run | tr '@' ' ') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	  end=$$(date +%s.%N); \
-	  printf '%-60s %6.1f s  %s\n' "$$run" $$(echo "$$end - $$start" | bc) "$$(grep -E "^BENCH" $(BENCH_DIR)/$$run.log | tail -n 1)"; \
-	done
+	  last=$$(grep -E "^BENCH" $$log | tail -n 1); \
+	  printf '%-60s %6.1f s  %s\n' "$$(echo $$run | cut -c1-60)" $$(echo "$$end - $$start" | bc) "$${last:-no verdict}"; \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q -E "%Error|^ERROR" $$log; then status=1; fi; \
+	done; exit $$status
 
 bench-poppy:
 	mkdir -p $(BENCH_DIR)/poppy
@@ -45,8 +48,7 @@ model-check:
 # PASS, and the workload also when a checker judged no window or saw no opening.
 ACTIVITY_DIR = $(BUILD)/activity
 ACTIVITY_FILES = model/itc_model.sv tb/itc_stimulus.sv tb/itc_activity_checks.sv tb/itc_tb.sv
-# Each run as its plusargs with @ for the spaces between them
-activity_runs = $(shell python3 -c "import json; print(' '.join(r.replace(' ', '@') for r in json.load(open('designs/itc_top.json'))['bench']['plusargs']))")
+activity_runs = $(bench_runs)
 
 # activity_run RTL_DIR LOG RUN: one run in Poppy
 define activity_run
@@ -62,7 +64,7 @@ activity:
 	  errors=$$(grep -c -E "activity:|BENCH FAIL|^ERROR" $$log); \
 	  last=$$(grep -E "^BENCH" $$log | tail -n 1); \
 	  judged=$$(awk '/^ACTIVITY / { total += $$(NF-1) } END { print total + 0 }' $$log); \
-	  printf '%-28s %s, %d activity errors, %d windows judged\n' "$$(echo $$run | cut -c1-28)" "$${last:-no verdict}" $$errors $$judged; \
+	  printf '%-28s %s, %d activity errors, %d windows and openings judged\n' "$$(echo $$run | cut -c1-28)" "$${last:-no verdict}" $$errors $$judged; \
 	  if [ "$$last" != "BENCH PASS" ] || [ $$errors -ne 0 ]; then status=1; fi; \
 	done; \
 	if grep -q -E "^ACTIVITY .* judged 0 (windows|openings)" $(ACTIVITY_DIR)/test=workload.log; then \
