@@ -188,8 +188,8 @@ def move_pin(path, name, shift, out):
 
 
 # DEF
-# The fixed macros inside the block, from the COMPONENTS of its routed DEF, in microns. Only
-# memory macros are fixed there; the standard cells are placed.
+# The fixed macros inside the block, from the COMPONENTS of its routed DEF, in microns. The
+# memory macros are fixed there, and so are the spare modules, whose kit cells are left out.
 def read_def(path):
     placed = {}
     units = None
@@ -209,7 +209,7 @@ def read_def(path):
                 inside = True
             elif words[:2] == ["END", "COMPONENTS"]:
                 break
-            elif inside and words[0] == "-" and "FIXED" in words:
+            elif inside and words[0] == "-" and "FIXED" in words and not words[2].startswith("sg13g2_"):
                 if units is None:
                     raise LefError(f"{path}: COMPONENTS before UNITS")
                 at = words.index("FIXED")
