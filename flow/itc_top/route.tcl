@@ -100,10 +100,10 @@ global_route -end_incremental
 
 # ANTENNAS
 # The port nets take diodes like any other: the reg_addr nets from the west pins broke the rule
-# with their nets untouchable (run 48).
+# with their nets untouchable (run 48). They stay free through detailed routing, whose own
+# antenna repair left reg_wdata[22] at a ratio of 797 on its untouchable net (run 77).
 unset_dont_touch [port_nets]
 repair_antennas -ratio_margin 30 -iterations 5
-set_dont_touch [port_nets]
 
 # FILL
 # Filler only: the kit's decap cells break rule M1.b beside some cells.
@@ -113,6 +113,7 @@ global_connect
 # DETAILED ROUTE
 detailed_route -output_drc $report_dir/route.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
   -droute_end_iter 64
+set_dont_touch [port_nets]
 
 # ROUTED REPAIR
 # Extracted wires came out 0.39 ns slower than the global routes' estimate on the long band
