@@ -181,7 +181,7 @@ check-route-test: $(BUILD)/itc_group/route.odb
 	@grep -E "^FAIL" $(BUILD)/tests/check_route_bad.log; echo "check_route rejects the bad case"
 
 # A whole sign-off run of one configuration, into the out folder that our own checks read. With
-# RECORD=1 the run writes its figures into runs/signoff.csv, and with RELEASE=1 it applies the
+# RECORD=1 the run writes its figures into runs/signoff.csv, and with RELEASE=1 (never with RECORD=1) it applies the
 # release bars.
 signoff-%:
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_ARGS_$*) $(if $(filter 1,$(RECORD)),--record) $(if $(filter 1,$(RELEASE)),--release) \
