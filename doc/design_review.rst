@@ -26,7 +26,9 @@ canceller's new pipeline against the specification alone, and P9 and P10
 from the sign-off of release 1.3. Findings Y1 to Y3 came from the review of
 release 1.3. G1 to G7 came from the review of the plan's 170 MHz grade for
 release 1.4, and G8 to G12 from reading release 1.4's pipeline and schedule
-changes with only the specification and the changes in hand.
+changes with only the specification and the changes in hand. Z1 to Z5 came
+from the review of release 1.4, and S1 to S6 from the review of the plan's
+spare cells for release 1.5 (numbered R1 to R6 in that review).
 
 Each finding has a cover, a testbench run (named by its plusarg, for example
 ``+test=resets``) or a flow run. A cover stays *planned* until it has run, and
@@ -433,11 +435,11 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
        passes, the team's simulator returns an unknown and reports 1,200
        errors.
      - low
-     - Not fixed: the bench is held by the lock for release 1.3. When the
-       bench is next opened, the array is sized for the longest run or
-       indexed modulo its length. Our activity checks leave the run out.
+     - Fixed in release 1.5: ``drive_cycle`` and the stimulus base are
+       indexed modulo their length, and our activity checks run
+       ``windows`` too.
      - the ``windows`` run in both simulators
-     - open
+     - passing
    * - P1
      - A clock gate on a macro's read-data flops that opens only for the
        function leaves stale data for the register port's context reads and
@@ -792,3 +794,124 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
        (run 73)
      - passing: sign-off at both grades and flat timing in ``func`` and
        ``mbist`` at both grades (run 73)
+   * - Z1
+     - ``signoff run --release`` on ``itc_group`` catches 25 of 30 mutants
+       with the design's own bench, against 26, where release 1.3 passed.
+       Survivor 3 (the history write enable's MBIST gate) is caught at
+       5.88 ns and not at 6.45 ns, and was not traced.
+     - medium
+     - The bench is opened in release 1.5. Survivor 3 is traced and
+       covered by a directed case at both grades, and X3 is fixed.
+     - ``signoff run --release`` on all four configurations
+     - passing: the ``mbist`` run's directed case (``+stop_on_word=1``)
+       catches survivor 3 at both grades, and the top bench alone catches 26
+       of 30 in ``itc_group`` and ``itc_group_170`` (run 79)
+   * - Z2
+     - The group's ECO round moved two clock pins that hung 330 um from their
+       leaf with 314 ps of slew at the typical corner. The cause lies in the
+       clock stage, and the round hid it in every later layout.
+     - medium
+     - The clock stage moves every register or clock gate more than 150 um
+       from its leaf buffer to a leaf of the same root whose clock arrives
+       within 50 ps of its own, or to a copy of its leaf buffer placed at the
+       sink. The ECO round repairs timing only, and stops if a clock net's
+       pins change.
+     - the clock stage's report of the largest sink-to-leaf distance
+       (``reports/clock.sinks.rpt``) and the ECO round's check
+     - passing: 48 sinks moved and 26 new leaves, largest distance
+       149.8 um (402 um before the fix), and the ECO round moved no clock
+       pin (run 78)
+   * - Z3
+     - Before the ECO round the router's timing gave -0.103 ns where
+       sign-off gave +0.094 ns on the same layout, up to 0.23 ns on some
+       paths, so repair spends area and power on paths that sign-off passes.
+     - low
+     - None required now. Each new layout's run record gives both figures
+       for each level.
+     - the run record of release 1.5
+     - passing: both figures are in the run record of release 1.5
+       (run 78)
+   * - Z4
+     - The five clock gates added in release 1.4 (the port flops of the
+       skews, the target and the update word, and the history's and
+       accumulator's write registers) had no activity check, so an enable
+       held at 1 survived every run.
+     - low
+     - An activity check for each, seen to fail with its enable held at 1.
+     - ``make activity`` and ``make activity-test``
+     - passing: ``make activity-test`` fails each of the five checks with
+       its enable held at 1
+   * - Z5
+     - Flat setup at 5.88 ns was +0.048 ns and flat hold in ``shift``
+       +0.005 ns, so any change to either layout can break them.
+     - low
+     - None now. Every new layout records both figures beside release 1.4's.
+     - flat timing at both grades
+     - passing: flat setup +0.058 ns at 5.88 ns (release 1.4: +0.048 ns)
+       and ``shift`` hold +0.006 ns (+0.005 ns) (run 78)
+   * - S1
+     - The scan stitch step took every cell of the scan flop's master, so 40
+       modules of two flops would give group chains of 955 to 956 flops, and
+       each spare flop, with its clock and scan enable tied, breaks its chain.
+       In the top, the clock root search followed a spare flop's clock to a
+       tie cell and stopped the place stage.
+     - high
+     - The scan swap and stitch steps and every query that collects
+       registers by cell or clock skip ``spare_*``.
+     - the scan shift simulation and the floorplan check's spare flop rule
+     - passing: chains of 944 to 945 and 821 to 822 flops, all 32 shift,
+       and no spare flop on a chain (run 78)
+   * - S2
+     - The read-data flop of sample delay 0's first bit sits near x = 6 um,
+       y = 1,563 um, 705 um from the column east of the stack, the nearest
+       area that the first plan allowed. These are the paths that an ECO is
+       most likely to touch.
+     - high
+     - The pin channels take modules in their middle rows, which add no wire
+       through the channels' mouths, and the distance is measured along x
+       plus y with a target of 180 um.
+     - the floorplan check's distance rule
+     - passing: four modules in each pin channel; the farthest cell of
+       the group is 146.5 um from a module (run 78)
+   * - S3
+     - The top's south strip, with its 354 port buffers and two valid flops,
+       lay about 1,735 um from the band where the first plan put every
+       module.
+     - high
+     - Modules along the strip, found by the same distance rule.
+     - the floorplan check's distance rule
+     - passing: 18 modules along the strip; the farthest cell of the
+       top is 177.0 um from a module (run 78)
+   * - S4
+     - A module with one low tie and one high tie drives 31 pins from the low
+       tie, against the fanout limit of 8. The top's tie fanout repair would
+       add about 790 unnamed, unfixed tie cells, and the group's repair would
+       buffer the tie nets.
+     - high
+     - Four low ties and one high tie a module, and every spare cell and tie
+       net dont_touch.
+     - the floorplan check's tie fanout rule and sign-off's ``electrical``
+     - passing: no tie drives more than 8 pins at either level, and
+       ``electrical`` passes in all four configurations (run 78)
+   * - S5
+     - Each configuration's bench already has the twelve runs that sign-off
+       allows, so a thirteenth run fails ``design`` in all four
+       configurations; and the group bench, an extra bench, does not count
+       at a release, so survivor 11 stays alive there.
+     - high
+     - New cases go into existing runs' plusargs. The group's release bar
+       rests on survivor 3, or the miss stays listed with each survivor's
+       reason.
+     - ``signoff run --only design,bench`` and ``--release`` on all four
+       configurations
+     - passing: twelve runs in each configuration, new cases in the
+       plusargs of the ``mbist`` and ``test_mode`` runs (run 79)
+   * - S6
+     - The module's area was given as about 250 um2, where the kit's cells
+       give 298 um2 with five ties, and the distance target did not say how
+       it is measured.
+     - low
+     - 298 um2 (19 cells, 78.72 um), and the distance is measured along x
+       plus y from a cell's centre to a module's outline.
+     - read against the kit's LEF and the floorplan check
+     - passing

@@ -750,6 +750,10 @@ corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
      - each mode's constraints at each grade as read on the final layout with
        sign-off's parasitics, so that the port budgets name their reference
        pins
+   * - spare table
+     - ``LEVEL_spares.txt``
+     - every spare cell of the final layout with its cell, lower-left corner,
+       orientation and the tie net on each input
    * - port budgets
      - ``port_budgets.txt``
      - the top's and the group's budget of each port group, in per cent and
@@ -787,6 +791,15 @@ changed, and the scan chains are stitched anew. Integration must run LVS,
 scan pattern generation and flat timing again, at the grade that the chip
 uses.
 
+Release 1.5 replaces release 1.4 in the same way, and adds spare cells to
+both levels. The outline of both levels, the pins, the pin order and the
+group's abstract stay as in release 1.4: ``make lef-compare`` now holds them
+against a table of release 1.4's. The netlists, parasitics, GDS and Liberty
+values are issued again, since the spare modules and a new clock tree
+changed every layout, and the netlists carry the spare cells. The scan
+chains keep their lengths but are stitched anew, so integration must run
+LVS, scan pattern generation and flat timing again.
+
 Each timing view is compared with the netlist it was written from, at every
 corner, for the clock-to-output delays and the setup times at the ports
 (``build/views/accuracy``). The netlist is timed twice for the comparison,
@@ -804,6 +817,38 @@ from the final netlists and sign-off's parasitics of each level, in
 ``func``, ``mbist`` and ``shift``. Its result is recorded in the run
 records.
 
+Spare cells
+-----------
+
+Each level holds spare modules for a metal-only ECO (group 48, top 51).
+A module is one row of 19 cells, named ``spare_NN_CELL``: two each of
+``inv_2``, ``buf_4``, ``nand2_1`` and ``nor2_1``, one each of ``a21oi_1``,
+``o21ai_1``, ``mux2_1`` and ``xor2_1``, two ``sdfrbp_1`` scan flops, four
+``tielo`` and one ``tiehi``. Each input is held by a tie of its own module
+(nets ``spare_NN_low0`` to ``low3`` and ``spare_NN_high``), and each output is
+open. The flops' clock, data, scan data and scan enable are tied low and
+their resets high, and they are on no scan chain. No cell of the
+surrounding logic is more than 180 um from a module, along x plus y.
+
+An ECO that uses a spare:
+
+1. Finds the nearest free spare of the cell it needs in the level's spare
+   table (``build/views/LEVEL/LEVEL_spares.txt``), and marks it used in the
+   ECO's own list, so that two ECOs do not take the same cell.
+2. Disconnects each input that the change uses from its tie net, and
+   connects the inputs and the output to the new nets. A tie net that loses
+   its last load stays, with its tie cell. A spare flop that joins a chain is
+   connected to ``SCD``, ``SCE`` (``scan_en``'s buffered net) and the clock
+   of its neighbours, and its reset to the domain's reset net; the chain
+   length in the scan test changes with it.
+3. Keeps every other cell, the fill and the base layers unchanged, routes
+   only the touched nets, and names the used spares under the ``except`` of
+   its ``[frozen]`` table, since their connections change.
+
+Spare cells and tie nets are dont_touch in the flow, so that a repair round
+leaves them alone. An ECO that repairs timing must keep that setting on the
+unused spares.
+
 Known limitations
 -----------------
 
@@ -814,7 +859,9 @@ and passed our flat timing, scan shift, four-state, floorplan, port delay,
 abstract and activity checks. Release 1.4's figures at both grades come from
 the layouts of release 1.4 (run 73, run record *Runs 70 to 74: release 1.4,
 the 170 MHz speed grade*), which gave SIGNOFF PASS in all four
-configurations and passed the same checks at both grades.
+configurations and passed the same checks at both grades. Release 1.5's
+figures come from run 78 (run record *Runs 75 to 79: release 1.5, spare
+cells and the bench*).
 
 * Each copy of the group counts in the top's power with the group's own
   sign-off run at the same grade, which each top configuration names. At
@@ -825,9 +872,10 @@ configurations and passed the same checks at both grades.
   accumulator's write word is registered a cycle ahead of its write. The
   block is issued at 4 taps.
 
-* The group's global route leaves 6 gcell edges over the reduced capacity
-  beside its macro stack in release 1.4 (13 in release 1.3), each with free
-  tracks. Detailed routing ends with no violation. The attempts to
+* The group's global route leaves 16 gcell edges over the reduced capacity
+  beside its macro stack in release 1.5 (6 in release 1.4, 13 in release
+  1.3), each with free tracks, beside the history's and the accumulator's
+  east corners. Detailed routing ends with no violation. The attempts to
   close it are in runs 21 to 29 of the run record *Runs 21 to 42: the fixed
   outline and release 1.0* and in ``tb/pending``.
 * The groups' registers run 0.08 to 0.21 ns ahead of the top's at the slow
@@ -839,21 +887,21 @@ configurations and passed the same checks at both grades.
   its acknowledge may land in word 0 of lane 0, and a read so caught may
   return zero (design review, findings C5 and C6). ECO 1 fixes both for
   release 1.2, and the RTL from release 1.3 on.
-* At 5.88 ns the group's setup slack is +0.094 ns at sign-off, flat setup
-  +0.048 ns, and the group's timing view gives a minimum period of
-  5.832 ns. A change of the group's layout must close the view's period
-  again at the grade (run 73).
+* At 5.88 ns the group's setup slack is +0.071 ns at sign-off, flat setup
+  +0.058 ns, and the group's timing view gives a minimum period of
+  5.822 ns. A change of the group's layout must close the view's period
+  again at the grade (run 78). A metal-only ECO that uses spares must be
+  timed flat again at the grade.
 * The flow's extraction reads the top's long wires with less capacitance
   than sign-off's; the top scales its wire values to sign-off's, measured on
   its 2,000 largest nets, and the route stage then came within 0.02 ns of
   sign-off (run 38). A layout with other wire lengths may need the ratio
   measured again.
-* In release 1.4 the group's mutants come to 25 of 30 on the top bench
-  alone at 6.45 ns, one short of the release bar of 26, and 14 of 20 in
-  control, so ``signoff run --release`` fails ``itc_group`` on that bar
-  alone; at 5.88 ns the same runs catch 26 and ``itc_group_170`` passes
-  (run 74). Survivors that no port shows are listed in the design
-  review (findings L4 and P10) and in ``tb/pending``.
+* In release 1.4 the group's mutants came to 25 of 30 on the top bench
+  alone at 6.45 ns, one short of the release bar of 26, so ``signoff run
+  --release`` failed ``itc_group`` on that bar alone (run 74). The bench of
+  release 1.5 catches 26 at both grades. Survivors that no port shows are
+  listed in the design review (findings L4 and P10) and in ``tb/pending``.
 * The top's view has no clock arc to ``scan_out[28]`` or from
   ``reg_wdata[30]``, and neither has its netlist. Its register-port setup
   arcs are up to 0.013 ns tight, since the view leaves out the crossing

@@ -678,6 +678,75 @@ Top level (4,450.56 x 2,033.64 um, 2.19:1):
 * North and south ports lie directly over the group pins that they feed, in
   track order. The west ports alternate Metal3 and Metal5, 0.84 um apart.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare modules for metal-only ECOs from release 1.5 on. A
+module is one row of 19 abutted cells, 78.72 um long (298 um2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - ``sg13g2_inv_2``, ``sg13g2_buf_4``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 1 each
+   * - ``sg13g2_sdfrbp_1`` (scan flop with reset)
+     - 2
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+
+The module's 31 gate and flop inputs are held low by its four low ties (8,
+8, 8 and 7 pins) and the flops' two reset pins high by its high tie, so that
+no tie drives more than the fanout limit of 8. Every output is open. An ECO
+then cuts a tie net and adds wires, and touches no base layer. The flops'
+clock pins are tied low, so that they draw only leakage, and they are on no
+scan chain: the chains keep 944 to 945 flops in the group and 821 to 822 in
+the top. Every spare instance is named ``spare_NN_CELL`` (``spare_07_nand1``),
+and every spare cell and tie net is dont_touch, so that repair, buffer
+removal and tie fanout repair leave the modules as placed.
+
+The modules are placed as fixed cells after the power grid and before global
+placement. A grid of 180 um over the core gives the first sites: each grid
+point with rows beneath it takes a module at the nearest free site. Every
+point of the free rows (10 um apart) that is then farther than 180 um from a
+module, measured along x plus y to the module's outline, takes another
+module, at the site that brings the most such points within reach. The pitch
+follows from the target: with 180 um in both directions, the farthest point
+of an open area lies 180 - 78.72 / 2 = 140.6 um from a module, which leaves
+40 um for the grid points that move to a free site. No module goes where
+rows are cut (a macro and its 5 um keep-out), under a hard placement
+blockage (the strip above the group's stack, the gaps between its macros
+and the top's channels between groups), or within 23.9 um of an SRAM (the
+keep-out and five rows), whose rows hold the read-data cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - modules
+     - cells
+     - where
+   * - group
+     - 48
+     - 912 (3.3% of 27,502)
+     - the track slices, the column east of the stack and both pin channels
+   * - top
+     - 51
+     - 969 (5.3% of 18,000)
+     - the band (25 on the grid) and the south strip
+
+In the group every module sits on the grid, at x = 54 to 954 um in steps
+of 180 um, in the track slices and the column, and four in the middle rows of
+each pin channel, so the read-data flops at the west end of a channel are
+about 80 um from one. The farthest cell is 146.5 um from a module. In the
+top the grid gives one row of 25 modules through the middle of the band.
+Eight more go to the band's upper and lower rows, and 18 along the south
+strip, whose port buffers lie 1,700 um from the band, at 250 um on average.
+The farthest cell is 177.0 um from a module.
+
 Clocking
 ~~~~~~~~
 
@@ -1080,8 +1149,9 @@ with these figures, for a symbol stream without reset or MBIST:
    * - coefficient swap gate
      - once a block, at least 4,096 cycles apart
 
-The gates of release 1.4 open as follows on the same stream. The activity
-checks do not count them yet.
+The gates of release 1.4 open as follows on the same stream. From release
+1.5 the activity checks hold each of them to its figure, and ``make
+activity-test`` shows each check failing with the gate's enable held at 1.
 
 .. list-table::
    :header-rows: 1
@@ -1112,7 +1182,8 @@ registers the BIST compare beside each macro, and gates the port flops and
 the new write registers. The reasons are timing at the 170 MHz grade and the
 power left under the 155 MHz goals (design review, findings G1 and G2), and
 the run record *Runs 70 to 74: release 1.4, the 170 MHz speed grade* gives
-them with their measured effects. The outline
+them with their measured effects. Release 1.5 changes no RTL: it adds the
+spare modules to the layouts of both levels (see *Spare cells*). The outline
 and the macro placement stay as frozen.
 
 The outline follows from the measured areas of the finished layouts of that

@@ -760,3 +760,43 @@ is standard-cell area without fill. Runs of one day are numbered in order.
      - 0 (KLayout DRC and LVS clean)
      - --release SIGNOFF PASS for itc_top, itc_group_170 and itc_top_170; itc_group fails on the mutant bar alone (25 of 30); make views 7 min 19 s; CI 25 min 36 s
      - `11_speed_grade.rst`
+   * - 75
+     - group
+     - first layout with spare modules and the first clock-stage fix; sign-off without the bench
+     - sign-off +0.222 at 6.45 ns
+     - 0
+     - sign-off +0.077
+     - not noted
+     - 0
+     - clocks (port skew 0.572 ns) and electrical (two port buffers lost) fail; spares pass structure, equiv, rtl, constrained, gatesim
+     - `12_spare_cells.rst`
+   * - 76
+     - both
+     - second layouts: arrival-bounded leaf moves, port nets dont_touch
+     - top +0.410 at 6.45 ns
+     - 0
+     - top +0.042
+     - 20 edges in the group
+     - 0 (KLayout DRC and LVS clean, group)
+     - group electrical fails on two tree nets at 9 and 10 loads
+     - `12_spare_cells.rst`
+   * - 77
+     - both
+     - third layouts: new leaves under the fanout limit, top port nets free through detailed routing
+     - sign-off +0.241 (group), +0.411 (top) at 6.45 ns; flat +0.461, +0.058 at 5.88 ns
+     - 0
+     - sign-off +0.076 (group), +0.051 (top); flat +0.040, +0.006 in shift
+     - 16 edges in the group
+     - 0
+     - every check judged passes after the top's antenna fix; 356.45 mW
+     - `12_spare_cells.rst`
+   * - 78
+     - both
+     - release 1.5: make signoff of all four configurations with RECORD=1, clean worktree, empty build folder
+     - sign-off +0.241 / +0.071 (group, 6.45 / 5.88 ns), +0.411 / +0.212 (top); flat +0.461, +0.058 at 5.88 ns
+     - 0
+     - sign-off +0.076 (group), +0.051 (top); flat +0.040, +0.006 in shift
+     - 16 edges in the group
+     - 0 (KLayout DRC and LVS clean)
+     - SIGNOFF PASS for all four; 356.45 mW at 155 MHz; our own checks pass at both grades
+     - `12_spare_cells.rst`

@@ -6,18 +6,18 @@ itc_group,bench_symbols_per_cycle,32
 itc_group,bench_traffic_end_ns,152384
 itc_group,bench_traffic_start_ns,24775
 itc_group,bench_update_symbols,3073
-itc_group,cell_area_um2,759337
+itc_group,cell_area_um2,775309
 itc_group,core_area_um2,1.85909e+06
 itc_group,die_area_um2,1.87888e+06
 itc_group,excepted_endpoints,0
 itc_group,exceptions,5
-itc_group,hold_slack_ns,0.073791
+itc_group,hold_slack_ns,0.075758
 itc_group,period_ns,6.45
-itc_group,power_mw,86.9043
-itc_group,setup_slack_ns,0.23669
+itc_group,power_mw,86.9114
+itc_group,setup_slack_ns,0.240897
 itc_group,synth_cells,27502
 itc_group,timed_endpoints,61903
-itc_group,wire_length_um,2.49895e+06
+itc_group,wire_length_um,2.50563e+06
 itc_group_170,bench_cycles,24114
 itc_group_170,bench_latency_cycles,134
 itc_group_170,bench_mbist_cycles,2570
@@ -25,18 +25,18 @@ itc_group_170,bench_symbols_per_cycle,32
 itc_group_170,bench_traffic_end_ns,139306
 itc_group_170,bench_traffic_start_ns,22975
 itc_group_170,bench_update_symbols,3073
-itc_group_170,cell_area_um2,759337
+itc_group_170,cell_area_um2,775309
 itc_group_170,core_area_um2,1.85909e+06
 itc_group_170,die_area_um2,1.87888e+06
 itc_group_170,excepted_endpoints,0
 itc_group_170,exceptions,5
-itc_group_170,hold_slack_ns,0.073791
+itc_group_170,hold_slack_ns,0.075758
 itc_group_170,period_ns,5.88
-itc_group_170,power_mw,95.1622
-itc_group_170,setup_slack_ns,0.09419
+itc_group_170,power_mw,95.1685
+itc_group_170,setup_slack_ns,0.071246
 itc_group_170,synth_cells,27502
 itc_group_170,timed_endpoints,61903
-itc_group_170,wire_length_um,2.49895e+06
+itc_group_170,wire_length_um,2.50563e+06
 itc_top,bench_cycles,24050
 itc_top,bench_latency_cycles,134
 itc_top,bench_mbist_cycles,2570
@@ -44,20 +44,20 @@ itc_top,bench_symbols_per_cycle,32
 itc_top,bench_traffic_end_ns,152384
 itc_top,bench_traffic_start_ns,24775
 itc_top,bench_update_symbols,3073
-itc_top,cell_area_um2,380915
+itc_top,cell_area_um2,400150
 itc_top,core_area_um2,9.05084e+06
 itc_top,die_area_um2,9.05084e+06
 itc_top,die_aspect,2.18847
 itc_top,excepted_endpoints,344
 itc_top,exceptions,20
-itc_top,hold_slack_ns,0.040845
+itc_top,hold_slack_ns,0.050503
 itc_top,max_delays_ns,6.45
 itc_top,period_ns,6.45
-itc_top,power_mw,355.949
-itc_top,setup_slack_ns,0.446764
-itc_top,synth_cells,11056
-itc_top,timed_endpoints,31937
-itc_top,wire_length_um,2.2686e+06
+itc_top,power_mw,356.45
+itc_top,setup_slack_ns,0.411136
+itc_top,synth_cells,11055
+itc_top,timed_endpoints,31945
+itc_top,wire_length_um,2.4298e+06
 itc_top_170,bench_cycles,24114
 itc_top_170,bench_latency_cycles,134
 itc_top_170,bench_mbist_cycles,2570
@@ -65,17 +65,17 @@ itc_top_170,bench_symbols_per_cycle,32
 itc_top_170,bench_traffic_end_ns,139306
 itc_top_170,bench_traffic_start_ns,22975
 itc_top_170,bench_update_symbols,3073
-itc_top_170,cell_area_um2,380915
+itc_top_170,cell_area_um2,400150
 itc_top_170,core_area_um2,9.05084e+06
 itc_top_170,die_area_um2,9.05084e+06
 itc_top_170,die_aspect,2.18847
 itc_top_170,excepted_endpoints,344
 itc_top_170,exceptions,20
-itc_top_170,hold_slack_ns,0.040845
+itc_top_170,hold_slack_ns,0.050503
 itc_top_170,max_delays_ns,5.88
 itc_top_170,period_ns,5.88
-itc_top_170,power_mw,389.783
-itc_top_170,setup_slack_ns,0.247263
-itc_top_170,synth_cells,11056
-itc_top_170,timed_endpoints,31937
-itc_top_170,wire_length_um,2.2686e+06
+itc_top_170,power_mw,390.324
+itc_top_170,setup_slack_ns,0.211636
+itc_top_170,synth_cells,11055
+itc_top_170,timed_endpoints,31945
+itc_top_170,wire_length_um,2.4298e+06
