@@ -800,3 +800,13 @@ is standard-cell area without fill. Runs of one day are numbered in order.
      - 0 (KLayout DRC and LVS clean)
      - SIGNOFF PASS for all four; 356.45 mW at 155 MHz; our own checks pass at both grades
      - `12_spare_cells.rst`
+   * - 79
+     - both
+     - release 1.5: signoff run --release of the four configurations, make views, CI in a clean clone
+     - as run 78
+     - 0
+     - as run 78
+     - 16 edges in the group
+     - 0 (KLayout DRC and LVS clean)
+     - --release SIGNOFF PASS for all four (group mutants 26 of 30 by the top bench alone); make views 7 min 47 s; CI 25 min 32 s
+     - `12_spare_cells.rst`
