@@ -1,7 +1,8 @@
 LEVELS = itc_group itc_top
-# The hand-off views are those of both levels.
-VIEW_LEVELS = itc_group itc_top
-HANDOFF_LEVELS = itc_group itc_top
+# Release 1.6 hands off the group and the top with ECO 2. Release 1.5's top keeps its views, so
+# that the ECO'd top's abstract can be held to it.
+VIEW_LEVELS = itc_group itc_top itc_top_eco2
+HANDOFF_LEVELS = itc_group itc_top_eco2
 
 # The top reads the group as a hardened block, through its abstract and timing views.
 GROUP_VIEWS = $(BUILD)/itc_group/itc_group
@@ -22,6 +23,8 @@ GRADE_PERIOD_155 = 6.45
 GRADE_PERIOD_170 = 5.88
 grade_config = $(1)$(if $(filter-out 155,$(2)),_$(2))
 SIGNOFF_CONFIGS = $(foreach grade,$(GRADES),$(foreach level,$(LEVELS),$(call grade_config,$(level),$(grade))))
+# Release 1.6 is signed off as the group and the top with ECO 2, at both grades.
+RELEASE_CONFIGS = $(foreach grade,$(GRADES),$(foreach level,itc_group itc_top_eco2,$(call grade_config,$(level),$(grade))))
 SIGNOFF_ARGS_itc_top_170 = $(SIGNOFF_ARGS_itc_top)
 SIGNOFF_ARGS_itc_group_170 = $(SIGNOFF_ARGS_itc_group)
 
@@ -55,6 +58,8 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/views.mk
 include tools/bench.mk
+include tools/eco2.mk
+-include tools/eco2_bench.mk
 
 PYTHON_EXE ?= python3
 
@@ -130,7 +135,7 @@ images: doc/images/itc_top.png doc/images/itc_group.png doc/images/itc_group_spa
 # Short excerpts of the last sign-off run of each configuration, committed beside the run records
 excerpts:
 	@mkdir -p runs/excerpts
-	@for config in $(SIGNOFF_CONFIGS); do \
+	@for config in $(RELEASE_CONFIGS); do \
 	  python3 scripts/signoff_excerpt.py $(BUILD)/signoff/$$config runs/excerpts/$$config.txt || exit 1; \
 	done
 
@@ -235,14 +240,16 @@ ci-itc_top: check-floorplan-itc_top check-floorplan-test-top early-itc_top check
 ci-port-delays-test: $(ECO_INPUTS_itc_top)
 	$(MAKE) port-delays-test PORT_SOURCE=$(BUILD)/signoff_parasitics_itc_top
 
-# Sign-off of both levels at both grades, one whole run at a time, then our own checks that the
-# sign-off command does not make, those of timing at each grade. A failing sign-off run does
-# not stop the others or the checks, and fails the target at the end.
+# Release 1.6: the group and release 1.5's top are rebuilt from the frozen files, ECO 2 is applied
+# to that top, and the group and the ECO'd top are signed off at both grades, one whole run at a
+# time. Our own checks that the sign-off command does not make follow: those of the group and of
+# the frozen RTL, and those of the ECO'd top at each grade. A failing sign-off run does not stop
+# the others or the checks, and fails the target at the end.
 signoff:
-	$(MAKE) eco-itc_group views-itc_group eco-itc_top gds-itc_group gds-itc_top
+	$(MAKE) eco-itc_group views-itc_group eco-itc_top gds-itc_group eco2-synth eco2 gds-itc_top_eco2
 	@status=0; \
-	for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory signoff-$$config || status=1; done; \
-	$(MAKE) -k scan-shift four-state $(addprefix flat-timing-,$(GRADES)) check-floorplan $(addprefix port-delays-,$(GRADES)) \
+	for config in $(RELEASE_CONFIGS); do $(MAKE) --no-print-directory signoff-$$config || status=1; done; \
+	$(MAKE) -k four-state check-floorplan checks-itc_top_eco2 equiv-itc_top_eco2 eco2-bench-frozen eco2-k3 \
 	  lef-compare activity release-compare || status=1; \
 	exit $$status
 
