@@ -351,8 +351,49 @@ dict for {module cells} $modules {
     [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
     [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
 }
+
+# USED SPARES
+# An ECO names the spares that it uses in a list (SPARES_USED, lines "INSTANCE MASTER"). A listed
+# spare may leave its ties and drive nets, and still counts in its module.
+source scripts/spare_use.tcl
+set in_use {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_[0-9]+_} [$inst getName]]} continue
+  set moved [spare_inputs_moved $inst]
+  set driven [spare_loads $inst]
+  if {[llength $moved] || [llength $driven]} {
+    dict set in_use [$inst getName] [list $moved $driven]
+  }
+}
+set use_checked [info exists ::env(SPARES_USED)]
+set listed {}
+set list_problems {}
+if {$use_checked} {
+  set used_file $::env(SPARES_USED)
+  if {$used_file eq "" || ![file readable $used_file]} {
+    lappend list_problems "no list \"$used_file\""
+  } else {
+    set handle [open $used_file]
+    set line_number 0
+    foreach line [split [read $handle] \n] {
+      incr line_number
+      set fields [regexp -all -inline {\S+} $line]
+      if {![llength $fields] || [string index [lindex $fields 0] 0] eq "#"} continue
+      if {[llength $fields] != 2} {
+        lappend list_problems "line $line_number is not INSTANCE MASTER"
+      } elseif {[dict exists $listed [lindex $fields 0]]} {
+        lappend list_problems "[lindex $fields 0] listed twice"
+      } else {
+        dict set listed {*}$fields
+      }
+    }
+    close $handle
+  }
+}
+set used_note [expr {$use_checked ? ", [dict size $in_use] cells in use" : ""}]
+
 result "spare modules" [expr {$complete == $spare_modules && [llength $incomplete] == 0}] \
-  "$complete complete modules of [dict size $spare_module_cells] cells, $spare_modules expected[expr {[llength $incomplete] ? ", incomplete: [lrange $incomplete 0 5]" : ""}]"
+  "$complete complete modules of [dict size $spare_module_cells] cells, $spare_modules expected$used_note[expr {[llength $incomplete] ? ", incomplete: [lrange $incomplete 0 5]" : ""}]"
 
 # Distance along x plus y from the centre of every other placed cell to the nearest module
 proc box_distance {x y box} {
@@ -452,10 +493,13 @@ result "spare areas" [expr {[llength $misplaced] == 0}] \
   "[llength $misplaced] modules in a forbidden area of [llength $forbidden][expr {[llength $misplaced] ? ": [join [lrange $misplaced 0 3] {, }]" : ""}]"
 
 # Every spare input is held by a spare tie cell, and no tie cell drives more than its fanout.
+# An input of a listed spare need only be on a net.
 set untied {}
 set spare_inputs 0
+set listed_inputs 0
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} continue
+  set is_listed [dict exists $listed [$inst getName]]
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
     incr spare_inputs
@@ -463,14 +507,19 @@ foreach inst [$block getInsts] {
     set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
     if {$driver eq "NULL" || ![string match spare_* [[$driver getInst] getName]] || \
         [[[$driver getInst] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} {
+      if {$is_listed && $net ne "NULL"} {
+        incr listed_inputs
+        continue
+      }
       lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
 }
 result "spare inputs" [expr {[llength $untied] == 0 && $spare_inputs > 0}] \
-  "[llength $untied] of $spare_inputs spare inputs off a spare tie cell [lrange $untied 0 3]"
+  "[llength $untied] of $spare_inputs spare inputs off a spare tie cell[expr {$use_checked ? " ($listed_inputs more of listed spares on signal nets)" : ""}] [lrange $untied 0 3]"
 set overloaded {}
 set ties 0
+set listed_tie_loads 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}} continue
   incr ties
@@ -480,10 +529,13 @@ foreach inst [$block getInsts] {
     if {$loads > $tie_fanout} {
       lappend overloaded "[$inst getName]:$loads"
     }
+    if {[dict exists $listed [$inst getName]]} {
+      set listed_tie_loads [expr {max($listed_tie_loads, $loads)}]
+    }
   }
 }
 result "tie fanout" [expr {[llength $overloaded] == 0}] \
-  "[llength $overloaded] of $ties tie cells drive more than $tie_fanout pins [lrange $overloaded 0 3]"
+  "[llength $overloaded] of $ties tie cells drive more than $tie_fanout pins[expr {$use_checked ? " (listed tie cells at most $listed_tie_loads)" : ""}] [lrange $overloaded 0 3]"
 
 # SCAN CHAINS
 # Each chain is traced from its scan_in port through the SCD pins to its scan_out port.
@@ -566,12 +618,56 @@ result "scan chain cover" [expr {[tcl::mathop::+ {*}$lengths] - [llength $chaine
   "[expr {[tcl::mathop::+ {*}$lengths] - [llength $chained_spares]}] of $scan_flops scan flops on a chain"
 set spare_q {}
 foreach inst [$block getInsts] {
+  if {[dict exists $listed [$inst getName]]} continue
   if {[string match spare_* [$inst getName]] && [$inst findITerm Q] ne "NULL" && [[$inst findITerm Q] getNet] ne "NULL"} {
     lappend spare_q [$inst getName]
   }
 }
 result "spare flops off chains" [expr {[llength $chained_spares] == 0 && [llength $spare_q] == 0}] \
-  "[llength $chained_spares] of $spare_flops spare flops on a chain [lrange $chained_spares 0 3], [llength $spare_q] with Q connected"
+  "[llength $chained_spares] of $spare_flops spare flops on a chain [lrange $chained_spares 0 3], [llength $spare_q] with Q connected[expr {$use_checked ? " outside the list" : ""}]"
+
+# SPARE USE
+# Every spare in use must be listed, and every listed cell must be a spare in use and off the chains.
+if {$use_checked} {
+  set problems $list_problems
+  set spare_count 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_[0-9]+_} [$inst getName]]} { incr spare_count }
+  }
+  dict for {name use} $in_use {
+    if {[dict exists $listed $name]} continue
+    lassign $use moved driven
+    set what {}
+    if {[llength $moved]} { lappend what "inputs $moved moved" }
+    if {[llength $driven]} { lappend what "drives [join [lmap entry $driven {lindex $entry 0}] {, }]" }
+    lappend problems "$name not listed ([join $what {, }])"
+  }
+  set tie_count 0
+  dict for {name master} $listed {
+    set inst [$block findInst $name]
+    set cell ""
+    regexp {^spare_[0-9]+_(.+)$} $name -> cell
+    if {$inst eq "NULL" || ![dict exists $spare_module_cells $cell]} {
+      lappend problems "$name not a spare"
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend problems "$name is [[$inst getMaster] getName], listed as $master"
+    }
+    if {![dict exists $in_use $name]} {
+      lappend problems "$name listed but unused"
+    }
+    if {$name in $chained_spares} {
+      lappend problems "$name on a chain"
+    }
+    if {[[$inst getMaster] getName] in $spare_tie_masters} { incr tie_count }
+  }
+  result "spare use" [expr {[llength $problems] == 0}] [expr {[llength $problems] ?
+    "[llength $problems] [expr {[llength $problems] == 1 ? "problem" : "problems"}] with $used_file: [join [lrange $problems 0 7] {; }]" :
+    "[dict size $in_use] of $spare_count spare cells in use ([expr {[dict size $in_use] - $tie_count}] logic, $tie_count tie cells), each listed in $used_file"}]
+} else {
+  puts "check spare use: not run, as no list of used spares was given (SPARES_USED)"
+}
 
 if {$failures} {
   puts "check_floorplan: $failures targets missed on $def_file"
