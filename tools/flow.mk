@@ -122,9 +122,13 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Our own floorplan check on a deliberately bad layout must fail. Its pin order check must pass
 # a layout on the table made from it, and fail one pin moved out of order and a missing table.
-# Each spare rule must fail on a layout with a bad module of each kind.
+# Each spare rule must fail on a layout with a bad module of each kind. With a list of used spares,
+# the spare use rule must fail on each cell that the list leaves out or names wrongly, and a
+# missing list must fail.
 # These runs write their reports under $(BUILD)/tests, away from the levels' own.
 PIN_ORDER_TEST = BUILD=$(BUILD)/tests LEVEL=itc_group $(LAYPNR) -exit scripts/check_floorplan.tcl
+SPARE_USE_TEST = BUILD=$(BUILD)/tests LEVEL=itc_group CHECK_DEF=tests/cases/check_floorplan_spares_used.def \
+  $(LAYPNR) -exit scripts/check_floorplan.tcl
 check-floorplan-test:
 	@mkdir -p $(BUILD)/tests
 	@if BUILD=$(BUILD)/tests LEVEL=itc_group CHECK_DEF=tests/cases/check_floorplan_bad.def $(LAYPNR) -exit scripts/check_floorplan.tcl \
@@ -155,6 +159,23 @@ check-floorplan-test:
 	  for rule in "spare modules" "spare distance" "spare areas" "spare inputs" "tie fanout" "spare flops off chains"; do \
 	    grep -q "^FAIL $$rule  " $(BUILD)/tests/check_floorplan_spares.log || { echo "check_floorplan missed the bad case of $$rule"; exit 1; }; \
 	  done; grep -E "^FAIL (spare|tie)" $(BUILD)/tests/check_floorplan_spares.log; echo "check_floorplan rejects each bad spare case"
+	@if SPARES_USED=tests/cases/check_floorplan_spares_used.txt $(SPARE_USE_TEST) > $(BUILD)/tests/check_floorplan_spares_used.log 2>&1; then \
+	  echo "check_floorplan passed a bad list of used spares"; exit 1; fi
+	@for entry in "spare_00_inv0 not listed" "spare_01_buf0 not listed" "spare_01_nor0 listed but unused" "spare_01_flop0 on a chain" \
+	  "u_load0 not a spare"; do \
+	  grep -q "^FAIL spare use  .*$$entry" $(BUILD)/tests/check_floorplan_spares_used.log \
+	    || { grep "spare use" $(BUILD)/tests/check_floorplan_spares_used.log; echo "check_floorplan missed \"$$entry\""; exit 1; }; \
+	done
+	@grep -q "^FAIL spare inputs  *1 of .* spare_00_inv0/A$$" $(BUILD)/tests/check_floorplan_spares_used.log \
+	  && grep -q "^PASS tie fanout  " $(BUILD)/tests/check_floorplan_spares_used.log \
+	  || { grep -E "^(PASS|FAIL) (spare inputs|tie)" $(BUILD)/tests/check_floorplan_spares_used.log; \
+	       echo "check_floorplan held the listed spares' inputs or the tie-high's six added pins against them"; exit 1; }
+	@grep "^FAIL spare use" $(BUILD)/tests/check_floorplan_spares_used.log; echo "check_floorplan rejects each bad used spare"
+	@if SPARES_USED=$(BUILD)/tests/no_such_list.txt $(SPARE_USE_TEST) > $(BUILD)/tests/check_floorplan_spares_unlisted.log 2>&1; then \
+	  echo "check_floorplan passed without its list of used spares"; exit 1; \
+	elif grep -q "^FAIL spare use .*no list" $(BUILD)/tests/check_floorplan_spares_unlisted.log; then \
+	  echo "check_floorplan rejects a missing list of used spares"; \
+	else grep "spare use" $(BUILD)/tests/check_floorplan_spares_unlisted.log; echo "check_floorplan missed the missing list"; exit 1; fi
 
 # The top's outline and channel targets on a deliberately bad top must fail; it reads the group's abstract.
 check-floorplan-test-top: $(BUILD)/itc_group/itc_group.lef
