@@ -83,6 +83,7 @@ gds-$(ECO2): $(ECO2_DIR)/itc_top.gds
 NETLIST_STAGE_$(ECO2) = eco2
 VIEW_NAME_$(ECO2) = itc_top
 VIEW_SIGNOFF_ARGS_$(ECO2) = -D build_dir=$(BUILD)
+SPARES_USED_$(ECO2) = $(ECO2_DIR)/reports/eco2_spares_used.txt
 LAYOUT_INPUTS_$(ECO2) = $(LAYOUT_INPUTS_itc_top)
 VIEW_INPUTS_$(ECO2) = $(GROUP_VIEWS).lef $(GROUP_VIEWS)_%.lib \
   $(addprefix $(BUILD)/views/extraction/$(ECO2)/parasitics/,slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef)

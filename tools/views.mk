@@ -42,9 +42,13 @@ $(VIEWS_DIR)/$(1)/$(call view_name,$(1)).v $(VIEWS_DIR)/$(1)/$(call view_name,$(
 	  || { tail -20 $(VIEWS_DIR)/logs/$(1)_netlist.log; exit 1; }
 
 # SPARE CELLS
-$(VIEWS_DIR)/$(1)/$(call view_name,$(1))_spares.txt: $(call final_odb,$(1)) scripts/spare_table.tcl
+# A level that an ECO made names the ECO's list of used spares in SPARES_USED_LEVEL, which the
+# table is checked against. The list is looked up when the rule runs, since the ECO's make
+# include comes after this one.
+$(VIEWS_DIR)/$(1)/$(call view_name,$(1))_spares.txt: $(call final_odb,$(1)) scripts/spare_table.tcl scripts/spare_use.tcl
 	@mkdir -p $(VIEWS_DIR)/$(1) $(VIEWS_DIR)/logs
-	SPARE_ODB=$(call final_odb,$(1)) SPARE_TABLE=$$@ $(LAYPNR) -exit scripts/spare_table.tcl > $(VIEWS_DIR)/logs/$(1)_spares.log 2>&1 \
+	SPARE_ODB=$(call final_odb,$(1)) SPARE_TABLE=$$@ SPARES_USED=$$(SPARES_USED_$(1)) \
+	  $(LAYPNR) -exit scripts/spare_table.tcl > $(VIEWS_DIR)/logs/$(1)_spares.log 2>&1 \
 	  || { tail -20 $(VIEWS_DIR)/logs/$(1)_spares.log; exit 1; }
 
 # PARASITICS
