@@ -849,6 +849,19 @@ Spare cells and tie nets are dont_touch in the flow, so that a repair round
 leaves them alone. An ECO that repairs timing must keep that setting on the
 unused spares.
 
+The spare table marks every cell ``free`` or ``used``, as read from the
+layout's connections. A cell is used when an input has left its module's ties
+or an output drives a net, and its last column then names that net and the
+pins on it (``NET>PIN,PIN``). A tie cell is used when a pin outside its own
+module is on its net, as the tie-highs that take the register port's reset
+pins in ECO 2 are, and only those pins are listed. The table of a level that
+an ECO made is written only when the layout uses exactly the cells that the
+ECO's list names. With that list, the floorplan check fails a used spare that
+the list leaves out, a listed cell that is not a spare or is still free, and a
+listed flop on a chain. Used cells still count in their modules for the module
+count and the distance rule, and every tie cell, a used one included, drives
+at most 8 pins.
+
 Known limitations
 -----------------
 
