@@ -129,8 +129,10 @@ $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/spares.png): $(BUILD)/%/repo
 
 doc/images/itc_group_spares.png: $(BUILD)/itc_group/reports/spares.png
 	convert $< -resize 700x -colors 256 $@
+doc/images/itc_top_spares.png: $(BUILD)/itc_top/reports/spares.png
+	convert $< -resize 1200x -colors 256 $@
 
-images: doc/images/itc_top.png doc/images/itc_group.png doc/images/itc_group_spares.png
+images: doc/images/itc_top.png doc/images/itc_group.png doc/images/itc_group_spares.png doc/images/itc_top_spares.png
 
 # Short excerpts of the last sign-off run of each configuration, committed beside the run records
 excerpts:
