@@ -145,9 +145,9 @@ says so. Flops are the group's registers in synthesis (release 1.3: 6,495).
      - 86.989 mW
      - 6,611
    * - run 72: the group's ECO round on sign-off's extraction (9d2ebf6)
-     - laypnr read the group's paths up to 0.23 ns slower than sign-off, and
-       the view's period missed the grade
-     - +0.094 (laypnr: -0.103 before the round, +0.046 after); view
+     - the router read the group's paths up to 0.23 ns slower than sign-off,
+       and the view's period missed the grade
+     - +0.094 (the router: -0.103 before the round, +0.046 after); view
        5.832 ns
      - +0.237
      - 86.904 mW
@@ -294,8 +294,8 @@ What failed on the way
   short, until synthesis at the grade (F1).
 * F1 met the grade in the group but its view's minimum period (5.995 ns)
   did not, and F2 missed by 0.048 ns with a clock pin 330 um from its leaf:
-  laypnr reads the group's paths up to 0.23 ns slower than sign-off, so the
-  group now ends on an ECO round on sign-off's extraction.
+  the router reads the group's paths up to 0.23 ns slower than sign-off, so
+  the group now ends on an ECO round on sign-off's extraction.
 * The 155 MHz top failed its power goal in run 72 by the choice of group
   run described above.
 * Our scan shift check was listed as failing on the ECO netlists in
