@@ -166,9 +166,15 @@ Each reset may be used alone:
   keeps ``reg_ack`` high until ``reg_req`` falls, and is never performed
   twice.
 * A register-port reset drops ``reg_ack`` and abandons an access that the
-  core has not yet performed. The first access after the release may follow
-  in the next ``reg_clk`` cycle and never returns the abandoned access's data.
-  The core, its registers and traffic are not disturbed.
+  core has not yet performed, except a ``CTX_DATA`` access that a lane has
+  already issued to its context memory, which is performed and not
+  acknowledged. The port takes ``reg_req`` as a level once it leaves reset,
+  so a request that is still high then is performed as a new one, also when
+  it was performed before the reset. The register master must therefore drop
+  ``reg_req`` while ``reg_rst_n`` is low. Its next request may be raised in
+  the first ``reg_clk`` cycle after the release, and it never returns the
+  abandoned access's data. The core, its registers and traffic are not
+  disturbed.
 
 The context store also survives a core reset asserted while a lane writes
 it, because the context memories' pins are driven from flops without reset
@@ -207,6 +213,34 @@ Release 1.1 differs here from releases 1.2 and 1.3, which behave alike:
    * - software after a core reset during context writes
      - writes the intended word and word 0 of lane 0 again
      - nothing
+
+Release 1.6 differs from release 1.5 and earlier at a register-port reset,
+by ECO 2 at the top (design review, findings K2 and K3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - release 1.5 and earlier
+     - release 1.6
+   * - ``CTX_DATA`` access that the lane still holds pending (waiting for a
+       free context slot, not yet issued to the context memory) when the
+       synchronized ``reg_rst_n`` reaches the core
+     - performed once the lane has a free slot, after the reset, and not
+       acknowledged
+     - abandoned
+   * - ``CTX_DATA`` access that the lane has already issued by then
+     - performed and not acknowledged
+     - performed and not acknowledged
+   * - access that the core copies while ``reg_rst_n`` falls
+     - can be torn, with some bits of address, data or direction cleared
+       (a write to ``SKEW[5]`` can become ``MBIST_CTRL.START``)
+     - always the whole access that the master issued, or none
+
+A request held high across a register-port reset is performed again in
+every release. The interface up to release 1.5 said otherwise (design
+review, finding K1), and release 1.6 corrects it. A ``CTX_DATA`` write that
+was not acknowledged before a register-port reset is written again.
 
 The reset behaviour at the register port is given in full in *Crosstalk
 canceller interface*, section *Resets*.
@@ -900,6 +934,10 @@ cells and the bench*).
   its acknowledge may land in word 0 of lane 0, and a read so caught may
   return zero (design review, findings C5 and C6). ECO 1 fixes both for
   release 1.2, and the RTL from release 1.3 on.
+* Up to release 1.5, a ``CTX_DATA`` write pending in a lane when a
+  register-port reset reaches the core lands after the reset without an
+  acknowledge, and a reset while the core copies an access can tear it
+  (design review, findings K2 and K3). ECO 2 fixes both for release 1.6.
 * At 5.88 ns the group's setup slack is +0.071 ns at sign-off, flat setup
   +0.058 ns, and the group's timing view gives a minimum period of
   5.822 ns. A change of the group's layout must close the view's period

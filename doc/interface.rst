@@ -380,11 +380,15 @@ Resets
 * ``reg_rst_n`` alone resets the ``reg_clk`` side: ``reg_ack`` falls and
   stays low during reset, and the request to the core is withdrawn. Its
   synchronized copy in the core abandons an access that has not yet been
-  performed and clears done. After the reset the port takes a new request
-  only once done has been seen low, and only on a rising edge of
-  ``reg_req`` seen after the reset, so a request held high across the reset
-  is not performed again, and the first access after reset never returns
-  the data of the abandoned one.
+  performed and clears done. A ``CTX_DATA`` access that a lane has already
+  issued is the exception (see *Context accesses and register-port
+  resets*).
+* After a register-port reset the port takes a request once it has seen
+  done low, and it takes ``reg_req`` as a level. A request that is high when
+  the port leaves reset is a new request and is performed, also one that was
+  performed before the reset. The master therefore drops ``reg_req`` while
+  ``reg_rst_n`` is low. The first access after the reset never returns the
+  data of an abandoned one.
 * ``test_mode`` makes ``rst_n`` and ``reg_rst_n`` drive the domain resets
   directly, bypassing the synchronizers.
 
@@ -415,3 +419,44 @@ A context access issued in the first core cycle after a core reset ends is
 performed like any other. The request reaches the core through its
 synchronizer, and the access takes the first cycle in which the addressed
 lane has no word in flight.
+
+Context accesses and register-port resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``CTX_DATA`` access that the synchronized ``reg_rst_n`` reaches while the
+core waits for the lane has one of two outcomes in release 1.6, set by how
+far the addressed lane has taken it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - the lane's access when the synchronized reset reaches the core
+     - release 1.5 and earlier
+     - release 1.6
+   * - pending (waiting for a free context slot, not yet issued to the
+       context memory)
+     - performed once the lane has a free slot, which can be long after the
+       reset, and not acknowledged
+     - abandoned, and the context word is unchanged
+   * - issued to the context memory
+     - performed and not acknowledged
+     - performed and not acknowledged
+
+``reg_ack`` does not rise for either outcome. A ``CTX_DATA`` write that was
+not acknowledged before a register-port reset is therefore written again
+once the port is out of reset. Release 1.6 makes this change by ECO 2 at
+the top (design review, finding K2).
+
+A register-port reset can fall while the core copies an access from the
+``reg_clk`` domain's holding flops, in the two core cycles before the
+synchronized reset reaches the core. From release 1.6 the holding flops
+have no reset, so the access that the core copies is always the whole
+access that the master issued, or none. In release 1.5 and earlier the
+reset could clear some of their bits and not others, and the core then
+performed an access to another address or with other data (design review,
+finding K3).
+
+The level behaviour of ``reg_req`` after a register-port reset is that of
+every release. Up to release 1.5 this note described the opposite for a
+request held high across the reset, and release 1.6 corrects it (design
+review, finding K1).
