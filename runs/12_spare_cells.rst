@@ -32,6 +32,15 @@ The group's placement of run 77, with the modules outlined (``make images``).
 Four modules stand in the middle rows of each pin channel, and the rest on
 the grid through the column east of the stack and the track slices.
 
+.. image:: ../doc/images/itc_top_spares.png
+   :width: 700
+   :alt: top placement with the 51 spare modules outlined in red
+
+The top's placement of release 1.5 with the modules outlined, drawn after
+the release (``make images``). The band holds its row of 25 and eight more
+in its upper and lower rows, and 18 modules line the south strip below the
+groups.
+
 Run 75: first layouts with spares
 ---------------------------------
 
@@ -302,4 +311,5 @@ What failed or went unchecked
   changed with it.
 * The plan's module was counted as 20 cells; its own list, the kit's LEF and
   its 298 um2 give 19, which is what each level places.
-* The top's spare picture was not made; the group's is above.
+* The top's spare picture was not made in these runs. It was drawn after
+  the release, and is above.
