@@ -52,14 +52,14 @@ VIEW_INPUTS_itc_top = $(GROUP_VIEWS).lef $(GROUP_VIEWS)_%.lib \
 VIEW_SIGNOFF_ARGS_itc_top = $(SIGNOFF_ARGS_itc_top) -D layout=$(NETLIST_STAGE_itc_top)
 VIEW_SIGNOFF_ARGS_itc_group = $(SIGNOFF_ARGS_itc_group) -D layout=$(NETLIST_STAGE_itc_group)
 
-all: eco-itc_group eco-itc_top
+all: eco-itc_group eco-itc_top eco2
 
 include tools/flow.mk
 include tools/checks.mk
+include tools/eco2.mk
 include tools/views.mk
 include tools/bench.mk
-include tools/eco2.mk
--include tools/eco2_bench.mk
+include tools/eco2_bench.mk
 
 PYTHON_EXE ?= python3
 
@@ -206,9 +206,11 @@ views: $(VIEWS_DIR)/port_budgets.txt
 # The bench and the mutants, and the 170 MHz grade's bench, run beside the layout. The group is
 # laid out through its ECO round and its views, then the top. Each level is checked after placement
 # (floorplan, early sign-off), after routing (our routing check) and after finish (equivalence
-# with the RTL). The strict antenna run is tried on its own small layout.
+# with the RTL). The strict antenna run is tried on its own small layout. ECO 2's bench cases run
+# on both RTL versions, and the patched bench and the ECO stage on release 1.5's rebuilt top,
+# with equivalence and the floorplan check on the ECO'd top.
 ci:
-	$(MAKE) -j 4 ci-function ci-activity ci-grade ci-itc_group ci-itc_top
+	$(MAKE) -j 4 ci-function ci-activity ci-grade ci-itc_group ci-itc_top ci-itc_top_eco2
 
 ci-function:
 	$(SIGNOFF) run signoff/itc_top.toml $(SIGNOFF_ARGS_itc_top) --only lock,design,bench,coverage --out $(BUILD)/signoff_ci_top
@@ -237,6 +239,9 @@ ci-itc_group: check-floorplan-itc_group check-floorplan-test early-itc_group \
 ci-itc_top: check-floorplan-itc_top check-floorplan-test-top early-itc_top check-route-itc_top equiv-itc_top antenna-strict-test \
   ci-port-delays-test
 
+ci-itc_top_eco2: ci-eco2-bench equiv-itc_top_eco2 check-floorplan-itc_top_eco2
+	$(SIGNOFF) run signoff/itc_top_eco2.toml $(SIGNOFF_ARGS_itc_top_eco2) --only lock,design,bench --out $(BUILD)/signoff_ci_eco2
+
 # The check of the port delays is tried in CI on sign-off's extraction of the finished top,
 # which the ECO round reads.
 ci-port-delays-test: $(ECO_INPUTS_itc_top)
@@ -262,5 +267,5 @@ $(addprefix flat-timing-,$(GRADES)): flat-timing-%:
 $(addprefix port-delays-,$(GRADES)): port-delays-%:
 	$(MAKE) --no-print-directory port-delays GRADE=$*
 
-.PHONY: excerpts all ci ci-function ci-itc_group ci-itc_top ci-port-delays-test signoff check-floorplan gds-itc_group gds-itc_top pin-order images \
+.PHONY: excerpts all ci ci-function ci-itc_group ci-itc_top ci-itc_top_eco2 ci-port-delays-test signoff check-floorplan gds-itc_group gds-itc_top pin-order images \
   lef-compare lef-table lef-compare-test ci-activity ci-grade ci-lef-compare $(addprefix flat-timing-,$(GRADES)) $(addprefix port-delays-,$(GRADES))

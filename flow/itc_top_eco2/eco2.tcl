@@ -37,6 +37,10 @@ proc find_object {kind name} {
   error "eco2: no [string tolower $kind] $name"
 }
 
+proc plain {name} {
+  string map {\\[ [ \\] ]} $name
+}
+
 proc pin_of {inst pin} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
@@ -52,6 +56,27 @@ proc center {inst} {
 
 proc is_tie_net {net} {
   expr {$net ne "NULL" && [regexp {^spare_\d+_(low\d|high)$} [$net getName]]}
+}
+
+# Spare cells and their tie nets are dont_touch, so that repair leaves them alone. A pin
+# of a spare, or on a tie net, is freed for the move and held again after it.
+proc move_pin {iterm target} {
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  set held {}
+  foreach object [list $inst $net $target] {
+    if {$object eq "NULL" || ![$object isDoNotTouch]} continue
+    if {![string match spare_* [$object getName]]} {
+      error "eco2: [$object getName] is dont_touch"
+    }
+    $object setDoNotTouch 0
+    lappend held $object
+  }
+  $iterm disconnect
+  $iterm connect $target
+  foreach object $held {
+    $object setDoNotTouch 1
+  }
 }
 
 # A spare is free while every input is on its module's ties.
@@ -112,7 +137,7 @@ foreach row $rows {
   lappend taken [$inst getName]
   dict set roles $role $inst
   puts [format "eco2: %s is %s, %.1f um from its target" $role [$inst getName] [expr {$distance / 1000.0}]]
-  puts $report [format "spare %-12s %-24s %.1f um from the mean of %s" $role [$inst getName] [expr {$distance / 1000.0}] [lrange $row 4 end]]
+  puts $report [format "spare %-12s %-24s %.1f um from the mean of %s" $role [$inst getName] [expr {$distance / 1000.0}] [join [lrange $row 4 end]]]
 }
 
 # PINS
@@ -123,7 +148,7 @@ proc role_output {role pin} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $::block eco2_$role]
-    $iterm connect $net
+    move_pin $iterm $net
   }
   return $net
 }
@@ -157,14 +182,76 @@ foreach row $rows {
   } else {
     set target [find_object Net $joins]
   }
-  $iterm disconnect
-  $iterm connect $target
+  move_pin $iterm $target
   incr moved
-  puts $report [format "pin   %-28s %-26s -> %-26s %s" "[$inst getName]/$pin" [$net getName] [$target getName] [lrange $row 5 end]]
+  puts $report [format "pin   %-28s %-26s -> %-26s %s" [plain "[$inst getName]/$pin"] [plain [$net getName]] [plain [$target getName]] [join [lrange $row 5 end]]]
 }
 
 # TIES
-# Pins go to the nearest tie-high with room, the closest pair first.
+# The pins go to as many spare tie-highs as their room needs. Among the free ties nearest to the
+# pins, the set and the assignment with the least total distance are taken: the closest pairs
+# first, then any swap of two pins that shortens the sum.
+proc combinations {items size} {
+  if {$size == 0} {
+    return [list {}]
+  }
+  set result {}
+  for {set index 0} {$index <= [llength $items] - $size} {incr index} {
+    foreach rest [combinations [lrange $items [expr {$index + 1}] end] [expr {$size - 1}]] {
+      lappend result [list [lindex $items $index] {*}$rest]
+    }
+  }
+  return $result
+}
+
+proc assign_pins {distance pin_count ties room} {
+  set load {}
+  set assignment {}
+  set open {}
+  for {set pin 0} {$pin < $pin_count} {incr pin} {
+    lappend open $pin
+  }
+  while {[llength $open] > 0} {
+    set best ""
+    foreach pin $open {
+      foreach tie $ties {
+        if {[dict exists $load $tie] && [dict get $load $tie] >= $room} continue
+        set length [lindex $distance $pin $tie]
+        if {$best eq "" || $length < [lindex $best 0]} {
+          set best [list $length $pin $tie]
+        }
+      }
+    }
+    lassign $best length pin tie
+    dict set assignment $pin $tie
+    dict incr load $tie
+    set open [lsearch -all -inline -not -exact $open $pin]
+  }
+  set improved 1
+  while {$improved} {
+    set improved 0
+    for {set first 0} {$first < $pin_count} {incr first} {
+      for {set second [expr {$first + 1}]} {$second < $pin_count} {incr second} {
+        set first_tie [dict get $assignment $first]
+        set second_tie [dict get $assignment $second]
+        if {$first_tie == $second_tie} continue
+        set now [expr {[lindex $distance $first $first_tie] + [lindex $distance $second $second_tie]}]
+        set swapped [expr {[lindex $distance $first $second_tie] + [lindex $distance $second $first_tie]}]
+        if {$swapped < $now} {
+          dict set assignment $first $second_tie
+          dict set assignment $second $first_tie
+          set improved 1
+        }
+      }
+    }
+  }
+  set total 0
+  dict for {pin tie} $assignment {
+    incr total [lindex $distance $pin $tie]
+  }
+  list $total $assignment
+}
+
 foreach row $rows {
   lassign $row line_number kind pattern pin count room
   if {$kind ne "tie"} continue
@@ -174,49 +261,60 @@ foreach row $rows {
       lappend pins [pin_of $inst $pin]
     }
   }
-  if {[llength $pins] != $count} {
-    error "eco2: table line $line_number: $pattern has [llength $pins] $pin pins, not $count"
+  if {[llength $pins] != $count || $count % $room != 0} {
+    error "eco2: table line $line_number: $pattern has [llength $pins] $pin pins, not $count in ties of $room"
   }
+  set needed [expr {$count / $room}]
+
+  # Distances from every pin to every free tie
   set ties {}
   foreach inst [$block getInsts] {
     if {[string match spare_*_tie_high [$inst getName]] && [lsearch -exact $taken [$inst getName]] < 0} {
       lappend ties $inst
     }
   }
+  set distance {}
+  foreach iterm $pins {
+    lassign [center [$iterm getInst]] x y
+    lappend distance [lmap tie $ties {
+      lassign [center $tie] tie_x tie_y
+      expr {abs($x - $tie_x) + abs($y - $tie_y)}
+    }]
+  }
+  set nearest {}
+  for {set tie 0} {$tie < [llength $ties]} {incr tie} {
+    lappend nearest [list [tcl::mathfunc::min {*}[lmap row_distance $distance {lindex $row_distance $tie}]] $tie]
+  }
+  set candidates [lmap entry [lrange [lsort -integer -index 0 $nearest] 0 [expr {$needed + 2}]] {lindex $entry 1}]
+
+  set best ""
+  foreach subset [combinations $candidates $needed] {
+    set result [assign_pins $distance [llength $pins] $subset $room]
+    if {$best eq "" || [lindex $result 0] < [lindex $best 0]} {
+      set best $result
+    }
+  }
+  lassign $best total assignment
+  puts [format "eco2: %d %s pins on %d tie-highs, %.1f um in all" $count $pin $needed [expr {$total / 1000.0}]]
+
   set load {}
-  while {[llength $pins] > 0} {
-    set best ""
-    foreach iterm $pins {
-      lassign [center [$iterm getInst]] x y
-      foreach tie $ties {
-        if {[dict exists $load [$tie getName]] && [dict get $load [$tie getName]] >= $room} continue
-        lassign [center $tie] tie_x tie_y
-        set distance [expr {abs($x - $tie_x) + abs($y - $tie_y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $iterm $tie]
-        }
-      }
-    }
-    if {$best eq ""} {
-      error "eco2: table line $line_number: no tie-high with room"
-    }
-    lassign $best distance iterm tie
+  dict for {index tie_index} $assignment {
+    set iterm [lindex $pins $index]
+    set tie [lindex $ties $tie_index]
     set net [$iterm getNet]
     set target [[$tie findITerm L_HI] getNet]
-    $iterm disconnect
-    $iterm connect $target
+    move_pin $iterm $target
     dict incr load [$tie getName]
-    set pins [lsearch -all -inline -not -exact $pins $iterm]
     incr moved
-    puts $report [format "tie   %-28s %-26s -> %-26s %.1f um, %s" "[[$iterm getInst] getName]/$pin" [$net getName] [$target getName] \
-      [expr {$distance / 1000.0}] [lrange $row 6 end]]
+    puts $report [format "tie   %-44s %-8s -> %-14s %6.1f um, %s" [plain "[[$iterm getInst] getName]/$pin"] [$net getName] [$target getName] \
+      [expr {[lindex $distance $index $tie_index] / 1000.0}] [join [lrange $row 6 end]]]
   }
   dict for {name pins} $load {
     lappend taken $name
     set fanout [llength [[[[$block findInst $name] findITerm L_HI] getNet] getITerms]]
     puts "eco2: $name takes $pins pins and drives [expr {$fanout - 1}]"
-    if {$fanout - 1 > 8} {
-      error "eco2: $name drives [expr {$fanout - 1}] pins"
+    if {$pins != $room || $fanout - 1 > 8} {
+      error "eco2: $name takes $pins pins and drives [expr {$fanout - 1}]"
     }
   }
 }
