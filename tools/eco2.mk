@@ -152,3 +152,18 @@ checks-$(ECO2):
 
 .PHONY: equiv-$(ECO2) scan-shift-$(ECO2) four-state-$(ECO2) check-floorplan-$(ECO2) checks-$(ECO2) \
   $(addprefix flat-timing-$(ECO2)-,$(GRADES)) $(addprefix port-delays-$(ECO2)-,$(GRADES))
+
+# PICTURES
+# The changed strip along the top's north edge, from the register port to lane 3: the used spares,
+# the cells whose pins moved and the nets routed anew over the standing cells
+ECO2_AREA = 200 1800 3250 2040
+doc/images/itc_top_eco2_area.png: $(ECO2_DIR)/eco2.odb scripts/eco_picture.py
+	python3 scripts/eco_picture.py $(ECO2_DIR)/eco2.def $(ECO2_DIR)/reports/eco2_area.svg \
+	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --area $(ECO2_AREA) --width 3600 \
+	  --changed $$(awk '$$1 == "pin" || $$1 == "tie" { split($$2, name, "/"); if (name[1] !~ /^spare_/) print name[1] }' $(ECO2_DIR)/reports/eco2_connections.txt | sed 's/\\//g') \
+	  --new $$(awk '!/^#/ { print $$1 }' $(ECO2_DIR)/reports/eco2_spares_used.txt) --net $$(cat $(ECO2_DIR)/reports/eco2.rerouted | sed 's/\\//g')
+	convert $(ECO2_DIR)/reports/eco2_area.svg -colors 64 $@
+
+images-$(ECO2): doc/images/itc_top_eco2_area.png
+
+.PHONY: images-$(ECO2)
