@@ -27,8 +27,8 @@ pin abort_gate/B    tie  u_register_file.u_alive_sync.sync_out  the port reset a
 # its inverse. They replace mbist_active in the three register-access terms alone: the pending
 # term, the issue term (merged into the lane's busy term by synthesis) and the issued flop's
 # input. The readout's loads and the write-back enable keep mbist_active. Lane 3's issue term
-# lies 200 um from its pending term and gets a run of its own. Synthesis placed lane 2's issue
-# term beside it, so that one takes the same run, which is the same function.
+# lies 200 um from its pending term, and synthesis placed lane 2's issue term beside lane 3,
+# 1,660 um from lane 2's other terms, so each of these two gets a run of its own beside it.
 spare lane0_run    sg13g2_nor2_1  _17012_ _17010_ _17078_
 spare lane0_stop   sg13g2_inv_2   lane0_run _17078_
 spare lane1_run    sg13g2_nor2_1  _17019_ _17017_ _17079_
@@ -37,17 +37,19 @@ spare lane2_run    sg13g2_nor2_1  _17025_ _17080_
 spare lane2_stop   sg13g2_inv_2   lane2_run _17080_
 spare lane3_run    sg13g2_nor2_1  _17033_ _17081_
 spare lane3_stop   sg13g2_inv_2   lane3_run _17081_
-spare lane3_issue_run sg13g2_nor2_1 _17031_ _17024_
+spare lane3_issue_run sg13g2_nor2_1 _17031_
+spare lane2_issue_run sg13g2_nor2_1 _17024_
 
 # K2 ABORT DISTRIBUTION
-# abort runs from the register file to lanes 0 to 2 beside it and on to lane 3, 1,700 um east.
-# One buffer drives the near lanes and a second one halfway to lane 3. At the slow corner and
-# 5.88 ns this left 0.06 ns on the path into lane 3's memory write flop. Both buffers at the
-# register file left -0.46 ns, and three buffers on the way left 0.02 ns.
+# abort runs from the register file to lanes 0 to 2 beside it and to lane 3, 1,700 um east. One
+# buffer drives the near lanes alone. Lane 3's branch has its own buffer at the register file
+# and a second one halfway.
 spare abort_near   sg13g2_buf_4   abort_gate lane0_run lane1_run lane2_run
-spare abort_far    sg13g2_buf_4   abort_near lane3_run lane3_issue_run
-pin abort_near/A   tie  abort_gate/Y                           abort from the register file
-pin abort_far/A    tie  abort_near/X                           abort on toward lane 3
+spare abort_east   sg13g2_buf_4   abort_gate
+spare abort_far    sg13g2_buf_4   abort_east lane3_run
+pin abort_near/A   tie  abort_gate/Y                           abort to lanes 0 to 2
+pin abort_east/A   tie  abort_gate/Y                           abort toward lane 3
+pin abort_far/A    tie  abort_east/X                           abort on to lane 3
 
 pin lane0_run/A    tie  _09082_                                lane 0 mbist_active
 pin lane0_run/B    tie  abort_near/X                           abort
@@ -67,7 +69,9 @@ pin lane2_run/A    tie  _00567_                                lane 2 mbist_acti
 pin lane2_run/B    tie  abort_near/X                           abort
 pin lane2_stop/A   tie  lane2_run/Y                            lane 2 run
 pin _17025_/C      _00588_  lane2_run/Y                        lane 2 pending term
-pin _17024_/A      net1149  lane3_issue_run/Y                  lane 2 issue term, in the busy term beside lane 3
+pin lane2_issue_run/A tie  net1150                             lane 2 mbist_active, from lane 3's copy
+pin lane2_issue_run/B tie  abort_far/X                          abort
+pin _17024_/A      net1149  lane2_issue_run/Y                  lane 2 issue term, in the busy term beside lane 3
 pin _17080_/A1     _00567_  lane2_stop/Y                       lane 2 issued flop input
 
 pin lane3_run/A    tie  net1150                                lane 3 mbist_active

@@ -19,7 +19,8 @@ switch $level {
       {det_decision input clk {det_decision[*]}}
     }
   }
-  itc_top {
+  itc_top -
+  itc_top_eco2 {
     set groups {
       {det_sample output clk {det_sample[*] det_sample_valid}}
       {register_outputs output reg_clk {reg_ack reg_rdata[*]}}

@@ -129,10 +129,11 @@ max = 362
 
 # ECO TARGETS
 # No cell is added, removed, moved or resized: the patch is made of spare cells and metal alone.
-# The connection table makes the stage route 51 nets anew: the outputs of the 13 spare gates
+# The connection table makes the stage route 54 nets anew: the outputs of the 15 spare gates
 # that it uses, the 10 nets that its pins join or leave in the register file and the lanes, the
-# 9 tie nets that the used spare gates leave, the 12 reset nets that lose the holding flops and
-# the 7 tie-high nets that take them. The router may move one neighbour of each aside.
+# 10 tie nets that the used spare gates leave, the 12 reset nets that lose the holding flops and
+# the 7 tie-high nets that take them. The router may move one neighbour of each aside, but not
+# a port net or a clock net, whose wires the stage holds.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -151,4 +152,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 102
+max = 108

@@ -339,36 +339,24 @@ if {[llength [$block getInsts]] != [dict size $placed_before]} {
   error "eco2: the cell count changed"
 }
 
-# ROUTING
-# Only nets whose pins changed lose their wires, and they are routed again on Metal1 to Metal5.
+# TOUCHED NETS
+# Only nets whose pins changed lose their wires. The route session routes them with the port and
+# clock nets held, and their routes are spliced into this DEF.
 set touched {}
 dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
     lappend touched $name
   }
 }
-write_db $build_dir/eco2_edits.odb
-global_route -start_incremental
 foreach name $touched {
   set net [$block findNet $name]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco2: [llength $touched] nets routed anew: $touched"
+puts "eco2: [llength $touched] nets to route anew: $touched"
 set handle [open $report_dir/eco2.rerouted w]
 puts $handle [join $touched \n]
 close $handle
-global_route -end_incremental
-detailed_route -output_drc $report_dir/eco2.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5
-set violations [check_antennas -report_file $report_dir/eco2.antenna.rpt]
-puts "eco2: antenna check, $violations violations"
-
-save_stage eco2
-write_verilog $build_dir/eco2.v
-
-# The router's extraction is only a guide here: sign-off's extraction judges this stage.
-extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-report_stage eco2
-puts [format "eco2: slow corner setup WNS %.3f ns, fast corner hold WNS %.3f ns, %s" \
-  [worst_slack -max -corner slow] [worst_slack -min -corner fast] [shift_hold]]
+write_db $build_dir/eco2_edits.odb
+write_def $build_dir/eco2_edits.def
