@@ -56,16 +56,27 @@ SIGNOFF_ARGS_itc_top_eco2_170 = -D build_dir=$(BUILD)
 # ECO STAGE
 # The connection table applied to release 1.5's routed top, rebuilt from the frozen files
 $(ECO2_DIR)/eco2.hash: private HASH_THREADS = $(ECO2_THREADS)
-$(ECO2_DIR)/eco2.hash: flow/itc_top/setup.tcl flow/$(ECO2)/setup.tcl flow/$(ECO2)/eco2.tcl $(FLOW_LIB) $(call level_sdc,itc_top) \
-  eco/itc_top_eco2_connections.txt $(BUILD)/itc_top/eco.odb $(LAYOUT_INPUTS_itc_top) FORCE
+# Three sessions: the edits, the routes of the touched nets with every other wire held, and the
+# spliced layout's checks and database.
+$(ECO2_DIR)/eco2.hash: flow/itc_top/setup.tcl $(addprefix flow/$(ECO2)/,setup.tcl eco2.tcl route.tcl finish.tcl) $(FLOW_LIB) \
+  $(call level_sdc,itc_top) scripts/splice_def.py eco/itc_top_eco2_connections.txt $(BUILD)/itc_top/eco.odb $(LAYOUT_INPUTS_itc_top) FORCE
 	$(write_hash)
 
 $(ECO2_DIR)/eco2.odb: $(ECO2_DIR)/eco2.hash
 	@mkdir -p $(ECO2_DIR)/logs $(ECO2_DIR)/reports
 	THREADS=$(ECO2_THREADS) LEVEL=itc_top $(LAYPNR) -exit flow/$(ECO2)/eco2.tcl > $(ECO2_DIR)/logs/eco2.log 2>&1 \
 	  || { tail -40 $(ECO2_DIR)/logs/eco2.log; exit 1; }
+	THREADS=$(ECO2_THREADS) LEVEL=itc_top $(LAYPNR) -exit flow/$(ECO2)/route.tcl > $(ECO2_DIR)/logs/route.log 2>&1 \
+	  || { tail -40 $(ECO2_DIR)/logs/route.log; exit 1; }
+	python3 scripts/splice_def.py $(ECO2_DIR)/eco2_edits.def $(ECO2_DIR)/eco2_routes.def $(ECO2_DIR)/reports/eco2.rerouted \
+	  $(ECO2_DIR)/eco2.def $(ECO2_DIR)/reports/eco2.moved > $(ECO2_DIR)/logs/splice.log 2>&1 || { cat $(ECO2_DIR)/logs/splice.log; exit 1; }
+	THREADS=$(ECO2_THREADS) LEVEL=itc_top $(LAYPNR) -exit flow/$(ECO2)/finish.tcl > $(ECO2_DIR)/logs/finish.log 2>&1 \
+	  || { tail -40 $(ECO2_DIR)/logs/finish.log; exit 1; }
 	@test -s $@
-	@grep -E "^eco2: (.* spare cells used|.* routed anew|antenna|slow corner)" $(ECO2_DIR)/logs/eco2.log | cut -c1-200
+	@grep -E "^eco2: (.* spare cells used|.* to route anew)" $(ECO2_DIR)/logs/eco2.log | cut -c1-200
+	@grep -E "^eco2 route: " $(ECO2_DIR)/logs/route.log
+	@cat $(ECO2_DIR)/logs/splice.log
+	@grep -E "^eco2: (antenna|slow corner)" $(ECO2_DIR)/logs/finish.log
 
 eco2: $(ECO2_DIR)/eco2.odb
 
