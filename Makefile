@@ -201,7 +201,7 @@ $(VIEWS_DIR)/port_budgets.txt: constraints/itc_port_budgets.tcl scripts/port_bud
 	tclsh scripts/port_budget_table.tcl constraints/itc_port_budgets.tcl $@ $(foreach grade,$(GRADES),$(GRADE_PERIOD_$(grade)))
 
 # The ECO'd top's abstract must be release 1.5's.
-views: $(VIEWS_DIR)/port_budgets.txt eco2-lef-compare
+views: $(VIEWS_DIR)/port_budgets.txt eco2-lef-compare eco2-lef-compare-test
 
 # CI
 # The bench and the mutants, and the 170 MHz grade's bench, run beside the layout. The group is
