@@ -108,14 +108,28 @@ $(ECO2_DIR)/itc_top.lef: $(ECO2_DIR)/itc_top_slow.lib
 
 views-$(ECO2): $(ECO2_DIR)/itc_top_slow.lib $(ECO2_DIR)/itc_top_typ.lib $(ECO2_DIR)/itc_top_fast.lib
 
-# The ECO'd top must drop into release 1.5's place: its abstract is release 1.5's, line for line.
-eco2-lef-compare: $(ECO2_DIR)/itc_top.lef $(BUILD)/itc_top/itc_top.lef
+# The ECO'd top must drop into release 1.5's place: its abstract is release 1.5's, line for line
+# once the pins are in name order. The ECO'd database, read back from its DEF, lists the supply
+# pins first.
+eco2-lef-compare: $(ECO2_DIR)/itc_top.lef $(BUILD)/itc_top/itc_top.lef scripts/sort_lef_pins.py
 	@mkdir -p $(ECO2_DIR)/reports
-	@if diff $(BUILD)/itc_top/itc_top.lef $(ECO2_DIR)/itc_top.lef > $(ECO2_DIR)/reports/lef_compare.diff; then \
+	@python3 scripts/sort_lef_pins.py $(BUILD)/itc_top/itc_top.lef $(ECO2_DIR)/reports/release15_sorted.lef
+	@python3 scripts/sort_lef_pins.py $(or $(ECO2_LEF_UNDER_TEST),$(ECO2_DIR)/itc_top.lef) $(ECO2_DIR)/reports/eco2_sorted.lef
+	@if diff $(ECO2_DIR)/reports/release15_sorted.lef $(ECO2_DIR)/reports/eco2_sorted.lef > $(ECO2_DIR)/reports/lef_compare.diff; then \
 	  echo "PASS lef: the ECO'd top's abstract matches release 1.5's ($$(grep -c '^ *PIN ' $(ECO2_DIR)/itc_top.lef) pins)"; \
 	else head -20 $(ECO2_DIR)/reports/lef_compare.diff; echo "FAIL lef: the ECO'd top's abstract differs from release 1.5's"; exit 1; fi
 
-.PHONY: views-$(ECO2) eco2-lef-compare
+# One antenna figure of one pin changed in a copy of the ECO'd abstract must fail.
+eco2-lef-compare-test: $(ECO2_DIR)/itc_top.lef
+	@mkdir -p $(ECO2_DIR)/tests
+	@awk '!done && /ANTENNAPARTIALMETALAREA/ { sub(/AREA [0-9.]+/, "AREA 99.990000"); done = 1 } { print }' $(ECO2_DIR)/itc_top.lef \
+	  > $(ECO2_DIR)/tests/changed.lef
+	@if $(MAKE) --no-print-directory eco2-lef-compare ECO2_LEF_UNDER_TEST=$(ECO2_DIR)/tests/changed.lef > $(ECO2_DIR)/tests/lef_compare.log 2>&1; then \
+	  echo "eco2-lef-compare passed a changed antenna figure"; exit 1; fi
+	@grep -q "^FAIL lef: " $(ECO2_DIR)/tests/lef_compare.log && echo "eco2-lef-compare rejects a changed antenna figure" \
+	  || { cat $(ECO2_DIR)/tests/lef_compare.log; echo "eco2-lef-compare failed the changed abstract for another reason"; exit 1; }
+
+.PHONY: views-$(ECO2) eco2-lef-compare eco2-lef-compare-test
 
 # EQUIVALENCE
 # The ECO'd netlist against the patched RTL, and the frozen flow's last netlist against the frozen RTL
