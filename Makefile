@@ -240,7 +240,9 @@ ci-itc_group: check-floorplan-itc_group check-floorplan-test early-itc_group \
 ci-itc_top: check-floorplan-itc_top check-floorplan-test-top early-itc_top check-route-itc_top equiv-itc_top antenna-strict-test \
   ci-port-delays-test
 
-ci-itc_top_eco2: ci-eco2-bench equiv-itc_top_eco2 check-floorplan-itc_top_eco2
+# Our checks read layouts without making them, so the ECO stage is made first.
+ci-itc_top_eco2: ci-eco2-bench $(BUILD)/itc_top_eco2/eco2.odb
+	$(MAKE) --no-print-directory equiv-itc_top_eco2 check-floorplan-itc_top_eco2
 	$(SIGNOFF) run signoff/itc_top_eco2.toml $(SIGNOFF_ARGS_itc_top_eco2) --only lock,design,bench --out $(BUILD)/signoff_ci_eco2
 
 # The check of the port delays is tried in CI on sign-off's extraction of the finished top,
