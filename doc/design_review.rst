@@ -28,7 +28,11 @@ release 1.3. G1 to G7 came from the review of the plan's 170 MHz grade for
 release 1.4, and G8 to G12 from reading release 1.4's pipeline and schedule
 changes with only the specification and the changes in hand. Z1 to Z5 came
 from the review of release 1.4, and S1 to S6 from the review of the plan's
-spare cells for release 1.5 (numbered R1 to R6 in that review).
+spare cells for release 1.5 (numbered R1 to R6 in that review). V1 to V5 came
+from the review of release 1.5. K1 to K3 came from reading release 1.5's RTL
+against the interface, and concern the register port under its own reset.
+M1 to M4 came from the review of the plan's ECO 2, which fixes K2 and K3 on
+release 1.5's routed top with its spare cells for release 1.6.
 
 Each finding has a cover, a testbench run (named by its plusarg, for example
 ``+test=resets``) or a flow run. A cover stays *planned* until it has run, and
@@ -915,3 +919,116 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
        plus y from a cell's centre to a module's outline.
      - read against the kit's LEF and the floorplan check
      - passing
+   * - V1
+     - The top's route stage ends at -0.472 ns of setup at 5.88 ns (46
+       endpoints, worst on the share path into ``u_group2/scan_in[2]``),
+       where release 1.4's ended at +0.096 ns, and only the ECO round on
+       sign-off's extraction closes it.
+     - medium
+     - Traced on release 1.5's routed database: the global router puts long
+       runs on Metal1, whose wire values are almost zero and not scaled, so
+       repair at global route read the path at +0.331 ns and kept its weak
+       chain, and detailed routing moved the 850 um run to Metal3. The next
+       base-layer layout gives Metal1 Metal3's values. The port net is not at
+       fault.
+     - the route stage's slack in our routing check; the trace and a trial
+       route stage in the run record of release 1.6
+     - open: the fix waits for the next base-layer layout (the trial route
+       stage ended at +0.098 ns); listed in ``tb/pending``
+   * - V2
+     - The group's global route leaves 16 edges over capacity against 6, one
+       hot spot at the accumulator's south-east corner, where a grid module
+       takes 79 um of the row below the corner's keep-out.
+     - low
+     - At the next base-layer layout, rows next to a macro corner in the
+       channel mouths take no module, or it moves one pitch inward.
+     - the global-route overflow figure beside release 1.4's 6
+     - open: waits for the next base-layer layout; listed in ``tb/pending``
+   * - V3
+     - The top's 51 spare sites were seen only as figures.
+     - low
+     - The top's placement picture with its modules outlined, from the
+       released layout (``make images``).
+     - the run record of release 1.5
+     - passing: ``doc/images/itc_top_spares.png``
+   * - V4
+     - The run record of release 1.4 named the router by its product name.
+     - low
+     - It speaks of the router.
+     - read at each review
+     - passing
+   * - V5
+     - The bench's runs take 56 s in sign-off's group run, over the 40 s that
+       sign-off advises.
+     - low
+     - None required; the time is recorded, and the longest runs are
+       shortened when the bench is next opened.
+     - the run record
+     - recorded: the ECO'd top's bench takes 49 s at 155 MHz and 50 s at
+       170 MHz with the new cases, which add about 0.2 s
+   * - K1
+     - A write of 0x8000_0000 to ``STATUS`` is acknowledged with ``reg_req``
+       kept high, and ``reg_rst_n`` is held low for three ``reg_clk``
+       cycles. The port leaves reset, sees the request and performs the write
+       again, where the interface said it is not performed again.
+     - medium
+     - The interface is corrected to the level behaviour: a request that is
+       high when the port leaves reset is performed, so the master drops
+       ``reg_req`` while ``reg_rst_n`` is low. The RTL does not change.
+     - ``+reset_held_request`` in the ``test_mode`` run, on release 1.5's
+       RTL and on the patched RTL
+     - passing on both (the case passes on both by design, M2)
+   * - K2
+     - At 4 taps with adaptation on, a ``CTX_DATA`` write of 0xABCDEF is
+       raised while lane 0 reads out, and ``reg_rst_n`` falls four
+       ``reg_clk`` cycles later. The lane keeps the write pending and
+       performs it about 600 ns after the reset, without an acknowledge.
+     - medium
+     - The register file raises an abort while it waits in its context state
+       with the synchronized port reset asserted, and a lane drops an access
+       that it holds pending and has not issued. An issued write completes
+       unacknowledged, and the interface gives both outcomes.
+     - ``+reset_pending_write=150`` in the ``target_change`` run, with the
+       context word and the next two coefficient updates checked
+     - passing on the patched RTL and on the ECO'd netlist in sign-off's gate
+       simulation; fails on release 1.5's RTL as it must
+   * - K3
+     - A write of 0x1 to ``SKEW[5]`` with ``reg_rst_n`` falling in the core
+       cycle before the core's copy: the reset clears the holding flops while
+       the crossing is still settling, and the core performs
+       ``MBIST_CTRL.START``.
+     - high
+     - The 42 holding flops of the routed top keep no reset.
+     - the unit testbench of the register port and register file with
+       per-bit crossing delays (``make eco2-k3``), and sign-off's ``equiv``
+       on the ECO'd netlist
+     - passing on the patched RTL (no torn access in 387 resets); release
+       1.5's RTL tears 55 of them, as it must
+   * - M1
+     - The cheapest mapping ORs the abort into the lane's ``mbist_active``,
+       which also masks a readout write-back and loses a readout word.
+     - high
+     - The abort enters only the lane's pending, issue and issued terms.
+     - the K2 case checks the coefficients of the next two updates
+     - passing; the case fails on a copy with the abort in ``mbist_active``
+   * - M2
+     - K1 changes only the interface, so no case can fail on release 1.5.
+     - medium
+     - K1's case is a regression that passes on both releases.
+     - the K1 case on both RTL versions
+     - passing on both
+   * - M3
+     - The top's final netlist is flat, so the K3 unit bench has no modules
+       to join on the netlist.
+     - medium
+     - The unit bench runs on the RTL, and the ECO'd netlist is proved equal
+       to the patched RTL register by register with the resets.
+     - the unit bench on both RTL versions and sign-off's ``equiv``
+     - passing
+   * - M4
+     - Synthesis removed ``hold_write_data[30]``, whose input nothing reads,
+       so a table of 43 reset pins names one that does not exist.
+     - low
+     - 42 pins on seven spare tie-highs, six each.
+     - the ECO's connection table and sign-off's ``electrical``
+     - passing: seven tie-highs at 8 pins each

@@ -787,7 +787,9 @@ corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
    * - spare table
      - ``LEVEL_spares.txt``
      - every spare cell of the final layout with its cell, lower-left corner,
-       orientation and the tie net on each input
+       orientation and the net on each input, and whether it is free or used,
+       with the net and pins that a used cell drives (the top's 20 cells that
+       ECO 2 uses)
    * - port budgets
      - ``port_budgets.txt``
      - the top's and the group's budget of each port group, in per cent and

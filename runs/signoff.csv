@@ -79,3 +79,45 @@ itc_top_170,setup_slack_ns,0.211636
 itc_top_170,synth_cells,11055
 itc_top_170,timed_endpoints,31945
 itc_top_170,wire_length_um,2.4298e+06
+itc_top_eco2,bench_cycles,24050
+itc_top_eco2,bench_latency_cycles,134
+itc_top_eco2,bench_mbist_cycles,2570
+itc_top_eco2,bench_symbols_per_cycle,32
+itc_top_eco2,bench_traffic_end_ns,152384
+itc_top_eco2,bench_traffic_start_ns,24775
+itc_top_eco2,bench_update_symbols,3073
+itc_top_eco2,cell_area_um2,400150
+itc_top_eco2,core_area_um2,9.05084e+06
+itc_top_eco2,die_area_um2,9.05084e+06
+itc_top_eco2,die_aspect,2.18847
+itc_top_eco2,excepted_endpoints,344
+itc_top_eco2,exceptions,20
+itc_top_eco2,hold_slack_ns,0.050761
+itc_top_eco2,max_delays_ns,6.45
+itc_top_eco2,period_ns,6.45
+itc_top_eco2,power_mw,356.475
+itc_top_eco2,setup_slack_ns,0.388098
+itc_top_eco2,synth_cells,11059
+itc_top_eco2,timed_endpoints,31819
+itc_top_eco2,wire_length_um,2.43513e+06
+itc_top_eco2_170,bench_cycles,24114
+itc_top_eco2_170,bench_latency_cycles,134
+itc_top_eco2_170,bench_mbist_cycles,2570
+itc_top_eco2_170,bench_symbols_per_cycle,32
+itc_top_eco2_170,bench_traffic_end_ns,139306
+itc_top_eco2_170,bench_traffic_start_ns,22975
+itc_top_eco2_170,bench_update_symbols,3073
+itc_top_eco2_170,cell_area_um2,400150
+itc_top_eco2_170,core_area_um2,9.05084e+06
+itc_top_eco2_170,die_area_um2,9.05084e+06
+itc_top_eco2_170,die_aspect,2.18847
+itc_top_eco2_170,excepted_endpoints,344
+itc_top_eco2_170,exceptions,20
+itc_top_eco2_170,hold_slack_ns,0.050761
+itc_top_eco2_170,max_delays_ns,5.88
+itc_top_eco2_170,period_ns,5.88
+itc_top_eco2_170,power_mw,390.352
+itc_top_eco2_170,setup_slack_ns,0.184819
+itc_top_eco2_170,synth_cells,11059
+itc_top_eco2_170,timed_endpoints,31819
+itc_top_eco2_170,wire_length_um,2.43513e+06

@@ -19,36 +19,43 @@ something are in [runs/](runs/index.rst).
 
 ## Status
 
-Release 1.5 adds spare cells for metal-only ECOs to both levels, as a
-drop-in for release 1.4 at both grades: 48 modules of 19 cells in the group
-and 51 in the top, fixed, dont_touch and on no scan chain, with every cell of
-the logic within 180 um of one (plan, *Spare cells*). The group's clock stage
-now attaches far sinks to a near leaf itself, and its ECO round moves no
-clock pin. The bench is brought up to release 1.4's RTL: the `windows` run
-stays within its arrays, a directed MBIST case catches the history write
-enable's gate at both grades, and the activity checks cover the clock gates
-of release 1.4. The RTL, outline, pins, pin order and group abstract are
-release 1.4's. The figures below come from the whole sign-off runs of run 78
-(`make signoff RECORD=1` at commit `873c984`, in a clean worktree with an
-empty build folder), recorded in `runs/signoff.csv`, and from our own checks
-in the same run. In run 79 `signoff run --release` gave SIGNOFF PASS for all four
-configurations, `make views` built the views of both levels with the spare
-tables, and CI passed in a clean clone
-([runs/12_spare_cells.rst](runs/12_spare_cells.rst); excerpts of the
-sign-off reports in [runs/excerpts](runs/excerpts)). A design is signed off
-only where every level gives SIGNOFF PASS and our own checks pass.
+Release 1.6 fixes the register port under its own reset (design review K1
+to K3). The interface now gives `reg_req`'s level behaviour after a port
+reset (K1). ECO 2 makes the two logic changes as a metal-only ECO on release
+1.5's routed top, with 22 of its spare cells: a context write that a lane
+still holds pending when the synchronized port reset reaches the core is
+dropped (K2), and the register port's holding flops keep no reset, so that
+the core never copies a torn access (K3). No cell is added, removed, moved or
+resized, the base layers, TopMetal1 and TopMetal2 are release 1.5's, and the
+ECO'd top's abstract is release 1.5's. The group and its views are release
+1.5's (plan, *ECO 2: the register port under its own reset*). The figures
+below come from the whole sign-off runs of run 82 (`make signoff RECORD=1`
+at commit `d820473`, in a clean worktree with an empty build folder),
+recorded in `runs/signoff.csv`, and from our own checks in the same run; rows
+that ECO 2 does not change keep release 1.5's figures (run 78). All four
+configurations gave SIGNOFF PASS, but our flat timing check fails in `shift`
+by 0.007 ns of hold at the fast corner (below), so release 1.6 is not signed
+off. `signoff run --release` was not run for it, and no tag was made. `make
+views` built the views of the group and the ECO'd top in the working build,
+and CI passed in a clean clone of `ab8d526`
+([runs/13_eco2_register_port.rst](runs/13_eco2_register_port.rst); excerpts
+of the sign-off reports in [runs/excerpts](runs/excerpts)). A design is
+signed off only where every level gives SIGNOFF PASS and our own checks
+pass.
 
 | target | limit | measured | source | run |
 |---|---|---|---|---|
-| clock, slow corner 1.08 V 125 C, with OCV | 155 MHz (6.45 ns) | setup slack +0.241 ns (group), +0.411 ns (top) | sign-off slack, `itc_group`, `itc_top` | 78 |
-| 170 MHz grade, slow corner, with OCV | 170 MHz (5.88 ns), the grade's limits | setup slack +0.071 ns (group), +0.212 ns (top); group view's minimum period 5.822 ns | sign-off slack, `itc_group_170`, `itc_top_170` | 78 |
-| hold, fast corner | >= 0 with 50 ps uncertainty | +0.076 ns (group), +0.051 ns (top), both grades | sign-off slack | 78 |
-| power at the workload, typical corner | at most 362 mW (group 88.4 mW) at 155 MHz | 356.45 mW (group 86.91 mW); 355.95 mW in release 1.4 | sign-off power and goals | 78 |
-| power at the workload at 170 MHz | no goal | 390.32 mW (group 95.17 mW) | sign-off power, `itc_top_170` | 78 |
-| flat timing across both levels, 155 MHz | no negative slack | setup +0.461 ns (`func`), +0.463 ns (`mbist`); hold +0.040 ns, +0.006 ns (`shift`) | our flat timing check, on sign-off's parasitics | 78 |
-| flat timing across both levels, 170 MHz | no negative slack | setup +0.058 ns (`func`, `mbist`; +0.048 ns in release 1.4); hold +0.040 ns, +0.006 ns in `shift` (+0.005 ns) | our flat timing check, on sign-off's parasitics | 78 |
-| hand-off budgets, both grades | the top within its share between each port and its group pin | at 5.88 ns: `eq_*` 0.468 of 0.588 ns, `det_decision` 0.428 of 0.588, `det_sample` 0.459 of 0.588, `scan_in` 1.636 of 1.806, `scan_out` 1.660 of 1.935, clock residual included | our port delay check, `port-delays-155` and `-170` | 78 |
-| drop-in | release 1.4's outline, pins, pin order and group abstract | abstract: 428 pins, 480 shapes, 6 obstructions, 5 macros as in release 1.4, no move listed; pin order as tabled | our abstract and floorplan checks | 78 |
+| clock, slow corner 1.08 V 125 C, with OCV | 155 MHz (6.45 ns) | setup slack +0.241 ns (group), +0.388 ns (ECO'd top; +0.411 in release 1.5) | sign-off slack, `itc_group`, `itc_top_eco2` | 82 |
+| 170 MHz grade, slow corner, with OCV | 170 MHz (5.88 ns), the grade's limits | setup slack +0.071 ns (group), +0.185 ns (ECO'd top; +0.212 in release 1.5) | sign-off slack, `itc_group_170`, `itc_top_eco2_170` | 82 |
+| hold, fast corner | >= 0 with 50 ps uncertainty | +0.076 ns (group), +0.051 ns (ECO'd top), both grades | sign-off slack | 82 |
+| power at the workload, typical corner | at most 362 mW (group 88.4 mW) at 155 MHz | 356.48 mW (group 86.91 mW); 356.45 mW in release 1.5 | sign-off power and goals | 82 |
+| power at the workload at 170 MHz | no goal | 390.35 mW (group 95.17 mW) | sign-off power, `itc_top_eco2_170` | 82 |
+| flat timing across both levels, 155 MHz | no negative slack | setup +0.455 ns (`func`), +0.476 ns (`mbist`); hold in `shift` at the fast corner **-0.007 ns** (+0.006 in release 1.5), missed | our flat timing check, on sign-off's parasitics | 82 |
+| flat timing across both levels, 170 MHz | no negative slack | setup +0.058 ns (`func`, `mbist`); hold in `shift` at the fast corner **-0.007 ns**, missed | our flat timing check, on sign-off's parasitics | 82 |
+| hand-off budgets, both grades | the top within its share between each port and its group pin | at 5.88 ns: `eq_*` 0.490 of 0.588 ns, `det_decision` 0.451 of 0.588, `det_sample` 0.459 of 0.588, `scan_in` 1.658 of 1.806, `scan_out` 1.658 of 1.935, clock residual included | our port delay check on the ECO'd top | 82 |
+| drop-in | release 1.5's outline, pins, pin order and abstracts | the ECO'd top's abstract equals release 1.5's once pins are sorted (857 pins); group abstract as release 1.4's; pin order as tabled | our abstract and floorplan checks | 82, views in the working build |
+| ECO 2, metal only | no cell added, removed, moved or resized; at most 108 nets rerouted; base layers, TopMetal1, TopMetal2, clock tree, pins kept | 0, 0, 0, 0; 58 nets rerouted (54 touched, 4 neighbours); `[frozen]` passes | sign-off frozen and goals, both grades | 82 |
+| ECO 2, K2 and K3 cases | fail on release 1.5's RTL, pass on the patched RTL | K2 fails on 1.5 (write found in context 0/80) and passes, also in sign-off's gate simulation; K3: 55 of 387 resets tear on 1.5, none patched; K1 passes on both | `make ci-eco2-bench`, sign-off bench and gatesim | 82 |
 | spare modules | a module within about 180 um of every cell, along x plus y | group 48 (912 cells), farthest cell 146.5 um; top 51 (969 cells), 177.0 um; none in a forbidden area | floorplan check | 78 |
 | spare ties and flops | every spare input on a spare tie, at most 8 pins a tie, no spare flop on a chain | all 1,584 and 1,683 inputs tied, no tie over 8, no spare flop chained | floorplan check, sign-off electrical | 78 |
 | clock sinks (group) | every sink near its leaf | largest sink-to-leaf distance 149.8 um (402 um before the fix); the ECO round moves no clock pin | clock stage report | 78 |
@@ -69,6 +76,9 @@ only where every level gives SIGNOFF PASS and our own checks pass.
 
 ### Open
 
+- Release 1.6: our flat timing check fails in `shift` at the fast corner by
+  0.007 ns of hold, from ECO 2's coupling onto the core tree's root
+  (`tb/pending`); `signoff run --release` was not run and no tag was made.
 - The group's global route leaves 16 gcell edges over the reduced capacity
   beside its macro stack and the accumulator's corner (6 in release 1.4),
   each with free tracks; detailed routing ends with no violation
@@ -99,6 +109,7 @@ only where every level gives SIGNOFF PASS and our own checks pass.
 
 | release | commit | what it is | how it is rebuilt |
 |---|---|---|---|
+| 1.6 (not signed off) | `d820473` and later, no tag | ECO 2 on release 1.5's top with spare cells (K2, K3) and the interface corrected (K1); all four configurations SIGNOFF PASS in run 82, our flat timing fails by 0.007 ns of hold in `shift`, `--release` not run | `make signoff`, which rebuilds release 1.5 and applies ECO 2 ([runs/13_eco2_register_port.rst](runs/13_eco2_register_port.rst)) |
 | 1.5 | tag `v1.5` | spare cells for metal-only ECOs at both levels, the clock stage's far sinks mended, and the bench brought up to release 1.4; a drop-in with release 1.4's outline, pins and abstract at both grades | `make signoff` and `make views` at the tag ([runs/12_spare_cells.rst](runs/12_spare_cells.rst)) |
 | 1.4 | `0a7ddee` (tag `v1.4`) | the 170 MHz speed grade from the same layouts, with the 155 MHz sign-off and power goals kept; a drop-in with release 1.3's outline, pins and abstract | `make signoff` and `make views` at the tag ([runs/11_speed_grade.rst](runs/11_speed_grade.rst)) |
 | 1.3 | `c02243f` (tag `v1.3`) | power recovery: 11.4% under release 1.2 at the workload (356.73 against 402.44 mW, run 68), a drop-in with release 1.2's outline, pins, abstract and SDC; C5 and C6 fixed in the RTL | `make signoff` and `make views` at the tag ([runs/10_power_recovery.rst](runs/10_power_recovery.rst)) |
@@ -126,9 +137,11 @@ clean clone with an empty HOME it passed in 25 min 32 s at commit
 
 | target | what it does |
 |---|---|
-| `make signoff` | both levels from a clean checkout to GDS, the sign-off command on `itc_group`, `itc_top`, `itc_group_170` and `itc_top_170`, one whole run at a time, then our own checks at both grades |
+| `make signoff` | both levels from a clean checkout to GDS as release 1.5, ECO 2 on the top, the sign-off command on `itc_group`, `itc_group_170`, `itc_top_eco2` and `itc_top_eco2_170`, one whole run at a time, then our own checks on the group and on the ECO'd top at both grades |
+| `make eco2-sources`, `make eco2-synth`, `make eco2` | ECO 2: the patched copy of the RTL and bench, its synthesis, and the ECO stage on release 1.5's routed top with the connection table in `eco/` |
+| `make ci-eco2-bench`, `make checks-itc_top_eco2`, `make equiv-itc_top_eco2` | ECO 2's bench cases and the register port's unit testbench on both RTL versions; scan shift, four-state run, flat timing, floorplan and port delay checks on the ECO'd top at both grades; the ECO'd netlist against the patched RTL |
 | `make synth-itc_group` (and `floorplan-`, `place-`, `cts-`, `route-`, `final-`, `eco-`, `gds-`, `views-`) | one stage of one level, redone when the content of its inputs changes |
-| `make views` | the hand-off views of both levels in `build/views`, with each mode's SDC at 155 and 170 MHz, each level's spare table and the port budget table of both grades |
+| `make views` | the hand-off views of the group and the ECO'd top in `build/views`, with each mode's SDC at 155 and 170 MHz, each level's spare table (the top's with the spares that ECO 2 uses) and the port budget table of both grades; the ECO'd top's abstract is held to release 1.5's |
 | `make scan-shift`, `make four-state`, `make flat-timing-155`, `make flat-timing-170` | scan shift through all 32 chains, the four-state run after reset, flat timing across both levels at each grade |
 | `make check-floorplan`, `make port-delays-155`, `make port-delays-170`, `make lef-compare` | floorplan, scan, pin order and spare targets; the top's port delays against the hand-off budgets at each grade; the group's abstract against release 1.4's, with its list of moves |
 | `make activity`, `make release-compare` | the activity checks of the power-saving enables; the group against release 1.2's RTL, output by output in every cycle, the MBIST fail bits one cycle later |
