@@ -44,7 +44,8 @@ No clock is divided or generated inside the block, and ``clk`` and
 through synchronizers, and the crossing paths are constrained to one core
 period (6.45 ns, or 5.88 ns in the faster grade) with hold left out. Both
 ``clk`` and ``reg_clk`` must run for every register access, because every
-access is performed in the core.
+access is performed in the core. ``reg_clk`` may stop between accesses, once
+``reg_ack`` has fallen.
 
 Every port budget counts from the mean clock arrival at the block's
 registers. The chip's clock tree must therefore balance ``clk`` at the
@@ -407,11 +408,12 @@ MBIST runs March C- on all 24 macros at once through their BIST ports, on
 
 #. Write 1 to ``MBIST_CTRL.START``. The controller stops traffic (the
    internal valid and ``det_sample_valid`` stay low until a core reset) and
-   sets ``MBIST_CTRL.RUNNING``.
-#. Poll ``MBIST_CTRL.DONE`` (also ``MBIST_STATUS`` bit 31). The test is
-   planned at about 2,570 cycles (17 us at 155 MHz, 15 us at 170 MHz),
-   against the limit of 8,000, and ``MBIST_CYCLES`` gives the count of the
-   last run.
+   sets ``MBIST_CTRL.RUNNING``. With ``ERROR_SOURCE`` 0 the symbols then in
+   the pipeline, whose samples are not launched, can set
+   ``DECISION_MISSING``.
+#. Poll ``MBIST_CTRL.DONE`` (also ``MBIST_STATUS`` bit 31). The test takes
+   2,570 cycles (17 us at 155 MHz, 15 us at 170 MHz), against the limit of
+   8,000, and ``MBIST_CYCLES`` gives the count of the last run.
 #. Read the fail bits in ``MBIST_STATUS`` (bits 23:0, one per macro, 1 for a
    fail) and ``MBIST_CYCLES`` before the next core reset, which clears them.
 #. Assert and release ``rst_n``, then rewrite the context store with
@@ -434,10 +436,10 @@ MBIST runs March C- on all 24 macros at once through their BIST ports, on
 A macro passes when its bit reads 0 with ``DONE`` set. From release 1.4 a
 group macro's fail bit is set one cycle later than before, because each
 macro's compare is registered beside it. The bits are still final two
-cycles before ``DONE`` rises, so software sees no change. During MBIST a
-``CTX_DATA`` write is ignored and a read returns zero, and both are
-acknowledged. A second ``START`` while the test runs, or after it is done
-and before a core reset, is ignored.
+cycles before ``DONE`` rises, so software sees no change. From ``START``
+until the next core reset, a ``CTX_DATA`` write is ignored and a read
+returns zero. Both are acknowledged. A second ``START`` while the test
+runs, or after it is done and before a core reset, is ignored.
 
 Scan
 ~~~~

@@ -254,7 +254,8 @@ Registers
 ---------
 
 Addresses are word addresses on ``reg_addr``. Fields marked *staged* take
-effect at the next block boundary (see the specification). Reserved bits
+effect at the next block boundary (see the specification). A read of a
+staged field returns the value last written. Reserved bits
 read as zero, and an unmapped address reads as zero and ignores writes.
 
 .. list-table::
@@ -283,11 +284,15 @@ read as zero, and an unmapped address reads as zero and ignores writes.
    * - 0x004
      - ``STATUS``
      - RO, write 1 to bit 31 clears
-     - bits 3:0 ``WINDOW_MISS`` of groups 0 to 3, bits 7:4 ``DECISION_MISSING``
+     - bits 3:0 ``WINDOW_MISS`` of groups 0 to 3, bits 7:4 ``DECISION_MISSING``.
+       A missing decision sets ``DECISION_MISSING`` at the second core edge
+       after the edge that captures it (``L + 4`` for a sample launched at
+       edge ``L``)
    * - 0x005
      - ``MBIST_CTRL``
      - RW
-     - bit 0 ``START`` (write 1; reads 0), bit 1 ``RUNNING``, bit 2 ``DONE`` (RO)
+     - bit 0 ``START`` (write 1; reads 0), bit 1 ``RUNNING`` (1 from
+       ``START`` until ``DONE`` is set), bit 2 ``DONE`` (RO)
    * - 0x006
      - ``MBIST_STATUS``
      - RO
@@ -295,7 +300,8 @@ read as zero, and an unmapped address reads as zero and ignores writes.
    * - 0x007
      - ``MBIST_CYCLES``
      - RO
-     - core cycles from the start to ``DONE`` of the last run
+     - core cycles from the start to ``DONE`` of the last run, 2,570 after a
+       complete run
    * - 0x008
      - ``CTX_ADDR``
      - RW, no reset
@@ -316,8 +322,9 @@ Register port
 
 The port is a four-phase handshake on ``reg_clk``:
 
-1. The master drives ``reg_addr``, ``reg_write`` and ``reg_wdata`` and then
-   raises ``reg_req``. They stay stable while ``reg_req`` is high.
+1. The master drives ``reg_addr``, ``reg_write`` and ``reg_wdata`` and
+   raises ``reg_req``. They may change in the ``reg_clk`` cycle in which
+   ``reg_req`` rises or falls, and stay stable while it is high.
 2. The port performs the access in the core and raises ``reg_ack``. For a
    read, ``reg_rdata`` is valid while ``reg_ack`` is high.
 3. The master drops ``reg_req``, and the port then drops ``reg_ack``.
@@ -338,11 +345,14 @@ Context store accesses
 
 A ``CTX_DATA`` access waits for a cycle in which the addressed lane has no
 word in flight, that is, between the lane's write-back of one word and its
-read of the next. A lane's read and write-back of a context word are
+read of the next. The lanes do not wait for symbols, so the wait never
+depends on traffic. A lane's read and write-back of a context word are
 therefore atomic with respect to the register port: a register write either
 lands before the lane's read, and is the value that the lane steps or
-reloads, or after its write-back, and is kept. During MBIST a ``CTX_DATA``
-write is ignored and a read returns zero; both are acknowledged.
+reloads, or after its write-back, and is kept.
+
+From ``MBIST_CTRL.START`` until the next core reset, a ``CTX_DATA`` write
+is ignored and a read returns zero. Both are acknowledged.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -351,9 +361,11 @@ Requests that meet
   counts.
 * A staged write after a core reset and before the first symbol: it
   applies from canceller block 0.
-* A staged write performed within a few cycles of an input block boundary:
-  it takes effect in either the next canceller block or the one after; the
-  order is free.
+* A staged write near an input block boundary: it counts from canceller
+  block ``B+1``, where ``B`` is the input's block in the core cycle that
+  performs the write. That cycle lies between the rise of ``reg_req`` and
+  the rise of ``reg_ack``, so a write whose access spans the capture of
+  symbol index 0 can take effect in either block.
 * A direction change: the next canceller block reloads the new direction's
   set instead of stepping, the block after that skips, and stepping resumes
   in the block after that.
@@ -362,7 +374,8 @@ Requests that meet
 * ``MBIST_CTRL.START`` while MBIST runs, or after it is done and before a
   core reset, is ignored. MBIST started during
   traffic stops the traffic: the internal valid and ``det_sample_valid``
-  stay low until a core reset.
+  stay low until a core reset. With ``ERROR_SOURCE`` 0 the symbols then in
+  the pipeline, whose samples are not launched, can set ``DECISION_MISSING``.
 
 Resets
 ------
@@ -414,6 +427,9 @@ rise during the reset for an access that the core finished before the
 reset. A ``CTX_DATA`` read caught in the same way returns that word, and a
 ``CTX_ADDR`` read returns the address last written, also when the reset
 falls between the core's read and the acknowledge.
+
+A core reset during a step block's readout leaves stepped the words that the
+lane wrote back before the reset, and the others unchanged.
 
 A context access issued in the first core cycle after a core reset ends is
 performed like any other. The request reaches the core through its

@@ -232,6 +232,8 @@ for that block's readout:
 * **step** otherwise, when ``ADAPT`` is 1 (with ``ADAPT`` 0 nothing is
   written).
 
+A reload takes precedence over a skip.
+
 A step of pair ``(k, j)`` in lane ``g`` takes ``gR``, the ``lo`` half of its
 own word, and ``gL``, the ``hi`` half of the same word for ``k < 7`` or the
 ``hi`` half of word ``(7, j)`` of lane ``g+1`` for ``k = 7``. With the
@@ -264,10 +266,11 @@ Configuration timing
 The register fields ``SKEW``, ``TARGET``, ``ERROR_SOURCE``, ``STEP``,
 ``COUPLE``, ``ADAPT`` and ``DIRECTION`` are written into staging registers.
 The staged values become active when the input reaches the next block
-boundary (symbol index 0), and the canceller, correlator and lanes use them
-from canceller block ``B+1``, where ``B`` is the block that the input was in
-when the write was performed. A write performed within a few cycles of an
-input block boundary may fall on either side of it.
+boundary (symbol index 0), and are used by the canceller, correlator and
+lanes. A staged write counts from canceller block ``B+1``, where ``B`` is
+the input's block in the core cycle that performs the write. That cycle lies
+between the rise of ``reg_req`` and the rise of ``reg_ack``, so a write whose
+access spans the capture of symbol index 0 can take effect in either block.
 
 MBIST
 ~~~~~
@@ -292,8 +295,8 @@ through their BIST ports. The controller:
    take their last compare in the cycle in which the controller drops
    ``BIST_EN``, two cycles before ``DONE``.
 
-The test takes ``10 x 256`` operations plus about 10 cycles of sequencing,
-about 2,570 cycles against the limit of 8,000. It overwrites every macro, so
+The test takes ``10 x 256`` operations plus 10 cycles of sequencing,
+2,570 cycles against the limit of 8,000. It overwrites every macro, so
 a core reset and a rewrite of the context store are required before traffic
 resumes.
 
