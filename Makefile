@@ -1,8 +1,7 @@
 LEVELS = itc_group itc_top
-# Release 1.6 hands off the group and the top with ECO 2. Release 1.5's top keeps its views, so
-# that the ECO'd top's abstract can be held to it.
-VIEW_LEVELS = itc_group itc_top itc_top_eco2
-HANDOFF_LEVELS = itc_group itc_top_eco2
+# The hand-off views are those of both levels.
+VIEW_LEVELS = itc_group itc_top
+HANDOFF_LEVELS = itc_group itc_top
 
 # The top reads the group as a hardened block, through its abstract and timing views.
 GROUP_VIEWS = $(BUILD)/itc_group/itc_group
@@ -23,8 +22,6 @@ GRADE_PERIOD_155 = 6.45
 GRADE_PERIOD_170 = 5.88
 grade_config = $(1)$(if $(filter-out 155,$(2)),_$(2))
 SIGNOFF_CONFIGS = $(foreach grade,$(GRADES),$(foreach level,$(LEVELS),$(call grade_config,$(level),$(grade))))
-# Release 1.6 is signed off as the group and the top with ECO 2, at both grades.
-RELEASE_CONFIGS = $(foreach grade,$(GRADES),$(foreach level,itc_group itc_top_eco2,$(call grade_config,$(level),$(grade))))
 SIGNOFF_ARGS_itc_top_170 = $(SIGNOFF_ARGS_itc_top)
 SIGNOFF_ARGS_itc_group_170 = $(SIGNOFF_ARGS_itc_group)
 
@@ -52,14 +49,13 @@ VIEW_INPUTS_itc_top = $(GROUP_VIEWS).lef $(GROUP_VIEWS)_%.lib \
 VIEW_SIGNOFF_ARGS_itc_top = $(SIGNOFF_ARGS_itc_top) -D layout=$(NETLIST_STAGE_itc_top)
 VIEW_SIGNOFF_ARGS_itc_group = $(SIGNOFF_ARGS_itc_group) -D layout=$(NETLIST_STAGE_itc_group)
 
-all: eco-itc_group eco-itc_top eco2
+all: eco-itc_group eco-itc_top
 
 include tools/flow.mk
 include tools/checks.mk
-include tools/eco2.mk
 include tools/views.mk
 include tools/bench.mk
-include tools/eco2_bench.mk
+include tools/reset_cases.mk
 
 PYTHON_EXE ?= python3
 
@@ -137,7 +133,7 @@ images: doc/images/itc_top.png doc/images/itc_group.png doc/images/itc_group_spa
 # Short excerpts of the last sign-off run of each configuration, committed beside the run records
 excerpts:
 	@mkdir -p runs/excerpts
-	@for config in $(RELEASE_CONFIGS); do \
+	@for config in $(SIGNOFF_CONFIGS); do \
 	  python3 scripts/signoff_excerpt.py $(BUILD)/signoff/$$config runs/excerpts/$$config.txt || exit 1; \
 	done
 
@@ -200,18 +196,16 @@ $(VIEWS_DIR)/port_budgets.txt: constraints/itc_port_budgets.tcl scripts/port_bud
 	@mkdir -p $(VIEWS_DIR)
 	tclsh scripts/port_budget_table.tcl constraints/itc_port_budgets.tcl $@ $(foreach grade,$(GRADES),$(GRADE_PERIOD_$(grade)))
 
-# The ECO'd top's abstract must be release 1.5's.
-views: $(VIEWS_DIR)/port_budgets.txt eco2-lef-compare eco2-lef-compare-test
+views: $(VIEWS_DIR)/port_budgets.txt
 
 # CI
 # The bench and the mutants, and the 170 MHz grade's bench, run beside the layout. The group is
 # laid out through its ECO round and its views, then the top. Each level is checked after placement
 # (floorplan, early sign-off), after routing (our routing check) and after finish (equivalence
-# with the RTL). The strict antenna run is tried on its own small layout. ECO 2's bench cases run
-# on both RTL versions, and the patched bench and the ECO stage on release 1.5's rebuilt top,
-# with equivalence and the floorplan check on the ECO'd top.
+# with the RTL). The strict antenna run is tried on its own small layout. The core reset cases
+# and the register port's unit testbench run on release 1.6's RTL and on the present one.
 ci:
-	$(MAKE) -j 4 ci-function ci-activity ci-grade ci-itc_group ci-itc_top ci-itc_top_eco2
+	$(MAKE) -j 4 ci-function ci-activity ci-grade ci-itc_group ci-itc_top ci-reset-cases
 
 ci-function:
 	$(SIGNOFF) run signoff/itc_top.toml $(SIGNOFF_ARGS_itc_top) --only lock,design,bench,coverage --out $(BUILD)/signoff_ci_top
@@ -240,27 +234,20 @@ ci-itc_group: check-floorplan-itc_group check-floorplan-test early-itc_group \
 ci-itc_top: check-floorplan-itc_top check-floorplan-test-top early-itc_top check-route-itc_top equiv-itc_top antenna-strict-test \
   ci-port-delays-test
 
-# Our checks read layouts without making them, so the ECO stage is made first.
-ci-itc_top_eco2: ci-eco2-bench $(BUILD)/itc_top_eco2/eco2.odb
-	$(MAKE) --no-print-directory equiv-itc_top_eco2 check-floorplan-itc_top_eco2
-	$(SIGNOFF) run signoff/itc_top_eco2.toml $(SIGNOFF_ARGS_itc_top_eco2) --only lock,design,bench --out $(BUILD)/signoff_ci_eco2
-
 # The check of the port delays is tried in CI on sign-off's extraction of the finished top,
 # which the ECO round reads.
 ci-port-delays-test: $(ECO_INPUTS_itc_top)
 	$(MAKE) port-delays-test PORT_SOURCE=$(BUILD)/signoff_parasitics_itc_top
 
-# Release 1.6: the group and release 1.5's top are rebuilt from the frozen files, ECO 2 is applied
-# to that top, and the group and the ECO'd top are signed off at both grades, one whole run at a
-# time. Our own checks that the sign-off command does not make follow: those of the group and of
-# the frozen RTL, and those of the ECO'd top at each grade. A failing sign-off run does not stop
-# the others or the checks, and fails the target at the end.
+# Sign-off of both levels at both grades, one whole run at a time, then our own checks that the
+# sign-off command does not make, those of timing at each grade. A failing sign-off run does
+# not stop the others or the checks, and fails the target at the end.
 signoff:
-	$(MAKE) eco-itc_group views-itc_group eco-itc_top gds-itc_group eco2-synth eco2 gds-itc_top_eco2
+	$(MAKE) eco-itc_group views-itc_group eco-itc_top gds-itc_group gds-itc_top
 	@status=0; \
-	for config in $(RELEASE_CONFIGS); do $(MAKE) --no-print-directory signoff-$$config || status=1; done; \
-	$(MAKE) -k four-state check-floorplan checks-itc_top_eco2 equiv-itc_top_eco2 eco2-bench-frozen eco2-k3 \
-	  lef-compare activity release-compare || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory signoff-$$config || status=1; done; \
+	$(MAKE) -k scan-shift four-state $(addprefix flat-timing-,$(GRADES)) check-floorplan $(addprefix port-delays-,$(GRADES)) \
+	  lef-compare activity release-compare reset-cases || status=1; \
 	exit $$status
 
 # Our own timing checks at one grade
@@ -270,5 +257,5 @@ $(addprefix flat-timing-,$(GRADES)): flat-timing-%:
 $(addprefix port-delays-,$(GRADES)): port-delays-%:
 	$(MAKE) --no-print-directory port-delays GRADE=$*
 
-.PHONY: excerpts all ci ci-function ci-itc_group ci-itc_top ci-itc_top_eco2 ci-port-delays-test signoff check-floorplan gds-itc_group gds-itc_top pin-order images \
+.PHONY: excerpts all ci ci-function ci-itc_group ci-itc_top ci-port-delays-test signoff check-floorplan gds-itc_group gds-itc_top pin-order images \
   lef-compare lef-table lef-compare-test ci-activity ci-grade ci-lef-compare $(addprefix flat-timing-,$(GRADES)) $(addprefix port-delays-,$(GRADES))

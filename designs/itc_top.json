@@ -8,6 +8,7 @@
     "rtl/itc_canceller_track.sv",
     "rtl/itc_clock_gate.sv",
     "rtl/itc_clock_mux.sv",
+    "rtl/itc_core_reset_sync.sv",
     "rtl/itc_coefficients.sv",
     "rtl/itc_correlator.sv",
     "rtl/itc_edge_exchange.sv",
@@ -81,9 +82,10 @@
       "+test=context_access +seed=6",
       "+test=resets +seed=7",
       "+test=mbist_faults +mbist_fault=u_group0.,u_group1.u_sample_delay.g_macro1,u_group1.u_history,u_group2.u_sample_delay.g_macro2,u_group3.u_sample_delay.g_macro0,u_lane0,u_lane2 +mbist_fault_bits=50915f",
-      "+test=target_change +seed=8",
+      "+test=target_change +seed=8 +reset_pending_write=150",
       "+test=windows +seed=9",
-      "+test=test_mode +seed=10 +port_reset_trials=6"
+      "+test=test_mode +seed=10 +port_reset_trials=6 +reset_held_request",
+      "+test=mbist_reset +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

@@ -14,6 +14,7 @@ module itc_lane
   input  logic [4:0]  step,
   input  logic [2:0]  couple,
   input  logic        mbist_active,
+  input  logic        reset_hold,
 
   // GROUP
   input  logic        upd_acc_valid,
@@ -39,6 +40,7 @@ module itc_lane
   input  logic [23:0] context_write_data,
   output logic        context_done,
   output logic [23:0] context_read_data,
+  input  logic        context_abort,      // drop a register access not yet issued
 
   // MBIST
   input  logic        bist_enable,
@@ -514,14 +516,18 @@ module itc_lane
   logic [31:0] memory_write_data;
   logic [31:0] memory_read_data;
   logic        read_issued;
+  logic        access_stop;
 
   // Next cycle's access, from the present state and the next state of the block action
   assign lane_busy_next = stage2_valid | stage3_valid | stage4_valid | stage5_valid;
   assign lane_read_next = stage2_valid;
   assign lane_write_next = stage5_valid & block_step_next;
-  assign access_pending_next = context_start | (access_pending & ~access_issue & ~mbist_active);
-  assign access_issue_next = access_pending_next & ~lane_busy_next & ~mbist_active;
-  assign enable_next = (lane_read_next | lane_write_next | access_issue_next) & ~mbist_active;
+  // The register file's abort stops a register access as MBIST does, in the register-access
+  // terms alone. The readout's loads and the write-backs still see MBIST only.
+  assign access_stop = mbist_active | context_abort;
+  assign access_pending_next = context_start | (access_pending & ~access_issue & ~access_stop);
+  assign access_issue_next = access_pending_next & ~lane_busy_next & ~access_stop;
+  assign enable_next = (lane_read_next | lane_write_next | access_issue_next) & ~mbist_active & ~reset_hold;
   assign write_next = lane_write_next | (access_issue_next & context_write);
   assign write_data_next = lane_write_next ? {8'd0, result_next} : {8'd0, context_write_data};
 
@@ -546,7 +552,7 @@ module itc_lane
     end else begin
       access_pending <= access_pending_next;
       access_issue <= access_issue_next;
-      access_issued <= access_issue | (access_pending & mbist_active);
+      access_issued <= access_issue | (access_pending & access_stop);
       context_done <= access_issued;
       read_issued <= memory_enable & ~memory_write;
     end
@@ -554,8 +560,9 @@ module itc_lane
 
   // MEMORY PIN FLOPS
   // These flops have no reset, so a core reset cannot move the pins part way through a write.
-  // In reset the lane holds every next-state term low, so the enable falls at the next edge and
-  // a write in progress at most repeats itself with the same address and data.
+  // The core reset asserts just after a clock edge, and reset_hold, a flop beside it, holds the
+  // enable low at the next edge, while the terms that the reset clears settle. A write in
+  // progress is therefore complete, and no other write follows it.
   always_ff @(posedge clk) begin
     memory_enable <= enable_next;
     memory_write <= write_next;

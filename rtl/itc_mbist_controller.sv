@@ -3,6 +3,7 @@ module itc_mbist_controller (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
+  input  logic        reset_request,
   output logic        mbist_active,
   output logic        mbist_done,
   output logic [11:0] mbist_cycles,
@@ -21,7 +22,8 @@ module itc_mbist_controller (
     MARCH,
     DRAIN,
     DISABLE,
-    DONE
+    DONE,
+    HALT
   } state_t;
 
   localparam int LAST_ELEMENT = 5;
@@ -62,80 +64,96 @@ module itc_mbist_controller (
       bist_clear <= 1'b0;
       bist_write <= 1'b0;
       bist_read <= 1'b0;
-      case (state)
-        IDLE: begin
-          if (start) begin
-            mbist_active <= 1'b1;
-            bist_clear <= 1'b1;
-            wait_count <= 3'd1;
-            state <= SETTLE;
-          end
-        end
-
-        // Functional enables are dropped two cycles before BIST_EN changes, as the macros require.
-        SETTLE: begin
-          if (wait_count == 3'd0) begin
-            bist_enable <= 1'b1;
-            state <= ENABLE;
-          end else begin
-            wait_count <= wait_count - 3'd1;
-          end
-        end
-
-        ENABLE: begin
-          state <= MARCH;
-        end
-
-        MARCH: begin
-          bist_write <= operation_write;
-          bist_read <= ~operation_write;
-          bist_addr <= descending ? ~position : position;
-          if (operation_write) begin
-            bist_data <= (element == 3'd1) || (element == 3'd3);
-          end else begin
-            bist_data <= (element == 3'd2) || (element == 3'd4);
-          end
-
-          if (two_operations && !second_operation) begin
-            second_operation <= 1'b1;
-          end else begin
-            second_operation <= 1'b0;
-            position <= position + 8'd1;
-            if (position == 8'd255) begin
-              element <= element + 3'd1;
+      // A core reset leaves MBIST as its end does: operations stop, and BIST_EN falls two cycles
+      // later, so that no macro sees an access next to the change. The core reset asserts at
+      // least two cycles after that, and only then do the functional enables return.
+      if (reset_request && state != HALT) begin
+        wait_count <= 3'd1;
+        state <= HALT;
+      end else begin
+        case (state)
+          IDLE: begin
+            if (start) begin
+              mbist_active <= 1'b1;
+              bist_clear <= 1'b1;
+              wait_count <= 3'd1;
+              state <= SETTLE;
             end
           end
 
-          if (last_operation) begin
-            wait_count <= 3'd4;
-            state <= DRAIN;
+          // Functional enables are dropped two cycles before BIST_EN changes, as the macros require.
+          SETTLE: begin
+            if (wait_count == 3'd0) begin
+              bist_enable <= 1'b1;
+              state <= ENABLE;
+            end else begin
+              wait_count <= wait_count - 3'd1;
+            end
           end
-        end
 
-        // The last read is compared four edges after it leaves this controller.
-        DRAIN: begin
-          if (wait_count == 3'd0) begin
-            bist_enable <= 1'b0;
-            wait_count <= 3'd1;
-            state <= DISABLE;
-          end else begin
-            wait_count <= wait_count - 3'd1;
+          ENABLE: begin
+            state <= MARCH;
           end
-        end
 
-        DISABLE: begin
-          if (wait_count == 3'd0) begin
-            mbist_done <= 1'b1;
+          MARCH: begin
+            bist_write <= operation_write;
+            bist_read <= ~operation_write;
+            bist_addr <= descending ? ~position : position;
+            if (operation_write) begin
+              bist_data <= (element == 3'd1) || (element == 3'd3);
+            end else begin
+              bist_data <= (element == 3'd2) || (element == 3'd4);
+            end
+
+            if (two_operations && !second_operation) begin
+              second_operation <= 1'b1;
+            end else begin
+              second_operation <= 1'b0;
+              position <= position + 8'd1;
+              if (position == 8'd255) begin
+                element <= element + 3'd1;
+              end
+            end
+
+            if (last_operation) begin
+              wait_count <= 3'd4;
+              state <= DRAIN;
+            end
+          end
+
+          // The last read is compared four edges after it leaves this controller.
+          DRAIN: begin
+            if (wait_count == 3'd0) begin
+              bist_enable <= 1'b0;
+              wait_count <= 3'd1;
+              state <= DISABLE;
+            end else begin
+              wait_count <= wait_count - 3'd1;
+            end
+          end
+
+          DISABLE: begin
+            if (wait_count == 3'd0) begin
+              mbist_done <= 1'b1;
+              state <= DONE;
+            end else begin
+              wait_count <= wait_count - 3'd1;
+            end
+          end
+
+          HALT: begin
+            if (wait_count == 3'd0) begin
+              bist_enable <= 1'b0;
+            end else begin
+              wait_count <= wait_count - 3'd1;
+            end
+          end
+
+          default: begin
             state <= DONE;
-          end else begin
-            wait_count <= wait_count - 3'd1;
           end
-        end
-
-        default: begin
-          state <= DONE;
-        end
-      endcase
+        endcase
+      end
     end
   end
 

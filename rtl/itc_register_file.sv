@@ -43,7 +43,8 @@ module itc_register_file
   output logic [7:0]   context_address,
   output logic [23:0]  context_write_data,
   input  logic [3:0]   context_done,
-  input  logic [95:0]  context_read_data
+  input  logic [95:0]  context_read_data,
+  output logic         context_abort       // the lanes drop an access not yet issued
 );
 
   localparam logic [9:0] ADDRESS_ID = 10'h000;
@@ -110,6 +111,11 @@ module itc_register_file
   assign context_address = context_select[7:0];
   assign context_write = access_write;
   assign context_write_data = access_data[23:0];
+
+  // A register clock reset abandons a context access that a lane holds pending and
+  // has not yet issued. While the access waits here with the synchronized reset asserted, the
+  // lanes drop it and report it done; an access already issued completes unacknowledged.
+  assign context_abort = (state == CONTEXT) && !alive_sync;
 
   itc_clock_gate u_capture_gate (
     .clk         (clk),

@@ -83,6 +83,8 @@ module itc_register_port (
 
   // HOLDING FLOPS
   // The core copies these once it sees the synchronized request, so they change only between accesses.
+  // They have no reset: they change only when a request is taken, which cannot happen
+  // in reset, so a reset in the two core cycles of the copy cannot clear some bits and not others.
   logic take_request;
   logic take_response;
   logic hold_clk;
@@ -98,16 +100,10 @@ module itc_register_port (
     .gated_clk   (hold_clk)
   );
 
-  always_ff @(posedge hold_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_write <= 1'b0;
-      hold_address <= '0;
-      hold_write_data <= '0;
-    end else begin
-      hold_write <= reg_write;
-      hold_address <= reg_addr;
-      hold_write_data <= reg_wdata;
-    end
+  always_ff @(posedge hold_clk) begin
+    hold_write <= reg_write;
+    hold_address <= reg_addr;
+    hold_write_data <= reg_wdata;
   end
 
   itc_clock_gate u_response_gate (

@@ -37,6 +37,10 @@ module itc_top
   logic core_clk;
   logic core_rst_sync_n;
   logic core_rst_n;
+  logic synchronized_reset_request;
+  logic synchronized_reset_hold;
+  logic core_reset_request;
+  logic core_reset_hold;
   logic register_clk;
   logic register_rst_sync_n;
   logic register_rst_n;
@@ -48,11 +52,18 @@ module itc_top
     .clk_out        (core_clk)
   );
 
-  itc_reset_sync u_core_reset_sync (
-    .clk         (core_clk),
-    .async_rst_n (rst_n),
-    .sync_rst_n  (core_rst_sync_n)
+  itc_core_reset_sync u_core_reset_sync (
+    .clk           (core_clk),
+    .async_rst_n   (rst_n),
+    .reset_request (synchronized_reset_request),
+    .reset_hold    (synchronized_reset_hold),
+    .sync_rst_n    (core_rst_sync_n)
   );
+
+  // In test mode the core reset pin acts at once, so the lanes and the MBIST controller see no
+  // request from the synchronizer.
+  assign core_reset_request = synchronized_reset_request & ~test_mode;
+  assign core_reset_hold = synchronized_reset_hold & ~test_mode;
 
   itc_reset_mux u_core_reset_mux (
     .synchronized_rst_n (core_rst_sync_n),
@@ -150,6 +161,7 @@ module itc_top
   logic [23:0]  context_write_data;
   logic [3:0]   context_done;
   logic [95:0]  context_read_data;
+  logic         context_abort;
 
   itc_register_file u_register_file (
     .clk                (core_clk),
@@ -183,7 +195,8 @@ module itc_top
     .context_address    (context_address),
     .context_write_data (context_write_data),
     .context_done       (context_done),
-    .context_read_data  (context_read_data)
+    .context_read_data  (context_read_data),
+    .context_abort      (context_abort)
   );
 
   // MBIST
@@ -195,18 +208,19 @@ module itc_top
   logic       bist_data;
 
   itc_mbist_controller u_mbist_controller (
-    .clk          (core_clk),
-    .rst_n        (core_rst_n),
-    .start        (mbist_start),
-    .mbist_active (mbist_active),
-    .mbist_done   (mbist_done),
-    .mbist_cycles (mbist_cycles),
-    .bist_enable  (bist_enable),
-    .bist_clear   (bist_clear),
-    .bist_write   (bist_write),
-    .bist_read    (bist_read),
-    .bist_addr    (bist_addr),
-    .bist_data    (bist_data)
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .start         (mbist_start),
+    .reset_request (core_reset_request),
+    .mbist_active  (mbist_active),
+    .mbist_done    (mbist_done),
+    .mbist_cycles  (mbist_cycles),
+    .bist_enable   (bist_enable),
+    .bist_clear    (bist_clear),
+    .bist_write    (bist_write),
+    .bist_read     (bist_read),
+    .bist_addr     (bist_addr),
+    .bist_data     (bist_data)
   );
 
   // SKEW FIELDS PER GROUP
@@ -256,6 +270,7 @@ module itc_top
     .step               (cfg_step),
     .couple             (cfg_couple),
     .mbist_active       (mbist_active),
+    .reset_hold         (core_reset_hold),
     .upd_acc_valid      (upd_acc_valid[0]),
     .upd_acc_pair       (upd_acc_pair[0]),
     .upd_acc_lag        (upd_acc_lag[0]),
@@ -275,6 +290,7 @@ module itc_top
     .context_write_data (context_write_data),
     .context_done       (context_done[0]),
     .context_read_data  (context_read_data[23:0]),
+    .context_abort      (context_abort),
     .bist_enable        (bist_enable),
     .bist_clear         (bist_clear),
     .bist_write         (bist_write),
@@ -295,6 +311,7 @@ module itc_top
     .step               (cfg_step),
     .couple             (cfg_couple),
     .mbist_active       (mbist_active),
+    .reset_hold         (core_reset_hold),
     .upd_acc_valid      (upd_acc_valid[1]),
     .upd_acc_pair       (upd_acc_pair[1]),
     .upd_acc_lag        (upd_acc_lag[1]),
@@ -314,6 +331,7 @@ module itc_top
     .context_write_data (context_write_data),
     .context_done       (context_done[1]),
     .context_read_data  (context_read_data[47:24]),
+    .context_abort      (context_abort),
     .bist_enable        (bist_enable),
     .bist_clear         (bist_clear),
     .bist_write         (bist_write),
@@ -334,6 +352,7 @@ module itc_top
     .step               (cfg_step),
     .couple             (cfg_couple),
     .mbist_active       (mbist_active),
+    .reset_hold         (core_reset_hold),
     .upd_acc_valid      (upd_acc_valid[2]),
     .upd_acc_pair       (upd_acc_pair[2]),
     .upd_acc_lag        (upd_acc_lag[2]),
@@ -353,6 +372,7 @@ module itc_top
     .context_write_data (context_write_data),
     .context_done       (context_done[2]),
     .context_read_data  (context_read_data[71:48]),
+    .context_abort      (context_abort),
     .bist_enable        (bist_enable),
     .bist_clear         (bist_clear),
     .bist_write         (bist_write),
@@ -373,6 +393,7 @@ module itc_top
     .step               (cfg_step),
     .couple             (cfg_couple),
     .mbist_active       (mbist_active),
+    .reset_hold         (core_reset_hold),
     .upd_acc_valid      (upd_acc_valid[3]),
     .upd_acc_pair       (upd_acc_pair[3]),
     .upd_acc_lag        (upd_acc_lag[3]),
@@ -392,6 +413,7 @@ module itc_top
     .context_write_data (context_write_data),
     .context_done       (context_done[3]),
     .context_read_data  (context_read_data[95:72]),
+    .context_abort      (context_abort),
     .bist_enable        (bist_enable),
     .bist_clear         (bist_clear),
     .bist_write         (bist_write),

@@ -45,8 +45,9 @@ reason = "register-port reset pin, released through its reset synchronizer"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.sync_rst_n"]
-reason = "core reset pin, released through its reset synchronizer"
+to = ["u_core_reset_sync.first_stage"]
+stages = 3
+reason = "core reset pin, taken through a three-flop synchronizer whose output asserts and releases the core reset at clock edges"
 
 [[crossing]]
 scheme = "reset"

@@ -209,8 +209,9 @@ foreach corner $corners {
 # The net higher up reaches the flop over a long wire, whose slew at its clock pin was twice
 # the limit, so a buffer beside the flop drives the pin, and the pick allows for its delay.
 
-set sync_clock [[$block findInst {u_core_reset_sync.sync_rst_n$_DFF_PN0_}] findITerm CLK]
-set leaf_arrival [clock_arrival slow [get_pins {u_core_reset_sync.sync_rst_n$_DFF_PN0_/CLK}]]
+set sync_flop [get_full_name [get_cells {u_core_reset_sync.sync_rst_n$*}]]
+set sync_clock [[$block findInst $sync_flop] findITerm CLK]
+set leaf_arrival [clock_arrival slow [get_pins $sync_flop/CLK]]
 set net [$sync_clock getNet]
 set target NULL
 set inverted 0
@@ -230,14 +231,14 @@ if {$target ne "NULL"} {
   $sync_clock disconnect
   $sync_clock connect $target
   lassign [[$sync_clock getInst] getLocation] x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins {u_core_reset_sync.sync_rst_n$_DFF_PN0_/CLK}] \
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $sync_flop/CLK] \
     -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
     -buffer_name reset_sync_clock_buffer -net_name reset_sync_clock
   estimate_parasitics -placement
 }
 puts [format "clock: core reset synchronizer clocked from %s, %.3f ns before its leaf" \
   [expr {$target ne "NULL" ? [$target getName] : "its leaf"}] \
-  [expr {$leaf_arrival - [clock_arrival slow [get_pins {u_core_reset_sync.sync_rst_n$_DFF_PN0_/CLK}]]}]]
+  [expr {$leaf_arrival - [clock_arrival slow [get_pins $sync_flop/CLK]]}]]
 
 # REPAIR
 puts "clock: [constrain_port_shares 0.10] port paths held to their share of the cycle"
