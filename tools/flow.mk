@@ -71,7 +71,11 @@ $(BUILD)/$(1)/finish.hash: flow/$(1)/setup.tcl flow/$(1)/finish.tcl $(FLOW_LIB) 
 $(BUILD)/$(1)/eco.hash: flow/$(1)/setup.tcl flow/$(1)/eco.tcl $(FLOW_LIB) $(call level_sdc,$(1)) $(BUILD)/$(1)/finish.odb $(ECO_INPUTS_$(1)) FORCE
 	$$(write_hash)
 
-$(foreach stage,$(LAYOUT_STAGES) eco,$(BUILD)/$(1)/$(stage).odb): $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.hash
+# A level with flow/LEVEL/resize.tcl ends on a sizing round on sign-off's extraction of its ECO round.
+$(BUILD)/$(1)/resize.hash: flow/$(1)/setup.tcl flow/$(1)/resize.tcl $(FLOW_LIB) $(call level_sdc,$(1)) $(BUILD)/$(1)/eco.odb $(RESIZE_INPUTS_$(1)) FORCE
+	$$(write_hash)
+
+$(foreach stage,$(LAYOUT_STAGES) eco resize,$(BUILD)/$(1)/$(stage).odb): $(BUILD)/$(1)/%.odb: $(BUILD)/$(1)/%.hash
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	THREADS=$(call level_threads,$(1)) LEVEL=$(1) STAGE=$$* $(LAYPNR) -exit flow/$(1)/$$*.tcl > $(BUILD)/$(1)/logs/$$*.log 2>&1 \
 	  || { tail -40 $(BUILD)/$(1)/logs/$$*.log; exit 1; }
@@ -95,6 +99,7 @@ cts-$(1): $(BUILD)/$(1)/clock.odb
 route-$(1): $(BUILD)/$(1)/route.odb
 final-$(1): $(BUILD)/$(1)/finish.odb
 eco-$(1): $(BUILD)/$(1)/eco.odb
+resize-$(1): $(BUILD)/$(1)/resize.odb
 
 check-floorplan-$(1): $(BUILD)/$(1)/place.odb
 	LEVEL=$(1) $(if $(filter 1,$(PIN_ORDER_CHECK)),PIN_ORDER_TABLE=doc/pin_order_$(1).rst) $(LAYPNR) -exit scripts/check_floorplan.tcl \
@@ -114,7 +119,7 @@ equiv-$(1): $(BUILD)/$(1)/$(or $(NETLIST_STAGE_$(1)),finish).odb
 	EQUIV_BLACKBOX="$(SYNTH_BLACKBOX_$(1))" tools/equiv.sh $(1) $(BUILD)/$(1)/$(or $(NETLIST_STAGE_$(1)),finish).v \
 	  $(BUILD)/$(1)/equiv $(call level_rtl,$(1))
 
-.PHONY: views-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) eco-$(1) check-floorplan-$(1) \
+.PHONY: views-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) eco-$(1) resize-$(1) check-floorplan-$(1) \
   check-route-$(1) early-$(1) equiv-$(1)
 endef
 
