@@ -31,7 +31,10 @@ THREADS_itc_top = 4
 # The top ends on a repair round on sign-off's own extraction of the finished layout.
 TOP_PARASITICS = $(BUILD)/signoff_parasitics_itc_top/parasitics
 ECO_INPUTS_itc_top = $(TOP_PARASITICS)/slow_1p08V_125C.spef $(TOP_PARASITICS)/fast_1p32V_m40C.spef
-NETLIST_STAGE_itc_top = eco
+# A sizing round on sign-off's extraction of the ECO round follows it.
+TOP_ECO_PARASITICS = $(BUILD)/signoff_parasitics_itc_top_eco/parasitics
+RESIZE_INPUTS_itc_top = $(TOP_ECO_PARASITICS)/slow_1p08V_125C.spef $(TOP_ECO_PARASITICS)/fast_1p32V_m40C.spef
+NETLIST_STAGE_itc_top = resize
 # The group ends on a repair round on sign-off's own extraction of its finished layout, as the
 # top does, and its timing views are written on sign-off's extraction of that round: the
 # router's extraction made them up to 0.29 ns optimistic on the outputs.
@@ -49,7 +52,7 @@ VIEW_INPUTS_itc_top = $(GROUP_VIEWS).lef $(GROUP_VIEWS)_%.lib \
 VIEW_SIGNOFF_ARGS_itc_top = $(SIGNOFF_ARGS_itc_top) -D layout=$(NETLIST_STAGE_itc_top)
 VIEW_SIGNOFF_ARGS_itc_group = $(SIGNOFF_ARGS_itc_group) -D layout=$(NETLIST_STAGE_itc_group)
 
-all: eco-itc_group eco-itc_top
+all: eco-itc_group resize-itc_top
 
 include tools/flow.mk
 include tools/checks.mk
@@ -66,6 +69,12 @@ $(ECO_INPUTS_itc_top) &: $(BUILD)/itc_top/finish.odb $(GROUP_VIEWS)_slow.lib $(G
 	  --out $(BUILD)/signoff_parasitics_itc_top > $(BUILD)/itc_top/logs/parasitics.log 2>&1 \
 	  || { tail -20 $(BUILD)/itc_top/logs/parasitics.log; exit 1; }
 	@for spef in $(ECO_INPUTS_itc_top); do test -s $$spef || { echo "missing $$spef"; exit 1; }; done
+
+$(RESIZE_INPUTS_itc_top) &: $(BUILD)/itc_top/eco.odb $(GROUP_VIEWS)_slow.lib $(GROUP_VIEWS)_typ.lib $(GROUP_VIEWS)_fast.lib
+	$(SIGNOFF) run signoff/itc_top.toml $(SIGNOFF_ARGS_itc_top) -D layout=eco --only parasitics \
+	  --out $(BUILD)/signoff_parasitics_itc_top_eco > $(BUILD)/itc_top/logs/parasitics_eco.log 2>&1 \
+	  || { tail -20 $(BUILD)/itc_top/logs/parasitics_eco.log; exit 1; }
+	@for spef in $(RESIZE_INPUTS_itc_top); do test -s $$spef || { echo "missing $$spef"; exit 1; }; done
 
 $(ECO_INPUTS_itc_group) &: $(BUILD)/itc_group/finish.odb
 	$(SIGNOFF) run signoff/itc_group.toml $(SIGNOFF_ARGS_itc_group) -D layout=finish --only parasitics \
@@ -84,8 +93,8 @@ $(GROUP_VIEWS).gds: $(BUILD)/itc_group/eco.odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/itc_group/eco.def $@ > $(BUILD)/itc_group/logs/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/itc_group/logs/gds.log; exit 1; }
 
-$(BUILD)/itc_top/itc_top.gds: $(BUILD)/itc_top/eco.odb $(GROUP_VIEWS).gds $(GROUP_VIEWS).lef scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/itc_top/eco.def $@ --block $(GROUP_VIEWS).lef $(GROUP_VIEWS).gds \
+$(BUILD)/itc_top/itc_top.gds: $(BUILD)/itc_top/resize.odb $(GROUP_VIEWS).gds $(GROUP_VIEWS).lef scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(BUILD)/itc_top/resize.def $@ --block $(GROUP_VIEWS).lef $(GROUP_VIEWS).gds \
 	  > $(BUILD)/itc_top/logs/gds.log 2>&1 || { tail -20 $(BUILD)/itc_top/logs/gds.log; exit 1; }
 
 gds-itc_group: $(GROUP_VIEWS).gds
@@ -102,7 +111,7 @@ pin-order: $(addprefix pin-order-,$(LEVELS))
 
 # PICTURES
 $(BUILD)/itc_group/reports/layout.png: $(BUILD)/itc_group/eco.odb
-$(BUILD)/itc_top/reports/layout.png: $(BUILD)/itc_top/eco.odb
+$(BUILD)/itc_top/reports/layout.png: $(BUILD)/itc_top/resize.odb
 $(foreach level,$(LEVELS),$(BUILD)/$(level)/reports/layout.png): $(BUILD)/%/reports/layout.png: scripts/layout_image.tcl
 	LEVEL=$* IMAGE_DEF=$(BUILD)/$*/$(or $(NETLIST_STAGE_$*),finish).def QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_image.tcl \
 	  > $(BUILD)/$*/logs/image.log 2>&1 \
@@ -243,7 +252,7 @@ ci-port-delays-test: $(ECO_INPUTS_itc_top)
 # sign-off command does not make, those of timing at each grade. A failing sign-off run does
 # not stop the others or the checks, and fails the target at the end.
 signoff:
-	$(MAKE) eco-itc_group views-itc_group eco-itc_top gds-itc_group gds-itc_top
+	$(MAKE) eco-itc_group views-itc_group resize-itc_top gds-itc_group gds-itc_top
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGS); do $(MAKE) --no-print-directory signoff-$$config || status=1; done; \
 	$(MAKE) -k scan-shift four-state $(addprefix flat-timing-,$(GRADES)) check-floorplan $(addprefix port-delays-,$(GRADES)) \

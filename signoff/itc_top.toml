@@ -2,10 +2,11 @@ include = "signoff/itc_top.limits.toml"
 design = "designs/itc_top.json"
 
 # The build folder, which make passes as -D build_dir=$(BUILD), and the last layout stage. The
-# ECO round reads sign-off's extraction of the finish stage, taken with -D layout=finish.
+# ECO round reads sign-off's extraction of the finish stage, taken with -D layout=finish, and the
+# sizing round that of the ECO round, taken with -D layout=eco.
 [vars]
 build_dir = "build"
-layout = "eco"
+layout = "resize"
 
 [files]
 synth = "$build_dir/itc_top/synth.v"

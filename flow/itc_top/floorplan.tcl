@@ -246,6 +246,22 @@ foreach port $west_ports {
 # Swapped before the power grid, so that placement sees the scan flops' area.
 swap_scan_flops $flop_master $scan_flop_master scan_en
 
+# TIMEBASE
+# The scan swap replaces every flop, and with it a flop's place in a region, so the regions
+# above hold only the cells that are not flops. The timebase's flops are added to the root
+# region after the swap, under eq_valid: left free, placement drew them 1.2 mm west, and the
+# active registers' gate enable, which comes from eq_valid through them, missed by 0.13 ns at
+# 5.88 ns.
+set root_region [$block findRegion root]
+set count 0
+foreach inst [$block getInsts] {
+  if {[string match u_timebase.* [$inst getName]]} {
+    $root_region addInst $inst
+    incr count
+  }
+}
+puts "floorplan: region root takes $count timebase flops"
+
 # FIGURES
 set macro_area [expr {4 * $memory_width * $memory_height + 4 * $group_width * $group_height}]
 set report [open $report_dir/floorplan.txt w]
