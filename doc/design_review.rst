@@ -32,7 +32,9 @@ spare cells for release 1.5 (numbered R1 to R6 in that review). V1 to V5 came
 from the review of release 1.5. K1 to K3 came from reading release 1.5's RTL
 against the interface, and concern the register port under its own reset.
 M1 to M4 came from the review of the plan's ECO 2, which fixes K2 and K3 on
-release 1.5's routed top with its spare cells for release 1.6.
+release 1.5's routed top with its spare cells for release 1.6. Q1 and Q2
+came from reading release 1.6's core reset against the macros' rule and the
+interface, and are fixed in the RTL, with K2 and K3, for release 1.7.
 
 Each finding has a cover, a testbench run (named by its plusarg, for example
 ``+test=resets``) or a flow run. A cover stays *planned* until it has run, and
@@ -259,9 +261,10 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
      - high
      - The flops that drive the context memories' enable, write, address
        and data pins have no reset and load the next state of the lane's
-       access logic. A core reset can no longer move these pins part way
-       through a write, and a write caught by it at most repeats with the same
-       address and data.
+       access logic, and the core reset asserts just after a clock edge
+       (Q2). A core reset can no longer move these pins part way through a
+       write, and a write caught by it is complete, with no other write
+       after it.
      - ``resets``: core resets in ``CTX_DATA`` writes, mid-cycle at each
        cycle after the request until the word is found written, then 0.1 ns
        after and 0.1 ns before the edges around that cycle, and after the
@@ -975,9 +978,8 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
      - The interface is corrected to the level behaviour: a request that is
        high when the port leaves reset is performed, so the master drops
        ``reg_req`` while ``reg_rst_n`` is low. The RTL does not change.
-     - ``+reset_held_request`` in the ``test_mode`` run, on release 1.5's
-       RTL and on the patched RTL
-     - passing on both (the case passes on both by design, M2)
+     - ``+reset_held_request`` in the ``test_mode`` run
+     - passing (the case passed on release 1.5 too, by design, M2)
    * - K2
      - At 4 taps with adaptation on, a ``CTX_DATA`` write of 0xABCDEF is
        raised while lane 0 reads out, and ``reg_rst_n`` falls four
@@ -990,20 +992,19 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
        unacknowledged, and the interface gives both outcomes.
      - ``+reset_pending_write=150`` in the ``target_change`` run, with the
        context word and the next two coefficient updates checked
-     - passing on the patched RTL and on the ECO'd netlist in sign-off's gate
-       simulation; fails on release 1.5's RTL as it must
+     - passing, also in sign-off's gate simulation; failed on release 1.5's
+       RTL
    * - K3
      - A write of 0x1 to ``SKEW[5]`` with ``reg_rst_n`` falling in the core
        cycle before the core's copy: the reset clears the holding flops while
        the crossing is still settling, and the core performs
        ``MBIST_CTRL.START``.
      - high
-     - The 42 holding flops of the routed top keep no reset.
+     - The 42 holding flops keep no reset.
      - the unit testbench of the register port and register file with
-       per-bit crossing delays (``make eco2-k3``), and sign-off's ``equiv``
-       on the ECO'd netlist
-     - passing on the patched RTL (no torn access in 387 resets); release
-       1.5's RTL tears 55 of them, as it must
+       per-bit crossing delays (``make register-port-reset``)
+     - passing (no torn access in 387 resets); release 1.5's RTL tore 55
+       of them
    * - M1
      - The cheapest mapping ORs the abort into the lane's ``mbist_active``,
        which also masks a readout write-back and loses a readout word.
@@ -1032,3 +1033,44 @@ Sign-off's coverage check passes with 99.3% of lines and 98.4% of branches.
      - 42 pins on seven spare tie-highs, six each.
      - the ECO's connection table and sign-off's ``electrical``
      - passing: seven tie-highs at 8 pins each
+   * - Q1
+     - MBIST runs, and ``rst_n`` falls between two core edges at a random
+       moment from 19 to 2,555 cycles after ``START``'s acknowledge, for 1
+       to 8 cycles. The reset clears the controller's, the collars' and the
+       lanes' ``BIST_EN`` and mode flops with the command flops, so every
+       macro sees ``BIST_EN`` fall in the cycle after a March access, and the
+       sample delays' functional enables return at once.
+     - high
+     - The core reset is taken through the clock and asserts at the eighth
+       core edge after ``rst_n`` falls. In the lead the controller halts:
+       operations stop, ``BIST_EN`` falls two cycles later, and the core
+       reset, which returns the functional enables, asserts two cycles after
+       that.
+     - ``mbist_reset``: six such resets, each followed by a whole MBIST with
+       no fail bit in 2,570 cycles, with the macro models' checks on
+       (``make reset-case-mbist``)
+     - passing; release 1.6 stops with "port A access next to a change of
+       A_BIST_EN" at every trial
+   * - Q2
+     - ``ADAPT`` 1, a step block, and ``rst_n`` falling less than the
+       settling time of the lane's next-state terms before the edge that
+       takes a write-back into the context memory's pin flops. The reset
+       clears the stage flops asynchronously, the terms settle on paths of
+       different delay, and the pin flops take the write with the address
+       or data part cleared.
+     - high
+     - Every flop that the core reset clears changes just after a clock
+       edge, since the reset asserts from a flop. A flop beside it holds the
+       lanes' context memory enables low at the next edge. The groups have
+       no flops without reset and keep no state across a core reset, since
+       their sample delays, history and accumulators are refilled.
+       ``CTX_ADDR`` and the register file's read data, the top's other
+       flops without reset, take their inputs from flops that now change
+       just after an edge.
+     - the lane's context unit testbench (``make reset-case-lane``): one
+       lane and its memory behind the core reset path, per-bit delays from
+       0.2 ns to 0.8 of the period into the pin flops, and ``rst_n`` swept
+       in 0.05 ns steps over two periods around a write-back
+     - passing (258 trials, none torn); release 1.6 tears 47, writing word
+       0x51 in place of 0xd1 with part-cleared data. The bench passes with
+       the hold flop tied off, so it does not show that flop's part

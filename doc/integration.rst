@@ -143,8 +143,9 @@ Resets
      - release
      - resets
    * - ``rst_n``
-     - asynchronous, active low
-     - two-flop synchronizer on the core clock
+     - asynchronous at the pin, active low; the core reset asserts at the
+       eighth core edge after the fall
+     - at the ninth core edge after the rise
      - core: timebase, groups, lanes, register file, MBIST controller and the
        core side of the register port
    * - ``reg_rst_n``
@@ -152,10 +153,19 @@ Resets
      - two-flop synchronizer on the register clock
      - ``reg_clk`` side of the register port
 
-Each synchronizer releases its domain on the second clock edge after the pin
-rises, so the clock of the domain must run for the release. Behind each
-synchronizer a reset mux selects the synchronized reset when ``test_mode``
-is 0 and the pin itself when it is 1.
+The register-port synchronizer releases its domain on the second
+``reg_clk`` edge after the pin rises. The core reset is taken through the
+clock in both directions. Only the first flop of its three-flop synchronizer
+sees the pin, and the core reset leaves the synchronizer five edges later,
+so it asserts at the eighth core edge after ``rst_n`` falls and is released
+at the ninth edge after it rises (one edge later where the pin changes
+within a flop's setup time). Every flop that the core reset clears
+therefore changes just after a clock edge. The core keeps running, and
+performs register accesses, until the core reset asserts. A low pulse that
+the first flop catches gives a whole core reset, however short, and
+``clk`` must run while ``rst_n`` is low. Each clock must run for its
+domain's release. Behind each synchronizer a reset mux selects the
+synchronized reset when ``test_mode`` is 0 and the pin itself when it is 1.
 
 Each reset may be used alone:
 
@@ -178,11 +188,12 @@ Each reset may be used alone:
   disturbed.
 
 The context store also survives a core reset asserted while a lane writes
-it, because the context memories' pins are driven from flops without reset
-(*Design review*, finding C4). A write caught by the reset at most repeats
-with the same address and data. In the ECO'd top of release 1.2, and in
-the RTL from release 1.3 on, ``CTX_ADDR`` and the register file's read data
-have no reset. A context
+it (*Design review*, findings C4 and Q2). The context memories' pins are
+driven from flops without reset, the core reset asserts just after a clock
+edge, and a flop beside the synchronizer holds the memories' enables low at
+the next edge. A write in progress is therefore complete, and no other write
+follows it. ``CTX_ADDR`` and the register file's read data have no reset. A
+context
 access that a core reset catches before its acknowledge is performed again
 after the reset on the word that it was issued for, and a read caught after
 the core has performed it returns its data. No other context word changes,
@@ -418,6 +429,13 @@ MBIST runs March C- on all 24 macros at once through their BIST ports, on
    fail) and ``MBIST_CYCLES`` before the next core reset, which clears them.
 #. Assert and release ``rst_n``, then rewrite the context store with
    ``eq_valid`` low, as in bring-up, because the test overwrites every macro.
+
+``rst_n`` may also fall while the test runs. The controller then leaves
+MBIST as the test's end does, before the core reset asserts: operations stop
+at the first core edge after the synchronizer sees the pin low, ``BIST_EN``
+falls two cycles later, and the functional enables return when the core
+reset asserts, two cycles after that. No macro sees an access next to a
+change of ``BIST_EN``.
 
 .. list-table::
    :header-rows: 1

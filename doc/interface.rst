@@ -24,8 +24,8 @@ Clocks and resets
      - 25 MHz (40 ns)
      - scan shift, selected into both clock roots when ``test_mode`` is 1
    * - ``rst_n``
-     - asynchronous assertion, active low
-     - core reset, released through a two-flop synchronizer on ``clk``
+     - asynchronous at the pin, active low
+     - core reset, taken through a synchronizer on ``clk`` (see *Resets*)
    * - ``reg_rst_n``
      - asynchronous assertion, active low
      - register port reset, released through a synchronizer on ``reg_clk``
@@ -381,8 +381,16 @@ Resets
 ------
 
 * ``rst_n`` alone resets the core: timebase, groups, lanes, register file,
-  MBIST controller and the core side of the register port. The context
-  store keeps its contents, and the lanes reload the active direction's set
+  MBIST controller and the core side of the register port. The core reset
+  asserts at the eighth core edge after ``rst_n`` falls and is released at
+  the ninth edge after it rises, one edge later where the pin changes within
+  a flop's setup time. Until it asserts the core runs on: symbols are taken,
+  outputs carry on, and register accesses are performed. A low pulse of any
+  length that the synchronizer's first flop catches gives a whole core
+  reset, and ``clk`` must run while ``rst_n`` is low. If MBIST runs, its
+  operations stop at the third edge after the fall, ``BIST_EN`` falls two
+  cycles later, and the functional enables return when the core reset
+  asserts. The context store keeps its contents, and the lanes reload the active direction's set
   into the shadows in the first canceller block after reset. Registers return
   to their reset values (all zero), except ``CTX_ADDR``, which has no reset
   and keeps the value last written. A request that the ``reg_clk`` side has
@@ -412,10 +420,6 @@ Context accesses and core resets
 until software writes it, so software writes it before the first
 ``CTX_DATA`` access.
 
-This behaviour holds for release 1.2, where ECO 1 made it at the top, and
-is in the RTL from release 1.3 on (design review, findings C5 and C6).
-Release 1.1 differs, as the integration notes say.
-
 A context access that a core reset catches before its acknowledge has
 exactly one outcome. A ``CTX_DATA`` write lands in the word that
 ``CTX_ADDR`` named when the write was issued, with the data written, and
@@ -429,7 +433,9 @@ reset. A ``CTX_DATA`` read caught in the same way returns that word, and a
 falls between the core's read and the acknowledge.
 
 A core reset during a step block's readout leaves stepped the words that the
-lane wrote back before the reset, and the others unchanged.
+lane wrote back before the core reset asserted, and the others unchanged.
+After a core reset at any moment, every context word is either as it was or
+as the complete write in progress left it.
 
 A context access issued in the first core cycle after a core reset ends is
 performed like any other. The request reaches the core through its
@@ -440,39 +446,26 @@ Context accesses and register-port resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A ``CTX_DATA`` access that the synchronized ``reg_rst_n`` reaches while the
-core waits for the lane has one of two outcomes in release 1.6, set by how
-far the addressed lane has taken it:
+core waits for the lane has one of two outcomes, set by how far the
+addressed lane has taken it:
 
 .. list-table::
    :header-rows: 1
 
    * - the lane's access when the synchronized reset reaches the core
-     - release 1.5 and earlier
-     - release 1.6
+     - outcome
    * - pending (waiting for a free context slot, not yet issued to the
        context memory)
-     - performed once the lane has a free slot, which can be long after the
-       reset, and not acknowledged
      - abandoned, and the context word is unchanged
    * - issued to the context memory
-     - performed and not acknowledged
      - performed and not acknowledged
 
 ``reg_ack`` does not rise for either outcome. A ``CTX_DATA`` write that was
 not acknowledged before a register-port reset is therefore written again
-once the port is out of reset. Release 1.6 makes this change by ECO 2 at
-the top (design review, finding K2).
+once the port is out of reset.
 
 A register-port reset can fall while the core copies an access from the
 ``reg_clk`` domain's holding flops, in the two core cycles before the
-synchronized reset reaches the core. From release 1.6 the holding flops
-have no reset, so the access that the core copies is always the whole
-access that the master issued, or none. In release 1.5 and earlier the
-reset could clear some of their bits and not others, and the core then
-performed an access to another address or with other data (design review,
-finding K3).
-
-The level behaviour of ``reg_req`` after a register-port reset is that of
-every release. Up to release 1.5 this note described the opposite for a
-request held high across the reset, and release 1.6 corrects it (design
-review, finding K1).
+synchronized reset reaches the core. The holding flops have no reset, so
+the access that the core copies is always the whole access that the master
+issued, or none.

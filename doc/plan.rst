@@ -506,12 +506,21 @@ Top level
   each channel. The outer edges of ``u_group0`` and ``u_group3`` are tied to
   zero.
 * **Register port and reset.** See the interface notes.
+* **Core reset.** Only the first flop of the core reset's synchronizer sees
+  ``rst_n``. Two flops without reset synchronize it, and five more lead it
+  to the flop that drives the core reset, which therefore asserts at the
+  eighth core edge after ``rst_n`` falls and is released at the ninth after
+  it rises. Every flop that the core reset clears changes just after a
+  clock edge. In the lead the MBIST controller leaves MBIST as its end does:
+  operations stop, ``BIST_EN`` falls two cycles later, and the core reset
+  asserts two cycles after that, so no macro sees an access next to a change
+  of ``BIST_EN``.
 * **Context memory inputs.** The flops that drive the context memories'
-  address, data, enable and write pins have no reset. A core reset asserted
-  while a lane writes a context word therefore cannot change these pins part
-  way through a cycle. The lane logic in reset drives their D inputs idle,
-  so the enables fall at the next clock edge, and a write in progress at
-  most repeats itself with the same address and data. The context sets thus
+  address, data, enable and write pins have no reset. The lane logic that
+  feeds them is cleared just after a clock edge, and a flop beside the core
+  reset's synchronizer holds their enables low at the next edge, while the
+  cleared terms settle. A write in progress when the core reset asserts is
+  therefore complete, and no other write follows it. The context sets thus
   survive a plain core reset.
 * **Test.** ``test_mode`` selects ``scan_clk`` into the core and register
   clock roots through clock-mux wrappers, and lets ``rst_n`` and
