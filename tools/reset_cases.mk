@@ -8,7 +8,7 @@ RESET_CASES_PERIOD ?= 6.45
 # The run of designs/itc_top.json with a plusarg that starts with WORD, with @ for the spaces
 reset_case_run = $(shell python3 -c "import json; print(next((r.replace(' ', '@') for r in json.load(open('designs/itc_top.json'))['bench']['plusargs'] \
   if any(w.startswith('$(1)') for w in r.split())), ''))")
-MBIST_RESET_RUN = $(call reset_case_run,+test=mbist_reset)
+MBIST_RESET_RUN = $(call reset_case_run,+mbist_reset_seed=)
 MBIST_RESET_MESSAGE = access next to a change of
 
 # RELEASE 1.6'S RTL
@@ -30,7 +30,7 @@ release16-patch:
 	cd $(RESET_CASES_DIR)/patch && diff -u -r a b > $(abspath $(RELEASE16_PATCH)); test $$? -eq 1
 
 # MBIST RESET ON THE BENCH
-# rst_n at random moments of a March run must stop release 1.6 with the macro models' message, and
+# rst_n at random moments of March runs, after the mbist run's own test, must stop release 1.6 with the macro models' message, and
 # for no other reason, and pass on the present RTL.
 define reset_bench_run
 (cd $(RESET_CASES_DIR) && timeout $(CHECK_TIMEOUT) $(POPPY) sim \
@@ -39,7 +39,7 @@ define reset_bench_run
 endef
 
 reset-case-mbist: $(RESET_CASES_DIR)/release16.done
-	@test -n "$(MBIST_RESET_RUN)" || { echo "designs/itc_top.json has no run with +test=mbist_reset"; exit 1; }
+	@test -n "$(MBIST_RESET_RUN)" || { echo "designs/itc_top.json has no run with +mbist_reset_seed"; exit 1; }
 	-@$(call reset_bench_run,$(abspath $(RELEASE16_RTL)),release16_mbist.log)
 	@log=$(RESET_CASES_DIR)/release16_mbist.log; \
 	  grep -q "$(MBIST_RESET_MESSAGE)" $$log || { tail -n 10 $$log; echo "reset-case-mbist: release 1.6 did not fail on the macro rule"; exit 1; }; \
