@@ -74,7 +74,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=mbist +stop_on_word=1",
+      "+test=mbist +stop_on_word=1 +mbist_reset_seed=11",
       "+test=mbist_fault +mbist_fault=u_group2.u_accumulator +mbist_fault_bit=14",
       "+test=gaps +seed=3",
       "+test=skew_change +seed=4",
@@ -84,8 +84,7 @@
       "+test=mbist_faults +mbist_fault=u_group0.,u_group1.u_sample_delay.g_macro1,u_group1.u_history,u_group2.u_sample_delay.g_macro2,u_group3.u_sample_delay.g_macro0,u_lane0,u_lane2 +mbist_fault_bits=50915f",
       "+test=target_change +seed=8 +reset_pending_write=150",
       "+test=windows +seed=9",
-      "+test=test_mode +seed=10 +port_reset_trials=6 +reset_held_request",
-      "+test=mbist_reset +seed=11"
+      "+test=test_mode +seed=10 +port_reset_trials=6 +reset_held_request"
     ]
   },
   "spec": "doc/plan.rst",

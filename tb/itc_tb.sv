@@ -811,13 +811,16 @@ module itc_tb;
     int moment;
     int length;
     real phase;
+    int draw;
 
-    // Drawn up front, since the bench's other draws depend on the clock period
-    process::self().srandom(seed);
+    // Drawn up front from a state of their own, since the bench's other draws depend on the
+    // clock period
+    if (!$value$plusargs("mbist_reset_seed=%d", draw))
+      draw = seed;
     foreach (moments[trial]) begin
-      moments[trial] = $urandom_range(2555, 19);
-      lengths[trial] = $urandom_range(8, 1);
-      phases[trial] = $urandom_range(90, 10);
+      moments[trial] = 19 + int'($unsigned($random(draw)) % 2537);
+      lengths[trial] = 1 + int'($unsigned($random(draw)) % 8);
+      phases[trial] = 10 + int'($unsigned($random(draw)) % 81);
     end
 
     idle_in_reset = 1;
@@ -2101,7 +2104,11 @@ module itc_tb;
   task automatic run_test();
     case (test)
       "workload": workload_run();
-      "mbist": mbist_run();
+      "mbist": begin
+        mbist_run();
+        if ($test$plusargs("mbist_reset_seed"))
+          mbist_reset_run();
+      end
       "mbist_fault": mbist_run();
       "mbist_faults": mbist_faults_run();
       "mbist_reset": mbist_reset_run();
