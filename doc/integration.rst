@@ -226,15 +226,16 @@ Release 1.1 differs here from releases 1.2 and 1.3, which behave alike:
      - writes the intended word and word 0 of lane 0 again
      - nothing
 
-Release 1.6 differs from release 1.5 and earlier at a register-port reset,
-by ECO 2 at the top (design review, findings K2 and K3):
+From release 1.6 the design differs from release 1.5 and earlier at a
+register-port reset, by ECO 2 at the top in release 1.6 and in the RTL from
+release 1.7 on (design review, findings K2 and K3):
 
 .. list-table::
    :header-rows: 1
 
    * - case
      - release 1.5 and earlier
-     - release 1.6
+     - release 1.6 on
    * - ``CTX_DATA`` access that the lane still holds pending (waiting for a
        free context slot, not yet issued to the context memory) when the
        synchronized ``reg_rst_n`` reaches the core
@@ -808,8 +809,7 @@ corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
      - ``LEVEL_spares.txt``
      - every spare cell of the final layout with its cell, lower-left corner,
        orientation and the net on each input, and whether it is free or used,
-       with the net and pins that a used cell drives (the top's 20 cells that
-       ECO 2 uses)
+       with the net and pins that a used cell drives
    * - port budgets
      - ``port_budgets.txt``
      - the top's and the group's budget of each port group, in per cent and
@@ -959,7 +959,15 @@ cells and the bench*).
 * Up to release 1.5, a ``CTX_DATA`` write pending in a lane when a
   register-port reset reaches the core lands after the reset without an
   acknowledge, and a reset while the core copies an access can tear it
-  (design review, findings K2 and K3). ECO 2 fixes both for release 1.6.
+  (design review, findings K2 and K3). ECO 2 fixes both for release 1.6,
+  and the RTL from release 1.7 on.
+* Up to release 1.6, a core reset during MBIST changes ``BIST_EN`` next to a
+  macro access, and a core reset close to a clock edge can write a wrong
+  context word (design review, findings Q1 and Q2). Release 1.7 takes the
+  core reset through the clock and fixes both in the RTL. Its core reset
+  asserts at the eighth core edge after ``rst_n`` falls and is released at
+  the ninth after it rises, where release 1.6 asserted it at once and
+  released it at the second edge.
 * At 5.88 ns the group's setup slack is +0.071 ns at sign-off, flat setup
   +0.058 ns, and the group's timing view gives a minimum period of
   5.822 ns. A change of the group's layout must close the view's period

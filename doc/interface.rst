@@ -153,7 +153,8 @@ budget.
      - in
      - 1, 1
      - north
-     - core clock and the top's synchronized core reset
+     - core clock and the top's core reset, which asserts and releases
+       just after a core clock edge and only after the top has left MBIST
    * - ``eq_sample``, ``eq_decision``
      - in
      - 80, 8
