@@ -139,12 +139,13 @@ foreach {left right} $edges {
 }
 
 # REGIONS
-# The register port with its clock mux and reset synchronizer is held at the west end of the
-# band, next to the west pins. The core clock mux and reset synchronizer are held in the
-# middle, under the clk and rst_n pins: from the west end the core tree spanned the whole
-# die, with 3.8 to 5.0 ns of latency and 1.2 ns of skew. The lanes, the timebase, the
-# register file and the MBIST controller need no region, since their own wires draw them over
-# their groups and to the middle of the band.
+# The register port's clock mux is held at the west end of the band, next to the west pins,
+# and the core clock mux in the middle, under the clk and rst_n pins: from the west end the
+# core tree spanned the whole die, with 3.8 to 5.0 ns of latency and 1.2 ns of skew. The
+# patterns also name the register port and the reset synchronizers, but a flop leaves its
+# region at the scan swap below, so these stay free. The lanes, the register file and the
+# MBIST controller need no region, since their own wires draw them over their groups and to
+# the middle of the band.
 proc add_region {name box patterns} {
   set region [odb::dbRegion_create [ord::get_db_block] $name]
   $region setRegionType INCLUSIVE
