@@ -810,3 +810,103 @@ is standard-cell area without fill. Runs of one day are numbered in order.
      - 0 (KLayout DRC and LVS clean)
      - --release SIGNOFF PASS for all four (group mutants 26 of 30 by the top bench alone); make views 7 min 47 s; CI 25 min 32 s
      - `12_spare_cells.rst`
+   * - 80
+     - top
+     - ECO 2 trials on release 1.5's routed top
+     - sign-off +0.060 at 5.88 on the stage's layout
+     -
+     - sign-off +0.050
+     -
+     - 0
+     - 22 spares used, no cell added, removed, moved or resized
+     - `13_eco2_register_port.rst`
+   * - 81
+     - top
+     - ECO 2 stage, sign-off at 5.88 ns
+     - see record
+     -
+     -
+     -
+     -
+     - top bench catches 30 of 30 mutants
+     - `13_eco2_register_port.rst`
+   * - 82
+     - both
+     - release 1.6: make signoff RECORD=1 of the group and the ECO'd top, clean worktree
+     - sign-off +0.241 / +0.071 (group), +0.388 / +0.185 (ECO'd top)
+     - 0
+     - sign-off +0.076 (group), +0.051 (top); flat -0.007 in shift
+     - 16 edges in the group
+     - 0
+     - SIGNOFF PASS for all four; our flat timing misses 0.007 ns of hold
+     - `13_eco2_register_port.rst`
+   * - 83
+     - top
+     - release 1.7's RTL, first layout and trials of the ECO round
+     - sign-off -0.128 at 5.88 (1 endpoint)
+     -
+     - router +0.048
+     -
+     - 0
+     - eq_valid into the active registers' gate, the timebase drawn 1.2 mm west
+     - `14_core_reset.rst`
+   * - 84
+     - top
+     - regions' members added after the scan swap
+     - router -2.289 and -0.775 at 5.88
+     -
+     -
+     -
+     -
+     - taken back
+     - `14_core_reset.rst`
+   * - 85
+     - top
+     - the timebase's flops held in the root region
+     - sign-off -0.235 at 5.88 (6 endpoints), passes at 6.45
+     -
+     - router +0.034
+     -
+     - 0
+     - long port and register-file paths short at sign-off only
+     - `14_core_reset.rst`
+   * - 86
+     - top
+     - resize stage on sign-off's extraction of the ECO round
+     - sign-off slack passes at 5.88 and 6.45
+     -
+     - router +0.034
+     -
+     - 0
+     - 16 cells sized, 7 nets rerouted
+     - `14_core_reset.rst`
+   * - 87
+     - both
+     - release 1.7: make signoff RECORD=1 of all four configurations, clean worktree
+     - sign-off +0.241 / +0.071 (group, 6.45 / 5.88 ns), +0.478 / +0.136 (top); flat +0.423, +0.058
+     - 0
+     - sign-off +0.076 (group), +0.040 (top); flat +0.031
+     - 15 entries in the group's congestion report
+     - 0 (KLayout DRC and LVS clean)
+     - SIGNOFF PASS for all four; 355.97 mW; our port delay check over by 0.032 ns on scan_in
+     - `14_core_reset.rst`
+   * - 88
+     - both
+     - release 1.7: signoff run --release of the four configurations
+     - as run 87
+     - 0
+     - as run 87
+     -
+     -
+     - see record
+     - `14_core_reset.rst`
+   * - 89
+     - both
+     - CI in a clean clone of f381e88
+     -
+     -
+     -
+     -
+     -
+     - passed in 18 min 17 s
+     - `14_core_reset.rst`

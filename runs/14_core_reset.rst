@@ -1,0 +1,222 @@
+Runs 83 to 89: release 1.7, the core reset taken through the clock
+====================================================================
+
+Release 1.6's core reset was asserted asynchronously at every flop that it
+clears. Read against the macros' rule and the interface, that gave two faults
+(design review, Q1 and Q2). A core reset during MBIST cleared the ``BIST_EN``
+and mode flops with the command flops, so every macro saw ``BIST_EN`` change
+in the cycle after a March access. A core reset close to a clock edge could
+tear the context memories' pin flops, which have no reset, because their
+sources were cleared on paths of different delay. Both are mended in the RTL:
+the core reset is now taken through the clock, and the MBIST controller
+leaves MBIST in the lead before it asserts. ECO 2's changes (K2, K3) are in
+the RTL as well. The top is laid out anew; the group's RTL and layout are
+release 1.5's.
+
+Slacks are sign-off's in ns, setup at the slow corner and hold at the fast
+corner, unless a row names the router.
+
+The faults on release 1.6
+-------------------------
+
+Both cases were written from the rule and run on release 1.6's RTL first,
+which ``tests/cases/release16_core_reset.patch`` rebuilds from the present
+RTL (``make reset-cases`` runs them on both).
+
+* Q1, ``+mbist_reset_seed=11`` in the ``mbist`` run: after the run's own
+  test, six trials each write ``MBIST_CTRL.START`` and drop ``rst_n`` between
+  two core edges at a random moment 19 to 2,555 cycles after the
+  acknowledge, for 1 to 8 cycles, then run a whole MBIST. On release 1.6
+  every trial stops in the macro models (36 errors a trial)::
+
+      ERROR: tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.v:213: SRAM itc_tb.dut.u_lane0.u_context.u_macro: port A access next to a change of A_BIST_EN
+
+* Q2, ``tests/lane_context_reset_tb.sv``: one lane and its context memory
+  behind the core reset path of either release. Each of the 42 next-state
+  bits into the memory pin flops gets its own delay, from 0.2 ns to 0.8 of the
+  period, and a model of the macro takes the writes that such pin flops
+  would capture. ``rst_n`` is swept in 0.05 ns steps over two periods around
+  a step block's write-back (258 trials). Release 1.6 tears 47::
+
+      LANE_RESET torn write at rst_n -2.325 ns from the write-back edge: word 0x51 (direction 0 pair 5 lag 1) written 0x00490242, before 0x003eadef, complete write-back 0x00e94f43 to word 0xd1
+
+The mend
+--------
+
+``itc_core_reset_sync`` replaces the core's reset synchronizer. Only its
+first flop sees ``rst_n``; two flops without reset synchronize it, and five
+more lead the request to the flop that drives the core reset. The core
+reset therefore asserts at the eighth core edge after ``rst_n`` falls and is
+released at the ninth after it rises, and every flop that it clears changes
+just after a clock edge. In the lead the MBIST controller halts: operations
+stop at the first edge, ``BIST_EN`` falls two cycles later, and the core
+reset, which returns the functional enables, asserts two cycles after that,
+as the plan's MBIST entry keeps two cycles around ``BIST_EN``. A flop beside
+the core reset flop holds the lanes' context memory enables low at the edge
+after the assertion. In test mode both outputs are held off. The groups have
+no flops without reset and keep no state across a core reset, so their RTL
+is unchanged. ``CTX_ADDR`` and the register file's read data take their
+inputs from flops that now change just after an edge.
+
+The bench no longer judges outputs in the nine edges after ``rst_n`` falls,
+and counts nine edges of release; every run passed on the present RTL in the
+simulator and, through sign-off's bench check, in the one sign-off uses.
+
+Trials of the new top (runs 83 to 86)
+-------------------------------------
+
+The top's first layout from the new RTL missed at 5.88 ns on one path.
+Its cause was read from the path, and each further run took the fixes that
+the previous one justified.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - router after the ECO round, 5.88 ns
+     - sign-off slack, 5.88 / 6.45 ns
+     - reading
+   * - 83
+     - as release 1.5's flow
+     - +0.038
+     - -0.128 (1 endpoint) / passes
+     - ``eq_valid`` into the active registers' gate: the timebase drawn to
+       x = 830 um, the gate at 2,389 um, the pin at 2,229 um. The crossing
+       entry of the core reset named flops that the raw reset no longer
+       reaches, and now names the first stage alone
+   * - 83
+     - the ECO round with 0.2 ns more uncertainty on the clock gates
+     - unchanged
+     - not run
+     - the repair cannot shorten the detour; taken back
+   * - 83
+     - the ECO round with ``-area_per_period 20``, from the repair's own note
+     - +0.038
+     - -0.216 / passes
+     - more cells sized, the same path; taken back
+   * - 84
+     - the regions' members added after the scan swap
+     - -2.289
+     - not run
+     - the regions had held only the cells that are not flops, since the
+       scan swap replaces every flop. Held in the west, the register port's
+       flops drew the register file after them, and ``cfg_target`` missed
+       ``u_group3`` by 2.3 ns
+   * - 84
+     - the same without the register port's flops
+     - -0.775
+     - not run
+     - hold buffers on ``eq_sample`` into the groups; taken back
+   * - 85
+     - the timebase's flops alone added to the root region after the swap
+     - -0.159
+     - -0.235 (6 endpoints) / passes
+     - the gate path met; ``scan_in[30]`` into lane 2's chain head and the
+       register file's read data short, where the router had them met
+   * - 85
+     - the ECO round with a 0.25 ns margin and ``-area_per_period 20``
+     - -0.144
+     - -0.235 / not run
+     - the same endpoints; taken back
+   * - 86
+     - run 85 with a resize stage on sign-off's extraction of the ECO round
+     - +0.230
+     - passes / passes
+     - 16 cells sized up, 7 nets rerouted
+
+On the finish layout of run 85, the router with sign-off's extraction read
+the two worst paths at -0.33 ns, as sign-off does; the ECO round's own
+report read them met, because its new cells and wires are timed on the
+router's estimate. A repair on sign-off's extraction of the ECO round sized
+16 cells and met every path (+0.066 ns in that run's own view), so the
+resize stage makes that round part of the flow.
+
+Run 87: sign-off of release 1.7
+-------------------------------
+
+``make signoff RECORD=1`` at commit ``f381e88``, in a clean worktree with an
+empty build folder, gave SIGNOFF PASS for ``itc_group`` (29 checks),
+``itc_top`` (30), ``itc_group_170`` (28) and ``itc_top_170`` (30), recorded
+in ``runs/signoff.csv``; the layout stages had been made in the same
+worktree at ``a278fb0``, whose layout inputs are the same. The top's resize
+DEF is identical to the one of the working build. The group's RTL and flow
+are release 1.5's; its DEF was not compared with release 1.5's, whose build
+is not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.6 (run 82)
+     - release 1.7 (run 87)
+   * - top setup at 6.45 / 5.88 ns
+     - +0.388 / +0.185 (ECO'd top)
+     - +0.478 / +0.136
+   * - top hold
+     - +0.051
+     - +0.040
+   * - group setup at 6.45 / 5.88 ns, hold
+     - +0.241 / +0.071, +0.076
+     - +0.241 / +0.071, +0.076
+   * - power at 155 / 170 MHz, top
+     - 356.48 / 390.35 mW
+     - 355.97 / 389.80 mW
+   * - flat setup at 6.45 / 5.88 ns
+     - +0.455 / +0.058
+     - +0.423 / +0.058
+   * - flat hold, worst mode
+     - -0.007 (``shift``)
+     - +0.031 (every mode)
+   * - top cells synthesized
+     - 11,055
+     - 11,130
+   * - top scan chains
+     - 821 to 822
+     - 823 to 824
+   * - top mutants, all / control
+     - 30 of 30 / 18 of 20
+     - 29 of 30 / 18 of 20
+
+Our own checks in the same run: scan shift through the 32 chains, four-state
+at both levels, flat timing at both grades, the floorplan checks of both
+levels with each bad case failing, the group's abstract against release
+1.4's, the activity checks on every run, the release comparison with release
+1.2's group (three seeds) and the core reset cases all passed. The port
+delay check failed at both grades::
+
+    PORTS scan_in      func/mbist share  1.806 ns  worst  1.838 ns with the clock,  1.753 ns delay (scan_in[20] to u_group2/scan_in[6], delay cells 0.000 ns)  OVER
+    PORTS FAIL a port group is over its share of the hand-off table at the slow corner
+
+A trial resize round that also held the port shares, on sign-off's
+extraction, left that path at 1.842 ns and lost 0.075 ns of sign-off setup on
+``scan_in[30]`` into lane 2; it was taken back. The port nets are fixed after
+routing, so the share must be won in the route stage.
+
+Runs 88 and 89: the release bars and CI
+---------------------------------------
+
+``signoff run --release`` of the four configurations on run 87's layouts and
+record, one whole run at a time, each into ``build/signoff_release``: see
+the excerpts ``runs/excerpts/*_release.txt``. CI (``make ci`` through
+``.ci/run``, empty HOME) passed in a clean clone of ``f381e88`` in 18 min
+17 s. A first clone, of ``a278fb0``, failed: the bench used a process's
+``srandom``, which the simulator that sign-off uses does not build, and a
+thirteenth bench run, where sign-off allows twelve.
+
+What failed or went unchecked
+-----------------------------
+
+* The port delay check on ``scan_in``, above; release 1.7 is therefore not
+  signed off and was not tagged.
+* The core reset's hold term to the lanes has no failing test: the lane's
+  unit testbench passes with it tied off, and the top's mutant 16, which
+  holds it at 0, survives.
+* The lane's unit testbench models the reset's spread as delays on the
+  lane's next-state terms within one period, with the memory's pin flops
+  and macro modelled in the testbench; it does not take delays from a
+  layout.
+* The new top's abstract was not compared with release 1.6's, and
+  ``make views`` was not run.
+* The strict antenna run was not repeated on the new top's GDS.
+* The bench's total run time was not measured again.
