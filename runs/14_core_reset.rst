@@ -191,7 +191,12 @@ delay check failed at both grades::
 A trial resize round that also held the port shares, on sign-off's
 extraction, left that path at 1.842 ns and lost 0.075 ns of sign-off setup on
 ``scan_in[30]`` into lane 2; it was taken back. The port nets are fixed after
-routing, so the share must be won in the route stage.
+routing, so the share must be won in the route stage. A second trial sized
+the 22 weak buffers that the scan_in port buffers drive to ``sg13g2_buf_8``:
+scan_in[20] met its share, but scan_in[25] into ``u_group3/scan_in[4]`` then
+read 1.852 ns, 1.695 ns of delay and 0.157 ns of the group clock pin's
+residual, and it was taken back too. The residual of the east group's clock
+pin at the slow corner is the larger part there (design review, G4 and L6).
 
 Runs 88 and 89: the release bars and CI
 ---------------------------------------
