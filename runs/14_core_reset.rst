@@ -202,8 +202,14 @@ Runs 88 and 89: the release bars and CI
 ---------------------------------------
 
 ``signoff run --release`` of the four configurations on run 87's layouts and
-record, one whole run at a time, each into ``build/signoff_release``: see
-the excerpts ``runs/excerpts/*_release.txt``. CI (``make ci`` through
+record, one whole run at a time, each into ``build/signoff_release``, gave
+SIGNOFF PASS for ``itc_group`` (30 checks), ``itc_group_170`` (29),
+``itc_top`` (31) and ``itc_top_170`` (31), the record check among them. The
+group's top bench alone caught 26 of 30 mutants at both grades, and the top's
+29 of 30. ``make views`` built every view of both levels in the working build
+(whose layouts are run 87's, by the same DEF) in 3 min 44 s, beside the
+release runs; every timing view agrees with its netlist on sign-off's
+extraction within 0.013 ns on every arc compared (``build/views/accuracy``). CI (``make ci`` through
 ``.ci/run``, empty HOME) passed in a clean clone of ``f381e88`` in 18 min
 17 s. A first clone, of ``a278fb0``, failed: the bench used a process's
 ``srandom``, which the simulator that sign-off uses does not build, and a
@@ -221,7 +227,6 @@ What failed or went unchecked
   lane's next-state terms within one period, with the memory's pin flops
   and macro modelled in the testbench; it does not take delays from a
   layout.
-* The new top's abstract was not compared with release 1.6's, and
-  ``make views`` was not run.
+* The new top's abstract was not compared with release 1.6's.
 * The strict antenna run was not repeated on the new top's GDS.
 * The bench's total run time was not measured again.

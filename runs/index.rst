@@ -892,13 +892,13 @@ is standard-cell area without fill. Runs of one day are numbered in order.
      - `14_core_reset.rst`
    * - 88
      - both
-     - release 1.7: signoff run --release of the four configurations
+     - release 1.7: signoff run --release of the four configurations, make views
      - as run 87
      - 0
      - as run 87
      -
      -
-     - see record
+     - --release SIGNOFF PASS for all four; views within 0.013 ns of their netlists
      - `14_core_reset.rst`
    * - 89
      - both

@@ -36,8 +36,9 @@ checks in the same run. All four configurations gave SIGNOFF PASS and every
 other check of ours passed, but our port delay check finds the top's
 `scan_in` paths 0.032 ns over their hand-off share at both grades (below), so
 release 1.7 is not signed off and no tag was made. `signoff run --release`
-was run on the same layouts (run 88), and CI passed in a clean clone of
-`f381e88` in 18 min 17 s. `make views` was not run for release 1.7
+gave SIGNOFF PASS for all four on the same layouts (run 88), `make views`
+built the views of both levels in the working build, and CI passed in a
+clean clone of `f381e88` in 18 min 17 s
 ([runs/14_core_reset.rst](runs/14_core_reset.rst); excerpts of the sign-off
 reports in [runs/excerpts](runs/excerpts)). A design is signed off only where
 every level gives SIGNOFF PASS and our own checks pass.
@@ -120,7 +121,7 @@ every level gives SIGNOFF PASS and our own checks pass.
 
 | release | commit | what it is | how it is rebuilt |
 |---|---|---|---|
-| 1.7 (not signed off) | `f381e88` and later, no tag | the core reset taken through the clock (Q1, Q2), ECO 2's fixes in the RTL, a new top layout with a resize stage; all four configurations SIGNOFF PASS in run 87 and with `--release` in run 88, our port delay check over by 0.032 ns on `scan_in` | `make signoff` ([runs/14_core_reset.rst](runs/14_core_reset.rst)) |
+| 1.7 (not signed off) | `f381e88` and later, no tag | the core reset taken through the clock (Q1, Q2), ECO 2's fixes in the RTL, a new top layout with a resize stage; all four configurations SIGNOFF PASS in run 87 and with `--release` in run 88, our port delay check over by 0.032 ns on `scan_in` | `make signoff` and `make views` ([runs/14_core_reset.rst](runs/14_core_reset.rst)) |
 | 1.6 (not signed off) | `be5cb65`, no tag | ECO 2 on release 1.5's top with spare cells (K2, K3) and the interface corrected (K1); all four configurations SIGNOFF PASS in run 82, our flat timing fails by 0.007 ns of hold in `shift`, `--release` not run | `make signoff` at `be5cb65`, which rebuilds release 1.5 and applies ECO 2 with `eco/`, `flow/itc_top_eco2/` and `tools/eco2*.mk`; these stay in the tree and are no longer part of the build or CI ([runs/13_eco2_register_port.rst](runs/13_eco2_register_port.rst)) |
 | 1.5 | tag `v1.5` | spare cells for metal-only ECOs at both levels, the clock stage's far sinks mended, and the bench brought up to release 1.4; a drop-in with release 1.4's outline, pins and abstract at both grades | `make signoff` and `make views` at the tag ([runs/12_spare_cells.rst](runs/12_spare_cells.rst)) |
 | 1.4 | `0a7ddee` (tag `v1.4`) | the 170 MHz speed grade from the same layouts, with the 155 MHz sign-off and power goals kept; a drop-in with release 1.3's outline, pins and abstract | `make signoff` and `make views` at the tag ([runs/11_speed_grade.rst](runs/11_speed_grade.rst)) |
