@@ -41,9 +41,41 @@ proc net_pins {block} {
 set before [net_pins $block]
 remove_fillers
 global_route -start_incremental
+
+# SCAN WIRES
+# The scan wires run from the west edge up to 4.4 mm to their group pins, whose clock comes up
+# to 0.16 ns early at the slow corner (design review, L6). Repair on the router's estimates
+# left some of them weak: scan_in[9] crossed 2.2 mm through three buf_2 cells in 1.73 ns, where
+# scan_in[26] crossed 4.4 mm through 16x inverters in 1.24 ns (run 87). Every buffer and
+# inverter between a scan port and its group pin takes the strongest drive of its kind, and
+# the wires at its pins are routed anew.
+set strongest {buf sg13g2_buf_16 inv sg13g2_inv_16}
+set sized {}
+foreach path [port_paths] {
+  if {![string match {scan_*} [lindex $path 1]]} continue
+  foreach object [lindex $path 3] {
+    set inst [$block findInst [get_full_name $object]]
+    if {$inst eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] -> kind]} continue
+    set master [dict get $strongest $kind]
+    if {[[$inst getMaster] getName] eq $master || [$inst getName] in $sized} continue
+    replace_cell [get_cells [$inst getName]] $master
+    lappend sized [$inst getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+puts "resize: [llength $sized] buffers and inverters of the scan wires at their strongest drive"
+set scan_cells [get_cells $sized]
+
 set_mode func
+set_dont_touch $scan_cells
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap
 repair_timing -hold -hold_margin 0.03 -hold_missed_only
+unset_dont_touch $scan_cells
 
 # PLACEMENT AND ROUTES OF THE CHANGED CELLS
 set unchanged {}
