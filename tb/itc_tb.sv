@@ -2099,6 +2099,24 @@ module itc_tb;
     traffic = 0;
     repeat (200) @(posedge core_clk);
     reg_read_check(ADDR_TARGET, "TARGET after the core reset in test mode");
+
+    // A context write that waits through a core reset in test mode, where rst_n acts directly:
+    // it is performed once the reset ends (interface, Resets), in the first core cycles after
+    // rst_n rises, and must land.
+    context_write(2, 8'h47, 24'h5a0f33, 0);
+    core_reset_begin();
+    repeat (12) @(posedge core_clk);
+    fork
+      reg_access(1, ADDR_CTX_DATA, 32'h00a5c3e1, value);
+      begin
+        repeat (4) @(posedge port_clk);
+        #0.3;
+        rst_n = 1'b1;
+      end
+    join
+    model.ctx_write(32'h00a5c3e1, 0);
+    repeat (20) @(posedge core_clk);
+    context_check(2, 8'h47);
   endtask
 
   task automatic run_test();
