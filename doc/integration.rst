@@ -753,7 +753,12 @@ in ns:
      - 1.723
      - none
 
-In ``shift`` the same delays stand against 2.0 ns. To keep the core reset
+In ``shift`` the same delays stand against 2.0 ns. From release 1.7 the
+top's resize stage gives every buffer and inverter between a scan port and
+its group pin the strongest drive of its kind, on sign-off's extraction. On
+release 1.7's layout (run 91) ``scan_in`` reads 1.560 ns with the clock
+(``scan_in[24]`` into ``u_group3/scan_in[3]``, 0.166 ns of it the group
+clock pin's residual) and ``scan_out`` 1.206 ns, at both grades. To keep the core reset
 within its share, the last stage of the top's core reset synchronizer takes
 its clock from a net higher up the tree than its leaf, and the removal checks
 at the top's core flops lose as much.

@@ -1,4 +1,4 @@
-Runs 83 to 89: release 1.7, the core reset taken through the clock
+Runs 83 to 93: release 1.7, the core reset taken through the clock
 ====================================================================
 
 Release 1.6's core reset was asserted asynchronously at every flop that it
@@ -215,18 +215,159 @@ extraction within 0.013 ns on every arc compared (``build/views/accuracy``). CI 
 ``srandom``, which the simulator that sign-off uses does not build, and a
 thirteenth bench run, where sign-off allows twelve.
 
+Run 90: the scan wires
+----------------------
+
+The port delay check's miss of run 87 was read path by path on sign-off's
+extraction. The scan ports stand on the west edge, and their group pins
+1.07 to 4.41 mm east of them. The paths differed far more by their cells
+than by their length: ``scan_in[26]`` crossed 4.41 mm to
+``u_group3/scan_in[5]`` through a ``buf_8`` port buffer and 16x inverters in
+1.239 ns, where ``scan_in[9]`` crossed 2.18 mm to ``u_group1/scan_in[2]``
+in 1.728 ns through a port buffer sized down to ``buf_2``, driving 0.262 pF,
+and two more ``buf_2`` cells, and ``scan_in[20]`` took 1.753 ns behind a
+``buf_2``. The router's extraction in the route stage read ``scan_in[20]``
+at 1.623 ns, and sign-off's extraction of the finish stage at 1.864 ns, so
+the route stage's repair, which holds the share less 0.25 ns, left these
+cells weak, and the ECO round on sign-off's extraction sized 62 cells on
+other paths (its worst end, ``cfg_target`` into ``u_group3`` at -1.6 ns on
+the flow's band constraint, held it) and none of the scan wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - port delay check, ``scan_in`` (share 1.806 ns)
+     - reading
+   * - 90a
+     - the ECO round with ``-close_reachable 1``
+     - 1.838 ns, as run 87
+     - the ECO round only resizes a few cells, and did the same; taken back
+   * - 90b
+     - the route stage's repair with ``-close_reachable 1``
+     - 1.867 ns (``scan_in[16]``, 1.776 ns of delay and 0.090 ns of clock)
+     - five ends still missed in the route stage, on the router's
+       estimate; taken back
+   * - 90c
+     - a routing rule of twice the width and spacing on the 267 scan nets
+       in the route stage
+     - 3.633 ns (``scan_in[15]``)
+     - the route stage read the ruled nets slower, and left ``buf_1`` and
+       ``inv_1`` cells on them; taken back
+   * - 90d
+     - the resize stage sizes every buffer and inverter between a scan port
+       and its group pin to ``buf_16`` or ``inv_16``, on sign-off's
+       extraction of the ECO round, before its repair, and routes their
+       wires anew
+     - 1.560 ns (``scan_in[24]`` into ``u_group3/scan_in[3]``, 1.394 ns of
+       delay and 0.166 ns of clock); ``scan_out`` 1.206 of 1.935 ns
+     - kept: 228 cells sized, 217 nets routed anew; sign-off slack +0.474
+       / +0.132 ns, hold +0.040 ns; the scan inputs' hold in ``shift`` at
+       the fast corner +0.154 ns, without delay cells
+
+The route stage's own repair and the ECO round are unchanged. The resize
+stage now sizes the scan wires' cells first (``SCAN WIRES`` in
+``flow/itc_top/resize.tcl``), keeps them out of its repair, and then repairs
+as before. The group's layout is unchanged.
+
+Mutant 16 read again
+--------------------
+
+Run 87's surviving top mutant 16 takes ``test_mode`` as 0 in the gate of the
+core reset's hold (``core_reset_hold = synchronized_reset_hold &
+~test_mode``), so that the hold also acts in test mode; run 87's record read
+it as the hold held at 0. In test mode ``rst_n`` resets the core directly,
+while the synchronizer runs on, so with the mutant the lanes' context
+enables stay low for about nine edges after ``rst_n`` rises. The
+``test_mode`` run now writes a context word, holds a second ``CTX_DATA``
+write to the same word through a core reset in test mode, releases
+``rst_n`` four port edges into it, and reads the word back: the interface
+(*Resets*) has the waiting access performed after the reset ends. The run
+passes on the present RTL and fails on the mutant in the simulator
+(``read of context 2/47 (0x009): 0x005a0f33, model 0x00a5c3e1``); sign-off's
+mutant check of run 91 catches it with that run.
+
+Run 91: sign-off of release 1.7 with the scan wires sized
+---------------------------------------------------------
+
+``make signoff RECORD=1`` at commit ``3d4785d`` (the resize stage's scan
+wires and the bench's new case), in a clean worktree with an empty build
+folder, gave SIGNOFF PASS for ``itc_group`` (29 checks), ``itc_top`` (30),
+``itc_group_170`` (28) and ``itc_top_170`` (30), recorded in
+``runs/signoff.csv``; the layout stages had been made in the same worktree
+at ``9583226``, whose layout inputs are the same. The top's resize DEF is
+identical to trial 90d's, and the group's ECO DEF to run 87's. It took
+42 min 38 s after the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 87
+     - run 91
+   * - top setup at 6.45 / 5.88 ns
+     - +0.478 / +0.136
+     - +0.474 / +0.132
+   * - top hold
+     - +0.040
+     - +0.040
+   * - group setup at 6.45 / 5.88 ns, hold
+     - +0.241 / +0.071, +0.076
+     - +0.241 / +0.071, +0.076
+   * - power at 155 / 170 MHz, top
+     - 355.97 / 389.80 mW
+     - 355.97 / 389.80 mW
+   * - top cell area
+     - 394,766 um2
+     - 400,424 um2
+   * - flat setup at 6.45 / 5.88 ns, flat hold
+     - +0.423 / +0.058, +0.031
+     - +0.427 / +0.058, +0.031
+   * - port delays, ``scan_in`` / ``scan_out`` (shares 1.806 / 1.935)
+     - 1.838 (over) / 1.838
+     - 1.560 / 1.206
+   * - top mutants, all / control
+     - 29 of 30 / 18 of 20
+     - 30 of 30 / 18 of 20
+
+Every check of our own passed at both grades in the same run: scan shift
+through the 32 chains, four-state at both levels, flat timing, the
+floorplan checks of both levels, the port delay check, the group's abstract
+against release 1.4's, the activity checks on every run, the release
+comparison with release 1.2's group (three seeds) and the core reset cases.
+The port delay check gave::
+
+    PORTS scan_in      func/mbist share  1.806 ns  worst  1.560 ns with the clock,  1.394 ns delay (scan_in[24] to u_group3/scan_in[3], delay cells 0.000 ns)  within
+    PORTS scan_out     func/mbist share  1.935 ns  worst  1.206 ns with the clock,  1.206 ns delay (scan_out[27] to u_group3/scan_out[6], delay cells 0.000 ns)  within
+    PORTS PASS every port group within its share at the slow corner
+
+The bench's twelve runs, built in Verilator by ``make bench`` at
+``3d4785d`` and run beside the sign-off, took 33.3 s in all, the ``resets``
+run 15.2 s of it.
+
+The strict antenna run (``make antenna-strict`` on run 91's top GDS, 18 min
+43 s at four threads) found no gate over a ratio limit::
+
+    rule          limit  gates  may stand   over    worst
+    Ant.b metal     200      0          0      0        -
+    Ant.d via        20      0          0      0        -
+    ANTENNA PASS: no gate more than 10% over a ratio limit, no marker of another rule
+
 What failed or went unchecked
 -----------------------------
 
-* The port delay check on ``scan_in``, above; release 1.7 is therefore not
-  signed off and was not tagged.
+* Run 87's port delay check on ``scan_in`` (1.838 ns against 1.806 ns) held
+  release 1.7 back; from run 91 it passes.
 * The core reset's hold term to the lanes has no failing test: the lane's
-  unit testbench passes with it tied off, and the top's mutant 16, which
-  holds it at 0, survives.
+  unit testbench passes with it tied off. Run 87's mutant 16 is not that
+  term held at 0, as its record read it, but the hold acting in test mode,
+  and the ``test_mode`` run catches it from run 91 on.
 * The lane's unit testbench models the reset's spread as delays on the
   lane's next-state terms within one period, with the memory's pin flops
   and macro modelled in the testbench; it does not take delays from a
   layout.
 * The new top's abstract was not compared with release 1.6's.
-* The strict antenna run was not repeated on the new top's GDS.
-* The bench's total run time was not measured again.
+* The route stage's own repair still leaves the scan wires' cells to the
+  resize stage, which sizes them all to the strongest drive; no smaller
+  sizing was tried, and the top's cell area grew by 1.4%.

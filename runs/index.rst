@@ -910,3 +910,23 @@ is standard-cell area without fill. Runs of one day are numbered in order.
      -
      - passed in 18 min 17 s
      - `14_core_reset.rst`
+   * - 90
+     - top
+     - trials on the scan wires: the ECO round and the route stage with close_reachable, a wide routing rule, the resize stage sizing the scan wires' cells
+     - sign-off +0.474 / +0.132 (kept trial)
+     - 0
+     - sign-off +0.040
+     -
+     -
+     - scan_in 1.838, 1.867 and 3.633 ns in the three taken back, 1.560 ns kept (share 1.806)
+     - `14_core_reset.rst`
+   * - 91
+     - both
+     - release 1.7: make signoff RECORD=1 of all four configurations at 3d4785d, clean worktree
+     - sign-off +0.241 / +0.071 (group, 6.45 / 5.88 ns), +0.474 / +0.132 (top); flat +0.427, +0.058
+     - 0
+     - sign-off +0.076 (group), +0.040 (top); flat +0.031
+     - 15 entries in the group's congestion report
+     - 0 (KLayout DRC and LVS clean)
+     - SIGNOFF PASS for all four; 355.97 mW; every check of ours passes, scan_in 1.560 of 1.806 ns; top mutants 30 of 30
+     - `14_core_reset.rst`

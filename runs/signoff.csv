@@ -44,20 +44,20 @@ itc_top,bench_symbols_per_cycle,32
 itc_top,bench_traffic_end_ns,152384
 itc_top,bench_traffic_start_ns,24775
 itc_top,bench_update_symbols,3073
-itc_top,cell_area_um2,394766
+itc_top,cell_area_um2,400424
 itc_top,core_area_um2,9.05084e+06
 itc_top,die_area_um2,9.05084e+06
 itc_top,die_aspect,2.18847
 itc_top,excepted_endpoints,340
 itc_top,exceptions,20
-itc_top,hold_slack_ns,0.040306
+itc_top,hold_slack_ns,0.040225
 itc_top,max_delays_ns,6.45
 itc_top,period_ns,6.45
-itc_top,power_mw,355.967
-itc_top,setup_slack_ns,0.478376
+itc_top,power_mw,355.968
+itc_top,setup_slack_ns,0.473742
 itc_top,synth_cells,11130
 itc_top,timed_endpoints,31857
-itc_top,wire_length_um,2.2802e+06
+itc_top,wire_length_um,2.28218e+06
 itc_top_170,bench_cycles,24114
 itc_top_170,bench_latency_cycles,134
 itc_top_170,bench_mbist_cycles,2570
@@ -65,20 +65,20 @@ itc_top_170,bench_symbols_per_cycle,32
 itc_top_170,bench_traffic_end_ns,139306
 itc_top_170,bench_traffic_start_ns,22975
 itc_top_170,bench_update_symbols,3073
-itc_top_170,cell_area_um2,394766
+itc_top_170,cell_area_um2,400424
 itc_top_170,core_area_um2,9.05084e+06
 itc_top_170,die_area_um2,9.05084e+06
 itc_top_170,die_aspect,2.18847
 itc_top_170,excepted_endpoints,340
 itc_top_170,exceptions,20
-itc_top_170,hold_slack_ns,0.040306
+itc_top_170,hold_slack_ns,0.040225
 itc_top_170,max_delays_ns,5.88
 itc_top_170,period_ns,5.88
-itc_top_170,power_mw,389.796
-itc_top_170,setup_slack_ns,0.136377
+itc_top_170,power_mw,389.797
+itc_top_170,setup_slack_ns,0.131744
 itc_top_170,synth_cells,11130
 itc_top_170,timed_endpoints,31857
-itc_top_170,wire_length_um,2.2802e+06
+itc_top_170,wire_length_um,2.28218e+06
 itc_top_eco2,bench_cycles,24050
 itc_top_eco2,bench_latency_cycles,134
 itc_top_eco2,bench_mbist_cycles,2570
