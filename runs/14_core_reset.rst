@@ -354,6 +354,23 @@ The strict antenna run (``make antenna-strict`` on run 91's top GDS, 18 min
     Ant.d via        20      0          0      0        -
     ANTENNA PASS: no gate more than 10% over a ratio limit, no marker of another rule
 
+Runs 92 and 93: the release bars and CI of release 1.7
+------------------------------------------------------
+
+``signoff run --release`` of the four configurations on run 91's layouts and
+record, one whole run at a time, each into ``build/signoff_release``, gave
+SIGNOFF PASS for ``itc_group`` (30 checks), ``itc_group_170`` (29),
+``itc_top`` (31) and ``itc_top_170`` (31), the record check among them. The
+group's top bench alone caught 26 of 30 mutants at both grades, and the top's
+30 of 30. ``make views`` built every view of both levels in the same build in
+5 min 28 s, beside the release runs; every timing view agrees with its
+netlist on sign-off's extraction within 0.013 ns on every arc compared
+(``build/views/accuracy``). ``make images`` redrew the pictures in
+``doc/images`` from run 91's layouts. CI (``make ci`` through ``.ci/run``,
+empty HOME) passed in a clean clone of ``e215c8d``, the records of run 91,
+in 15 min 39 s, beside the last release run. Release 1.7 is tagged
+``v1.7`` on the commit of these records.
+
 What failed or went unchecked
 -----------------------------
 

@@ -930,3 +930,23 @@ is standard-cell area without fill. Runs of one day are numbered in order.
      - 0 (KLayout DRC and LVS clean)
      - SIGNOFF PASS for all four; 355.97 mW; every check of ours passes, scan_in 1.560 of 1.806 ns; top mutants 30 of 30
      - `14_core_reset.rst`
+   * - 92
+     - both
+     - release 1.7: signoff run --release of the four configurations on run 91's layouts, make views
+     - as run 91
+     - 0
+     - as run 91
+     -
+     -
+     - --release SIGNOFF PASS for all four; views within 0.013 ns of their netlists
+     - `14_core_reset.rst`
+   * - 93
+     - both
+     - CI in a clean clone of e215c8d
+     -
+     -
+     -
+     -
+     -
+     - passed in 15 min 39 s
+     - `14_core_reset.rst`

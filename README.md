@@ -36,7 +36,10 @@ figures below come from run 91 (`make signoff RECORD=1` at commit `3d4785d`,
 in a clean worktree with an empty build folder), recorded in
 `runs/signoff.csv`, and from our own checks in the same run. All four
 configurations gave SIGNOFF PASS and every check of ours passed at both
-grades. RELEASE_LINE
+grades. `signoff run --release` gave SIGNOFF PASS for all four on the same
+layouts (run 92), `make views` built the views of both levels, and CI passed
+in a clean clone of `e215c8d` in 15 min 39 s (run 93); release 1.7 is
+tagged `v1.7`
 ([runs/14_core_reset.rst](runs/14_core_reset.rst); excerpts of the sign-off
 reports in [runs/excerpts](runs/excerpts)). A design is signed off only where
 every level gives SIGNOFF PASS and our own checks pass.
@@ -137,8 +140,8 @@ level, the equivalence of each routed netlist with the RTL, the comparison
 of the group's abstract with release 1.4's and its failing cases, the test
 of the strict antenna run, the port delay check's failing case, and the
 core reset cases on release 1.6's RTL and the present one. In a clean clone
-with an empty HOME it passed in 18 min 17 s at commit `f381e88`, beside the
-record sign-off runs (run 89).
+with an empty HOME it passed in 15 min 39 s at commit `e215c8d`, beside the
+release sign-off runs (run 93).
 
 | target | what it does |
 |---|---|
